@@ -1,0 +1,403 @@
+=====================================================
+Sandstone-RTM link-training relay: design specification
+=====================================================
+
+1. Design
+=========
+
+The relay is the digital core of a four-lane InfiniBand HDR/NDR active-cable
+retimer. It carries four lanes each way between the host-side and the
+cable-side PHYs. Each PHY lane is served by one copy of the hardened
+partition ``lane``, which receives one direction and transmits the other.
+Eight copies sit in the top level ``relay``, which holds the cross-lane
+deskew controller, the switchover sequencer, the configuration decoder, the
+route to and from the chip's FEC codec, and eight exchange logs.
+
+Each lane accepts 128 bits in every receive clock cycle without stall,
+106.25 Gb/s at NDR (830.08 MHz). The core runs at 1.125 GHz on 128-bit
+words, so the core datapath of a lane is about 74% full. The design is
+implemented on ASAP7 and closed at SS, 0.63 V, 100 C.
+
+Ports, word formats and registers are given in the interface
+specification. This document gives the function, the clocking and the main
+sizes and margins.
+
+2. Units and pipeline
+=====================
+
+The units are listed below with their clock.
+
+================= ========== =============================================================
+Unit              Clock      Function
+================= ========== =============================================================
+``rx_capture``    rx_clk     128-bit input register, no logic between port and flop
+``os_aligner``    rx_clk     ordered-set search at 128 offsets, lock, barrel shift, tag
+``rx_fifo``       rx, core   elastic buffer, 8 words of 130 bits, Gray pointers
+``ts_parser``     core_clk   TS1/TS2 fields, capability rewrite, training state, log events
+``deskew_fifo``   core_clk   ``DESKEW_ENTRIES`` words held from the marker, read on advance
+``lane_ctl``      core_clk   ``ctl_`` input and apply registers, ``sts_`` registers
+``tx_fifo``       core, tx   elastic buffer, 16 words, Gray pointers, prefill to half
+``tx_drive``      tx_clk     output register, flop straight to port
+``relay_path``    core_clk   route per direction, idle insertion and deletion, substitution
+``fec_port`` x 2  core_clk   FEC port registers, credit-counted output buffer, input pacing
+``deskew_ctl``    core_clk   release and advance of each four-lane group
+``switch_seq``    core_clk   the switch register and its broadcast
+``cfg_decoder``   core_clk   configuration requests, register file, responses
+``exch_log`` x 8  core_clk   log entry build, write queue, read port, ``log_ram``
+================= ========== =============================================================
+
+Clock gates (``clock_gate``), clock muxes (``clock_mux``), synchronizers
+(``sync_bit``, ``reset_sync``) and the SRAM (``log_ram`` around
+``fakeram_256x64``) are instantiated only through these wrappers. Core logic
+is pipelined for about 680 ps of logic per stage (section 13).
+
+3. Receive path
+===============
+
+3.1 Alignment
+-------------
+
+``rx_capture`` registers ``phy_rx_data``. ``os_aligner`` keeps the previous
+word, so that it sees a 255-bit window, the previous word in bits 127 to 0
+and the current word's bits 126 to 0 above it. A hit at offset O is the
+32-bit ``OS_SYNC`` at window bits O + 31 to O, for O from 0 to 127. The
+aligner has three states:
+
+* Hunt. On a cycle with one or more hits the lowest offset is taken and the
+  aligner moves to check.
+* Check. The word at the taken offset is examined in each following cycle.
+  After ``LOCK_COUNT`` (8) valid words in a row it moves to locked; an
+  invalid word sends it back to hunt.
+* Locked. One word at the locked offset leaves in every cycle, with its tag.
+  ``LOSS_COUNT`` (4) invalid words in a row send it to hunt and pulse the
+  loss-of-lock error.
+
+Only words in the locked state are written into ``rx_fifo``. The lane
+reports ``sts_rx_ready`` only while the receive side is out of reset and
+locked.
+
+3.2 Receive elastic buffer
+--------------------------
+
+``rx_fifo`` holds 8 words of 128 data bits and the 2-bit tag. It is written
+on rx_clk and read on core_clk whenever it is not empty. Because the core
+side drains faster than the receive side fills, the buffer never fills in
+operation.
+
+3.3 Parser
+----------
+
+``ts_parser`` takes each word from ``rx_fifo``. In the transparent path it
+rewrites TS1 and TS2 whose check field is correct:
+
+* speed field := speed field & ``ctl_sup_speed``, with bit 1 (NDR) also
+  cleared while the applied speed is HDR;
+* width field := width field & ``ctl_sup_width``;
+* check field := ``ts_crc`` of the rewritten word.
+
+Every other field, the equalization request and status among them, is
+relayed unchanged. A TS with a wrong check field is forwarded unchanged,
+pulses error bit 3 and is not logged. In the FEC path the parser forwards
+every word unchanged, because the codec stream carries its parity, and it
+still tracks the training state and logs.
+
+The training state of each lane follows the words received:
+
+============== ========================================= ============
+State          Entered when                              Code
+============== ========================================= ============
+down           reset, or the receive side is not ready   0
+locked         the receive side becomes ready            1
+TS1            a TS1 with a correct check field          2
+TS2            a TS2 with a correct check field          3
+active         a data, idle or configuration word in TS2 4
+============== ========================================= ============
+
+Log events are defined in the interface specification, section 6.
+
+3.4 Deskew FIFO
+---------------
+
+``deskew_fifo`` holds ``DESKEW_ENTRIES`` words. While ``ctl_release`` is low
+it is empty and discards words until an alignment marker (AM) arrives. The
+AM is written as its first entry, the following words are written after it,
+and ``sts_marker`` is 1. While ``ctl_release`` is high the FIFO is read only
+on ``ctl_advance``, one word per advance, and the word leaves on
+``rx_word_*``. When ``ctl_release`` falls the FIFO is flushed and hunts for
+the next AM.
+
+A word that arrives while the FIFO is full is dropped, and an advance that
+finds it empty sends ``IDLE_WORD``; each pulses error bit 1, and the top
+then cancels the group's release.
+
+4. Deskew and group advance
+===========================
+
+``deskew_ctl`` serves the host group (lanes 0 to 3) and the cable group
+(lanes 4 to 7) alike. It raises a group's ``ctl_release`` once all four
+lanes report ``sts_marker`` and ``sts_rx_ready``. The release is cancelled
+when any lane of the group reports an error (bits 0 or 1), drops
+``sts_rx_ready``, or when ``relay_path`` sees an AM in some but not all
+four words of one advance. After a cancel the release stays low for at
+least 8 cycles, so that the lanes flush and their stale ``sts_marker`` is
+not taken again, and the group then waits for all four lanes to hold a new
+marker. A misaligned group therefore realigns at the next marker.
+
+While a group is released, ``deskew_ctl`` raises ``ctl_advance`` in a cycle
+when every lane of the group reports at least ``ADVANCE_THRESHOLD`` word
+beyond the advances that it has issued and the lanes have not yet counted,
+and when the downstream has credit. In the FEC path the downstream is the
+group's ``fec_port`` output buffer. In the transparent path it is the partner
+group's transmit FIFOs, which never stop the advance, because the PHY is
+never stalled. The four FIFOs of a group are read only together, so the
+group leaves aligned although each lane's words reach the core clock on
+different cycles.
+
+Every lane has the same register count from its deskew FIFO to the FEC port
+and to its partner lane.
+
+5. Transmit path
+================
+
+``tx_fifo`` holds 16 words and only buffers: it neither inserts nor deletes
+words of its own choosing. After reset, and after an error, it waits until
+it holds ``TX_PREFILL`` (8) words and then reads one word in every tx_clk
+cycle. Until then ``tx_drive`` sends ``IDLE_WORD``. A write while it is full
+is dropped, and a read that finds it empty (underrun) sends ``IDLE_WORD`` and
+returns it to the prefill wait; both pulse error bit 2. The fill as seen
+from the core side is reported on ``sts_tx_level``.
+
+Because tx_clk has the frequency of the partner's rx_clk, nothing may add
+words to a transmit stream in steady operation. Idle words are inserted and
+deleted only in ``relay_path``, in all four lanes of a group on the same
+cycle, and never inside codec output:
+
+* Insertion: in a cycle with no word for a transmit group from its source,
+  while the smallest ``sts_tx_level`` of the group is below ``TX_LOW_MARK``
+  (4) and every lane of the group reports ``sts_tx_ready``, ``IDLE_WORD`` is
+  written to all four lanes. This fills the FIFOs at start-up and across a
+  change of path.
+* Deletion: in the transparent path, when all four words of one advance are
+  idle words and the largest ``sts_tx_level`` of the receiving group is above
+  ``TX_HIGH_MARK`` (12), the four words are dropped together.
+
+6. FEC route
+============
+
+In the FEC path the host group's advances go to ``fec_h2c_out_*`` and the
+cable group's to ``fec_c2h_out_*``, one 512-bit word per advance.
+``fec_h2c_in_*`` feeds cable lanes 4 to 7 and ``fec_c2h_in_*`` feeds host
+lanes 0 to 3.
+
+Each ``fec_port`` output side has a buffer of ``FEC_OUT_ENTRIES`` (6) words.
+``fec_*_out_ready`` acts on the output register at the edge of the transfer.
+The port's credit is the buffer's free entries less the advances issued and
+not yet written, and an advance in the FEC path needs one credit. The buffer
+therefore covers the round trip from ready falling to the advances stopping,
+and no word is lost inside the block while the codec holds ready low.
+
+Each input side registers ``fec_*_in_*``. Its ready is a register: in the
+FEC path it is 1 while every lane of the receiving group reports
+``sts_tx_ready`` and the group's largest ``sts_tx_level`` is below
+``TX_READY_MARK`` (10); while any lane of the group is in reset it is 0.
+
+7. Switchover
+=============
+
+A speed or path change leaves the switch register in ``switch_seq``. Its
+outputs go to every lane's ``ctl_speed`` and ``ctl_path`` and to
+``relay_path`` on routes with no register, so that every lane's ``ctl_``
+input register and the matching input register in ``relay_path`` take the
+value one edge after the switch register, and every apply register one edge
+after that. From that edge every word that any lane or ``relay_path``
+handles uses the new setting, whether or not it has a word in that cycle.
+The change therefore lands on one core edge in all eight lanes and
+``relay_path``, two cycles after the switch register.
+
+A change from the transparent path to FEC stops the transparent route at the
+apply edge. The transmit groups get idle words by insertion (section 5)
+until the codec's first words arrive.
+
+A change from FEC to transparent starts the transparent route at the apply
+edge. The words still inside the codec cannot be sent as well, so the input
+sides keep ``fec_*_in_ready`` at 1 and discard what the codec returns, as
+whole 512-bit words. ``CODEC_WORDS`` counts words sent to the codec less
+words returned, per direction. The far end sees the words that were inside
+the codec at the change as lost, no more than ``CODEC_WORDS`` at the change.
+A return to FEC is held until both counts are 0 (interface specification,
+section 6).
+
+8. Configuration
+================
+
+Configuration requests arrive on host lane 0 (interface specification,
+section 5). In the transparent path ``relay_path`` replaces every
+configuration word of lane 0's receive stream by ``IDLE_WORD`` in the stream
+forwarded to lane 4, and hands it to ``cfg_decoder``. The decoder takes one
+request at a time; a request that arrives while a response is still to be
+sent is dropped and counted. Responses replace idle words of the stream
+bound for lane 0's transmitter (from lane 4), one response per idle word, so
+the stream keeps its length. A log read reads the exchange log one entry per
+response.
+
+9. FEC path and configuration
+=============================
+
+The codec corrects the received stream and encodes it again, so the stream
+that the relay sees in the FEC path carries the codec's parity. Replacing a
+word on either side of the codec would either be corrected away or damage
+the codeword. The relay therefore neither removes requests nor substitutes
+responses in the FEC path: lane 0's words go to the codec unchanged, and
+configuration is served in the transparent path only. A substitution point
+between the codec's decoder and encoder would serve the FEC path too; the
+codec's interface does not offer one, and this stays open.
+
+10. Clocking and resets
+=======================
+
+The clock roots of the lane (rx_clk, tx_clk, core_clk) and of the top
+(core_clk) each pass a ``clock_mux`` that selects scan_clk when
+``test_mode`` is 1. Flip-flop arrays of the elastic buffers and the deskew
+FIFO are written through ``clock_gate`` cells.
+
+Each domain has its own active-low reset. A reset is asserted
+asynchronously at its ``reset_sync`` and released on the domain's clock.
+Where a reset enters logic that keeps running, the ``reset_sync`` output
+passes two more plain flip-flops on that clock before any logic uses it, so
+both of its edges are synchronous there. Logic resets synchronously,
+because ASAP7 has no scan flip-flop with an asynchronous reset.
+
+The effect of each reset alone is listed below.
+
+============== ===================================================================================
+Reset          Effect
+============== ===================================================================================
+core_rst_n     Every core-clock register of the top and the lanes returns to its reset value; both
+               halves of both elastic buffers of every lane are reset; the switch and
+               configuration registers return to their reset values; log write pointers return to
+               0, and the SRAM contents are kept.
+rx_rst_nN      Lane N's capture, aligner and ``rx_fifo`` (both halves) are reset; the lane drops
+               ``sts_rx_ready`` and ``rx_word_valid``; its group's release is cancelled. This holds
+               with rx_clk stopped.
+tx_rst_nN      Lane N's ``tx_fifo`` (both halves) and ``tx_drive`` are reset and send
+               ``IDLE_WORD``; the lane drops ``sts_tx_ready`` and ignores ``tx_word_*``; the top holds
+               that group's ``fec_*_in_ready`` at 0.
+============== ===================================================================================
+
+An elastic buffer is reset as one unit. Each of its two resets reaches the
+other half through a ``reset_sync`` on that half's clock, both pointers
+return to 0, and neither half uses the other's pointer until a synchronized
+flag shows that the other half is out of reset. The flag of a half is
+cleared asynchronously with its reset, so a half whose clock has stopped is
+seen as in reset by the other.
+
+11. Modes and scan
+==================
+
+There are two modes. In ``func`` ``test_mode`` and ``scan_en`` are 0 by case
+analysis. In ``shift`` ``test_mode`` is 1 by case analysis, every register
+is on scan_clk, and ``scan_en`` is a timed input. In ``shift`` ``test_mode``
+forces every synchronized reset inactive.
+
+Scan is full. Flip-flops are swapped to SDFH after synthesis, except the
+synchronizer stages and the ``reset_sync`` flops. A chain stays inside one
+clock domain of one level, holds at most about 600 flops and never ends on a
+synchronizer's first stage. Each lane has 16 chains, brought out on the
+top's ``scan_in`` and ``scan_out``, and the top has 24 of its own.
+
+12. Floorplan
+=============
+
+The lane outline is set from its synthesized area at 58% utilization and a
+1.7 to 1 aspect. In its own orientation the PHY edge is west: receive pins
+fill the north half of that edge with rx_clk at their middle, transmit pins
+the south half with tx_clk at their middle. The receive logic (capture,
+aligner, write half of ``rx_fifo``) runs east from the PHY edge in the north
+half, with the capture flops beside the pins, and ``ts_parser`` fills the
+rest of the north half. The south half holds ``tx_drive`` and the read half
+of ``tx_fifo`` at the PHY edge, then the ``tx_fifo`` storage,
+``deskew_fifo`` and ``lane_ctl``. Core-side pins and core_clk are on the
+east edge. The lane routes on M1 to M5 and has its supply pins on M5.
+
+The top is roughly square. Lanes 0 to 3 stand in a column on the west edge,
+lane 0 at the north, and lanes 4 to 7 are mirrored about the vertical axis
+on the east edge, so every PHY edge faces out. Channels between lanes are at
+most 12 um. The north band holds the h2c FEC port under its pins and the
+south band the c2h port. The middle band holds the eight SRAMs back to back
+in two columns of four, host logs facing west and cable logs east, with the
+path stages and log logic on either side and ``deskew_ctl``,
+``switch_seq`` and ``cfg_decoder`` at the centre. The top routes signals on
+M1 to M7, over the lanes on M6 and M7 only, and M8 and M9 carry the power
+mesh.
+
+13. Sizes and margins
+=====================
+
+13.1 Deskew
+-----------
+
+A word at NDR lasts 1.2047 ns, so ``DESKEW_DEPTH`` words absorb
+``DESKEW_DEPTH`` x 1.2047 ns of lane-to-lane skew: 14.5 ns at the chosen
+depth of 12. The physical FIFO holds more, because the earliest lane must
+also keep the words that arrive while the release and advance loop runs:
+
+================================================== ======== ==========================
+Term                                               Words    Reason
+================================================== ======== ==========================
+skew                                               12       ``DESKEW_DEPTH``
+marker word and advance threshold                  2        first entry, one word held
+arrivals during the release loop (4 cycles)        3        0.74 words a cycle
+arrivals during the advance loop (4 cycles)        3        0.74 words a cycle
+pointer jitter                                     1
+codec pause                                        3        section 13.2
+total ``DESKEW_ENTRIES``                           24
+================================================== ======== ==========================
+
+13.2 Codec ready-low
+--------------------
+
+While the codec holds ready low, the ``fec_port`` buffer takes the advances
+that its credit allows (6 words) and the deskew FIFOs then fill at 0.74
+words a cycle. At the largest stated skew the earliest lane has 3 entries
+left, so a ready-low of about (6 + 3) / 0.74, 12 cycles, is absorbed without
+loss; the bench measures the exact figure.
+
+13.3 Transmit FIFO marks
+------------------------
+
+================== ====== ================================================
+Mark               Words  Use
+================== ====== ================================================
+``TX_PREFILL``     8      reading starts at half full
+``TX_LOW_MARK``    4      ``relay_path`` inserts idle words below it
+``TX_READY_MARK``  10     codec input ready is 0 at or above it
+``TX_HIGH_MARK``   12     ``relay_path`` deletes idle words above it
+================== ====== ================================================
+
+14. Timing budgets
+==================
+
+The main budgets at SS with 5% OCV are listed below.
+
+====================================== ===========================================================
+Path                                   Budget
+====================================== ===========================================================
+core register to register              888.8 - 25 - 36 (SDFH setup) - 10 (clock OCV) = 818 ps, /1.05
+                                       and less 97 ps of SDFH clock-to-output: about 680 ps of logic
+PHY receive                            input 783 ps max, 60 ps min against rx_clk at the port:
+                                       1204.7 - 783 - 35 leaves about 390 ps plus the capture
+                                       clock's insertion; capture flops on a short branch
+PHY transmit                           output 783 ps max, -40 ps min against tx_clk at the port:
+                                       387 ps for insertion, clock-to-output and wire
+FEC ports                              400 ps input and output against the mean clock arrival at
+                                       the port registers: 463.8 ps for clock-to-output and wire
+Gray pointer buses                     500 ps from launch flop to first synchronizer flop, 150 ps
+                                       spread between bits
+core_clk tree                          595 ps insertion and 100 ps skew over all lanes
+rx_clk and tx_clk trees                250 ps insertion from the lane port, 80 ps skew
+====================================== ===========================================================
+
+The lane's own port budgets follow from the top's: the PHY ports are the
+top's PHY ports with no logic between, and the ``ctl_``, ``sts_``,
+``rx_word_``, ``tx_word_`` and log ports are registered at both ends, so the
+lane gives each of them half of the core period less the top's wire.
