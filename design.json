@@ -215,7 +215,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=workload_fec"
+      "+test=workload_fec",
+      "+test=training",
+      "+test=config",
+      "+test=switch_ndr",
+      "+test=switch_hdr",
+      "+test=resets",
+      "+test=errors",
+      "+test=skew_fec",
+      "+test=skew_transparent"
     ]
   },
   "spec": "doc/specification.rst",

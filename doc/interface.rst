@@ -101,7 +101,6 @@ Port                      Dir    Width    Clock      Function
 ``rx_word_type``          out    2        core_clk   its tag
 ``rx_word_valid``         out    1        core_clk   one word, one cycle after an applied advance
 ``tx_word_data``          in     128      core_clk   word to transmit
-``tx_word_type``          in     2        core_clk   its tag
 ``tx_word_valid``         in     1        core_clk   write into ``tx_fifo``
 ``ctl_speed``             in     1        core_clk   1 NDR, 0 HDR
 ``ctl_path``              in     1        core_clk   1 FEC path, 0 transparent
@@ -168,7 +167,7 @@ check                  127:120   CRC-8 of bytes 4 to 14 (``ts_crc`` in ``relay_p
 The CRC-8 has polynomial x^8 + x^2 + x + 1 and initial value 0, and runs over
 bytes 4 to 14, byte 4 first and each byte from its most significant bit.
 An AM carries only sync and kind. The far end sends an AM on all four lanes
-of a group at the same word index, at least every 64 words.
+of a group at the same word index, every 37 to 64 words.
 
 5. Configuration packets
 ========================
@@ -217,10 +216,12 @@ Address   Name             Access Reset        Content
 0x08+N    ``LANE_N``       RO     0            lane N: 2:0 training state, 15:8 log write pointer, 16 log has wrapped
 ========= ================ ====== ============ =======================================================
 
-A write to ``SWITCH`` loads the switch register in ``switch_seq``, except
-that a change of path to FEC waits while ``CODEC_WORDS`` is not 0 in either
-direction and is loaded in the first cycle in which both are 0. The response
-to such a write is sent at once and holds the value written.
+A write to ``SWITCH`` loads the switch register in ``switch_seq``, and its
+response leaves once the value is in every apply register. A write that
+changes the path to FEC is answered at once and is loaded after its response
+has left, in the first cycle in which ``CODEC_WORDS`` is 0 in both
+directions and every apply register holds the switch register's value. The
+response holds the value written.
 
 A log event is a change of a lane's training state, or a TS1 or TS2 with a
 correct check field whose lane, speed, width or equalization request field
@@ -231,7 +232,8 @@ and ``log_entry``:
 Field         Bits      Content
 ============= ========= ==================================================
 state         2:0       training state after the event
-event         7:3       1 state change, 2 TS fields changed, 3 both
+event         4:3       1 state change, 2 TS fields changed, 3 both
+lane          7:5       the lane's identity, from ``ctl_lane_id``
 speed         15:8      speed field of the last TS received
 width         23:16     width field of the last TS received
 eq request    31:24     equalization request of the last TS received
@@ -271,7 +273,7 @@ Log write and configuration read of one SRAM in one cycle   The write goes first
 Configuration write to ``SWITCH`` during a switchover       The switch register takes each write in order; each value reaches all apply registers two edges after it was loaded, so the last write wins
 Change to FEC while words are inside the codec              Held until ``CODEC_WORDS`` is 0 in both directions (section 6)
 Request while a response is pending                         The request is dropped, replaced by an idle word as usual, and counted in ``CFG_DROPS``
-Request in the FEC path                                     Not seen: in the FEC path lane 0's words go to the codec unchanged (see the specification, section 9)
+Request in the FEC path                                     Carried out; the request word goes to the codec unchanged and the response is held until the path is transparent (specification, section 9)
 Pending response when the path changes to FEC               Held, and sent once the path is transparent again
 Core reset during a log read                                The read and its remaining responses are abandoned
 Reset of a lane during a transfer on ``tx_word_*``          The lane ignores ``tx_word_*`` from the first edge at which its transmit side is in reset; words are dropped, not queued

@@ -128,7 +128,9 @@ the next AM.
 
 A word that arrives while the FIFO is full is dropped, and an advance that
 finds it empty sends ``IDLE_WORD``; each pulses error bit 1, and the top
-then cancels the group's release.
+then cancels the group's release. A FIFO that overflows before the release
+empties and hunts for the next AM, and a lane whose receive side is not
+ready keeps its FIFO empty, released or not.
 
 4. Deskew and group advance
 ===========================
@@ -141,12 +143,17 @@ when any lane of the group reports an error (bits 0 or 1), drops
 four words of one advance. After a cancel the release stays low for at
 least 8 cycles, so that the lanes flush and their stale ``sts_marker`` is
 not taken again, and the group then waits for all four lanes to hold a new
-marker. A misaligned group therefore realigns at the next marker.
+marker. A misaligned group therefore realigns at the next marker. The
+markers of a group must be more than ``DESKEW_ENTRIES`` + ``DESKEW_DEPTH``
+words apart (37 at the chosen depth), or a lane that relocks could take the
+next marker and be released one marker period out of step.
 
 While a group is released, ``deskew_ctl`` raises ``ctl_advance`` in a cycle
 when every lane of the group reports at least ``ADVANCE_THRESHOLD`` word
 beyond the advances that it has issued and the lanes have not yet counted,
-and when the downstream has credit. In the FEC path the downstream is the
+and when the downstream has credit. An advance counts as not yet seen for
+exactly the length of its status loop (4 cycles, the lane's registers and the
+top's status register); one cycle fewer reads an empty FIFO. In the FEC path the downstream is the
 group's ``fec_port`` output buffer. In the transparent path it is the partner
 group's transmit FIFOs, which never stop the advance, because the PHY is
 never stalled. The four FIFOs of a group are read only together, so the
@@ -174,12 +181,12 @@ cycle, and never inside codec output:
 
 * Insertion: in a cycle with no word for a transmit group from its source,
   while the smallest ``sts_tx_level`` of the group is below ``TX_LOW_MARK``
-  (4) and every lane of the group reports ``sts_tx_ready``, ``IDLE_WORD`` is
+  (8) and every lane of the group reports ``sts_tx_ready``, ``IDLE_WORD`` is
   written to all four lanes. This fills the FIFOs at start-up and across a
   change of path.
 * Deletion: in the transparent path, when all four words of one advance are
   idle words and the largest ``sts_tx_level`` of the receiving group is above
-  ``TX_HIGH_MARK`` (12), the four words are dropped together.
+  ``TX_HIGH_MARK`` (14), the four words are dropped together.
 
 6. FEC route
 ============
@@ -192,14 +199,15 @@ lanes 0 to 3.
 Each ``fec_port`` output side has a buffer of ``FEC_OUT_ENTRIES`` (6) words.
 ``fec_*_out_ready`` acts on the output register at the edge of the transfer.
 The port's credit is the buffer's free entries less the advances issued and
-not yet written, and an advance in the FEC path needs one credit. The buffer
+not yet written, and every advance needs one credit, in either path, so the
+buffer can take the advances still in flight at a change to FEC. The buffer
 therefore covers the round trip from ready falling to the advances stopping,
 and no word is lost inside the block while the codec holds ready low.
 
 Each input side registers ``fec_*_in_*``. Its ready is a register: in the
 FEC path it is 1 while every lane of the receiving group reports
 ``sts_tx_ready`` and the group's largest ``sts_tx_level`` is below
-``TX_READY_MARK`` (10); while any lane of the group is in reset it is 0.
+``TX_READY_MARK`` (13); while any lane of the group is in reset it is 0.
 
 7. Switchover
 =============
@@ -221,17 +229,26 @@ until the codec's first words arrive.
 A change from FEC to transparent starts the transparent route at the apply
 edge. The words still inside the codec cannot be sent as well, so the input
 sides keep ``fec_*_in_ready`` at 1 and discard what the codec returns, as
-whole 512-bit words. ``CODEC_WORDS`` counts words sent to the codec less
-words returned, per direction. The far end sees the words that were inside
-the codec at the change as lost, no more than ``CODEC_WORDS`` at the change.
-A return to FEC is held until both counts are 0 (interface specification,
-section 6).
+whole 512-bit words, and the output buffers are emptied at the apply edge.
+``CODEC_WORDS`` counts words sent to the codec less words returned, per
+direction. The far end sees the words that were inside the codec or its
+output buffer at the change as lost, no more than ``CODEC_WORDS`` +
+``FEC_OUT_ENTRIES`` at the change. A return to FEC is held until both counts
+are 0 and every apply register holds the switch register's value.
+
+The response to a write of ``SWITCH`` leaves only once the new value is in
+every apply register, so a host that retrains after the response trains at
+the new speed. A write that changes the path to FEC is answered first and
+loaded after its response has left, because no response can leave in the
+FEC path.
 
 8. Configuration
 ================
 
 Configuration requests arrive on host lane 0 (interface specification,
-section 5). In the transparent path ``relay_path`` replaces every
+section 5), only while lane 0's training state is active, so that the idle
+word that takes a request's place never falls inside a training exchange.
+In the transparent path ``relay_path`` replaces every
 configuration word of lane 0's receive stream by ``IDLE_WORD`` in the stream
 forwarded to lane 4, and hands it to ``cfg_decoder``. The decoder takes one
 request at a time; a request that arrives while a response is still to be
@@ -247,10 +264,13 @@ The codec corrects the received stream and encodes it again, so the stream
 that the relay sees in the FEC path carries the codec's parity. Replacing a
 word on either side of the codec would either be corrected away or damage
 the codeword. The relay therefore neither removes requests nor substitutes
-responses in the FEC path: lane 0's words go to the codec unchanged, and
-configuration is served in the transparent path only. A substitution point
-between the codec's decoder and encoder would serve the FEC path too; the
-codec's interface does not offer one, and this stays open.
+responses in the FEC path: lane 0's words go to the codec unchanged. A
+request seen in the FEC path is still carried out, and its response is held
+until the path is transparent again, so a write of ``SWITCH`` can return the
+relay to the transparent path. A request in the FEC path thus also reaches
+the cable partner, which ignores configuration words. A substitution point
+between the codec's decoder and encoder would let the FEC path answer at
+once; the codec's interface does not offer one, and this stays open.
 
 10. Clocking and resets
 =======================
@@ -365,14 +385,23 @@ loss; the bench measures the exact figure.
 13.3 Transmit FIFO marks
 ------------------------
 
+The marks are judged on ``sts_tx_level``, the fill seen from the core side,
+which reads 2 to 3 words above the transmit side's own fill because of the
+read pointer's synchronizer. At a transmit-side fill of 8 after prefill the
+core side reads about 10.5, and the marks sit around that.
+
 ================== ====== ================================================
 Mark               Words  Use
 ================== ====== ================================================
-``TX_PREFILL``     8      reading starts at half full
-``TX_LOW_MARK``    4      ``relay_path`` inserts idle words below it
-``TX_READY_MARK``  10     codec input ready is 0 at or above it
-``TX_HIGH_MARK``   12     ``relay_path`` deletes idle words above it
+``TX_PREFILL``     8      reading starts at half full (transmit side)
+``TX_LOW_MARK``    8      ``relay_path`` inserts idle words below it
+``TX_READY_MARK``  13     codec input ready is 0 at or above it
+``TX_HIGH_MARK``   14     ``relay_path`` deletes idle words above it
 ================== ====== ================================================
+
+The low mark leaves about 5 words at the transmit side, the 6 or 7 cycles
+that an inserted word takes to arrive. The ready mark leaves 3 entries for
+the words already on their way when ready falls.
 
 14. Timing budgets
 ==================

@@ -22,9 +22,9 @@ package relay_pkg;
   localparam int RX_FIFO_ENTRIES  = 8;
   localparam int TX_FIFO_ENTRIES  = 16;
   localparam int TX_PREFILL       = 8;
-  localparam int TX_LOW_MARK      = 4;
-  localparam int TX_HIGH_MARK     = 12;
-  localparam int TX_READY_MARK    = 10;
+  localparam int TX_LOW_MARK      = 8;
+  localparam int TX_HIGH_MARK     = 14;
+  localparam int TX_READY_MARK    = 13;
 
   localparam int FEC_OUT_ENTRIES  = 6;
 

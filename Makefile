@@ -1,0 +1,162 @@
+# ============================================================================
+# Makefile : synthesis, lane placement, views and checks
+# ============================================================================
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := lane-place
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+export FLOW_HOME NUM_CORES
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+SIGNOFF  := signoff
+
+LANE  := build/lane
+RELAY := build/relay
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The platform's list, less the clock gates and the HB delay cells, with
+# DFFHQx4 added, which has no scan twin. It must be given here, because the
+# platform's config.mk sets the variable over a design's own value.
+DONT_USE_CELLS := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* INV*xp*_ASAP7* \
+                  MAJI*xp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* \
+                  OAI*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* HA*xp*_ASAP7* \
+                  FILLER*xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+        DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_RTL  := $(call rtl_files,designs/lane.json)
+RELAY_RTL := $(call rtl_files,design.json)
+
+LANE_ORFS  := $(CURDIR)/$(LANE)/orfs
+RELAY_ORFS := $(CURDIR)/$(RELAY)/synth/orfs
+
+$(LANE)/synth/lane.v: $(LANE_RTL) constraints/lane_func.sdc flow/lane/config.mk
+	rm -rf $(LANE_ORFS)
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk WORK_HOME=$(LANE_ORFS) \
+	  $(LANE_ORFS)/results/asap7/lane/base/1_2_yosys.v
+	mkdir -p $(@D) $(LANE)/reports
+	cp $(LANE_ORFS)/results/asap7/lane/base/1_2_yosys.v $@
+	NETLIST=$@ TOP=lane $(OPENROAD) flow/common/cell_count.tcl 2>&1 \
+	  | sed -n '/^unit /,$$p' | tee $(LANE)/reports/synth_cells.txt
+
+$(RELAY)/synth/relay.v: $(RELAY_RTL) constraints/relay_func.sdc flow/relay/config.mk \
+                        $(LANE)/views/lane.lef $(LANE)/views/lane_ss.lib
+	rm -rf $(RELAY_ORFS)
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/relay/config.mk WORK_HOME=$(RELAY_ORFS) \
+	  LANE_VIEWS=$(CURDIR)/$(LANE)/views $(RELAY_ORFS)/results/asap7/relay/base/1_2_yosys.v
+	cp $(RELAY_ORFS)/results/asap7/relay/base/1_2_yosys.v $@
+	NETLIST=$@ TOP=relay \
+	  EXTRA_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(LANE)/views/lane.lef" \
+	  EXTRA_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(LANE)/views/lane_ss.lib" \
+	  $(OPENROAD) flow/common/cell_count.tcl 2>&1 | sed -n '/^unit /,$$p' | tee $(RELAY)/synth/synth_cells.txt
+
+# ----------------------------------------------------------------------------
+# Lane stages
+# ----------------------------------------------------------------------------
+# Each stage reads the database of the one before and writes its own.
+define lane_stage
+	mkdir -p $(LANE)/logs
+	$(OPENROAD) flow/lane/$(1).tcl 2>&1 | tee $(LANE)/logs/$(1).log
+endef
+
+LANE_SETUP := flow/lane/setup.tcl
+
+$(LANE)/1_floorplan.odb: $(LANE)/synth/lane.v flow/lane/floorplan.tcl $(LANE_SETUP)
+	rm -f $(LANE)/reports/stage_times.txt
+	$(call lane_stage,floorplan)
+
+$(LANE)/2_pins.odb: $(LANE)/1_floorplan.odb flow/lane/pins.tcl
+	$(call lane_stage,pins)
+
+$(LANE)/3_regions.odb: $(LANE)/2_pins.odb flow/lane/regions.tcl constraints/lane_func.sdc
+	$(call lane_stage,regions)
+
+$(LANE)/4_pdn.odb: $(LANE)/3_regions.odb flow/lane/pdn.tcl
+	$(call lane_stage,pdn)
+
+$(LANE)/5_scan.odb: $(LANE)/4_pdn.odb flow/lane/scan.tcl
+	$(call lane_stage,scan)
+
+$(LANE)/6_taps.odb: $(LANE)/5_scan.odb flow/lane/taps.tcl
+	$(call lane_stage,taps)
+
+$(LANE)/7_global_place.odb: $(LANE)/6_taps.odb flow/lane/global_place.tcl constraints/lane_func.sdc
+	$(call lane_stage,global_place)
+
+$(LANE)/8_repair.odb: $(LANE)/7_global_place.odb flow/lane/repair.tcl constraints/lane_func.sdc
+	$(call lane_stage,repair)
+
+$(LANE)/9_detail_place.odb: $(LANE)/8_repair.odb flow/lane/detail_place.tcl constraints/lane_func.sdc
+	$(call lane_stage,detail_place)
+
+$(LANE)/views/lane.lef: $(LANE)/9_detail_place.odb flow/lane/abstract.tcl
+	$(call lane_stage,abstract)
+
+$(LANE)/views/lane_%.lib: $(LANE)/9_detail_place.odb flow/lane/views.tcl constraints/lane_func.sdc
+	mkdir -p $(LANE)/logs
+	LANE_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/lane/views.tcl 2>&1 \
+	  | tee $(LANE)/logs/views_$*.log
+
+.PHONY: lane-synth lane-floorplan lane-pins lane-regions lane-pdn lane-scan lane-taps \
+        lane-gpl lane-repair lane-place lane-views
+lane-synth:     $(LANE)/synth/lane.v
+lane-floorplan: $(LANE)/1_floorplan.odb
+lane-pins:      $(LANE)/2_pins.odb
+lane-regions:   $(LANE)/3_regions.odb
+lane-pdn:       $(LANE)/4_pdn.odb
+lane-scan:      $(LANE)/5_scan.odb
+lane-taps:      $(LANE)/6_taps.odb
+lane-gpl:       $(LANE)/7_global_place.odb
+lane-repair:    $(LANE)/8_repair.odb
+lane-place:     $(LANE)/9_detail_place.odb
+lane-views:     $(LANE)/views/lane.lef $(LANE)/views/lane_ss.lib \
+                $(LANE)/views/lane_tt.lib $(LANE)/views/lane_ff.lib
+
+# ----------------------------------------------------------------------------
+# Top synthesis
+# ----------------------------------------------------------------------------
+.PHONY: relay-synth
+relay-synth: $(RELAY)/synth/relay.v
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# The floorplan check passes on the placed lane and must fail on every case
+# under tests/cases.
+.PHONY: lane-check-floorplan lane-check-floorplan-cases lane-early relay-early
+lane-check-floorplan: $(LANE)/9_detail_place.odb
+	CHECK_ODB=$< CHECK_SETTINGS=$(LANE_SETUP) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | grep '^check_floorplan'
+
+lane-check-floorplan-cases: $(LANE)/9_detail_place.odb
+	mkdir -p $(LANE)/logs
+	for case in tests/cases/floorplan_*.tcl; do \
+	  log=$(LANE)/logs/check_$$(basename $$case .tcl).log; \
+	  if CHECK_ODB=$< CHECK_SETTINGS=$(LANE_SETUP) CHECK_CASE=$$case \
+	     $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "$$case: passed the check"; exit 1; \
+	  fi; \
+	  grep '^check_floorplan: FAIL' $$log || { echo "$$case: the check did not run"; exit 1; }; \
+	  echo "$$case: rejected"; \
+	done
+
+lane-early: $(LANE)/9_detail_place.odb
+	$(SIGNOFF) run signoff/lane.toml --early $<
+
+relay-early: $(RELAY)/synth/relay.v
+	$(SIGNOFF) run signoff/relay.toml --early $<
+
+# ----------------------------------------------------------------------------
+# Other parts of the flow
+# ----------------------------------------------------------------------------
+-include flow/relay/relay.mk
+-include model/model.mk

@@ -1,0 +1,81 @@
+# ============================================================================
+# lane_func.sdc : lane functional mode constraints
+# ============================================================================
+
+# Times in ps, capacitances in fF
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period 888.8  [get_ports core_clk]
+create_clock -name rx_clk   -period 1204.7 [get_ports rx_clk]
+create_clock -name tx_clk   -period 1204.7 [get_ports tx_clk]
+
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -setup 35 [get_clocks {rx_clk tx_clk}]
+set_clock_uncertainty -hold  8  [get_clocks {core_clk rx_clk tx_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Functional mode: every clock mux passes its functional clock
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan flops and clock gates take functional data
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Loads and drivers
+# ----------------------------------------------------------------------------
+set_load 4 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# Timing views are written with ideal clock ports, because a driver on them
+# is counted into every arc of the view.
+if {![info exists ::lane_views] || !$::lane_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk rx_clk tx_clk}]
+}
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# rx_clk: PHY receive
+# ----------------------------------------------------------------------------
+set_input_delay -clock rx_clk -max 783 [get_ports phy_rx_data*]
+set_input_delay -clock rx_clk -min 60  [get_ports phy_rx_data*]
+
+# ----------------------------------------------------------------------------
+# tx_clk: PHY transmit
+# ----------------------------------------------------------------------------
+set_output_delay -clock tx_clk -max 783 [get_ports phy_tx_data*]
+set_output_delay -clock tx_clk -min -40 [get_ports phy_tx_data*]
+
+# ----------------------------------------------------------------------------
+# core_clk: ports toward the top
+# ----------------------------------------------------------------------------
+# Registered at both ends: the lane keeps half the period less 100 ps for
+# the top's route, so 544.4 ps is outside it.
+set core_side [at_mean_arrival core_clk]
+set_input_delay  {*}$core_side -max 544.4 [get_ports {tx_word_* ctl_*}]
+set_input_delay  {*}$core_side -min 0     [get_ports {tx_word_* ctl_*}]
+set_output_delay {*}$core_side -max 544.4 [get_ports {rx_word_* sts_* log_*}]
+set_output_delay {*}$core_side -min 0     [get_ports {rx_word_* sts_* log_*}]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# Asynchronous assertion at each reset synchronizer, bounded like a crossing
+set_max_delay 500 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]
+# Asynchronous assertion has no hold relation to any clock
+set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]

@@ -1,0 +1,13 @@
+# ============================================================================
+# abstract.tcl : lane abstract LEF for the top
+# ============================================================================
+
+source flow/lane/setup.tcl
+
+read_db $build/9_detail_place.odb
+file mkdir $build/views
+
+# Every routing layer that the lane uses is blocked over its whole area
+write_abstract_lef -bloat_occupied_layers $build/views/lane.lef
+
+stage_done abstract

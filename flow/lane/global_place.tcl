@@ -1,0 +1,117 @@
+# ============================================================================
+# global_place.tcl : lane constraint and supply checks, global placement
+# ============================================================================
+
+source flow/lane/setup.tcl
+
+load_stage $build/6_taps.odb {SS}
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set failures {}
+
+# Constraints
+utl::teeStringBegin
+read_sdc $sdc_func
+set sdc_log [utl::teeStringEnd]
+foreach line [split $sdc_log "\n"] {
+  if {[regexp {not found|no valid objects|matched no|matches no} $line]} {
+    lappend failures "constraint matches nothing: [string trim $line]"
+  }
+}
+
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock
+set setup_log [utl::teeStringEnd]
+foreach line [split $setup_log "\n"] {
+  if {[regexp {unconstrained endpoint|no clock} $line]} {
+    lappend failures "unconstrained: [string trim $line]"
+  }
+}
+
+# Supplies
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected]} {
+  lappend failures "[llength $unconnected] supply pins unconnected, first [lindex $unconnected 0]"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "power grid $net: $message"
+  }
+}
+
+# Macros
+proc macro_failures {} {
+  global block
+  set found {}
+  set die  [$block getDieArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+  }]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend found "[$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend found "[$inst getName] leaves the die"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend found "[$inst getName] is off the manufacturing grid"
+    }
+    foreach other $macros {
+      if {$other ne $inst && [$box overlaps [$other getBBox]]} {
+        lappend found "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+  return $found
+}
+lappend failures {*}[macro_failures]
+
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "global_place: $failure"
+  }
+  error "global_place: [llength $failures] check(s) failed before placement"
+}
+
+# Placement
+# The target density sits a little above the fullest region, since the
+# placer refuses a region that is fuller than the target.
+set fullest 0.0
+foreach region [$block getRegions] {
+  set area 0.0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  foreach box [$region getBoundaries] {
+    set fullest [expr {max($fullest, $area / double([$box getDX] * [$box getDY]))}]
+  }
+}
+set density [expr {min(0.92, max(0.62, $fullest + 0.06))}]
+puts [format "global_place: fullest region %.1f%%, target density %.2f" [expr {100 * $fullest}] $density]
+
+# No timing-driven mode: its trial buffers join no region and overfill the
+# channels, and the placer then diverges (GPL-0305).
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+global_placement -density $density -routability_driven
+
+set failures [macro_failures]
+if {[llength $failures]} {
+  error "global_place: [join $failures {; }]"
+}
+
+write_db $build/7_global_place.odb
+stage_done global_place

@@ -1,0 +1,61 @@
+# ============================================================================
+# global_place.tcl : timing-driven global placement of relay
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+begin_stage global_place 5_taps
+
+read_timing_views
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Codec port bands
+# ----------------------------------------------------------------------------
+# The h2c port is fenced into the band above the lanes and the c2h port into
+# the band below, so that the port registers sit under their pins. A port's
+# cells are those whose top-level instance matches the pattern. Other cells
+# may share the bands. The fences guide this stage only and are removed
+# after it, because the legalizer keeps every cell outside a group out of
+# a region, and the buffers added from here on belong to no group.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set lanes_top    [$core yMin]
+set lanes_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lane"} continue
+  set lanes_top    [expr {max($lanes_top, [[$inst getBBox] yMax])}]
+  set lanes_bottom [expr {min($lanes_bottom, [[$inst getBBox] yMin])}]
+}
+foreach {band pattern y_low y_high} [list \
+    north $::env(RELAY_NORTH_UNITS) $lanes_top [$core yMax] \
+    south $::env(RELAY_SOUTH_UNITS) [$core yMin] $lanes_bottom] {
+  set region [odb::dbRegion_create $block $band]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$core xMin] $y_low [$core xMax] $y_high
+  set group [odb::dbGroup_create $region $band]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || ![regexp $pattern [$inst getName]]} continue
+    $group addInst $inst
+    incr members
+  }
+  if {$members == 0} {
+    error "no cell matches $pattern for the $band band"
+  }
+  puts "band $band: $members cells matching $pattern"
+}
+
+global_placement \
+  -density $::env(RELAY_DENSITY) \
+  -timing_driven
+
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+end_stage 6_global_place

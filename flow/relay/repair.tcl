@@ -1,0 +1,20 @@
+# ============================================================================
+# repair.tcl : electrical and setup repair at SS and FF
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+begin_stage repair 6_global_place
+
+read_timing_views
+read_constraints
+set_repair_dont_use
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout at both corners
+repair_design
+
+# Setup at SS. Hold waits for the clock tree.
+repair_timing -setup -setup_margin $::env(RELAY_SETUP_MARGIN)
+
+report_clock_slack ss $build_dir/reports/7_repair_ss.txt
+end_stage 7_repair

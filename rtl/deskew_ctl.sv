@@ -1,0 +1,116 @@
+// ============================================================================
+// deskew_ctl.sv : release and advance of the lane groups
+// ============================================================================
+
+module deskew_ctl
+  import relay_pkg::*;
+#(
+  localparam int FREE_BITS = $clog2(FEC_OUT_ENTRIES + 1)
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // Registered lane status
+  input  logic [LANES-1:0]            marker,
+  input  logic [LANES-1:0]            rx_ready,
+  input  logic [LANES-1:0][1:0]       lane_errors,
+  input  logic [LANES-1:0][4:0]       held,
+
+  // AM in some but not all words of one advance
+  input  logic [1:0]                  misaligned,
+
+  // Free entries of the FEC port output buffers, h2c then c2h
+  input  logic [1:0][FREE_BITS-1:0]   free_entries,
+
+  // Broadcast to the lanes, no register on the way
+  output logic [1:0]                  group_release,
+  output logic [1:0]                  group_advance
+);
+
+  // Advances issued and not yet counted downstream, from the edge at which an
+  // advance leaves this unit's register. Correct them if a lane or path
+  // latency changes.
+  //   HELD_LAG  : lane ctl_ input register, FIFO read, sts_held register, top
+  //               status register
+  //   WRITE_LAG : lane ctl_ input register, FIFO read register, rx_word_
+  //               register, relay_path entry register, FEC buffer write
+  localparam int HELD_LAG  = 4;
+  localparam int WRITE_LAG = 5;
+  localparam int HOLD_OFF  = 8;
+
+  for (genvar g = 0; g < 2; g++) begin : g_group
+    logic [WRITE_LAG-1:0]  recent;
+    logic [2:0]            since_held;
+    logic [2:0]            since_write;
+    logic [3:0]            hold_count;
+    logic                  trouble;
+    logic                  all_marked;
+    logic                  held_enough;
+    logic                  credit;
+    logic                  advance_next;
+
+    // recent[0] is the advance on the ports now, recent[i] the one i edges ago
+    always_comb begin
+      since_held  = '0;
+      since_write = '0;
+      for (int i = 0; i < HELD_LAG; i++)
+        since_held = since_held + 3'(recent[i]);
+      for (int i = 0; i < WRITE_LAG; i++)
+        since_write = since_write + 3'(recent[i]);
+    end
+
+    // ------------------------------------------------------------------------
+    // Release
+    // ------------------------------------------------------------------------
+    // Any error restarts the hold-off, released or not, so that a lane that
+    // has just emptied its FIFO is not taken with a stale marker.
+    always_comb begin
+      trouble    = misaligned[g];
+      all_marked = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        trouble    = trouble || (|lane_errors[4 * g + k]) || !rx_ready[4 * g + k];
+        all_marked = all_marked && marker[4 * g + k] && rx_ready[4 * g + k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        group_release[g] <= 1'b0;
+        hold_count       <= '0;
+      end else if (trouble) begin
+        group_release[g] <= 1'b0;
+        hold_count       <= 4'(HOLD_OFF - 1);
+      end else if (hold_count != '0) begin
+        hold_count       <= hold_count - 4'd1;
+      end else if (all_marked) begin
+        group_release[g] <= 1'b1;
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Advance
+    // ------------------------------------------------------------------------
+    // Every lane must hold a word beyond the advances that its sts_held does
+    // not show yet, and the FEC port must have an entry beyond the words on
+    // their way to it. Credit is needed in both paths, because the route of a
+    // word is chosen when it reaches relay_path.
+    always_comb begin
+      held_enough = 1'b1;
+      for (int k = 0; k < 4; k++)
+        held_enough = held_enough && (held[4 * g + k] >= 5'(since_held) + 5'(ADVANCE_THRESHOLD));
+    end
+
+    assign credit       = free_entries[g] > FREE_BITS'(since_write);
+    assign advance_next = group_release[g] && !trouble && held_enough && credit;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        recent <= '0;
+      else
+        recent <= {recent[WRITE_LAG-2:0], advance_next};
+    end
+
+    assign group_advance[g] = recent[0];
+  end
+
+endmodule

@@ -1,0 +1,18 @@
+// ============================================================================
+// sync_bit.sv : two-flop synchronizer
+// ============================================================================
+
+module sync_bit (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q           <= first_stage;
+  end
+
+endmodule

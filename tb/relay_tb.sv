@@ -1,0 +1,1063 @@
+// ============================================================================
+// relay_tb.sv : self-checking bench of the relay and its lanes
+// ============================================================================
+
+module relay_tb;
+
+  import relay_pkg::*;
+  import relay_model::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  localparam real NDR_NS   = 1.2047;
+  localparam real HDR_NS   = 2.4094;
+  localparam real SCAN_NS  = 10.0;
+  localparam int  AM_EVERY = 64;
+  localparam int  ALL      = 8'hFF;
+  localparam int  HOST     = 8'h0F;
+  localparam int  CABLE    = 8'hF0;
+
+  // A core reset can end between two lanes' markers; the earlier lane then
+  // overflows once before the group aligns, so deskew error bits may be set
+  localparam logic [31:0] AFTER_CORE_RESET = ~32'h0000_FF00;
+
+  string     test;
+  real       core_ns;
+  real       lane_ns;
+  real       watchdog_ns;
+  event      clocks_go;
+  scoreboard sb;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+  logic                   core_clk;
+  logic                   scan_clk;
+  logic                   rx_clk     [LANES];
+  logic                   tx_clk     [LANES];
+  logic                   rx_free    [LANES];
+  logic                   core_rst_n;
+  logic                   rx_rst_n   [LANES];
+  logic                   tx_rst_n   [LANES];
+  logic                   test_mode;
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire  [SCAN_CHAINS-1:0] scan_out;
+  logic [WORD_BITS-1:0]   phy_rx     [LANES];
+  wire  [WORD_BITS-1:0]   phy_tx     [LANES];
+  wire  [FEC_BITS-1:0]    fec_out_data  [2];
+  wire                    fec_out_valid [2];
+  logic                   fec_out_ready [2];
+  logic [FEC_BITS-1:0]    fec_in_data   [2];
+  logic                   fec_in_valid  [2];
+  wire                    fec_in_ready  [2];
+
+  relay dut (
+    .core_clk          (core_clk),
+    .scan_clk          (scan_clk),
+    .rx_clk0           (rx_clk[0]),
+    .rx_clk1           (rx_clk[1]),
+    .rx_clk2           (rx_clk[2]),
+    .rx_clk3           (rx_clk[3]),
+    .rx_clk4           (rx_clk[4]),
+    .rx_clk5           (rx_clk[5]),
+    .rx_clk6           (rx_clk[6]),
+    .rx_clk7           (rx_clk[7]),
+    .tx_clk0           (tx_clk[0]),
+    .tx_clk1           (tx_clk[1]),
+    .tx_clk2           (tx_clk[2]),
+    .tx_clk3           (tx_clk[3]),
+    .tx_clk4           (tx_clk[4]),
+    .tx_clk5           (tx_clk[5]),
+    .tx_clk6           (tx_clk[6]),
+    .tx_clk7           (tx_clk[7]),
+    .core_rst_n        (core_rst_n),
+    .rx_rst_n0         (rx_rst_n[0]),
+    .rx_rst_n1         (rx_rst_n[1]),
+    .rx_rst_n2         (rx_rst_n[2]),
+    .rx_rst_n3         (rx_rst_n[3]),
+    .rx_rst_n4         (rx_rst_n[4]),
+    .rx_rst_n5         (rx_rst_n[5]),
+    .rx_rst_n6         (rx_rst_n[6]),
+    .rx_rst_n7         (rx_rst_n[7]),
+    .tx_rst_n0         (tx_rst_n[0]),
+    .tx_rst_n1         (tx_rst_n[1]),
+    .tx_rst_n2         (tx_rst_n[2]),
+    .tx_rst_n3         (tx_rst_n[3]),
+    .tx_rst_n4         (tx_rst_n[4]),
+    .tx_rst_n5         (tx_rst_n[5]),
+    .tx_rst_n6         (tx_rst_n[6]),
+    .tx_rst_n7         (tx_rst_n[7]),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .phy_rx_data0      (phy_rx[0]),
+    .phy_rx_data1      (phy_rx[1]),
+    .phy_rx_data2      (phy_rx[2]),
+    .phy_rx_data3      (phy_rx[3]),
+    .phy_rx_data4      (phy_rx[4]),
+    .phy_rx_data5      (phy_rx[5]),
+    .phy_rx_data6      (phy_rx[6]),
+    .phy_rx_data7      (phy_rx[7]),
+    .phy_tx_data0      (phy_tx[0]),
+    .phy_tx_data1      (phy_tx[1]),
+    .phy_tx_data2      (phy_tx[2]),
+    .phy_tx_data3      (phy_tx[3]),
+    .phy_tx_data4      (phy_tx[4]),
+    .phy_tx_data5      (phy_tx[5]),
+    .phy_tx_data6      (phy_tx[6]),
+    .phy_tx_data7      (phy_tx[7]),
+    .fec_h2c_out_data  (fec_out_data[0]),
+    .fec_h2c_out_valid (fec_out_valid[0]),
+    .fec_h2c_out_ready (fec_out_ready[0]),
+    .fec_h2c_in_data   (fec_in_data[0]),
+    .fec_h2c_in_valid  (fec_in_valid[0]),
+    .fec_h2c_in_ready  (fec_in_ready[0]),
+    .fec_c2h_out_data  (fec_out_data[1]),
+    .fec_c2h_out_valid (fec_out_valid[1]),
+    .fec_c2h_out_ready (fec_out_ready[1]),
+    .fec_c2h_in_data   (fec_in_data[1]),
+    .fec_c2h_in_valid  (fec_in_valid[1]),
+    .fec_c2h_in_ready  (fec_in_ready[1])
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real core_high;
+  real core_low;
+  real core_phase;
+  real lane_high;
+  real lane_low;
+  bit  rx_stop [LANES];
+  bit  tx_stop [LANES];
+  bit  tx_fast [LANES];
+
+  // Periods are rounded to whole picoseconds so that rx and tx clocks match
+  function automatic real high_part(input real period);
+    int picos;
+    picos = $rtoi(period * 1000.0 + 0.5);
+    return (picos / 2) / 1000.0;
+  endfunction
+
+  function automatic real low_part(input real period);
+    int picos;
+    picos = $rtoi(period * 1000.0 + 0.5);
+    return (picos - picos / 2) / 1000.0;
+  endfunction
+
+  initial begin : core_clock
+    core_clk = 1'b0;
+    @(clocks_go);
+    #(core_phase);
+    forever begin
+      core_clk = 1'b1;
+      #(core_high);
+      core_clk = 1'b0;
+      #(core_low);
+    end
+  end
+
+  initial begin : scan_clock
+    scan_clk = 1'b0;
+    @(clocks_go);
+    #(1.7);
+    forever begin
+      scan_clk = 1'b1;
+      #(SCAN_NS / 2.0);
+      scan_clk = 1'b0;
+      #(SCAN_NS / 2.0);
+    end
+  end
+
+  // The PHY model runs on rx_free, so words sent while rx_clk is stopped
+  // are lost
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_clock
+    initial begin
+      rx_clk[n]  = 1'b0;
+      rx_free[n] = 1'b0;
+      @(clocks_go);
+      #(sb.rx_phase[n]);
+      forever begin
+        rx_free[n] = 1'b1;
+        if (!rx_stop[n])
+          rx_clk[n] = 1'b1;
+        #(lane_high);
+        rx_free[n] = 1'b0;
+        rx_clk[n]  = 1'b0;
+        #(lane_low);
+      end
+    end
+
+    initial begin
+      tx_clk[n] = 1'b0;
+      @(clocks_go);
+      #(sb.tx_phase[n]);
+      forever begin
+        if (!tx_stop[n])
+          tx_clk[n] = 1'b1;
+        #(tx_fast[n] ? 0.25 : lane_high);
+        tx_clk[n] = 1'b0;
+        #(tx_fast[n] ? 0.25 : lane_low);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Far-end PHYs, transmit monitors and codec stand-in
+  // ==========================================================================
+  always @(posedge core_clk)
+    sb.cycle++;
+
+  for (genvar n = 0; n < LANES; n++) begin : g_phy
+    always @(posedge rx_free[n])
+      phy_rx[n] <= sb.phy_word(n);
+
+    always @(posedge tx_clk[n])
+      sb.tx_sample(n, phy_tx[n], !tx_rst_n[n]);
+  end
+
+  // The codec is reset with the core, as the chip's codec shares that reset
+  for (genvar d = 0; d < 2; d++) begin : g_codec
+    always @(posedge core_clk) begin
+      logic [FEC_BITS-1:0] word;
+      bit                  valid;
+      if (!core_rst_n) begin
+        sb.codec_flush(d);
+        fec_in_valid[d]  <= 1'b0;
+        fec_out_ready[d] <= 1'b1;
+      end else begin
+        if (fec_out_valid[d] && fec_out_ready[d])
+          sb.codec_take(d, fec_out_data[d]);
+        valid = sb.codec_offer(d, fec_in_valid[d], fec_in_ready[d], word);
+        fec_in_valid[d] <= valid;
+        if (valid)
+          fec_in_data[d] <= word;
+        fec_out_ready[d] <= sb.codec_ready(d);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic finish_run();
+    $display("%0.3f ns: %s done after %0d core cycles", $realtime, test, sb.cycle);
+    if (sb.fails == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed in %s", sb.fails, test);
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    @(clocks_go);
+    #(watchdog_ns);
+    sb.fail($sformatf("watchdog: %s did not end within %0.0f ns", test, watchdog_ns));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Steps shared by the runs
+  // ==========================================================================
+  task automatic wait_sent(input int mask);
+    do
+      cycles(4);
+    while (sb.sending(mask));
+  endtask
+
+  task automatic collect(input logic [7:0] tag, input int count, input int timeout);
+    int waited;
+    sb.cfg_quiet(1'b1);
+    waited = 0;
+    sb.got_q.delete();
+    while (sb.got_q.size() < count && waited < timeout) begin
+      cycles(1);
+      waited++;
+      sb.take_tagged(tag);
+    end
+    sb.outstanding[tag] = 1'b0;
+    if (sb.got_q.size() < count)
+      sb.fail($sformatf("request tag %02h: %0d of %0d responses within %0d cycles", tag, sb.got_q.size(), count, timeout));
+    sb.cfg_quiet(1'b0);
+  endtask
+
+  task automatic drain();
+    while (sb.pend_tag.size() > 0) begin
+      collect(sb.pend_tag[0], 1, 4000);
+      sb.judge_pending();
+    end
+  endtask
+
+  task automatic check_log(input int lane, input int start, input int count);
+    logic [7:0] tag;
+    tag = sb.issue(OP_LOG_READ, 8'(lane), 32'h0, 8'(start), 8'(count), 1'b1);
+    collect(tag, count + 1, 600 + 30 * count);
+    sb.verify_log(lane, start, tag);
+  endtask
+
+  task automatic check_registers(input logic [31:0] status, input logic [31:0] error_care);
+    sb.expect_registers(status, error_care);
+    drain();
+  endtask
+
+  // Sticky ERRORS after an event, then cleared: the required bits first,
+  // which leaves the others standing
+  task automatic check_errors(input logic [31:0] required, input logic [31:0] allowed, input string what);
+    logic [7:0]  tag;
+    logic [31:0] value;
+    tag = sb.issue(OP_READ, REG_ERRORS, 32'h0, 8'h0, 8'h0, 1'b1);
+    collect(tag, 1, 4000);
+    sb.judge_errors(tag, required, allowed, what);
+    if (required != '0 && sb.got_q.size() > 0) begin
+      value = sb.got_q[0][63:32];
+      sb.expect_write_value(REG_ERRORS, required, value & ~required, "ERRORS cleared in part");
+    end
+    sb.expect_write_value(REG_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS cleared");
+    drain();
+  endtask
+
+  task automatic wait_flow(input int mask, input int timeout);
+    int start [LANES];
+    int waited;
+    bit steady;
+    for (int m = 0; m < LANES; m++)
+      start[m] = sb.tx_matched[m];
+    waited = 0;
+    do begin
+      cycles(8);
+      waited += 8;
+      steady = 1'b1;
+      for (int m = 0; m < LANES; m++)
+        if (mask[m] && !sb.flowing(m, start[m]))
+          steady = 1'b0;
+    end while (!steady && waited < timeout);
+    for (int m = 0; m < LANES; m++)
+      if (mask[m] && !sb.flowing(m, start[m]))
+        sb.fail($sformatf("lane %0d transmit: no steady stream within %0d cycles (%0d words placed, last word %0d)",
+                          m, timeout, sb.tx_matched[m] - start[m], sb.tx_pos[m]));
+  endtask
+
+  task automatic final_flow();
+    int words [2];
+    wait_flow(ALL, 4000);
+    for (int d = 0; d < 2; d++)
+      words[d] = sb.fec_words[d];
+    cycles(120);
+    for (int d = 0; d < 2; d++)
+      if (sb.fec_allowed[d] && (sb.fec_mode[d] != 0 || sb.fec_words[d] < words[d] + 40))
+        sb.fail($sformatf("fec_%s_out: no steady stream at the end (%0d words)", sb.fec_name(d),
+                          sb.fec_words[d] - words[d]));
+  endtask
+
+  task automatic power_up();
+    #(20.0 * lane_ns);
+    core_rst_n     = 1'b1;
+    sb.reset_cycle = sb.cycle;
+    for (int n = 0; n < LANES; n++) begin
+      #(0.131);
+      rx_rst_n[n] = 1'b1;
+      tx_rst_n[n] = 1'b1;
+    end
+  endtask
+
+  task automatic bring_up();
+    power_up();
+    wait_flow(ALL, 6000);
+    sb.lock_all();
+  endtask
+
+  task automatic core_reset_pulse();
+    core_rst_n = 1'b0;
+    cycles(3);
+    sb.core_reset();
+    cycles(10);
+    sb.forget_requests();
+    cycles(8);
+    #(0.217);
+    core_rst_n     = 1'b1;
+    sb.reset_cycle = sb.cycle;
+  endtask
+
+  // Path change to FEC; the write's response may be held, but never sent
+  // inside the FEC stream
+  task automatic switch_to_fec(input logic [1:0] value);
+    logic [7:0] tag;
+    int         waited;
+    sb.fec_start();
+    void'(sb.regs.write(REG_SWITCH, {30'd0, value}));
+    tag    = sb.issue(OP_WRITE, REG_SWITCH, {30'd0, value}, 8'h0, 8'h0, 1'b1);
+    waited = 0;
+    while ((sb.fec_first[0] || sb.fec_first[1]) && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    if (sb.fec_first[0] || sb.fec_first[1])
+      sb.fail($sformatf("the FEC path did not start within %0d cycles of the SWITCH write", waited));
+    cycles(120);
+    sb.got_q.delete();
+    sb.take_tagged(tag);
+    sb.outstanding[tag] = 1'b0;
+    if (sb.got_q.size() > 0) begin
+      if (sb.got_q[0] != cfg_response(OP_WRITE | OP_RESPONSE, REG_SWITCH, tag, {30'd0, value}))
+        sb.fail($sformatf("SWITCH write: response %h", sb.got_q[0]));
+      sb.note("SWITCH write answered ahead of the change to FEC");
+    end else
+      sb.note("SWITCH write response held by the change to FEC");
+  endtask
+
+  // Codec input ready must be 0 while a lane of the group is in its
+  // transmit reset
+  task automatic fec_tx_reset(input int m);
+    int d;
+    bit reported;
+    d        = m < 4 ? 1 : 0;
+    reported = 1'b0;
+    sb.slot_on[m / 4] = 1'b0;
+    sb.tx_skip(m);
+    tx_rst_n[m] = 1'b0;
+    for (int i = 0; i < 40; i++) begin
+      cycles(1);
+      if (i >= 10 && fec_in_ready[d] !== 1'b0 && !reported) begin
+        sb.fail($sformatf("fec_%s_in_ready is 1 while lane %0d is in its transmit reset", sb.fec_name(d), m));
+        reported = 1'b1;
+      end
+    end
+    #(0.173);
+    tx_rst_n[m] = 1'b1;
+    wait_flow(1 << m, 3000);
+    cycles(100);
+    sb.slot_restart(m / 4);
+    sb.slot_on[m / 4] = 1'b1;
+  endtask
+
+  // Lowest lane's source words per tx_clk cycle over a steady window
+  task automatic measure(input int length, input string name, input real floor);
+    real lowest;
+    real rate;
+    int  waited;
+    bit  open;
+    for (int m = 0; m < LANES; m++) begin
+      sb.window_words[m] = 0;
+      sb.window_left[m]  = length;
+    end
+    waited = 0;
+    do begin
+      cycles(16);
+      waited += 16;
+      open = 1'b0;
+      for (int m = 0; m < LANES; m++)
+        if (sb.window_left[m] > 0)
+          open = 1'b1;
+    end while (open && waited < 4 * length);
+    lowest = 1.0e9;
+    for (int m = 0; m < LANES; m++) begin
+      rate = sb.window_words[m] * 128.0 / (length * lane_ns);
+      sb.note($sformatf("lane %0d transmit: %0d source words in %0d cycles, %0.4f Gb/s", m, sb.window_words[m],
+                        length, rate));
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE %s %0.4f", name, lowest);
+    if (lowest < floor)
+      sb.fail($sformatf("%s is %0.4f Gb/s, below %0.2f", name, lowest, floor));
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // Sustained traffic after a training exchange, transparent or FEC
+  task automatic run_workload(input bit fec);
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 0, 0);
+    sb.codec_setup(14, 8, 4, 1);
+    bring_up();
+    for (int n = 0; n < LANES; n++)
+      sb.train(n, 8'h0F, 8'h07, 8'h20 + 8'(n), 8, 8);
+    wait_sent(ALL);
+    cycles(200);
+    if (fec) begin
+      sb.traffic(1, 1, 30, 0);
+      switch_to_fec(2'b11);
+      sb.traffic(1, 1, 0, 0);
+    end
+    cycles(300);
+    measure(2400, fec ? "fec_lane_gbps" : "lane_gbps", fec ? 0.0 : 106.25);
+    if (fec) begin
+      // requests ride the FEC stream to lane 4 and are not served
+      void'(sb.issue(OP_WRITE, REG_SUP_SPEED, 32'h1, 8'h0, 8'h0, 1'b0));
+      void'(sb.issue(OP_READ, REG_ID, 32'h0, 8'h0, 8'h0, 1'b0));
+      sb.train(2, 8'h0F, 8'h07, 8'h31, 4, 4);
+      sb.train(6, 8'h0F, 8'h07, 8'h32, 4, 4);
+      wait_sent(ALL);
+      cycles(300);
+    end else begin
+      sb.traffic(1, 1, 60, 0);
+      cycles(100);
+      check_registers(32'h3_FFFF, '1);
+      sb.traffic(1, 1, 0, 0);
+    end
+    final_flow();
+  endtask
+
+  // TS1 and TS2 exchange: capability rewrite, check field, log
+  task automatic run_training();
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 0, 0);
+    bring_up();
+
+    // reset capabilities, bad check fields in between
+    for (int n = 0; n < LANES; n++) begin
+      sb.train(n, 8'h0F, 8'h1F, 8'h10 + 8'(n), 4, 0);
+      sb.bad_ts(n, 2);
+      sb.train(n, 8'h0F, 8'h1F, 8'h18 + 8'(n), 4, 6);
+    end
+    wait_sent(ALL);
+    cycles(300);
+
+    // narrower capabilities
+    sb.traffic(1, 1, 60, 0);
+    sb.expect_write(REG_SUP_SPEED, 32'h0000_0102, "SUP_SPEED write");
+    sb.expect_write(REG_SUP_WIDTH, 32'h0000_0004, "SUP_WIDTH write");
+    drain();
+    sb.traffic(1, 1, 0, 0);
+    cycles(60);
+    for (int n = 0; n < LANES; n++)
+      sb.train(n, 8'hFF, 8'hFF, 8'h40 + 8'(n), 6, 6);
+    wait_sent(ALL);
+    cycles(300);
+
+    // HDR applied speed clears the NDR bit
+    sb.traffic(1, 1, 60, 0);
+    sb.expect_write(REG_SUP_SPEED, 32'h0000_00FF, "SUP_SPEED write");
+    sb.expect_write(REG_SWITCH, 32'h0000_0000, "SWITCH write");
+    drain();
+    sb.traffic(1, 1, 0, 0);
+    cycles(60);
+    for (int n = 0; n < LANES; n++) begin
+      sb.train(n, 8'h03, 8'h1F, 8'h60 + 8'(n), 4, 0);
+      sb.bad_ts(n, 1);
+      sb.train(n, 8'h03, 8'h1F, 8'h60 + 8'(n), 0, 4);
+    end
+    wait_sent(ALL);
+    cycles(300);
+
+    sb.traffic(1, 1, 60, 0);
+    cycles(60);
+    check_registers(32'h3_FFFF, '1);
+    for (int n = 0; n < LANES; n++)
+      check_log(n, 0, sb.logs[n].pointer - 1);
+    sb.traffic(1, 1, 0, 0);
+    final_flow();
+  endtask
+
+  // Register map, full log read, dropped requests
+  task automatic run_config();
+    logic [7:0] tag;
+    int         waited;
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 60, 0);
+    bring_up();
+    check_registers(32'h3_FFFF, '1);
+
+    // writes, read-only registers, unmapped addresses, unknown opcodes
+    sb.expect_write(REG_SUP_SPEED, 32'hFFFF_FF5A, "SUP_SPEED write");
+    sb.expect_read(REG_SUP_SPEED, 32'h5A, '1, "SUP_SPEED");
+    sb.expect_write(REG_SUP_WIDTH, 32'h1234_5613, "SUP_WIDTH write");
+    sb.expect_read(REG_SUP_WIDTH, 32'h13, '1, "SUP_WIDTH");
+    sb.expect_write(REG_SWITCH, 32'hFFFF_FFFD, "SWITCH write");
+    sb.expect_write(REG_ERRORS, 32'hFFFF_FFFF, "ERRORS write");
+    sb.expect_write_value(REG_ID, 32'h0, ID_VALUE, "ID write");
+    sb.expect_write_value(REG_LANE_STATUS, 32'h0, 32'h3_FFFF, "LANE_STATUS write");
+    sb.expect_write_value(REG_CFG_DROPS, 32'hFFFF, 32'h0, "CFG_DROPS write");
+    sb.expect_write_value(REG_CODEC_WORDS, 32'hFFFF, 32'h0, "CODEC_WORDS write");
+    sb.expect_write_value(REG_LANE_BASE + 8'd5, 32'h0, sb.logs[5].lane_register(), "LANE_5 write");
+    sb.expect_error(OP_READ, 8'h10, 32'h0, "read of 0x10");
+    sb.expect_error(OP_READ, 8'h7F, 32'h0, "read of 0x7F");
+    sb.expect_error(OP_WRITE, 8'hFF, 32'hDEAD_BEEF, "write of 0xFF");
+    sb.expect_error(8'h00, REG_ID, 32'h0, "opcode 0x00");
+    sb.expect_error(8'h04, REG_SWITCH, 32'h0, "opcode 0x04");
+    sb.expect_error(8'h82, REG_ID, 32'h0, "opcode 0x82");
+    sb.expect_read(REG_SWITCH, 32'h1, '1, "SWITCH");
+    sb.expect_write(REG_SUP_SPEED, {24'd0, SUP_SPEED_RESET}, "SUP_SPEED write");
+    sb.expect_write(REG_SUP_WIDTH, {24'd0, SUP_WIDTH_RESET}, "SUP_WIDTH write");
+    drain();
+
+    // lane 1's log past one wrap, one event per TS1
+    sb.traffic(1, 1, 20, 0);
+    for (int i = 0; i < 300; i++)
+      sb.ts_q[1].push_back(ts_word(OS_TS1, 8'd1, 8'h03, 8'h05, 8'(i), 8'h00, 8'h11, $urandom));
+
+    // a log read that meets the log writes of the same lane
+    while (sb.logs[1].total < 60)
+      cycles(4);
+    check_log(1, 0, 3);
+    wait_sent(ALL);
+    cycles(300);
+
+    // full log read, with a request dropped while it runs
+    sb.traffic(1, 1, 90, 0);
+    sb.expect_read(REG_LANE_BASE + 8'd1, sb.logs[1].lane_register(), '1, "LANE_1");
+    drain();
+    tag    = sb.issue(OP_LOG_READ, 8'd1, 32'h0, 8'h00, 8'hFF, 1'b1);
+    waited = 0;
+    while (sb.count_tagged(tag) < 16 && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    void'(sb.issue(OP_READ, REG_ID, 32'h0, 8'h0, 8'h0, 1'b0));
+    sb.regs.count_drop();
+    collect(tag, 256, 8000);
+    sb.verify_log(1, 0, tag);
+    check_log(1, 250, 8);
+
+    // request while a response waits for an idle word
+    sb.traffic(1, 1, 0, 0);
+    cycles(150);
+    tag = sb.issue(OP_READ, REG_SUP_WIDTH, 32'h0, 8'h0, 8'h0, 1'b1);
+    cycles(250);
+    void'(sb.issue(OP_WRITE, REG_SUP_SPEED, 32'h1, 8'h0, 8'h0, 1'b0));
+    sb.regs.count_drop();
+    cycles(250);
+    if (sb.count_tagged(tag) > 0)
+      sb.fail("a response left without an idle word to replace");
+    sb.traffic(1, 1, 60, 0);
+    collect(tag, 1, 3000);
+    if (sb.got_q.size() > 0 && sb.got_q[0] != cfg_response(OP_READ | OP_RESPONSE, REG_SUP_WIDTH, tag, 32'h5))
+      sb.fail($sformatf("SUP_WIDTH read: response %h", sb.got_q[0]));
+    sb.expect_read(REG_CFG_DROPS, 32'd2, '1, "CFG_DROPS");
+    sb.expect_read(REG_SUP_SPEED, 32'h3, '1, "SUP_SPEED after the dropped write");
+    drain();
+    final_flow();
+  endtask
+
+  // Speed and path switchover in mid-traffic
+  task automatic run_switch(input bit hdr);
+    sb.traffic(0, 1, 0, 5);
+    sb.traffic(1, 1, 20, 5);
+    sb.codec_setup(12, 6, 6, 2);
+    bring_up();
+    sb.expect_read(REG_SWITCH, 32'h1, '1, "SWITCH");
+    sb.expect_read(REG_CODEC_WORDS, 32'h0, '1, "CODEC_WORDS");
+    drain();
+
+    if (hdr) begin
+      sb.expect_write(REG_SWITCH, 32'h0, "SWITCH write to HDR");
+      drain();
+      cycles(100);
+      for (int n = 0; n < LANES; n++)
+        sb.train(n, 8'h0F, 8'h07, 8'h50 + 8'(n), 6, 6);
+      wait_sent(ALL);
+      cycles(400);
+    end
+
+    switch_to_fec(hdr ? 2'b10 : 2'b11);
+    cycles(hdr ? 800 : 1200);
+
+    // requests and TS ride the codec stream unchanged
+    void'(sb.issue(OP_WRITE, REG_SUP_WIDTH, 32'h1, 8'h0, 8'h0, 1'b0));
+    sb.train(1, 8'h0F, 8'h07, 8'h71, 3, 3);
+    sb.train(5, 8'h0F, 8'h07, 8'h75, 3, 3);
+    wait_sent(ALL);
+    cycles(300);
+
+    if (!hdr) begin
+      fec_tx_reset(5);
+      cycles(300);
+
+      // core reset returns to the transparent path
+      core_reset_pulse();
+      wait_flow(ALL, 6000);
+      sb.lock_all();
+      sb.traffic(1, 1, 40, 5);
+      check_registers(32'h3_FFFF, AFTER_CORE_RESET);
+      switch_to_fec(2'b11);
+      cycles(600);
+    end
+    final_flow();
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic run_resets();
+    logic [7:0] tag;
+    int         waited;
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 30, 0);
+    bring_up();
+    sb.train(1, 8'h0F, 8'h07, 8'h50, 3, 3);
+    wait_sent(ALL);
+    cycles(300);
+    sb.traffic(1, 1, 60, 0);
+    sb.expect_write(REG_SUP_SPEED, 32'h1, "SUP_SPEED write");
+    sb.expect_write(REG_SUP_WIDTH, 32'h7, "SUP_WIDTH write");
+    drain();
+    sb.traffic(1, 1, 30, 0);
+
+    // transmit reset of lane 0
+    sb.note("tx_rst_n0 pulse");
+    sb.tx_skip(0);
+    tx_rst_n[0] = 1'b0;
+    #(37.3);
+    tx_rst_n[0] = 1'b1;
+    wait_flow(1, 3000);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0, 32'h0, "after tx_rst_n0");
+    sb.expect_read(REG_LANE_STATUS, 32'h3_FFFF, '1, "LANE_STATUS");
+    drain();
+    sb.traffic(1, 1, 30, 0);
+
+    // status while lane 5's transmit side is held in reset
+    sb.note("tx_rst_n5 held");
+    sb.tx_skip(5);
+    tx_rst_n[5] = 1'b0;
+    cycles(20);
+    sb.expect_read(REG_LANE_STATUS, 32'h3_DFFF, '1, "LANE_STATUS with tx_rst_n5 low");
+    drain();
+    #(1.1);
+    tx_rst_n[5] = 1'b1;
+    wait_flow(1 << 5, 3000);
+    check_errors(32'h0, 32'h0, "after tx_rst_n5");
+
+    // receive reset of lane 0, a request right behind it
+    sb.note("rx_rst_n0 pulse");
+    sb.logs[0].set_state(TRAIN_DOWN, -1);
+    sb.restart_group(0, -1, 80);
+    rx_rst_n[0] = 1'b0;
+    #(29.1);
+    rx_rst_n[0] = 1'b1;
+    sb.request_now(OP_READ, REG_ID);
+    wait_flow(CABLE, 4000);
+    sb.logs[0].set_state(TRAIN_LOCKED, -1);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0, 32'h0000_0F00, "after rx_rst_n0");
+    sb.expect_read(REG_LANE_STATUS, 32'h3_FFFF, '1, "LANE_STATUS");
+    sb.expect_read(REG_LANE_BASE, sb.logs[0].lane_register(), '1, "LANE_0");
+    drain();
+    check_log(0, (sb.logs[0].pointer + 254) % 256, 1);
+    sb.traffic(1, 1, 30, 0);
+
+    // receive reset of lane 1 with its clock stopped
+    sb.note("rx_rst_n1 with rx_clk1 stopped");
+    rx_stop[1] = 1'b1;
+    #(3.0 * lane_ns);
+    sb.logs[1].set_state(TRAIN_DOWN, -1);
+    sb.restart_group(0, -1, 80);
+    rx_rst_n[1] = 1'b0;
+    cycles(60);
+    rx_rst_n[1] = 1'b1;
+    cycles(30);
+    rx_stop[1] = 1'b0;
+    wait_flow(CABLE, 4000);
+    sb.logs[1].set_state(TRAIN_LOCKED, -1);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0, 32'h0000_0F00, "after rx_rst_n1 with rx_clk1 stopped");
+    sb.expect_read(REG_LANE_BASE + 8'd1, sb.logs[1].lane_register(), '1, "LANE_1");
+    drain();
+    check_log(1, (sb.logs[1].pointer + 254) % 256, 1);
+
+    // core reset during a log read, a request right behind it
+    sb.note("core_rst_n pulse during a log read");
+    tag    = sb.issue(OP_LOG_READ, 8'd1, 32'h0, 8'h00, 8'hFF, 1'b1);
+    waited = 0;
+    while (sb.count_tagged(tag) < 4 && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    core_reset_pulse();
+    if (sb.lane_index[0] % AM_EVERY == 0)
+      @(posedge rx_free[0]);
+    sb.request_now(OP_READ, REG_ID);
+    wait_flow(ALL, 6000);
+    sb.lock_all();
+    check_registers(32'h3_FFFF, AFTER_CORE_RESET);
+    check_log(1, 0, 4);
+    sb.traffic(1, 1, 30, 0);
+    final_flow();
+  endtask
+
+  // Alignment loss, marker misalignment, transmit FIFO error, scan shift
+  task automatic run_errors();
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 30, 0);
+    bring_up();
+
+    sb.note("bit slip on lane 0");
+    sb.logs[0].set_state(TRAIN_DOWN, -1);
+    sb.restart_group(0, 0, 80);
+    sb.bit_offset[0]++;
+    wait_flow(CABLE, 4000);
+    sb.logs[0].set_state(TRAIN_LOCKED, -1);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0000_0001, 32'h0100_0F00, "after the slip on lane 0");
+    sb.expect_read(REG_LANE_BASE, sb.logs[0].lane_register(), '1, "LANE_0");
+    sb.expect_read(REG_LANE_STATUS, 32'h3_FFFF, '1, "LANE_STATUS");
+    drain();
+    check_log(0, (sb.logs[0].pointer + 254) % 256, 1);
+    sb.traffic(1, 1, 30, 0);
+
+    sb.note("bit slip on lane 6");
+    sb.logs[6].set_state(TRAIN_DOWN, -1);
+    sb.restart_group(1, 6, 80);
+    sb.bit_offset[6]++;
+    wait_flow(HOST, 4000);
+    sb.logs[6].set_state(TRAIN_LOCKED, -1);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0000_0040, 32'h0200_F000, "after the slip on lane 6");
+    sb.expect_read(REG_LANE_BASE + 8'd6, sb.logs[6].lane_register(), '1, "LANE_6");
+    drain();
+    sb.traffic(1, 1, 30, 0);
+
+    sb.note("lane 5 one word late: group marker misalignment");
+    sb.restart_group(1, -1, 0);
+    sb.pause_words[5] = 1;
+    wait_flow(HOST, 4000);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0200_0000, 32'h0, "after lane 5 moved by one word");
+    sb.traffic(1, 1, 30, 0);
+
+    // A burst of fast tx_clk0 cycles empties the FIFO: the underrun sends
+    // idle words on lane 0 alone and refills to the prefill mark, so no word
+    // is lost
+    sb.note("tx_clk0 at 0.5 ns for 20 cycles: transmit FIFO underrun");
+    sb.tx_skip(0);
+    sb.slot_on[0] = 1'b0;
+    tx_fast[0]    = 1'b1;
+    #(20 * 0.5);
+    tx_fast[0]    = 1'b0;
+    wait_flow(1, 3000);
+    cycles(200);
+    sb.slot_restart(0);
+    sb.slot_on[0] = 1'b1;
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0001_0000, 32'h0, "after the transmit FIFO underrun on lane 0");
+    sb.traffic(1, 1, 30, 0);
+
+    // A held tx_clk0 fills the FIFO: writes are dropped, and the lane's
+    // transmit reset then brings its fill back in line with the group
+    sb.note("tx_clk0 held for 30 cycles: transmit FIFO overflow");
+    sb.tx_skip(0);
+    sb.tx_lenient[0] = 1'b1;
+    tx_stop[0]       = 1'b1;
+    #(30.0 * lane_ns);
+    tx_stop[0]       = 1'b0;
+    cycles(200);
+    tx_rst_n[0]      = 1'b0;
+    #(20.3);
+    tx_rst_n[0]      = 1'b1;
+    sb.tx_lenient[0] = 1'b0;
+    sb.tx_skip(0);
+    wait_flow(1, 3000);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0001_0000, 32'h0, "after the transmit FIFO overflow on lane 0");
+    sb.traffic(1, 1, 30, 0);
+
+    scan_shift();
+    final_flow();
+  endtask
+
+  task automatic scan_shift();
+    sb.note("scan shift, then every reset");
+    sb.checking = 1'b0;
+    test_mode   = 1'b1;
+    @(negedge scan_clk);
+    scan_en = 1'b1;
+    repeat (24) begin
+      @(negedge scan_clk);
+      for (int c = 0; c < SCAN_CHAINS; c++)
+        scan_in[c] = 1'($urandom_range(1));
+    end
+    @(negedge scan_clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+    @(negedge scan_clk);
+    test_mode  = 1'b0;
+    core_rst_n = 1'b0;
+    for (int n = 0; n < LANES; n++) begin
+      rx_rst_n[n] = 1'b0;
+      tx_rst_n[n] = 1'b0;
+      sb.logs[n].forget();
+    end
+    cycles(4);
+    sb.core_reset();
+    sb.forget_requests();
+    power_up();
+    sb.checking = 1'b1;
+    wait_flow(ALL, 6000);
+    sb.lock_all();
+    check_registers(32'h3_FFFF, AFTER_CORE_RESET);
+  endtask
+
+  // Largest stated skew in the FEC path, codec ready-low and output gaps
+  task automatic run_skew_fec();
+    int restarts;
+    int longest;
+    int failed_at;
+    bit lost;
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 30, 0);
+    sb.codec_setup(10, 1, 0, 0);
+    bring_up();
+    switch_to_fec(2'b11);
+    sb.traffic(1, 1, 0, 0);
+    cycles(300);
+
+    // ready low for 1 cycle, the round trip, and the stated longest stall
+    for (int d = 0; d < 2; d++) begin
+      sb.codec_hold[d] = 1;
+      cycles(150);
+      sb.codec_hold[d] = 6;
+      cycles(150);
+      sb.codec_hold[d] = 12;
+      cycles(250);
+    end
+
+    // long run with codec output bursts, long gaps and short ready drops
+    sb.codec_setup(10, 12, 40, 2);
+    cycles(9000);
+    sb.codec_setup(10, 1, 0, 0);
+    cycles(200);
+
+    // longest ready-low absorbed on h2c: the first length that loses words
+    sb.fec_lenient[0] = 1'b1;
+    sb.lenient_group(1, 1'b1);
+    longest   = 0;
+    failed_at = 0;
+    for (int length = 8; length <= 40 && failed_at == 0; length++) begin
+      lost = 1'b0;
+      for (int trial = 0; trial < 3 && !lost; trial++) begin
+        cycles(120 + 17 * trial);
+        restarts            = sb.fec_restarts[0];
+        sb.codec_hold[0]    = length;
+        cycles(length + 260);
+        lost = sb.fec_restarts[0] != restarts || sb.fec_mode[0] != 0;
+      end
+      if (lost)
+        failed_at = length;
+      else
+        longest = length;
+    end
+    sb.note($sformatf("codec ready-low: %0d cycles absorbed, %0d cycles lose words", longest, failed_at));
+    $display("FIGURE codec_stall_cycles %0d", longest);
+    if (longest < 12)
+      sb.fail($sformatf("a codec ready-low of %0d cycles loses words; 12 cycles are stated as absorbed", longest + 1));
+
+    // far longer: overflow, and a restart at the next marker
+    restarts         = sb.fec_restarts[0];
+    sb.codec_hold[0] = (failed_at > 0 ? failed_at : 40) + 20;
+    cycles(500);
+    if (sb.fec_restarts[0] == restarts)
+      sb.fail("a codec ready-low past the deskew margin lost no word; the group should restart at the next marker");
+    sb.fec_lenient[0] = 1'b0;
+    sb.lenient_group(1, 1'b0);
+    cycles(200);
+    final_flow();
+  endtask
+
+  // Largest stated skew in the transparent path, then beyond it
+  task automatic run_skew_transparent();
+    int restarts;
+    int placed;
+    int skew;
+    int held;
+    bit steady;
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 30, 0);
+    bring_up();
+    cycles(9500);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0, 32'h0, "at the largest stated skew");
+    sb.traffic(1, 1, 30, 0);
+
+    // lane 3 one word later per step, until the group no longer holds
+    sb.lenient_group(1, 1'b1);
+    held   = DESKEW_DEPTH;
+    steady = 1'b1;
+    skew   = DESKEW_DEPTH;
+    while (steady && skew < DESKEW_ENTRIES + 4) begin
+      skew++;
+      sb.pause_words[3] = 1;
+      cycles(400);
+      restarts = sb.tx_restarts[4];
+      placed   = sb.tx_matched[4];
+      cycles(250);
+      steady = sb.tx_restarts[4] == restarts && sb.tx_matched[4] - placed >= 120 && sb.tx_mode[4] == 0;
+      sb.note($sformatf("skew %0d words: %s", skew, steady ? "held" : "not held"));
+      if (steady)
+        held = skew;
+    end
+    $display("FIGURE deskew_skew_words %0d", held);
+    if (steady)
+      sb.fail($sformatf("a skew of %0d words is held by a deskew FIFO of %0d entries", skew, DESKEW_ENTRIES));
+
+    sb.skip_words[3] = skew - DESKEW_DEPTH;
+    cycles(500);
+    sb.lenient_group(1, 1'b0);
+    wait_flow(CABLE, 4000);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0000_0100, 32'h0100_0E00, "after the skew beyond DESKEW_DEPTH");
+    sb.traffic(1, 1, 30, 0);
+    final_flow();
+  endtask
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+  initial begin : main
+    sb         = new();
+    core_rst_n = 1'b0;
+    test_mode  = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    for (int n = 0; n < LANES; n++) begin
+      rx_rst_n[n] = 1'b0;
+      tx_rst_n[n] = 1'b0;
+      rx_stop[n]  = 1'b0;
+      tx_stop[n]  = 1'b0;
+      tx_fast[n]  = 1'b0;
+    end
+    for (int d = 0; d < 2; d++) begin
+      fec_in_valid[d]  = 1'b0;
+      fec_in_data[d]   = '0;
+      fec_out_ready[d] = 1'b1;
+    end
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("trace=%h", sb.trace))
+      sb.trace = 0;
+    if (!$value$plusargs("period_ns=%f", core_ns))
+      core_ns = 0.8888;
+    lane_ns     = test == "switch_hdr" ? HDR_NS : NDR_NS;
+    watchdog_ns = 60000.0;
+    core_high   = high_part(core_ns);
+    core_low    = low_part(core_ns);
+    lane_high   = high_part(lane_ns);
+    lane_low    = low_part(lane_ns);
+    core_phase  = $urandom_range(999) * core_ns / 1000.0;
+    sb.note($sformatf("%s: core_clk %0.4f ns, lane clocks %0.4f ns", test, core_ns, lane_ns));
+    sb.setup_lanes(test == "skew_fec" || test == "skew_transparent", lane_ns);
+    #(0.05);
+    -> clocks_go;
+
+    case (test)
+      "workload":         run_workload(1'b0);
+      "workload_fec":     run_workload(1'b1);
+      "training":         run_training();
+      "config":           run_config();
+      "switch_ndr":       run_switch(1'b0);
+      "switch_hdr":       run_switch(1'b1);
+      "resets":           run_resets();
+      "errors":           run_errors();
+      "skew_fec":         run_skew_fec();
+      "skew_transparent": run_skew_transparent();
+      default:            sb.fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
