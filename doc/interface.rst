@@ -210,7 +210,7 @@ Address   Name             Access Reset        Content
 0x02      ``SUP_SPEED``    RW     0x03         bits 7:0, speed capabilities supported
 0x03      ``SUP_WIDTH``    RW     0x05         bits 7:0, width capabilities supported
 0x04      ``LANE_STATUS``  RO     0            bits 7:0 rx ready per lane, 15:8 tx ready, 16 host group released, 17 cable group released
-0x05      ``ERRORS``       W1C    0            sticky: 7:0 lock lost, 15:8 deskew overflow or underflow, 23:16 transmit FIFO error, 25:24 group marker misalignment (host, cable)
+0x05      ``ERRORS``       W1C    0            sticky: 7:0 lock lost, 15:8 deskew overflow or underflow, 23:16 transmit FIFO error, 25:24 group fault (host, cable): markers misaligned, or skew beyond ``DESKEW_DEPTH``
 0x06      ``CFG_DROPS``    RO     0            bits 15:0, requests dropped while busy, saturating
 0x07      ``CODEC_WORDS``  RO     0            bits 7:0 words inside the h2c codec, 15:8 inside the c2h codec
 0x08+N    ``LANE_N``       RO     0            lane N: 2:0 training state, 15:8 log write pointer, 16 log has wrapped

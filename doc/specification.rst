@@ -140,7 +140,14 @@ ready keeps its FIFO empty, released or not.
 lanes report ``sts_marker`` and ``sts_rx_ready``. The release is cancelled
 when any lane of the group reports an error (bits 0 or 1), drops
 ``sts_rx_ready``, or when ``relay_path`` sees an AM in some but not all
-four words of one advance. After a cancel the release stays low for at
+four words of one advance. While a group gathers its markers, a lane that
+holds more than ``DESKEW_DEPTH`` + 1 words shows a skew beyond the stated
+one; the release is then cancelled and the group fault is reported. The extra
+word is the phase of the clock crossings: each lane's words reach core_clk up
+to one cycle apart from its neighbour's, so a skew of ``DESKEW_DEPTH`` words
+is always absorbed, ``DESKEW_DEPTH`` + 2 is always reported, and one word
+beyond the skew is reported or absorbed depending on the lanes' clock phases.
+After a cancel the release stays low for at
 least 8 cycles, so that the lanes flush and their stale ``sts_marker`` is
 not taken again, and the group then waits for all four lanes to hold a new
 marker. A misaligned group therefore realigns at the next marker. The

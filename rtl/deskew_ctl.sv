@@ -24,7 +24,10 @@ module deskew_ctl
 
   // Broadcast to the lanes, no register on the way
   output logic [1:0]                  group_release,
-  output logic [1:0]                  group_advance
+  output logic [1:0]                  group_advance,
+
+  // Skew beyond DESKEW_DEPTH words while the group gathers its markers
+  output logic [1:0]                  skew_error
 );
 
   // Advances issued and not yet counted downstream, from the edge at which an
@@ -45,6 +48,8 @@ module deskew_ctl
     logic [3:0]            hold_count;
     logic                  trouble;
     logic                  all_marked;
+    logic                  some_marked;
+    logic                  too_skewed;
     logic                  held_enough;
     logic                  credit;
     logic                  advance_next;
@@ -64,13 +69,33 @@ module deskew_ctl
     // ------------------------------------------------------------------------
     // Any error restarts the hold-off, released or not, so that a lane that
     // has just emptied its FIFO is not taken with a stale marker.
+    // While the markers gather, a lane holding more than DESKEW_DEPTH + 1
+    // words is beyond the stated skew. The extra word is the phase of the
+    // lanes' clock crossings: a lane's words reach core_clk up to one cycle
+    // apart from its neighbour's, so one word beyond the skew may pass.
     always_comb begin
-      trouble    = misaligned[g];
-      all_marked = 1'b1;
+      all_marked  = 1'b1;
+      some_marked = 1'b0;
+      too_skewed  = 1'b0;
       for (int k = 0; k < 4; k++) begin
-        trouble    = trouble || (|lane_errors[4 * g + k]) || !rx_ready[4 * g + k];
-        all_marked = all_marked && marker[4 * g + k] && rx_ready[4 * g + k];
+        all_marked  = all_marked && marker[4 * g + k] && rx_ready[4 * g + k];
+        some_marked = some_marked || marker[4 * g + k];
+        too_skewed  = too_skewed || (held[4 * g + k] > 5'(DESKEW_DEPTH + 1));
       end
+      too_skewed = too_skewed && some_marked && !all_marked && !group_release[g];
+    end
+
+    always_comb begin
+      trouble = misaligned[g] || too_skewed;
+      for (int k = 0; k < 4; k++)
+        trouble = trouble || (|lane_errors[4 * g + k]) || !rx_ready[4 * g + k];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        skew_error[g] <= 1'b0;
+      else
+        skew_error[g] <= too_skewed;
     end
 
     always_ff @(posedge clk) begin

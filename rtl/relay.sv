@@ -127,6 +127,8 @@ module relay
   logic [1:0][2:0]                     fec_free;
   logic [1:0][7:0]                     codec_words;
   logic [1:0]                          misaligned;
+  logic [1:0]                          skew_error;
+  logic [1:0]                          group_fault;
 
   // Configuration
   logic                                cfg_request_valid;
@@ -229,8 +231,11 @@ module relay
     .misaligned    (misaligned),
     .free_entries  (fec_free),
     .group_release (group_release),
-    .group_advance (group_advance)
+    .group_advance (group_advance),
+    .skew_error    (skew_error)
   );
+
+  assign group_fault = misaligned | skew_error;
 
   // --------------------------------------------------------------------------
   // Routes and FEC ports
@@ -329,7 +334,7 @@ module relay
     .tx_ready       (tx_ready_q),
     .released       (group_release),
     .lane_errors    (errors_q),
-    .misaligned     (misaligned),
+    .misaligned     (group_fault),
     .lane_state     (state_q),
     .codec_words    (codec_words),
     .log_pointer    (log_pointer),
