@@ -46,7 +46,7 @@ with the clocks running, four cycles of the HDR lane clock.
 The relay relies on the following from the PHYs and link partners:
 
 * every lane of a group carries an alignment marker at the same word index,
-  every 37 to 64 words, so that skew of up to ``DESKEW_DEPTH`` words is
+  every 41 to 64 words, so that skew of up to ``DESKEW_DEPTH`` words is
   removed;
 * configuration requests arrive on host lane 0 only while that lane is
   active, one at a time, and the cable side sends idle words on lane 4 for

@@ -167,7 +167,7 @@ check                  127:120   CRC-8 of bytes 4 to 14 (``ts_crc`` in ``relay_p
 The CRC-8 has polynomial x^8 + x^2 + x + 1 and initial value 0, and runs over
 bytes 4 to 14, byte 4 first and each byte from its most significant bit.
 An AM carries only sync and kind. The far end sends an AM on all four lanes
-of a group at the same word index, every 37 to 64 words.
+of a group at the same word index, every 41 to 64 words.
 
 5. Configuration packets
 ========================

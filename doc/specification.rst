@@ -152,7 +152,7 @@ least 8 cycles, so that the lanes flush and their stale ``sts_marker`` is
 not taken again, and the group then waits for all four lanes to hold a new
 marker. A misaligned group therefore realigns at the next marker. The
 markers of a group must be more than ``DESKEW_ENTRIES`` + ``DESKEW_DEPTH``
-words apart (37 at the chosen depth), or a lane that relocks could take the
+words apart (41 at the chosen depth), or a lane that relocks could take the
 next marker and be released one marker period out of step.
 
 While a group is released, ``deskew_ctl`` raises ``ctl_advance`` in a cycle
@@ -364,20 +364,23 @@ mesh.
 -----------
 
 A word at NDR lasts 1.2047 ns, so ``DESKEW_DEPTH`` words absorb
-``DESKEW_DEPTH`` x 1.2047 ns of lane-to-lane skew: 14.5 ns at the chosen
-depth of 12. The physical FIFO holds more, because the earliest lane must
+``DESKEW_DEPTH`` x 1.2047 ns of lane-to-lane skew: 16.9 ns at the chosen
+depth of 14. The depth may lie between 8 and 14. The first synthesis of the
+lane at a depth of 12 gave 21,619 cells against the planned 28,000, so the
+depth is set to the top of its range, which brings the lane nearest the
+plan (section 13.4). The physical FIFO holds more, because the earliest lane must
 also keep the words that arrive while the release and advance loop runs:
 
 ================================================== ======== ==========================
 Term                                               Words    Reason
 ================================================== ======== ==========================
-skew                                               12       ``DESKEW_DEPTH``
+skew                                               14       ``DESKEW_DEPTH``
 marker word and advance threshold                  2        first entry, one word held
 arrivals during the release loop (4 cycles)        3        0.74 words a cycle
 arrivals during the advance loop (4 cycles)        3        0.74 words a cycle
 pointer jitter                                     1
 codec pause                                        3        section 13.2
-total ``DESKEW_ENTRIES``                           24
+total ``DESKEW_ENTRIES``                           26
 ================================================== ======== ==========================
 
 13.2 Codec ready-low
@@ -409,6 +412,34 @@ Mark               Words  Use
 The low mark leaves about 5 words at the transmit side, the 6 or 7 cycles
 that an inserted word takes to arrive. The ready mark leaves 3 entries for
 the words already on their way when ready falls.
+
+13.4 Cell counts
+----------------
+
+The lane was counted at its first synthesis (runs table, run ``L1``), with
+``DESKEW_DEPTH`` at 12, before scan, buffering for placement and the clock
+tree. The counts per unit are listed below.
+
+================= ======== ======== =======================================
+Unit              Planned  Counted  Reason for the difference
+================= ======== ======== =======================================
+``rx_capture``    300      256
+``os_aligner``    7,000    6,282
+``rx_fifo``       3,000    2,325
+``ts_parser``     5,000    1,271    the check field is one XOR tree a bit
+``deskew_fifo``   6,000    6,533
+``lane_ctl``      800      125      registers only
+``tx_fifo``       5,000    4,336
+``tx_drive``      300      403
+wrappers          \-       88
+lane              27,000   21,619
+================= ======== ======== =======================================
+
+The lane is 6,381 cells (23%) under the planned 28,000, mostly because the
+parser and the control registers need far less logic than planned. Raising
+``DESKEW_DEPTH`` from 12 to 14 adds two entries of 130 bits, about 560
+cells, and is the nearest the range allows. No logic is added to reach a
+size.
 
 14. Timing budgets
 ==================

@@ -13,7 +13,7 @@ package relay_pkg;
 
   // Deskew: DESKEW_DEPTH words of skew, plus the release and advance loop
   // (threshold, arrivals during the loop, pointer jitter) and a codec pause.
-  localparam int DESKEW_DEPTH     = 12;
+  localparam int DESKEW_DEPTH     = 14;
   localparam int DESKEW_LOOP      = 9;
   localparam int DESKEW_PAUSE     = 3;
   localparam int DESKEW_ENTRIES   = DESKEW_DEPTH + DESKEW_LOOP + DESKEW_PAUSE;
