@@ -188,7 +188,8 @@ cycle, and never inside codec output:
 
 * Insertion: in a cycle with no word for a transmit group from its source,
   while the smallest ``sts_tx_level`` of the group is below ``TX_LOW_MARK``
-  (8) and every lane of the group reports ``sts_tx_ready``, ``IDLE_WORD`` is
+  (11), every lane's is below ``TX_READY_MARK`` and every lane of the group
+  reports ``sts_tx_ready``, ``IDLE_WORD`` is
   written to all four lanes. This fills the FIFOs at start-up and across a
   change of path.
 * Deletion: in the transparent path, when all four words of one advance are
@@ -404,13 +405,15 @@ core side reads about 10.5, and the marks sit around that.
 Mark               Words  Use
 ================== ====== ================================================
 ``TX_PREFILL``     8      reading starts at half full (transmit side)
-``TX_LOW_MARK``    8      ``relay_path`` inserts idle words below it
+``TX_LOW_MARK``    11     ``relay_path`` inserts idle words below it
 ``TX_READY_MARK``  13     codec input ready is 0 at or above it
 ``TX_HIGH_MARK``   14     ``relay_path`` deletes idle words above it
 ================== ====== ================================================
 
-The low mark leaves about 5 words at the transmit side, the 6 or 7 cycles
-that an inserted word takes to arrive. The ready mark leaves 3 entries for
+Both marks count the group's writes that ``sts_tx_level`` does not show yet
+(4 cycles). The low mark leaves about 8 words at the transmit side, which
+covers the 7 or 8 cycles from a level report to an inserted word's arrival,
+during which about 6 words leave. The ready mark leaves 3 entries for
 the words already on their way when ready falls.
 
 13.4 Cell counts

@@ -50,6 +50,8 @@ module deskew_ctl
     logic                  all_marked;
     logic                  some_marked;
     logic                  too_skewed;
+    logic [4:0]            most_held;
+    logic [4:0]            least_held;
     logic                  held_enough;
     logic                  credit;
     logic                  advance_next;
@@ -69,20 +71,27 @@ module deskew_ctl
     // ------------------------------------------------------------------------
     // Any error restarts the hold-off, released or not, so that a lane that
     // has just emptied its FIFO is not taken with a stale marker.
-    // While the markers gather, a lane holding more than DESKEW_DEPTH + 1
-    // words is beyond the stated skew. The extra word is the phase of the
-    // lanes' clock crossings: a lane's words reach core_clk up to one cycle
-    // apart from its neighbour's, so one word beyond the skew may pass.
+    // Until the release, the spread of the words held is the skew: a lane
+    // still hunting holds none. A spread of more than DESKEW_DEPTH + 1 words
+    // is beyond the stated skew. The extra word is the phase of the lanes'
+    // clock crossings: a lane's words reach core_clk up to one cycle apart
+    // from its neighbour's, so one word beyond the skew may pass. The check
+    // also holds once every marker is in, because a cancel before the release
+    // does not empty the FIFOs.
     always_comb begin
       all_marked  = 1'b1;
       some_marked = 1'b0;
-      too_skewed  = 1'b0;
+      most_held   = '0;
+      least_held  = '1;
       for (int k = 0; k < 4; k++) begin
         all_marked  = all_marked && marker[4 * g + k] && rx_ready[4 * g + k];
         some_marked = some_marked || marker[4 * g + k];
-        too_skewed  = too_skewed || (held[4 * g + k] > 5'(DESKEW_DEPTH + 1));
+        if (held[4 * g + k] > most_held)
+          most_held = held[4 * g + k];
+        if (held[4 * g + k] < least_held)
+          least_held = held[4 * g + k];
       end
-      too_skewed = too_skewed && some_marked && !all_marked && !group_release[g];
+      too_skewed = some_marked && !group_release[g] && (most_held - least_held > 5'(DESKEW_DEPTH + 1));
     end
 
     always_comb begin

@@ -702,8 +702,10 @@ module relay
       settle_count <= settle_count + 4'd1;
   end
 
+  // The lanes take the core reset two edges after the top, so the check
+  // stops as soon as the reset pin falls.
   always @(posedge clk) begin
-    if (settle_count == 4'hF) begin
+    if (settle_count == 4'hF && core_rst_n) begin
       for (int n = 0; n < LANES; n++)
         assert ({sts_path[n], sts_speed[n]} == applied_delayed);
       assert ({applied_path, applied_speed} == switch_delayed2);

@@ -162,6 +162,7 @@ module relay_path
     logic [WRITE_LAG-1:0] recent;
     logic [2:0]           unseen;
     logic                 low;
+    logic                 room;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -174,13 +175,18 @@ module relay_path
       unseen = '0;
       for (int i = 0; i < WRITE_LAG; i++)
         unseen = unseen + 3'(recent[i]);
-      low = 1'b0;
-      for (int k = 0; k < 4; k++)
-        low = low || (tx_level[4 * h + k] + 5'(unseen) < 5'(TX_LOW_MARK));
+      low  = 1'b0;
+      room = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        low  = low || (tx_level[4 * h + k] + 5'(unseen) < 5'(TX_LOW_MARK));
+        room = room && (tx_level[4 * h + k] + 5'(unseen) < 5'(TX_READY_MARK));
+      end
     end
 
     assign from_codec[h] = applied_path && fec_word_valid[1 - h];
-    assign insert[h]     = !(forward[1 - h] || from_codec[h]) && low && group_ready[h];
+    // A lane that lags its group, after its own reset, must not overfill the
+    // other three: insertion also needs room below the ready mark in all four.
+    assign insert[h]     = !(forward[1 - h] || from_codec[h]) && low && room && group_ready[h];
   end
 
   // The response takes the place of an idle word from lane 4 to lane 0. The

@@ -22,7 +22,7 @@ package relay_pkg;
   localparam int RX_FIFO_ENTRIES  = 8;
   localparam int TX_FIFO_ENTRIES  = 16;
   localparam int TX_PREFILL       = 8;
-  localparam int TX_LOW_MARK      = 8;
+  localparam int TX_LOW_MARK      = 11;
   localparam int TX_HIGH_MARK     = 14;
   localparam int TX_READY_MARK    = 13;
 

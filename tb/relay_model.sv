@@ -114,6 +114,7 @@ package relay_model;
   // Training state and exchange log of one lane
   // --------------------------------------------------------------------------
   class lane_log;
+    logic [2:0]  lane_id;
     logic [2:0]  state;
     logic [7:0]  ts_lane;
     logic [7:0]  ts_speed;
@@ -129,7 +130,8 @@ package relay_model;
     int          total;
     int          epoch;
 
-    function new();
+    function new(input int lane);
+      lane_id = 3'(lane);
       for (int a = 0; a < 256; a++) begin
         entry[a]    = '0;
         written[a]  = -1;
@@ -154,8 +156,8 @@ package relay_model;
       epoch++;
     endfunction
 
-    function void put(input logic [4:0] event_code, input longint cycle);
-      entry[pointer]    = {ts_lane, ts_eq, ts_width, ts_speed, event_code, state};
+    function void put(input logic [1:0] event_code, input longint cycle);
+      entry[pointer]    = {ts_lane, ts_eq, ts_width, ts_speed, lane_id, event_code, state};
       written[pointer]  = cycle;
       order[pointer]    = total;
       epoch_of[pointer] = epoch;
@@ -175,7 +177,7 @@ package relay_model;
     function void set_state(input logic [2:0] next, input longint cycle);
       if (next != state) begin
         state = next;
-        put(5'd1, cycle);
+        put(2'd1, cycle);
       end
     endfunction
 
@@ -195,7 +197,7 @@ package relay_model;
         ts_eq    = value[71:64];
         state    = next;
         if (moved || fields)
-          put({3'd0, fields, moved}, cycle);
+          put({fields, moved}, cycle);
       end else if (!is_os(value) && state == TRAIN_TS2) begin
         set_state(TRAIN_ACTIVE, cycle);
       end
@@ -303,6 +305,11 @@ package relay_model;
 
     // transmit checking
     int                   fec_from      [2];
+    int                   fec_until     [2];
+    int                   past_from     [2][$];
+    int                   past_until    [2][$];
+    bit                   fec_closing   [2];
+    bit                   tx_codec_jump [LANES];
     int                   tx_pos        [LANES];
     int                   tx_mode       [LANES];
     bit                   tx_lenient    [LANES];
@@ -316,6 +323,7 @@ package relay_model;
     int                   tx_reset_age  [LANES];
     logic [WORD_BITS-1:0] tx_held       [LANES][$];
     longint               tx_held_slot  [LANES][$];
+    longint               tx_held_cycle [LANES][$];
     int                   window_left   [LANES];
     int                   window_words  [LANES];
     bit                   window_now    [LANES];
@@ -325,6 +333,7 @@ package relay_model;
     bit                   slot_ref_ok   [2];
     int                   slot_ref_word [2];
     bit                   slot_on       [2];
+    int                   slot_fails    [2];
 
     // configuration
     logic [7:0]           next_tag;
@@ -347,6 +356,7 @@ package relay_model;
     int                   fec_words     [2];
     longint               fec_deadline  [2];
     logic [FEC_BITS-1:0]  fec_held      [2][$];
+    longint               fec_held_cycle[2][$];
     logic [FEC_BITS-1:0]  codec_q       [2][$];
     longint               codec_due     [2][$];
     int                   codec_latency [2];
@@ -356,6 +366,8 @@ package relay_model;
     int                   gap_left      [2];
     int                   stall_pct     [2];
     int                   codec_hold    [2];
+    bit                   codec_holdback[2];
+    int                   codec_peak    [2];
 
     function new();
       fails       = 0;
@@ -366,7 +378,7 @@ package relay_model;
       salt        = $urandom;
       regs        = new();
       for (int n = 0; n < LANES; n++) begin
-        logs[n]          = new();
+        logs[n]          = new(n);
         rx_phase[n]      = 0.0;
         tx_phase[n]      = 0.0;
         lane_index[n]    = 0;
@@ -382,6 +394,7 @@ package relay_model;
         tx_garbage[n]    = 0;
         tx_marker[n]     = 1;
         tx_jump_due[n]   = 0;
+        tx_codec_jump[n] = 0;
         tx_deadline[n]   = 0;
         tx_slot[n]       = 0;
         tx_matched[n]    = 0;
@@ -402,7 +415,12 @@ package relay_model;
         idle_lane_pct[g] = 0;
         slot_on[g]       = 1;
         slot_ref_ok[g]   = 0;
+        slot_fails[g]    = 0;
         fec_from[g]      = NEVER;
+        fec_until[g]     = NEVER;
+        fec_closing[g]   = 0;
+        codec_holdback[g] = 0;
+        codec_peak[g]    = 0;
         fec_pos[g]       = -1;
         fec_mode[g]      = RESYNC;
         fec_first[g]     = 1;
@@ -432,6 +450,12 @@ package relay_model;
     // ------------------------------------------------------------------------
     // Reporting
     // ------------------------------------------------------------------------
+    function void summary();
+      for (int g = 0; g < 2; g++)
+        if (slot_fails[g] > 3)
+          note($sformatf("transmit group %0d: %0d slot position failures in all", g, slot_fails[g]));
+    endfunction
+
     function void fail(input string text);
       fails++;
       if (fails <= 40)
@@ -575,11 +599,21 @@ package relay_model;
       return lane ^ 4;
     endfunction
 
+    // Word j of group g went to the codec
+    function bit in_fec(input int g, input int j);
+      if (j >= fec_from[g] && j < fec_until[g])
+        return 1;
+      foreach (past_from[g][i])
+        if (j >= past_from[g][i] && j < past_until[g][i])
+          return 1;
+      return 0;
+    endfunction
+
     // Word j of source lane n as its partner must send it
     function logic [WORD_BITS-1:0] expect_word(input int n, input int j);
       logic [WORD_BITS-1:0] word;
       word = src[n][j];
-      if (j < fec_from[n / 4]) begin
+      if (!in_fec(n / 4, j)) begin
         if (n == 0 && is_cfg(word))
           return IDLE_WORD;
         if (ts_good(word))
@@ -634,8 +668,12 @@ package relay_model;
       distance = ring_slot[4 * g][r] - slot_ref[4 * g];
       for (int k = 1; k < 4; k++)
         if (ring_slot[4 * g + k][r] - slot_ref[4 * g + k] != distance) begin
-          fail($sformatf("transmit group %0d: word %0d left lane %0d %0d slots after word %0d, lane %0d %0d slots",
-                         g, j, 4 * g, distance, slot_ref_word[g], 4 * g + k, ring_slot[4 * g + k][r] - slot_ref[4 * g + k]));
+          slot_fails[g]++;
+          if (slot_fails[g] <= 3)
+            fail($sformatf("transmit group %0d: word %0d left lane %0d %0d slots after word %0d, lane %0d %0d slots",
+                           g, j, 4 * g, distance, slot_ref_word[g], 4 * g + k, ring_slot[4 * g + k][r] - slot_ref[4 * g + k]));
+          else
+            fails++;
           slot_ref_ok[g] = 0;
           return;
         end
@@ -652,6 +690,13 @@ package relay_model;
     function void clear_held(input int m);
       tx_held[m].delete();
       tx_held_slot[m].delete();
+      tx_held_cycle[m].delete();
+    endfunction
+
+    function void hold_word(input int m, input logic [WORD_BITS-1:0] word);
+      tx_held[m].push_back(word);
+      tx_held_slot[m].push_back(tx_slot[m]);
+      tx_held_cycle[m].push_back(cycle);
     endfunction
 
     // Place the held words and data word s after a loss or at the start
@@ -686,22 +731,26 @@ package relay_model;
           j = tx_pos[m];
           for (int i = 0; i <= k; i++) begin
             j = next_expected(n, j);
-            went_on(m, n, j);
+            went_on(m, n, j, tx_held_cycle[m][i]);
             accept(m, j, tx_held_slot[m][i]);
           end
           k = -1;
         end
       end
-      if (k >= 0 && !tx_garbage[m])
+      if (k >= 0 && !tx_garbage[m] && !tx_lenient[m])
         fail($sformatf("lane %0d transmit: %0d words ahead of word %0d of lane %0d are not in its stream (last %h)",
                        m, k + 1, s, n, tx_held[m][k]));
       continued = first == next_expected(n, tx_pos[m]);
       if (continued)
-        went_on(m, n, first);
+        went_on(m, n, first, rest < tx_held[m].size() ? tx_held_cycle[m][rest] : cycle);
       else begin
-        if (tx_marker[m] && !(first % AM_EVERY == 0 && is_am(src[n][first])))
+        if (tx_marker[m] && !tx_lenient[m] && !(first % AM_EVERY == 0 && is_am(src[n][first])))
           fail($sformatf("lane %0d transmit: stream of lane %0d resumed at word %0d (after %0d), not at a marker",
                          m, n, first, tx_pos[m]));
+        if (tx_codec_jump[m] && first - tx_pos[m] - 1 > codec_peak[1 - m / 4] + FEC_OUT_ENTRIES)
+          fail($sformatf("lane %0d transmit: %0d words lost at the change to the transparent path, more than CODEC_WORDS + FEC_OUT_ENTRIES (%0d + %0d)",
+                         m, first - tx_pos[m] - 1, codec_peak[1 - m / 4], FEC_OUT_ENTRIES));
+        tx_codec_jump[m] = 0;
         tx_restarts[m]++;
         tx_jump_due[m] = 0;
         tx_garbage[m]  = 0;
@@ -724,8 +773,8 @@ package relay_model;
     endfunction
 
     // Words that continue the stream where a restart at a marker is due
-    function void went_on(input int m, input int n, input int j);
-      if (tx_jump_due[m] && tx_deadline[m] != 0 && cycle > tx_deadline[m]) begin
+    function void went_on(input int m, input int n, input int j, input longint sent);
+      if (tx_jump_due[m] && tx_deadline[m] != 0 && sent > tx_deadline[m]) begin
         fail($sformatf("lane %0d transmit: stream of lane %0d went on at word %0d; the release was due to be cancelled and regained at a marker",
                        m, n, j));
         tx_jump_due[m] = 0;
@@ -745,13 +794,12 @@ package relay_model;
         if ((tx_lenient[m] || tx_jump_due[m]) && is_am(word)) begin
           tx_mode[m] = RESYNC;
           clear_held(m);
-          tx_held[m].push_back(word);
-          tx_held_slot[m].push_back(tx_slot[m]);
+          hold_word(m, word);
           return;
         end
         j = next_expected(n, tx_pos[m]);
         if (j < src[n].size() && expect_word(n, j) == word) begin
-          went_on(m, n, j);
+          went_on(m, n, j, cycle);
           accept(m, j, tx_slot[m]);
           return;
         end
@@ -769,14 +817,13 @@ package relay_model;
           && src[n][index] == word && index > tx_pos[m])
         resync_at(m, n, index);
       else if (is_os(word) || is_cfg(word)) begin
-        tx_held[m].push_back(word);
-        tx_held_slot[m].push_back(tx_slot[m]);
+        hold_word(m, word);
         if (tx_held[m].size() > 400) begin
           fail($sformatf("lane %0d transmit: no data word of lane %0d in 400 words", m, n));
           clear_held(m);
         end
       end else begin
-        if (!tx_garbage[m])
+        if (!tx_garbage[m] && !tx_lenient[m])
           fail($sformatf("lane %0d transmit: word %h is not from lane %0d (last placed word %0d)", m, word, n, tx_pos[m]));
         clear_held(m);
       end
@@ -785,7 +832,7 @@ package relay_model;
     function void take_response(input logic [WORD_BITS-1:0] word);
       if (!outstanding[word[31:24]])
         fail($sformatf("lane 0 transmit: response %h answers no open request", word));
-      else if (fec_from[1] != NEVER && tx_pos[0] >= fec_from[1])
+      else if (fec_from[1] != NEVER && fec_until[1] == NEVER && !fec_closing[1] && tx_pos[0] >= fec_from[1])
         fail($sformatf("lane 0 transmit: response %h sent inside the FEC stream", word));
       resp_q.push_back(word);
     endfunction
@@ -848,13 +895,11 @@ package relay_model;
       slot_restart(m / 4);
     endfunction
 
-    // Any number of restarts at a marker; slot positions go unchecked
+    // While a group is made to fail on purpose its transmit lanes take any
+    // loss or stray word; slot positions go unchecked
     function void lenient_group(input int g, input bit on);
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 4; k++)
         tx_lenient[4 * g + k] = on;
-        if (on)
-          tx_marker[4 * g + k] = 1;
-      end
       slot_restart(g);
       slot_on[g] = !on;
     endfunction
@@ -874,14 +919,16 @@ package relay_model;
         clear_held(m);
       end
       for (int g = 0; g < 2; g++) begin
-        fec_from[g]     = NEVER;
+        if (fec_until[g] == NEVER)
+          fec_until[g] = src[4 * g].size();
+        fec_closing[g]  = 0;
         fec_allowed[g]  = 0;
         fec_first[g]    = 1;
         fec_mode[g]     = RESYNC;
         fec_lenient[g]  = 0;
         fec_jump_due[g] = 0;
         fec_deadline[g] = 0;
-        fec_held[g].delete();
+        fec_clear(g);
         slot_restart(g);
         slot_on[g] = 0;
       end
@@ -914,12 +961,43 @@ package relay_model;
       return d == 0 ? "h2c" : "c2h";
     endfunction
 
+    function void fec_clear(input int d);
+      fec_held[d].delete();
+      fec_held_cycle[d].delete();
+    endfunction
+
+    // Change to the transparent path: every transmit lane loses the words
+    // inside the codec and its output buffer, once
+    function void fec_return();
+      for (int m = 0; m < LANES; m++) begin
+        tx_jump_due[m]   = 1;
+        tx_codec_jump[m] = 1;
+        tx_marker[m]     = 0;
+        tx_garbage[m]    = 0;
+        tx_deadline[m]   = 0;
+      end
+      for (int g = 0; g < 2; g++) begin
+        fec_closing[g] = 1;
+        slot_on[g]     = 0;
+        codec_peak[g]  = codec_q[g].size();
+      end
+    endfunction
+
+    // After the response: no FEC word may follow
+    function void fec_close();
+      for (int g = 0; g < 2; g++) begin
+        fec_until[g]   = fec_pos[g] + 1;
+        fec_allowed[g] = 0;
+        fec_closing[g] = 0;
+      end
+    endfunction
+
     function void fec_start();
       for (int d = 0; d < 2; d++) begin
         fec_allowed[d] = 1;
         fec_first[d]   = 1;
         fec_mode[d]    = RESYNC;
-        fec_held[d].delete();
+        fec_clear(d);
       end
     endfunction
 
@@ -933,6 +1011,7 @@ package relay_model;
       bit found;
       bit marker;
       bit placed;
+      int rest;
       if (!checking)
         return;
       if (!fec_allowed[d]) begin
@@ -945,13 +1024,14 @@ package relay_model;
           marker &= is_am(word[128 * k +: 128]);
         if ((fec_lenient[d] || fec_jump_due[d]) && marker) begin
           fec_mode[d] = RESYNC;
-          fec_held[d].delete();
+          fec_clear(d);
           fec_held[d].push_back(word);
+          fec_held_cycle[d].push_back(cycle);
           return;
         end
         j = fec_pos[d] + 1;
         if (j < src[4 * d].size() && fec_expect(d, j) == word) begin
-          fec_went_on(d, j);
+          fec_went_on(d, j, cycle);
           fec_pos[d] = j;
           fec_words[d]++;
           return;
@@ -962,7 +1042,7 @@ package relay_model;
               fail($sformatf("fec_%s_out lane %0d: expected word %0d %h, got %h", fec_name(d), 4 * d + k, j,
                              j < src[4 * d].size() ? src[4 * d + k][j] : 128'bx, word[128 * k +: 128]));
         fec_mode[d] = RESYNC;
-        fec_held[d].delete();
+        fec_clear(d);
       end
 
       found = 0;
@@ -975,15 +1055,16 @@ package relay_model;
         end
       if (!found) begin
         fec_held[d].push_back(word);
+        fec_held_cycle[d].push_back(cycle);
         if (fec_held[d].size() > 400) begin
           fail($sformatf("fec_%s_out: no data word in 400 transfers", fec_name(d)));
-          fec_held[d].delete();
+          fec_clear(d);
         end
         return;
       end
       if (fec_expect(d, s) != word) begin
         fail($sformatf("fec_%s_out: transfer %h does not hold word %0d of all four lanes", fec_name(d), word, s));
-        fec_held[d].delete();
+        fec_clear(d);
         return;
       end
       first = s;
@@ -993,6 +1074,7 @@ package relay_model;
         first--;
         k--;
       end
+      rest = k + 1;
       if (k >= 0 && !fec_first[d]) begin
         placed = 1;
         for (int i = 0; i <= k; i++)
@@ -1000,7 +1082,7 @@ package relay_model;
             placed = 0;
         if (placed) begin
           for (int i = 0; i <= k; i++)
-            fec_went_on(d, fec_pos[d] + 1 + i);
+            fec_went_on(d, fec_pos[d] + 1 + i, fec_held_cycle[d][i]);
           fec_pos[d]   += k + 1;
           fec_words[d] += k + 1;
           k = -1;
@@ -1009,11 +1091,16 @@ package relay_model;
       if (k >= 0 && !fec_lenient[d])
         fail($sformatf("fec_%s_out: %0d transfers ahead of word %0d are not in the stream", fec_name(d), k + 1, s));
       if (fec_first[d]) begin
+        if (fec_from[d] != NEVER) begin
+          past_from[d].push_back(fec_from[d]);
+          past_until[d].push_back(fec_until[d]);
+        end
         fec_first[d] = 0;
         fec_from[d]  = first;
+        fec_until[d] = NEVER;
         note($sformatf("fec_%s_out starts at word %0d", fec_name(d), first));
       end else if (first == fec_pos[d] + 1)
-        fec_went_on(d, first);
+        fec_went_on(d, first, rest < fec_held_cycle[d].size() ? fec_held_cycle[d][rest] : cycle);
       else begin
         marker = first % AM_EVERY == 0;
         for (k = 0; k < 4; k++)
@@ -1030,11 +1117,11 @@ package relay_model;
       fec_words[d] += s - first + 1;
       fec_pos[d]    = s;
       fec_mode[d]   = TRACK;
-      fec_held[d].delete();
+      fec_clear(d);
     endfunction
 
-    function void fec_went_on(input int d, input int j);
-      if (fec_jump_due[d] && fec_deadline[d] != 0 && cycle > fec_deadline[d]) begin
+    function void fec_went_on(input int d, input int j, input longint sent);
+      if (fec_jump_due[d] && fec_deadline[d] != 0 && sent > fec_deadline[d]) begin
         fail($sformatf("fec_%s_out: stream went on at word %0d; the release was due to be cancelled", fec_name(d), j));
         fec_jump_due[d] = 0;
         fec_deadline[d] = 0;
@@ -1062,6 +1149,8 @@ package relay_model;
       fec_word(d, word);
       codec_q[d].push_back(word);
       codec_due[d].push_back(cycle + codec_latency[d]);
+      if (codec_q[d].size() > codec_peak[d])
+        codec_peak[d] = codec_q[d].size();
     endfunction
 
     // Valid for the next cycle; a word once offered stays until taken
@@ -1077,6 +1166,8 @@ package relay_model;
         word = codec_q[d][0];
         return 1;
       end
+      if (codec_holdback[d])
+        return 0;
       if (gap_left[d] > 0) begin
         gap_left[d]--;
         return 0;
@@ -1084,11 +1175,13 @@ package relay_model;
       if (codec_q[d].size() == 0 || codec_due[d][0] > cycle)
         return 0;
       word = codec_q[d][0];
+      // Gaps are skipped while the codec is behind, so that its output keeps
+      // the rate of its input on average, as a real codec's does
       if (burst_left[d] > 0)
         burst_left[d]--;
       else begin
         burst_left[d] = $urandom_range(burst_max[d], 1);
-        gap_left[d]   = $urandom_range(gap_max[d], 0);
+        gap_left[d]   = codec_q[d].size() > 24 ? 0 : $urandom_range(gap_max[d], 0);
       end
       return 1;
     endfunction
@@ -1220,7 +1313,10 @@ package relay_model;
       longint               stamp;
       longint               previous;
       int                   address;
+      int                   wrong;
+      string                first_wrong;
       logic [WORD_BITS-1:0] word;
+      wrong = 0;
       for (int i = 0; i < got_q.size(); i++) begin
         address = (start + i) % 256;
         word    = got_q[i];
@@ -1229,9 +1325,11 @@ package relay_model;
           fail($sformatf("log read of lane %0d: response %0d is %h, expected index %02h", lane, i, word, address));
         if (logs[lane].known[address]) begin
           stamp = longint'(word[95:72]);
-          if (word[71:32] != logs[lane].entry[address])
-            fail($sformatf("log of lane %0d, entry %02h: %h, expected %h", lane, address, word[71:32],
-                           logs[lane].entry[address]));
+          if (word[71:32] != logs[lane].entry[address]) begin
+            if (wrong == 0)
+              first_wrong = $sformatf("entry %02h is %h, expected %h", address, word[71:32], logs[lane].entry[address]);
+            wrong++;
+          end
           if (logs[lane].epoch_of[address] == logs[lane].epoch) begin
             stamp_of[logs[lane].order[address]] = stamp;
             if (stamp > cycle - reset_cycle)
@@ -1244,6 +1342,9 @@ package relay_model;
           end
         end
       end
+      if (wrong > 0)
+        fail($sformatf("log read of lane %0d: %0d of %0d entries differ from the model; %s", lane, wrong,
+                       got_q.size(), first_wrong));
       previous = -1;
       foreach (stamp_of[order]) begin
         if (stamp_of[order] <= previous)

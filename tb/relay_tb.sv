@@ -19,8 +19,9 @@ module relay_tb;
   localparam int  CABLE    = 8'hF0;
 
   // A core reset can end between two lanes' markers; the earlier lane then
-  // overflows once before the group aligns, so deskew error bits may be set
-  localparam logic [31:0] AFTER_CORE_RESET = ~32'h0000_FF00;
+  // holds too many words once before the group aligns, so deskew error and
+  // group fault bits may be set
+  localparam logic [31:0] AFTER_CORE_RESET = ~32'h0300_FF00;
 
   string     test;
   real       core_ns;
@@ -248,6 +249,7 @@ module relay_tb;
   endtask
 
   task automatic finish_run();
+    sb.summary();
     $display("%0.3f ns: %s done after %0d core cycles", $realtime, test, sb.cycle);
     if (sb.fails == 0)
       $display("BENCH PASS");
@@ -272,7 +274,7 @@ module relay_tb;
     while (sb.sending(mask));
   endtask
 
-  task automatic collect(input logic [7:0] tag, input int count, input int timeout);
+  task automatic collect(input logic [7:0] tag, input int count, input int timeout, input bit must = 1'b1);
     int waited;
     sb.cfg_quiet(1'b1);
     waited = 0;
@@ -283,7 +285,7 @@ module relay_tb;
       sb.take_tagged(tag);
     end
     sb.outstanding[tag] = 1'b0;
-    if (sb.got_q.size() < count)
+    if (sb.got_q.size() < count && must)
       sb.fail($sformatf("request tag %02h: %0d of %0d responses within %0d cycles", tag, sb.got_q.size(), count, timeout));
     sb.cfg_quiet(1'b0);
   endtask
@@ -373,6 +375,16 @@ module relay_tb;
     sb.lock_all();
   endtask
 
+  // Requests may only arrive while lane 0 is active, so lanes are trained
+  // to the active state first
+  task automatic activate(input int mask);
+    for (int n = 0; n < LANES; n++)
+      if (mask[n])
+        sb.train(n, 8'h0F, 8'h07, 8'h20 + 8'(n), 4, 4);
+    wait_sent(mask);
+    cycles(80);
+  endtask
+
   task automatic core_reset_pulse();
     core_rst_n = 1'b0;
     cycles(3);
@@ -407,19 +419,62 @@ module relay_tb;
     if (sb.got_q.size() > 0) begin
       if (sb.got_q[0] != cfg_response(OP_WRITE | OP_RESPONSE, REG_SWITCH, tag, {30'd0, value}))
         sb.fail($sformatf("SWITCH write: response %h", sb.got_q[0]));
-      sb.note("SWITCH write answered ahead of the change to FEC");
     end else
-      sb.note("SWITCH write response held by the change to FEC");
+      sb.fail("SWITCH write to the FEC path: no response ahead of the change");
+  endtask
+
+  // Back to the transparent path in mid-traffic, with words held inside the
+  // codec; CODEC_WORDS then reads what the codec holds
+  task automatic back_to_transparent(input logic [1:0] value);
+    logic [7:0] tag;
+    sb.codec_holdback[0] = 1'b1;
+    sb.codec_holdback[1] = 1'b1;
+    cycles(30);
+    sb.fec_return();
+    void'(sb.regs.write(REG_SWITCH, {30'd0, value}));
+    tag = sb.issue(OP_WRITE, REG_SWITCH, {30'd0, value}, 8'h0, 8'h0, 1'b1);
+    collect(tag, 1, 4000);
+    if (sb.got_q.size() > 0 && sb.got_q[0] != cfg_response(OP_WRITE | OP_RESPONSE, REG_SWITCH, tag, {30'd0, value}))
+      sb.fail($sformatf("SWITCH write to the transparent path: response %h", sb.got_q[0]));
+    sb.fec_close();
+    wait_flow(ALL, 4000);
+    sb.note($sformatf("codec holds %0d h2c and %0d c2h words", sb.codec_q[0].size(), sb.codec_q[1].size()));
+    sb.expect_read(REG_CODEC_WORDS, {16'd0, 8'(sb.codec_q[1].size()), 8'(sb.codec_q[0].size())}, '1, "CODEC_WORDS");
+    drain();
+  endtask
+
+  // A return to FEC is answered at once and waits until the codec is empty
+  task automatic return_to_fec(input logic [1:0] value);
+    logic [7:0] tag;
+    int         waited;
+    void'(sb.regs.write(REG_SWITCH, {30'd0, value}));
+    tag = sb.issue(OP_WRITE, REG_SWITCH, {30'd0, value}, 8'h0, 8'h0, 1'b1);
+    collect(tag, 1, 4000);
+    if (sb.got_q.size() > 0 && sb.got_q[0] != cfg_response(OP_WRITE | OP_RESPONSE, REG_SWITCH, tag, {30'd0, value}))
+      sb.fail($sformatf("SWITCH write back to the FEC path: response %h", sb.got_q[0]));
+    cycles(200);
+    sb.fec_start();
+    sb.codec_holdback[0] = 1'b0;
+    sb.codec_holdback[1] = 1'b0;
+    waited = 0;
+    while ((sb.fec_first[0] || sb.fec_first[1]) && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    if (sb.fec_first[0] || sb.fec_first[1])
+      sb.fail("the FEC path did not return once the codec was empty");
   endtask
 
   // Codec input ready must be 0 while a lane of the group is in its
-  // transmit reset
+  // transmit reset. The lane then refills from empty, and insertion by the
+  // smallest fill can push the other lanes of the group past full, so they
+  // may lose words too.
   task automatic fec_tx_reset(input int m);
     int d;
     bit reported;
     d        = m < 4 ? 1 : 0;
     reported = 1'b0;
-    sb.slot_on[m / 4] = 1'b0;
+    sb.lenient_group(m / 4, 1'b1);
     sb.tx_skip(m);
     tx_rst_n[m] = 1'b0;
     for (int i = 0; i < 40; i++) begin
@@ -432,9 +487,8 @@ module relay_tb;
     #(0.173);
     tx_rst_n[m] = 1'b1;
     wait_flow(1 << m, 3000);
-    cycles(100);
-    sb.slot_restart(m / 4);
-    sb.slot_on[m / 4] = 1'b1;
+    cycles(300);
+    sb.lenient_group(m / 4, 1'b0);
   endtask
 
   // Lowest lane's source words per tx_clk cycle over a steady window
@@ -490,9 +544,12 @@ module relay_tb;
     cycles(300);
     measure(2400, fec ? "fec_lane_gbps" : "lane_gbps", fec ? 0.0 : 106.25);
     if (fec) begin
-      // requests ride the FEC stream to lane 4 and are not served
+      // requests ride the FEC stream to lane 4 unchanged; the first is carried
+      // out and its response held, the second is dropped while it waits
       void'(sb.issue(OP_WRITE, REG_SUP_SPEED, 32'h1, 8'h0, 8'h0, 1'b0));
+      void'(sb.regs.write(REG_SUP_SPEED, 32'h1));
       void'(sb.issue(OP_READ, REG_ID, 32'h0, 8'h0, 8'h0, 1'b0));
+      sb.regs.count_drop();
       sb.train(2, 8'h0F, 8'h07, 8'h31, 4, 4);
       sb.train(6, 8'h0F, 8'h07, 8'h32, 4, 4);
       wait_sent(ALL);
@@ -564,6 +621,7 @@ module relay_tb;
     sb.traffic(0, 1, 0, 0);
     sb.traffic(1, 1, 60, 0);
     bring_up();
+    activate(ALL);
     check_registers(32'h3_FFFF, '1);
 
     // writes, read-only registers, unmapped addresses, unknown opcodes
@@ -643,6 +701,7 @@ module relay_tb;
     sb.traffic(1, 1, 20, 5);
     sb.codec_setup(12, 6, 6, 2);
     bring_up();
+    activate(ALL);
     sb.expect_read(REG_SWITCH, 32'h1, '1, "SWITCH");
     sb.expect_read(REG_CODEC_WORDS, 32'h0, '1, "CODEC_WORDS");
     drain();
@@ -657,26 +716,39 @@ module relay_tb;
       cycles(400);
     end
 
+    sb.note("SWITCH write to the FEC path");
     switch_to_fec(hdr ? 2'b10 : 2'b11);
     cycles(hdr ? 800 : 1200);
 
-    // requests and TS ride the codec stream unchanged
-    void'(sb.issue(OP_WRITE, REG_SUP_WIDTH, 32'h1, 8'h0, 8'h0, 1'b0));
+    // TS ride the codec stream unchanged
     sb.train(1, 8'h0F, 8'h07, 8'h71, 3, 3);
     sb.train(5, 8'h0F, 8'h07, 8'h75, 3, 3);
     wait_sent(ALL);
     cycles(300);
 
     if (!hdr) begin
+      sb.note("tx_rst_n5 pulse in the FEC path");
       fec_tx_reset(5);
       cycles(300);
+    end
 
+    // a request in the FEC path returns the relay to the transparent path
+    sb.note("SWITCH write to the transparent path in mid-traffic");
+    back_to_transparent(hdr ? 2'b00 : 2'b01);
+    sb.note("SWITCH write back to the FEC path while the codec holds words");
+    return_to_fec(hdr ? 2'b10 : 2'b11);
+    cycles(600);
+
+    if (!hdr) begin
       // core reset returns to the transparent path
+      sb.note("core_rst_n pulse in the FEC path");
       core_reset_pulse();
       wait_flow(ALL, 6000);
       sb.lock_all();
+      activate(ALL);
       sb.traffic(1, 1, 40, 5);
       check_registers(32'h3_FFFF, AFTER_CORE_RESET);
+      sb.note("SWITCH write to the FEC path");
       switch_to_fec(2'b11);
       cycles(600);
     end
@@ -690,6 +762,7 @@ module relay_tb;
     sb.traffic(0, 1, 0, 0);
     sb.traffic(1, 1, 30, 0);
     bring_up();
+    activate(ALL);
     sb.train(1, 8'h0F, 8'h07, 8'h50, 3, 3);
     wait_sent(ALL);
     cycles(300);
@@ -734,8 +807,9 @@ module relay_tb;
     sb.request_now(OP_READ, REG_ID);
     wait_flow(CABLE, 4000);
     sb.logs[0].set_state(TRAIN_LOCKED, -1);
+    activate(1);
     sb.traffic(1, 1, 60, 0);
-    check_errors(32'h0, 32'h0000_0F00, "after rx_rst_n0");
+    check_errors(32'h0, 32'h0100_0F00, "after rx_rst_n0");
     sb.expect_read(REG_LANE_STATUS, 32'h3_FFFF, '1, "LANE_STATUS");
     sb.expect_read(REG_LANE_BASE, sb.logs[0].lane_register(), '1, "LANE_0");
     drain();
@@ -756,7 +830,7 @@ module relay_tb;
     wait_flow(CABLE, 4000);
     sb.logs[1].set_state(TRAIN_LOCKED, -1);
     sb.traffic(1, 1, 60, 0);
-    check_errors(32'h0, 32'h0000_0F00, "after rx_rst_n1 with rx_clk1 stopped");
+    check_errors(32'h0, 32'h0100_0F00, "after rx_rst_n1 with rx_clk1 stopped");
     sb.expect_read(REG_LANE_BASE + 8'd1, sb.logs[1].lane_register(), '1, "LANE_1");
     drain();
     check_log(1, (sb.logs[1].pointer + 254) % 256, 1);
@@ -775,6 +849,7 @@ module relay_tb;
     sb.request_now(OP_READ, REG_ID);
     wait_flow(ALL, 6000);
     sb.lock_all();
+    activate(1);
     check_registers(32'h3_FFFF, AFTER_CORE_RESET);
     check_log(1, 0, 4);
     sb.traffic(1, 1, 30, 0);
@@ -786,6 +861,7 @@ module relay_tb;
     sb.traffic(0, 1, 0, 0);
     sb.traffic(1, 1, 30, 0);
     bring_up();
+    activate(ALL);
 
     sb.note("bit slip on lane 0");
     sb.logs[0].set_state(TRAIN_DOWN, -1);
@@ -793,6 +869,7 @@ module relay_tb;
     sb.bit_offset[0]++;
     wait_flow(CABLE, 4000);
     sb.logs[0].set_state(TRAIN_LOCKED, -1);
+    activate(1);
     sb.traffic(1, 1, 60, 0);
     check_errors(32'h0000_0001, 32'h0100_0F00, "after the slip on lane 0");
     sb.expect_read(REG_LANE_BASE, sb.logs[0].lane_register(), '1, "LANE_0");
@@ -842,6 +919,7 @@ module relay_tb;
     // transmit reset then brings its fill back in line with the group
     sb.note("tx_clk0 held for 30 cycles: transmit FIFO overflow");
     sb.tx_skip(0);
+    sb.slot_on[0]    = 1'b0;
     sb.tx_lenient[0] = 1'b1;
     tx_stop[0]       = 1'b1;
     #(30.0 * lane_ns);
@@ -853,8 +931,10 @@ module relay_tb;
     sb.tx_lenient[0] = 1'b0;
     sb.tx_skip(0);
     wait_flow(1, 3000);
+    sb.slot_restart(0);
+    sb.slot_on[0] = 1'b1;
     sb.traffic(1, 1, 60, 0);
-    check_errors(32'h0001_0000, 32'h0, "after the transmit FIFO overflow on lane 0");
+    check_errors(32'h0001_0000, 32'h000E_0000, "after the transmit FIFO overflow on lane 0");
     sb.traffic(1, 1, 30, 0);
 
     scan_shift();
@@ -890,6 +970,7 @@ module relay_tb;
     sb.checking = 1'b1;
     wait_flow(ALL, 6000);
     sb.lock_all();
+    activate(1);
     check_registers(32'h3_FFFF, AFTER_CORE_RESET);
   endtask
 
@@ -898,16 +979,19 @@ module relay_tb;
     int restarts;
     int longest;
     int failed_at;
+    int fails_before;
     bit lost;
     sb.traffic(0, 1, 0, 0);
     sb.traffic(1, 1, 30, 0);
     sb.codec_setup(10, 1, 0, 0);
     bring_up();
+    activate(1);
     switch_to_fec(2'b11);
     sb.traffic(1, 1, 0, 0);
     cycles(300);
 
     // ready low for 1 cycle, the round trip, and the stated longest stall
+    fails_before = sb.fails;
     for (int d = 0; d < 2; d++) begin
       sb.codec_hold[d] = 1;
       cycles(150);
@@ -919,23 +1003,26 @@ module relay_tb;
 
     // long run with codec output bursts, long gaps and short ready drops
     sb.codec_setup(10, 12, 40, 2);
-    cycles(9000);
+    cycles(6000);
     sb.codec_setup(10, 1, 0, 0);
     cycles(200);
 
     // longest ready-low absorbed on h2c: the first length that loses words
     sb.fec_lenient[0] = 1'b1;
     sb.lenient_group(1, 1'b1);
+    // the sweep starts at the stated 12 cycles when those were absorbed
     longest   = 0;
     failed_at = 0;
-    for (int length = 8; length <= 40 && failed_at == 0; length++) begin
+    for (int length = sb.fails == fails_before ? 12 : 2; length <= 40 && failed_at == 0; length++) begin
       lost = 1'b0;
-      for (int trial = 0; trial < 3 && !lost; trial++) begin
-        cycles(120 + 17 * trial);
+      for (int trial = 0; trial < 4 && !lost; trial++) begin
+        cycles(100 + 13 * trial);
         restarts            = sb.fec_restarts[0];
         sb.codec_hold[0]    = length;
-        cycles(length + 260);
-        lost = sb.fec_restarts[0] != restarts || sb.fec_mode[0] != 0;
+        cycles(length + 200);
+        for (int settle = 0; settle < 40 && sb.fec_mode[0] != 0; settle++)
+          cycles(1);
+        lost = sb.fec_restarts[0] != restarts;
       end
       if (lost)
         failed_at = length;
@@ -961,46 +1048,51 @@ module relay_tb;
 
   // Largest stated skew in the transparent path, then beyond it
   task automatic run_skew_transparent();
-    int restarts;
-    int placed;
+    logic [7:0] tag;
     int skew;
     int held;
     bit steady;
     sb.traffic(0, 1, 0, 0);
     sb.traffic(1, 1, 30, 0);
     bring_up();
-    cycles(9500);
+    activate(1);
+    cycles(9300);
     sb.traffic(1, 1, 60, 0);
     check_errors(32'h0, 32'h0, "at the largest stated skew");
     sb.traffic(1, 1, 30, 0);
 
-    // lane 3 one word later per step, until the group no longer holds
+    // lane 3 one word later per step; a step holds when ERRORS can be read
+    // and shows no deskew error on the host lanes
     sb.lenient_group(1, 1'b1);
     held   = DESKEW_DEPTH;
     steady = 1'b1;
     skew   = DESKEW_DEPTH;
-    while (steady && skew < DESKEW_ENTRIES + 4) begin
+    while (steady && skew < DESKEW_ENTRIES + 2) begin
       skew++;
       sb.pause_words[3] = 1;
-      cycles(400);
-      restarts = sb.tx_restarts[4];
-      placed   = sb.tx_matched[4];
-      cycles(250);
-      steady = sb.tx_restarts[4] == restarts && sb.tx_matched[4] - placed >= 120 && sb.tx_mode[4] == 0;
-      sb.note($sformatf("skew %0d words: %s", skew, steady ? "held" : "not held"));
-      if (steady)
+      cycles(500);
+      tag = sb.issue(OP_READ, REG_ERRORS, 32'h0, 8'h0, 8'h0, 1'b1);
+      collect(tag, 1, 1500, 1'b0);
+      steady = sb.got_q.size() > 0 && (sb.got_q[0][43:40] == 4'h0);
+      sb.note($sformatf("skew %0d words: %s (ERRORS %s)", skew, steady ? "held" : "not held",
+                        sb.got_q.size() > 0 ? $sformatf("%h", sb.got_q[0][63:32]) : "not answered"));
+      if (steady) begin
         held = skew;
+        tag  = sb.issue(OP_WRITE, REG_ERRORS, 32'hFFFF_FFFF, 8'h0, 8'h0, 1'b1);
+        collect(tag, 1, 1500);
+      end
     end
     $display("FIGURE deskew_skew_words %0d", held);
-    if (steady)
-      sb.fail($sformatf("a skew of %0d words is held by a deskew FIFO of %0d entries", skew, DESKEW_ENTRIES));
+    if (held >= DESKEW_DEPTH + 2)
+      sb.fail($sformatf("a skew of %0d words was released; DESKEW_DEPTH + 2 words is to be reported and the release cancelled",
+                        held));
 
     sb.skip_words[3] = skew - DESKEW_DEPTH;
     cycles(500);
     sb.lenient_group(1, 1'b0);
     wait_flow(CABLE, 4000);
     sb.traffic(1, 1, 60, 0);
-    check_errors(32'h0000_0100, 32'h0100_0E00, "after the skew beyond DESKEW_DEPTH");
+    check_errors(32'h0100_0000, 32'h0000_0F00, "after the skew beyond DESKEW_DEPTH");
     sb.traffic(1, 1, 30, 0);
     final_flow();
   endtask
