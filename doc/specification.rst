@@ -239,9 +239,12 @@ edge. The words still inside the codec cannot be sent as well, so the input
 sides keep ``fec_*_in_ready`` at 1 and discard what the codec returns, as
 whole 512-bit words, and the output buffers are emptied at the apply edge.
 ``CODEC_WORDS`` counts words sent to the codec less words returned, per
-direction. The far end sees the words that were inside the codec or its
-output buffer at the change as lost, no more than ``CODEC_WORDS`` +
-``FEC_OUT_ENTRIES`` at the change. A return to FEC is held until both counts
+direction. The far end loses the words that were inside the codec, in its
+output buffer or on their way to the buffer at the apply edge, no more than
+``CODEC_WORDS`` + ``FEC_OUT_ENTRIES``, because the credit holds the buffer's
+words and the advances in flight to ``FEC_OUT_ENTRIES``. Idle words that
+reach ``relay_path`` after the apply edge take the transparent path, where
+they can be deleted (section 5), and are not counted as lost. A return to FEC is held until both counts
 are 0 and every apply register holds the switch register's value.
 
 The response to a write of ``SWITCH`` leaves only once the new value is in
@@ -315,7 +318,10 @@ tx_rst_nN      Lane N's ``tx_fifo`` (both halves) and ``tx_drive`` are reset and
 An elastic buffer is reset as one unit. Each of its two resets reaches the
 other half through a ``reset_sync`` on that half's clock, both pointers
 return to 0, and neither half uses the other's pointer until a synchronized
-flag shows that the other half is out of reset. The flag of a half is
+flag shows that the other half is out of reset. The flag reaches the other
+half's logic through no more flops than the pointer does, so a half stops
+using the pointer no later than the edge at which the reset pointer
+arrives. The flag of a half is
 cleared asynchronously with its reset, so a half whose clock has stopped is
 seen as in reset by the other.
 

@@ -98,8 +98,11 @@ module tx_fifo
       read_alive <= read_alive_seen && read_core_seen && read_core_done;
   end
 
-  // Registered, so that no reset gate sits in front of the core-side logic
-  assign write_running = read_alive;
+  // read_alive is registered, so that no reset gate sits in front of the
+  // core-side logic. The synchronizer output also stops the half, because
+  // the read pointer's reset arrives through only the two synchronizer
+  // flops, one edge before read_alive falls.
+  assign write_running = read_alive && read_alive_seen;
 
   // Port registers
   always_ff @(posedge write_clk)
