@@ -106,8 +106,14 @@ $(LANE)/views/lane_%.lib: $(LANE)/9_detail_place.odb flow/lane/views.tcl constra
 	LANE_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/lane/views.tcl 2>&1 \
 	  | tee $(LANE)/logs/views_$*.log
 
+$(LANE)/reports/lane_placed.png: $(LANE)/9_detail_place.odb flow/lane/image.tcl
+	mkdir -p $(LANE)/logs
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 1 -gui flow/lane/image.tcl \
+	  > $(LANE)/logs/image.log 2>&1
+	test -s $@
+
 .PHONY: lane-synth lane-floorplan lane-pins lane-regions lane-pdn lane-scan lane-taps \
-        lane-gpl lane-repair lane-place lane-views
+        lane-gpl lane-repair lane-place lane-views lane-image
 lane-synth:     $(LANE)/synth/lane.v
 lane-floorplan: $(LANE)/1_floorplan.odb
 lane-pins:      $(LANE)/2_pins.odb
@@ -120,6 +126,7 @@ lane-repair:    $(LANE)/8_repair.odb
 lane-place:     $(LANE)/9_detail_place.odb
 lane-views:     $(LANE)/views/lane.lef $(LANE)/views/lane_ss.lib \
                 $(LANE)/views/lane_tt.lib $(LANE)/views/lane_ff.lib
+lane-image:     $(LANE)/reports/lane_placed.png
 
 # ----------------------------------------------------------------------------
 # Top synthesis
@@ -154,6 +161,11 @@ lane-early: $(LANE)/9_detail_place.odb
 
 relay-early: $(RELAY)/synth/relay.v
 	$(SIGNOFF) run signoff/relay.toml --early $<
+
+# Continuous integration: the lane through placement with its checks, and
+# both levels' early sign-off. Other files add their own prerequisites.
+.PHONY: ci
+ci: lane-gpl lane-check-floorplan lane-check-floorplan-cases lane-early relay-early
 
 # ----------------------------------------------------------------------------
 # Other parts of the flow

@@ -79,3 +79,41 @@ set_output_delay {*}$core_side -min 0     [get_ports {rx_word_* sts_* log_*}]
 set_max_delay 500 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]
 # Asynchronous assertion has no hold relation to any clock
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n tx_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Crossings between rx_clk and core_clk
+# ----------------------------------------------------------------------------
+set rx_synchronizers [get_pins u_rx_fifo/*/first_stage*/D]
+set rx_entries       [get_cells u_rx_fifo/g_entry*.entry_word*]
+set rx_read_register [get_cells {u_rx_fifo/read_data* u_rx_fifo/read_type*}]
+
+# First synchronizer stages of the receive buffer, either way: Gray
+# pointers, lock, loss toggle and each half's reset flag
+set_max_delay 500 -ignore_clock_latency -to $rx_synchronizers
+# The same inputs are sampled asynchronously, so hold has no meaning
+set_false_path -hold -to $rx_synchronizers
+
+# Entries are read on core_clk only once the Gray pointer that covers them
+# has passed its synchronizer, two core_clk cycles after the write
+set_max_delay 500 -ignore_clock_latency -from $rx_entries -to $rx_read_register
+# The entry is stable when read, so hold has no meaning
+set_false_path -hold -from $rx_entries -to $rx_read_register
+
+# ----------------------------------------------------------------------------
+# Crossings between core_clk and tx_clk
+# ----------------------------------------------------------------------------
+set tx_synchronizers [get_pins u_tx_fifo/*/first_stage*/D]
+set tx_entries       [get_cells u_tx_fifo/g_entry*.entry_word*]
+set tx_read_register [get_cells u_tx_drive/phy_data*]
+
+# First synchronizer stages of the transmit buffer, either way: Gray
+# pointers, underrun toggle and each half's reset flag
+set_max_delay 500 -ignore_clock_latency -to $tx_synchronizers
+# The same inputs are sampled asynchronously, so hold has no meaning
+set_false_path -hold -to $tx_synchronizers
+
+# Entries are read on tx_clk into the output register only once the Gray
+# pointer that covers them has passed its synchronizer
+set_max_delay 500 -ignore_clock_latency -from $tx_entries -to $tx_read_register
+# The entry is stable when read, so hold has no meaning
+set_false_path -hold -from $tx_entries -to $tx_read_register

@@ -78,3 +78,17 @@ set resets [get_ports {core_rst_n rx_rst_n* tx_rst_n*}]
 set_max_delay 500 -ignore_clock_latency -from $resets
 # Asynchronous assertion has no hold relation to any clock
 set_false_path -hold -from $resets
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# scan_en is 0 in this mode, so the chain inputs reach no flop's data and
+# the chain outputs carry no functional value. Shift mode times them, and
+# here they are bounded as asynchronous ports.
+set_max_delay 500 -ignore_clock_latency -from [get_ports scan_in*]
+# Asynchronous here, so no hold relation
+set_false_path -hold -from [get_ports scan_in*]
+# Chain outputs, bounded like the inputs
+set_max_delay 500 -ignore_clock_latency -to [get_ports scan_out*]
+# Asynchronous here, so no hold relation
+set_false_path -hold -to [get_ports scan_out*]

@@ -22,6 +22,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Shift mode: every clock mux passes scan_clk and every synchronized reset
 # is held inactive
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds the functional clocks low while it shifts. The lanes'
+# views are of functional mode and would otherwise see them as clocks.
+set_case_analysis 0 [get_ports {core_clk rx_clk* tx_clk*}]
 
 # ----------------------------------------------------------------------------
 # Derates

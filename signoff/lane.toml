@@ -105,3 +105,62 @@ output_ns = [0.0, 4.0]
 name      = "log_*"
 modes     = ["shift"]
 output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously at its reset_sync chains and released on their clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "rx_rst_n", "tx_rst_n"]
+modes  = ["shift"]
+reason = "test_mode holds every synchronized reset inactive in shift mode"
+
+# Synthesis merges the top bit of each Gray pointer with the binary
+# pointer's, which then launches that bit
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray",
+          "u_rx_fifo.write_pointer[3]", "u_rx_fifo.read_pointer[3]",
+          "u_tx_fifo.write_pointer[4]", "u_tx_fifo.read_pointer[4]"]
+reason = "Gray pointers of the elastic buffers, one bit changing a step, each bit through a sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_os_aligner.locked", "u_rx_fifo.loss_toggle", "u_tx_fifo.underrun_toggle"]
+reason = "lock level and event toggles, each one register into a sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_reset.second_stage", "u_tx_reset.second_stage", "u_core_reset.second_stage",
+          "u_rx_core_reset_late.q", "u_tx_core_reset_late.q"]
+reason = "each buffer half's reset state, seen by the other half through a sync_bit after an OR with the static test_mode"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_fifo.g_entry*", "u_tx_fifo.g_entry*"]
+reason = "buffer entries, read only once the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in the layout"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in"]
+reason = "the chains are stitched in the layout, after this netlist"
+
+[[allow]]
+what   = "constant_output"
+names  = ["scan_out"]
+reason = "the chains are stitched in the layout, after this netlist"

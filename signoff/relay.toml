@@ -27,3 +27,60 @@ name = "lane"
 lef  = "build/lane/views/lane.lef"
 gds  = "build/lane/final/lane.gds"
 lib  = { slow = "build/lane/views/lane_ss.lib", typical = "build/lane/views/lane_tt.lib", fast = "build/lane/views/lane_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets beside the specification's
+# ----------------------------------------------------------------------------
+# Clocks, resets and test controls see the same driver and load
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Shift: the tester drives and strobes every data port at 40% of the
+# scan_clk period
+[[timing.port]]
+name      = "phy_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "fec_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst_n*", "tx_rst_n*"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously at its reset_sync chains and released on their clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "rx_rst_n*", "tx_rst_n*"]
+modes  = ["shift"]
+reason = "test_mode holds every synchronized reset inactive in shift mode"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched in the layout"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in"]
+reason = "the chains are stitched in the layout, after this netlist"
+
+[[allow]]
+what   = "constant_output"
+names  = ["scan_out"]
+reason = "the chains are stitched in the layout, after this netlist"

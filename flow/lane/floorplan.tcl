@@ -26,9 +26,10 @@ foreach inst [$block getInsts] {
 }
 set core_target [expr {$cell_area / $utilization}]
 
-set b [expr {2.0 * $core_margin * (1.0 + $aspect_ratio)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $aspect_ratio)}]
+# Die height h from (1.7 h - 2 margin) (h - 2 margin) = core area
+set linear   [expr {2.0 * $core_margin * (1.0 + $aspect_ratio)}]
+set constant [expr {4.0 * $core_margin * $core_margin - $core_target}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect_ratio * $constant)) / (2.0 * $aspect_ratio)}]
 set die_width  [expr {$aspect_ratio * $die_height}]
 set die_width  [expr {round($die_width / $die_x_step) * $die_x_step}]
 set die_height [expr {round($die_height / $die_y_step) * $die_y_step}]

@@ -6,7 +6,6 @@ source flow/lane/setup.tcl
 
 load_stage $build/6_taps.odb {SS}
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set failures {}
 
 # Constraints

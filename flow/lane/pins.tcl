@@ -81,13 +81,13 @@ set y1  [$die yMax]
 set ym  [expr {($y0 + $y1) / 2}]
 set xm  [expr {($x0 + $x1) / 2}]
 set end [expr {round(2 * $core_margin * $dbu)}]
+set quarter [expr {($x1 - $x0) / 4}]
 
 dict for {group entries} $pin_groups {
   set names {}
   foreach entry $entries {
     lappend names {*}[bits_of $entry]
   }
-  set quarter [expr {($x1 - $x0) / 4}]
   switch $group {
     west_north { place_group $names west  [expr {$y1 - $end}] $ym }
     west_south { place_group $names west  $ym [expr {$y0 + $end}] }

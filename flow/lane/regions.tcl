@@ -19,11 +19,10 @@ foreach inst [$block getInsts] {
 }
 
 # Elastic buffer sides
-# A register belongs to the side of its clock. A gate belongs to the read
-# side when it is in the fan-in of a read-side register, and to the write
-# side otherwise, which keeps the storage and its clock gates on the write
-# side and the read multiplexer with the read registers.
-set fifo_clocks {rx_fifo {rx_clk core_clk} tx_fifo {core_clk tx_clk}}
+# A register belongs to the side of its clock. A gate joins the read side
+# when it feeds read-side registers and is not fed by the storage, which
+# keeps the read multiplexer beside the storage that it selects from.
+set fifo_clocks {rx_fifo {rx_clk core_clk}}
 
 proc fifo_side_cells {unit write_clock read_clock} {
   global unit_cells
@@ -32,8 +31,17 @@ proc fifo_side_cells {unit write_clock read_clock} {
     dict set members $inst 1
   }
   set write_regs [dict create]
+  set write_outputs {}
   foreach cell [all_registers -clock [get_clocks $write_clock] -cells] {
-    dict set write_regs [sta::sta_to_db_inst $cell] 1
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $members $inst]} {
+      dict set write_regs $inst 1
+      lappend write_outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+    }
+  }
+  set write_fed [dict create]
+  foreach cell [get_fanout -from $write_outputs -flat -only_cells] {
+    dict set write_fed [sta::sta_to_db_inst $cell] 1
   }
   set read_pins {}
   foreach pin [all_registers -clock [get_clocks $read_clock] -data_pins] {
@@ -44,7 +52,8 @@ proc fifo_side_cells {unit write_clock read_clock} {
   set read [dict create]
   foreach cell [get_fanin -to $read_pins -flat -only_cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[dict exists $members $inst] && ![dict exists $write_regs $inst]} {
+    if {![dict exists $members $inst] || [dict exists $write_regs $inst]} continue
+    if {[[$inst getMaster] isSequential] || ![dict exists $write_fed $inst]} {
       dict set read $inst 1
     }
   }
@@ -109,9 +118,10 @@ foreach {name spec} $regions {
 
 # Region boxes
 # The line between the north and south bands follows their areas, within
-# the middle fifth of the core. West regions start at the PHY edge and are
-# as wide as their area needs, and east regions take the rest of their
-# band up to the core-side edge. The channels between regions hold the
+# the middle fifth of the core, so that the receive regions stay beside the
+# receive pins. In each band the west region starts at the PHY edge, the
+# east region ends at the core-side edge, and the band's width is shared
+# in proportion to their areas. The channels between regions hold the
 # lane's own cells.
 set row     [expr {round($row_height * $dbu)}]
 set site    [expr {round($site_width * $dbu)}]
@@ -136,10 +146,10 @@ set span(south) [list $y0 [expr {$split - $channel / 2}]]
 set boxes [dict create]
 foreach band {north south} {
   lassign $span($band) bottom top
-  set west $name_of($band,west)
-  set east $name_of($band,east)
-  set width [expr {[dict get $region_area $west] * $dbu * $dbu / ($top - $bottom)}]
-  set edge  [expr {$x0 + int(ceil($width / $site)) * $site}]
+  set west  $name_of($band,west)
+  set east  $name_of($band,east)
+  set share [expr {[dict get $region_area $west] / ([dict get $region_area $west] + [dict get $region_area $east])}]
+  set edge  [expr {$x0 + int(round($share * ($x1 - $x0 - $channel) / $site)) * $site}]
   dict set boxes $west [list $x0 $bottom $edge $top]
   dict set boxes $east [list [expr {$edge + $channel}] $bottom $x1 $top]
 }
@@ -160,7 +170,7 @@ foreach {name spec} $regions {
     $name [llength [dict get $region_cells $name]] [cell_area [dict get $region_cells $name]] \
     [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
     [expr {100.0 * $box_fill}]]
-  if {$box_fill > 0.85} {
+  if {$box_fill > $utilization_limits(region)} {
     error "regions: $name would be [format %.0f [expr {100 * $box_fill}]]% full"
   }
 }

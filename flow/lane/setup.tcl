@@ -18,8 +18,8 @@ set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
 set site_width   0.054
 set row_height   0.270
 
-# Sizing and repair use the synthesis list, less the scan flops that the
-# scan stage places itself and with SDFH free to be resized.
+# Sizing and repair use the synthesis list, with SDFH free so that the
+# scan flops can be resized.
 set dont_use_cells {
   *x1p*_ASAP7*     A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7*  INV*xp*_ASAP7*
   MAJI*xp*_ASAP7*  NAND*xp*_ASAP7*   NOR*xp*_ASAP7*  O2A1O1*xp*_ASAP7*
@@ -39,7 +39,7 @@ set min_route_layer  M2
 set max_route_layer  M5
 
 # Pins: edge, layer and the ports from the first end of the edge (north or
-# west) in bit order. A "*" entry takes every bit of a bus.
+# west) in bit order. A bus name takes all its bits, name[a:b] a range.
 set pin_layer(west)  M4
 set pin_layer(east)  M4
 set pin_layer(north) M5
@@ -53,20 +53,23 @@ set pin_groups {
               sts_tx_ready sts_state sts_speed sts_path sts_errors rx_word_valid
               rx_word_type rx_word_data core_clk core_rst_n ctl_speed ctl_path
               ctl_release ctl_advance ctl_sup_speed ctl_sup_width ctl_lane_id
-              tx_word_valid tx_word_type tx_word_data}
+              tx_word_valid tx_word_data}
   north      {test_mode scan_clk scan_en scan_in}
   south      {scan_out}
 }
 
-# Regions: each holds the named units, or one side of an elastic buffer
-# (write or read, by the clock of its registers), at the region's fill.
+# Regions: each holds the named units, or one side of the receive buffer
+# (write or read, by the clock of its registers). The transmit buffer sits
+# whole beside tx_drive, so that the long route from the core-side pins
+# to the PHY edge is taken on core_clk before its storage, not on the
+# crossing after it.
 set region_fill 0.58
 set region_channel 2.16
 set regions {
   rx_region   {north west {rx_capture os_aligner rx_fifo:write}}
   ts_region   {north east {ts_parser rx_fifo:read}}
-  tx_region   {south west {tx_drive tx_fifo:read}}
-  core_region {south east {tx_fifo:write deskew_fifo lane_ctl}}
+  tx_region   {south west {tx_drive tx_fifo}}
+  core_region {south east {deskew_fifo lane_ctl}}
 }
 
 # Limits that the placed lane is checked against
@@ -131,8 +134,16 @@ proc module_base {inst} {
 proc stage_done {name} {
   global build
   set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
-  set file [open $build/reports/stage_times.txt a]
-  puts $file [format "%-14s %8.1f s" $name $seconds]
+  set times $build/reports/stage_times.txt
+  set lines {}
+  if {[file exists $times]} {
+    set file [open $times]
+    set lines [lsearch -all -inline -not [split [string trim [read $file]] "\n"] "$name *"]
+    close $file
+  }
+  lappend lines [format "%-14s %8.1f s" $name $seconds]
+  set file [open $times w]
+  puts $file [join $lines "\n"]
   close $file
   puts [format "stage %s: %.1f s" $name $seconds]
 }

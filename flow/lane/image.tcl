@@ -1,0 +1,36 @@
+# ============================================================================
+# image.tcl : picture of the placed lane, one colour a region
+# ============================================================================
+
+# Run with openroad -gui on an offscreen display: save_image needs the GUI.
+source flow/lane/setup.tcl
+
+read_db $build/9_detail_place.odb
+set block [ord::get_db_block]
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::fit
+
+# Region members, one highlight group each
+set colour 0
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      gui::highlight_inst [$inst getName] $colour
+    }
+  }
+  incr colour
+}
+
+set die [$block getDieArea]
+file mkdir $build/reports
+save_image -resolution 0.05 \
+  -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
+  $build/reports/lane_placed.png
+exit
