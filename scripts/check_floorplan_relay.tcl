@@ -155,7 +155,7 @@ set east_edges {}
 foreach inst $srams {
   set name [$inst getName]
   set box  [$inst getBBox]
-  if {![regexp {log[^0-9/]*([0-7])\]?[./]} $name -> index] && ![regexp {([0-7])} $name -> index]} {
+  if {![regexp {log[^0-9/]*([0-7])} $name -> index] && ![regexp {([0-7])} $name -> index]} {
     check sram_log 0 "no log number in $name"
     continue
   }
@@ -236,6 +236,21 @@ foreach bterm [$block getBTerms] {
 }
 check pin_sides [expr {[llength $wrong] == 0}] \
   "$counted pins, [llength $wrong] misplaced [lrange $wrong 0 4]"
+
+# The clock root, every cell that core_clk drives in the top, sits at the
+# pin, the head of the trunk.
+set clock_bterm [$block findBTerm core_clk]
+set clock_pin [[lindex [$clock_bterm getBPins] 0] getBBox]
+set farthest -1
+foreach iterm [[$clock_bterm getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst isBlock]} continue
+  set box [$inst getBBox]
+  set distance [expr {abs([centre_x $box] - [centre_x $clock_pin]) + abs([centre_y $box] - [centre_y $clock_pin])}]
+  set farthest [expr {max($farthest, $distance)}]
+}
+check clock_root [expr {$farthest >= 0 && $farthest <= 10.0}] \
+  [format "cells on core_clk at most %.1f um from its pin (at most 10)" $farthest]
 
 # ----------------------------------------------------------------------------
 # Routing layers

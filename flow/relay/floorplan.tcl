@@ -21,8 +21,8 @@ initialize_floorplan \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Routing layers
-# Signals stay on M2 to M7, with M1 left to pin access; M8 and M9 carry the
-# power mesh only.
+# Signals are routed on M2 to M7 and reach M1 only for pin access. M8 and M9
+# carry the power mesh alone.
 set_routing_layers -signal $::env(RELAY_SIGNAL_LAYERS) -clock $::env(RELAY_CLOCK_LAYERS)
 
 # Tie cells

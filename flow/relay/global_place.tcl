@@ -45,15 +45,37 @@ foreach {band pattern y_low y_high} [list \
   puts "band $band: $members cells matching $pattern"
 }
 
+# Placement
 global_placement \
   -density $::env(RELAY_DENSITY) \
   -timing_driven
 
+# Fences off
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
   }
   odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
+# Clock root
+# ----------------------------------------------------------------------------
+# The placer ignores the clock net and leaves the core clock mux where its
+# other pins pull it, which was a west channel. The mux is the root of the
+# top's tree, so it is moved to just below the core_clk pin, and detailed
+# placement legalizes it there.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[$core yMax] - [ord::microns_to_dbu 1.0]}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || ![regexp $::env(RELAY_CLOCK_ROOT) [$inst getName]]} continue
+  $inst setLocation $root_x [expr {$root_y - [[$inst getMaster] getHeight]}]
+  incr moved
+}
+if {$moved == 0} {
+  error "no cell matches $::env(RELAY_CLOCK_ROOT) for the clock root"
 }
 
 estimate_parasitics -placement

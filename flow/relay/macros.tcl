@@ -44,13 +44,13 @@ if {[array size lane_inst] != 8} {
 }
 
 # Log SRAMs
-# Each SRAM belongs to the exchange log whose number is in its path
-# (u_log3/..., g_log[3]...), else the first number in the path; it is
-# placed beside that lane.
+# Each SRAM belongs to the exchange log whose number follows "log" in its
+# path (g_log[3].u_exch_log/...), else the first number in the path, and
+# is placed beside that lane.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set name [$inst getName]
-  if {![regexp {log[^0-9/]*([0-7])\]?[./]} $name -> index]
+  if {![regexp {log[^0-9/]*([0-7])} $name -> index]
       && ![regexp {([0-7])} $name -> index]} {
     error "no log number in SRAM path $name"
   }

@@ -39,7 +39,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top_cut_pitch
 # ----------------------------------------------------------------------------
 # Lanes
 # ----------------------------------------------------------------------------
-# The lane's supply pins are its M5 straps; the mesh drops onto them through
+# The lane's supply pins are its M5 straps. The mesh drops onto them through
 # stacked vias wherever an M8 strap crosses.
 define_pdn_grid -name lane -macro -cells lane -voltage_domains CORE -halo {0.5 0.5 0.5 0.5} \
   -grid_over_pg_pins
@@ -57,7 +57,7 @@ add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch
 
 pdngen
 
-# Every macro supply pin must reach the mesh; cells are not placed yet.
+# Every macro supply pin must reach the mesh. Cells are checked once placed.
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }

@@ -108,9 +108,10 @@ foreach bterm [$block getBTerms] {
       error "$name does not reach u_lane$index"
     }
     lappend phy_pins [list $name $index {*}[lrange $target 1 2]]
-  } elseif {[string match fec_* $name]} {
-    lappend fec_pins([string range $name 0 10]) $name
+  } elseif {[regexp {^(fec_(h2c|c2h)_(in|out))_} $name -> port]} {
+    lappend fec_pins($port) $name
   } elseif {$name eq "core_clk"} {
+    continue
   } elseif {[llength $lanes] == 1} {
     lappend lane_side [list $name {*}[lindex $lanes 0]]
   } elseif {[llength $lanes] > 1} {
@@ -164,13 +165,13 @@ set half_end(west)   [expr {$centre - $centre_gap}]
 set half_start(east) [expr {$edge_length(N) - $corner_keepout}]
 set half_end(east)   [expr {$centre + $centre_gap}]
 
-foreach {prefix edge half} {
+foreach {port edge half} {
   fec_h2c_out N west
-  fec_h2c_in_ N east
+  fec_h2c_in  N east
   fec_c2h_out S east
-  fec_c2h_in_ S west
+  fec_c2h_in  S west
 } {
-  set pins [lsort -command bit_order $fec_pins($prefix)]
+  set pins [lsort -command bit_order $fec_pins($port)]
   set count [llength $pins]
   set step [expr {($half_end($half) - $half_start($half)) / max(1, $count - 1)}]
   set position $half_start($half)

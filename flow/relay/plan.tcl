@@ -62,9 +62,10 @@ for {set index 0} {$index < 8} {incr index} {
   }
 }
 
-# SRAM sites: back to back on the vertical centre line, each beside its
-# lane's middle. Host SRAMs keep their pin edge west (R0), cable SRAMs are
-# mirrored to face east.
+# SRAM sites
+# The two columns stand back to back on the vertical centre line, each SRAM
+# beside the middle of its lane. Host SRAMs keep their pin edge west (R0)
+# and cable SRAMs are mirrored to face east.
 set centre_x [snap_down [expr {($core_llx + $core_urx) / 2.0}] $site_width]
 for {set index 0} {$index < 8} {incr index} {
   lassign $lane_site($index) lane_x lane_y

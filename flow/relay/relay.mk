@@ -15,6 +15,8 @@ RELAY_THREADS       ?= 4
 # ----------------------------------------------------------------------------
 # Floorplan (um)
 # ----------------------------------------------------------------------------
+# The margin between die and core is four rows. It is all the wire that a
+# PHY pin has before its lane pin.
 RELAY_CHANNEL       ?= 12
 RELAY_MIDDLE_BAND   ?= 82
 RELAY_NORTH_BAND    ?= 22
@@ -27,9 +29,15 @@ RELAY_LANE_LAYERS   ?= M1 M2 M3 M4 M5
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
+# Cells fill about an eighth of the core left free by the macros, so a low
+# target density spreads them. The units are fenced into the codec bands
+# during global placement, and the clock root is brought to the core_clk
+# pin. Repair adds no SLVT cells, so the share left by synthesis stays under
+# its cap.
 RELAY_DENSITY       ?= 0.35
-RELAY_NORTH_UNITS   ?= ^[^/]*h2c[^/]*/
-RELAY_SOUTH_UNITS   ?= ^[^/]*c2h[^/]*/
+RELAY_NORTH_UNITS   ?= ^u_fec_north/
+RELAY_SOUTH_UNITS   ?= ^u_fec_south/
+RELAY_CLOCK_ROOT    ?= ^u_core_clock_mux/
 RELAY_VT            ?= LVT RVT
 RELAY_SETUP_MARGIN  ?= 0
 
@@ -41,6 +49,7 @@ RELAY_ENV = PLATFORM_DIR=$(RELAY_PLATFORM_DIR) RELAY_BUILD=$(RELAY_BUILD) \
   RELAY_SIGNAL_LAYERS=$(RELAY_SIGNAL_LAYERS) RELAY_CLOCK_LAYERS=$(RELAY_CLOCK_LAYERS) \
   RELAY_LANE_LAYERS="$(RELAY_LANE_LAYERS)" RELAY_DENSITY=$(RELAY_DENSITY) \
   RELAY_NORTH_UNITS="$(RELAY_NORTH_UNITS)" RELAY_SOUTH_UNITS="$(RELAY_SOUTH_UNITS)" \
+  RELAY_CLOCK_ROOT="$(RELAY_CLOCK_ROOT)" \
   RELAY_VT="$(RELAY_VT)" RELAY_SETUP_MARGIN=$(RELAY_SETUP_MARGIN)
 
 RELAY_OPENROAD = mkdir -p $(RELAY_BUILD)/logs && env $(RELAY_ENV) openroad -no_init -no_splash \
@@ -111,7 +120,7 @@ RELAY_BAD_RULES = lane_orientation lane_phy_edge channel pin_sides signal_layers
 
 relay-check-floorplan-bad: $(RELAY_CHECK_ODB)
 	mkdir -p $(RELAY_BUILD)/reports
-	if env RELAY_CHECK_CASE=tests/cases/floorplan_relay_bad.tcl $(RELAY_CHECK) \
+	if env RELAY_CHECK_CASE=tests/cases/relay_floorplan_bad.tcl $(RELAY_CHECK) \
 	    > $(RELAY_BUILD)/reports/check_floorplan_bad.txt 2>&1; then \
 	  echo "bad case passed the floorplan check"; exit 1; fi
 	grep -q "^floorplan check: [1-9]" $(RELAY_BUILD)/reports/check_floorplan_bad.txt

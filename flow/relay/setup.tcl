@@ -10,7 +10,7 @@ set flow_dir     [file dirname [info script]]
 set_thread_count $::env(RELAY_THREADS)
 file mkdir $build_dir/reports
 
-# Every Vt flavour is read so that any netlist links; repair only picks the
+# Every Vt flavour is read, so that any netlist links. Repair picks only the
 # flavours listed in RELAY_VT.
 set vt_tags {R L SL}
 set sram_master fakeram_256x64

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan_relay_bad.tcl : floorplan faults that the relay check must catch
+# relay_floorplan_bad.tcl : floorplan faults the top check must catch
 # ============================================================================
 
 # Sourced by scripts/check_floorplan_relay.tcl after it reads a placed
@@ -12,13 +12,17 @@
 set block [ord::get_db_block]
 
 set lane5 [$block findInst u_lane5]
+lassign [$lane5 getLocation] x y
 $lane5 setPlacementStatus PLACED
 $lane5 setOrient R0
+$lane5 setOrigin $x $y
+$lane5 setPlacementStatus LOCKED
 
 set lane2 [$block findInst u_lane2]
+lassign [$lane2 getLocation] x y
 $lane2 setPlacementStatus PLACED
-set origin [$lane2 getOrigin]
-$lane2 setOrigin [lindex $origin 0] [expr {[lindex $origin 1] - [ord::microns_to_dbu 3.0]}]
+$lane2 setLocation $x [expr {$y - [ord::microns_to_dbu 3.0]}]
+$lane2 setPlacementStatus LOCKED
 
 set die [$block getDieArea]
 place_pin -pin_name fec_h2c_out_valid -layer M4 -pin_size {0.24 0.024} -force_to_die_boundary \
