@@ -162,10 +162,34 @@ lane-early: $(LANE)/9_detail_place.odb
 relay-early: $(RELAY)/synth/relay.v
 	$(SIGNOFF) run signoff/relay.toml --early $<
 
-# Continuous integration: the lane through placement with its checks, and
-# both levels' early sign-off. Other files add their own prerequisites.
+# ----------------------------------------------------------------------------
+# Bench, coverage and mutants
+# ----------------------------------------------------------------------------
+# Each run gets its own folder, because signoff empties the folder it writes.
+SIGNOFF_CORES ?= 6
+
+.PHONY: bench lane-bench mutants coverage
+bench:
+	$(SIGNOFF) run signoff/relay.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff/relay.bench
+
+lane-bench:
+	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff/lane.bench
+
+mutants: bench
+	$(SIGNOFF) run signoff/relay.toml --only mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/relay.mutants
+
+coverage: bench
+	$(SIGNOFF) run signoff/relay.toml --only coverage -j $(SIGNOFF_CORES) \
+	  --out build/signoff/relay.coverage
+
+# Continuous integration: bench and mutants at both levels, the lane through
+# placement with its checks, and both levels' early sign-off.
 .PHONY: ci
-ci: lane-gpl lane-check-floorplan lane-check-floorplan-cases lane-early relay-early
+ci: bench lane-bench mutants lane-gpl lane-check-floorplan lane-check-floorplan-cases \
+    lane-early relay-early
 
 # ----------------------------------------------------------------------------
 # Other parts of the flow

@@ -164,3 +164,7 @@ reason = "the chains are stitched in the layout, after this netlist"
 what   = "constant_output"
 names  = ["scan_out"]
 reason = "the chains are stitched in the layout, after this netlist"
+
+# The bench runs the whole relay, whose logs need the SRAM's model
+[[macro]]
+name = "fakeram_256x64"

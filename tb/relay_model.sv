@@ -290,6 +290,7 @@ package relay_model;
     int                   req_gap;
     int                   lane_index    [LANES];
     int                   pause_words   [LANES];
+    int                   skew_words    [LANES];
     int                   skip_words    [LANES];
     int                   bit_offset    [LANES];
     logic [WORD_BITS-1:0] last_word     [LANES];
@@ -302,6 +303,7 @@ package relay_model;
     int                   quiet_saved;
     real                  rx_phase      [LANES];
     real                  tx_phase      [LANES];
+    real                  word_ns;
 
     // transmit checking
     int                   fec_from      [2];
@@ -329,11 +331,15 @@ package relay_model;
     bit                   window_now    [LANES];
     int                   ring_index    [LANES][RING];
     longint               ring_slot     [LANES][RING];
+    realtime              ring_time     [LANES][RING];
+    realtime              slot_time     [LANES][RING];
     longint               slot_ref      [LANES];
     bit                   slot_ref_ok   [2];
     int                   slot_ref_word [2];
     bit                   slot_on       [2];
     int                   slot_fails    [2];
+    int                   spread_fails  [2];
+    real                  spread_peak   [2];
 
     // configuration
     logic [7:0]           next_tag;
@@ -407,6 +413,8 @@ package relay_model;
         for (int r = 0; r < RING; r++) begin
           ring_index[n][r] = -1;
           ring_slot[n][r]  = 0;
+          ring_time[n][r]  = 0.0;
+          slot_time[n][r]  = 0.0;
         end
       end
       for (int g = 0; g < 2; g++) begin
@@ -416,6 +424,8 @@ package relay_model;
         slot_on[g]       = 1;
         slot_ref_ok[g]   = 0;
         slot_fails[g]    = 0;
+        spread_fails[g]  = 0;
+        spread_peak[g]   = 0.0;
         fec_from[g]      = NEVER;
         fec_until[g]     = NEVER;
         fec_closing[g]   = 0;
@@ -451,9 +461,13 @@ package relay_model;
     // Reporting
     // ------------------------------------------------------------------------
     function void summary();
-      for (int g = 0; g < 2; g++)
+      for (int g = 0; g < 2; g++) begin
         if (slot_fails[g] > 3)
           note($sformatf("transmit group %0d: %0d slot position failures in all", g, slot_fails[g]));
+        if (spread_fails[g] > 3)
+          note($sformatf("transmit group %0d: %0d lane spread failures in all", g, spread_fails[g]));
+        note($sformatf("transmit group %0d: words left the four lanes at most %0.2f words apart", g, spread_peak[g]));
+      end
     endfunction
 
     function void fail(input string text);
@@ -570,6 +584,7 @@ package relay_model;
     endfunction
 
     function void setup_lanes(input bit widest, input real lane_ns);
+      word_ns = lane_ns;
       for (int n = 0; n < LANES; n++) begin
         rx_phase[n]    = $urandom_range(999) * lane_ns / 1000.0;
         tx_phase[n]    = $urandom_range(999) * lane_ns / 1000.0;
@@ -587,6 +602,8 @@ package relay_model;
           rx_phase[4 * g + 3]    = rx_phase[4 * g];
           bit_offset[4 * g + 3]  = bit_offset[4 * g];
         end
+      for (int n = 0; n < LANES; n++)
+        skew_words[n] = pause_words[n];
       for (int n = 0; n < LANES; n++)
         note($sformatf("lane %0d: %0d words of skew, bit offset %0d, rx phase %0.3f ns, tx phase %0.3f ns",
                        n, pause_words[n], bit_offset[n], rx_phase[n], tx_phase[n]));
@@ -653,11 +670,13 @@ package relay_model;
       r = j % RING;
       ring_index[m][r] = j;
       ring_slot[m][r]  = slot;
+      ring_time[m][r]  = slot_time[m][slot % RING];
       if (!slot_on[g])
         return;
       for (int k = 0; k < 4; k++)
         if (ring_index[4 * g + k][r] != j)
           return;
+      spread_check(g, j);
       if (!slot_ref_ok[g]) begin
         for (int k = 0; k < 4; k++)
           slot_ref[4 * g + k] = ring_slot[4 * g + k][r];
@@ -677,6 +696,37 @@ package relay_model;
           slot_ref_ok[g] = 0;
           return;
         end
+    endfunction
+
+    // The four lanes of a group are written on the same cycles and each
+    // starts from the prefill, so their fills differ by at most the span
+    // from the low to the high mark plus about 1.5 words of clock crossing
+    // each. A lane that skips its prefill sends about 8 words early.
+    function void spread_check(input int g, input int j);
+      int      r;
+      realtime earliest;
+      realtime latest;
+      real     spread;
+      r        = j % RING;
+      earliest = ring_time[4 * g][r];
+      latest   = earliest;
+      for (int k = 1; k < 4; k++) begin
+        if (ring_time[4 * g + k][r] < earliest)
+          earliest = ring_time[4 * g + k][r];
+        if (ring_time[4 * g + k][r] > latest)
+          latest = ring_time[4 * g + k][r];
+      end
+      spread = (latest - earliest) / word_ns;
+      if (spread > spread_peak[g])
+        spread_peak[g] = spread;
+      if (spread > TX_HIGH_MARK - TX_LOW_MARK + 3) begin
+        spread_fails[g]++;
+        if (spread_fails[g] <= 3)
+          fail($sformatf("transmit group %0d: word %0d left its four lanes %0.2f words apart, more than %0d",
+                         g, j, spread, TX_HIGH_MARK - TX_LOW_MARK + 3));
+        else
+          fails++;
+      end
     endfunction
 
     function void accept(input int m, input int j, input longint slot);
@@ -699,12 +749,29 @@ package relay_model;
       tx_held_cycle[m].push_back(cycle);
     endfunction
 
+    // Words of lane n lost between words last and first at a change to the
+    // transparent path. Every word that went to the codec counts, idle or
+    // not. Behind it only the other words count, because idle words after
+    // the apply edge may be deleted and a request on lane 0 becomes an idle
+    // word there.
+    function int codec_loss(input int n, input int last, input int first);
+      int g;
+      int lost;
+      g    = n / 4;
+      lost = 0;
+      for (int j = last + 1; j < first; j++)
+        if ((in_fec(g, j) && j <= fec_pos[g]) || (src[n][j] != IDLE_WORD && !(n == 0 && is_cfg(src[n][j]))))
+          lost++;
+      return lost;
+    endfunction
+
     // Place the held words and data word s after a loss or at the start
     function void resync_at(input int m, input int n, input int s);
       int j;
       int k;
       int first;
       int rest;
+      int lost;
       bit continued;
       bit placed;
       first = s;
@@ -747,9 +814,10 @@ package relay_model;
         if (tx_marker[m] && !tx_lenient[m] && !(first % AM_EVERY == 0 && is_am(src[n][first])))
           fail($sformatf("lane %0d transmit: stream of lane %0d resumed at word %0d (after %0d), not at a marker",
                          m, n, first, tx_pos[m]));
-        if (tx_codec_jump[m] && first - tx_pos[m] - 1 > codec_peak[1 - m / 4] + FEC_OUT_ENTRIES)
+        lost = tx_codec_jump[m] ? codec_loss(n, tx_pos[m], first) : 0;
+        if (lost > codec_peak[n / 4] + FEC_OUT_ENTRIES)
           fail($sformatf("lane %0d transmit: %0d words lost at the change to the transparent path, more than CODEC_WORDS + FEC_OUT_ENTRIES (%0d + %0d)",
-                         m, first - tx_pos[m] - 1, codec_peak[1 - m / 4], FEC_OUT_ENTRIES));
+                         m, lost, codec_peak[n / 4], FEC_OUT_ENTRIES));
         tx_codec_jump[m] = 0;
         tx_restarts[m]++;
         tx_jump_due[m] = 0;
@@ -849,6 +917,7 @@ package relay_model;
       end
       tx_reset_age[m] = 0;
       tx_slot[m]++;
+      slot_time[m][tx_slot[m] % RING] = $realtime;
       if (trace[m])
         note($sformatf("trace lane %0d slot %0d: %h mode %0d pos %0d due %0d", m, tx_slot[m], word, tx_mode[m],
                        tx_pos[m], tx_jump_due[m]));

@@ -915,6 +915,25 @@ module relay_tb;
     check_errors(32'h0001_0000, 32'h0, "after the transmit FIFO underrun on lane 0");
     sb.traffic(1, 1, 30, 0);
 
+    // Every lane at once: each one refills to the prefill mark, so the
+    // groups leave the underrun aligned as they were
+    sb.note("every tx_clk at 0.5 ns for 20 cycles: transmit FIFO underrun on all lanes");
+    for (int m = 0; m < LANES; m++)
+      sb.tx_skip(m);
+    sb.slot_on = '{1'b0, 1'b0};
+    tx_fast    = '{LANES{1'b1}};
+    #(20 * 0.5);
+    tx_fast    = '{LANES{1'b0}};
+    wait_flow(ALL, 3000);
+    for (int g = 0; g < 2; g++) begin
+      sb.slot_restart(g);
+      sb.slot_on[g] = 1'b1;
+    end
+    cycles(200);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h00FF_0000, 32'h0, "after the transmit FIFO underrun on all lanes");
+    sb.traffic(1, 1, 30, 0);
+
     // A held tx_clk0 fills the FIFO: writes are dropped, and the lane's
     // transmit reset then brings its fill back in line with the group
     sb.note("tx_clk0 held for 30 cycles: transmit FIFO overflow");
@@ -1051,6 +1070,9 @@ module relay_tb;
     logic [7:0] tag;
     int skew;
     int held;
+    int placed [4];
+    int earliest;
+    int extra;
     bit steady;
     sb.traffic(0, 1, 0, 0);
     sb.traffic(1, 1, 30, 0);
@@ -1094,6 +1116,38 @@ module relay_tb;
     sb.traffic(1, 1, 60, 0);
     check_errors(32'h0100_0000, 32'h0000_0F00, "after the skew beyond DESKEW_DEPTH");
     sb.traffic(1, 1, 30, 0);
+
+    // Each cable lane in turn DESKEW_DEPTH + 3 words behind the earliest.
+    // Its clock phase may take up to one word off that, which leaves at
+    // least DESKEW_DEPTH + 2, and that is always reported. The group must
+    // stay unreleased, so no cable word reaches the host lanes until the
+    // skew returns.
+    sb.lenient_group(0, 1'b1);
+    for (int late = 4; late < 8; late++) begin
+      earliest = DESKEW_ENTRIES;
+      for (int n = 4; n < 8; n++)
+        if (n != late && sb.skew_words[n] < earliest)
+          earliest = sb.skew_words[n];
+      extra = earliest + DESKEW_DEPTH + 3 - sb.skew_words[late];
+      sb.note($sformatf("lane %0d %0d words behind the earliest cable lane", late, DESKEW_DEPTH + 3));
+      sb.restart_group(1, -1, 0);
+      sb.pause_words[late] = extra;
+      cycles(250);
+      for (int m = 0; m < 4; m++)
+        placed[m] = sb.tx_matched[m];
+      cycles(300);
+      for (int m = 0; m < 4; m++)
+        if (sb.tx_matched[m] != placed[m])
+          sb.fail($sformatf("lane %0d transmit: %0d words of lane %0d sent while lane %0d stood %0d words behind",
+                            m, sb.tx_matched[m] - placed[m], m + 4, late, DESKEW_DEPTH + 3));
+      sb.skip_words[late] = extra;
+      cycles(200);
+    end
+    sb.lenient_group(0, 1'b0);
+    wait_flow(HOST, 4000);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0200_0000, 32'h0000_F000, "after the cable skew beyond DESKEW_DEPTH");
+    sb.traffic(1, 1, 30, 0);
     final_flow();
   endtask
 
@@ -1132,6 +1186,11 @@ module relay_tb;
     lane_low    = low_part(lane_ns);
     core_phase  = $urandom_range(999) * core_ns / 1000.0;
     sb.note($sformatf("%s: core_clk %0.4f ns, lane clocks %0.4f ns", test, core_ns, lane_ns));
+
+    // Each run draws its own lane offsets, phases and skews, so the runs
+    // together lock the aligners at many bit offsets
+    repeat (7 * test.len() + test.getc(0))
+      void'($urandom);
     sb.setup_lanes(test == "skew_fec" || test == "skew_transparent", lane_ns);
     #(0.05);
     -> clocks_go;

@@ -1,0 +1,67 @@
+==========================================
+B1 to B3: bench, coverage and mutants
+==========================================
+
+The bench ``relay_tb`` runs ten runs of the whole relay through ``signoff
+run signoff/relay.toml --only design,bench``; the lane is tested where it
+stands (``dut.u_lane0``). The three runs below decided what changed.
+
+B1 (commit 6efde09). Eight runs failed on the first RTL. The faults were:
+transmit FIFO underruns at the NDR drain rate, because idle insertion began
+only at 4 words of core-side fill, which reads 2 to 3 words high and arrives
+6 or 7 cycles late; skew beyond ``DESKEW_DEPTH`` released after a hold-off,
+because the check ran only while markers were missing; and the switchover
+assertion firing as the core reset fell, because the lanes take that reset
+two edges after the top. The low mark went to 11 with a stop at the ready
+mark, the skew check now judges the spread of held words until the release,
+and the assertion stops with the reset pin. Eight of ten then passed.
+
+B2 (commit e28be34). ``resets`` failed with a transmit FIFO error on lane 5
+as tx_rst_n5 fell::
+
+    BENCH FAIL at 1074.432 ns: after tx_rst_n5: ERRORS reads 00200000
+
+The read pointer's reset reached the core side through its two
+synchronizer flops one edge before the registered alive flag fell, so a
+write pointer of 16 read as a full FIFO for one cycle. The synchronized flag
+now stops the half too. ``switch_ndr`` and ``switch_hdr`` failed the loss
+bound at a change to transparent because the bench counted idle words that
+arrived after the apply edge; the bench was corrected and the specification
+states the bound (section 7).
+
+B3 (the commit named in the runs table). All ten runs pass at both levels:
+
+================== ======== ================================================
+Run                Time (s) Covers
+================== ======== ================================================
+workload           2.07     training, then full rate on eight lanes both ways
+workload_fec       2.10     the same through the codec stand-in
+training           1.46     capability rewrite, HDR speed, bad check field
+config             2.30     every register, a full log read, drops
+switch_ndr         2.72     path changes each way, CODEC_WORDS, core reset
+switch_hdr         1.21     the same at HDR lane clocks
+resets             1.60     each reset alone, rx reset with rx_clk stopped
+errors             1.95     bit slips, marker misalignment, FIFO errors
+skew_fec           6.66     largest skew for 10,000 cycles, codec stalls
+skew_transparent   8.51     largest skew, and one to three words beyond
+================== ======== ================================================
+
+Figures: ``lane_gbps`` 106.25 Gb/s (transparent), 103.95 Gb/s in the FEC
+path, the longest codec ready-low absorbed at the largest skew 12 cycles,
+and a skew of 15 words the first to be reported (``DESKEW_DEPTH`` + 1, as
+the clock phases allow). Coverage: 99.43% of lines and 99.23% of branches.
+Mutants: 28 of 30 caught (93.3%) and 12 of 20 in control logic (60%,
+against 70%), so the control bar is listed as pending.
+
+What failed or went unchecked:
+
+* ``switch_hdr`` fails with Verilator seeds 4 and 5 (not the seed that
+  ``signoff`` uses): at the HDR drain rate the codec's burst after ready
+  falls overfills a transmit FIFO, because the ready mark does not count the
+  words on their way. Counting them was tried and took the FEC throughput
+  down to 87.4 Gb/s, so it was withdrawn; the fault stays open.
+* Surviving control mutants sit in the receive FIFO's full term (the FIFO
+  never fills by design), the deskew FIFO's write-when-full term, reset and
+  alive synchronizer stages, and one node of lane 4's hit tree.
+* Two writes of ``SWITCH`` in one switchover, ``CFG_DROPS`` saturation and
+  ``scan_out`` are not checked.

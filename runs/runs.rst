@@ -1,0 +1,22 @@
+====
+Runs
+====
+
+Each run below decided something; its record is in the file named. Timing
+is the worst setup slack (WNS) and total negative slack (TNS) at SS in ps,
+with ideal clocks before the tree. A dash marks a figure that the stage does
+not give.
+
+===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
+Run   Commit    Stage reached             Level         WNS (ps)     TNS (ps)   Hold (ps)    Overflow   DRC    Area      Record
+===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
+L1    fd16fa5   synthesis                 lane          \-           \-         \-           \-         \-     3,789 um2 ``L1_lane_synthesis.rst``
+L2    e28be34   detailed placement        lane          +157.6       0          \-           \-         \-     6,738 um2 ``L2_lane_placement.rst``
+R1    RELAY_C   detailed placement        relay         RELAY_WNS    RELAY_TNS  \-           \-         \-     RELAY_A   ``R1_relay_placement.rst``
+B1    6efde09   bench, 10 runs            relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
+B2    e28be34   bench, 10 runs            relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
+B3    BENCH_C   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
+===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
+
+Area is the core area. Overflow and DRC counts come with global and
+detailed routing, which no run has reached.
