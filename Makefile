@@ -159,7 +159,7 @@ lane-check-floorplan-cases: $(LANE)/9_detail_place.odb
 lane-early: $(LANE)/9_detail_place.odb
 	$(SIGNOFF) run signoff/lane.toml --early $<
 
-relay-early: $(RELAY)/synth/relay.v
+relay-early: $(RELAY)/synth/relay.v $(LANE)/views/lane_tt.lib $(LANE)/views/lane_ff.lib
 	$(SIGNOFF) run signoff/relay.toml --early $<
 
 # ----------------------------------------------------------------------------

@@ -10,13 +10,15 @@ not give.
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 Run   Commit    Stage reached             Level         WNS (ps)     TNS (ps)   Hold (ps)    Overflow   DRC    Area      Record
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
-L1    fd16fa5   synthesis                 lane          \-           \-         \-           \-         \-     3,789 um2 ``L1_lane_synthesis.rst``
-L2    e28be34   detailed placement        lane          +157.6       0          \-           \-         \-     6,738 um2 ``L2_lane_placement.rst``
-R1    RELAY_C   detailed placement        relay         RELAY_WNS    RELAY_TNS  \-           \-         \-     RELAY_A   ``R1_relay_placement.rst``
+L1    fd16fa5   synthesis                 lane          \-           \-         \-           \-         \-     3,789     ``L1_lane_synthesis.rst``
+L2    e28be34   detailed placement        lane          +157.6       0          \-           \-         \-     6,738     ``L2_lane_placement.rst``
+R1    e28be34   detailed placement        relay         -477.1       -331,730   \-           \-         \-     102,157   ``R1_relay_placement.rst``
 B1    6efde09   bench, 10 runs            relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
 B2    e28be34   bench, 10 runs            relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
-B3    BENCH_C   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
+B3    99debca   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
-Area is the core area. Overflow and DRC counts come with global and
-detailed routing, which no run has reached.
+Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
+lane pins against the pre-tree lane view; the top's own paths meet setup by
++11.6 ps (record R1). Overflow and DRC counts come with global and detailed
+routing, which no run has reached.
