@@ -23,7 +23,8 @@ Figures come from the runs named, on the commit given in the runs table
 |---|---|---|---|
 | Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 103.95 Gb/s FEC | B3 |
 | Lane cells (estimate) | about 28,000 | 22,163 at synthesis | L2 |
-| Top cells of its own (estimate) | about 16,000 | 28,175 at synthesis, lanes and SRAMs as macros included | R1 |
+| Top cells of its own (estimate) | about 16,000 | 28,159 at synthesis | R1 |
+| All levels (estimate) | about 240,000 placed | 205,463 at synthesis (8 x 22,163 + 28,159) | L2, R1 |
 | Lane setup at placement, SS | within 5% of the period | core +157.6 ps, rx +311.5 ps, tx +251.9 ps | L2 |
 | Top setup at placement, SS | within 5% of the period | top's own paths +11.6 ps; paths at lane pins -477 ps against the pre-tree lane view (open) | R1 |
 | Lane utilization | 58% at the floorplan | 57.9% at synthesis, 68.4% placed | L2 |
@@ -46,16 +47,21 @@ synthesis of both levels and placement of both levels on designed
 floorplans.
 
 Open: clock trees, scan stitching and the chain simulation, routing, GDS,
-hand-off views after routing, the whole `signoff` run at both levels, the
-project's own scripts for flat timing, Gray bus spread, the netlist trace of
-the switchover and the four-state reset simulation. The FEC path cannot
-answer a configuration request at once, because the codec offers no
-substitution point (specification, section 9). The control mutants score 60% against 70%, and at the HDR drain rate a codec
-burst can still overfill a transmit FIFO (run records B3); both stand in
-`signoff/pending` or the run records. The top's timing at the lane pins waits
-for lane views written after the lane's clock tree (run R1). The lane is
-21% under its planned 28,000 cells and the top's own logic over its 16,000,
-mostly in the FEC port buffers (specification, section 13.4; run L1).
+hand-off views after routing, the whole `signoff` run at both levels, and
+the project's own scripts for flat timing, Gray bus spread, the netlist
+trace of the switchover and the four-state reset simulation. Also open:
+
+* The FEC path cannot answer a configuration request at once, because the
+  codec offers no substitution point (specification, section 9).
+* The control mutants score 60% against 70% (`signoff/pending`, run B3).
+* At the HDR drain rate a codec burst can still overfill a transmit FIFO;
+  the bench shows it at two simulator seeds other than sign-off's (run B3).
+* The top's timing at the lane pins waits for lane views written after the
+  lane's clock tree (run R1).
+* The lane is 21% under its planned 28,000 cells (specification, section
+  13.4, run L1), and the top's own logic 76% over its 16,000, mostly in the
+  two FEC ports' 6-word output buffers (15,544 cells) and `relay_path`
+  (6,995).
 
 ## Using it
 
@@ -66,7 +72,7 @@ Rumur (Debian package `rumur`) runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants, the lane through placement with its checks, early sign-off of both levels |
+| `make -j 3 ci` | the test command that `.ci/run` calls: bench and mutants, the lane through placement with its checks, early sign-off of both levels |
 | `make bench` | the bench on the RTL, through `signoff` |
 | `make lane-place`, `make relay-place` | each level through detailed placement |
 | `make lane-views` | the lane's abstract and timing views for the top |
