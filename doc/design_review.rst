@@ -25,8 +25,8 @@ R1   Lanes read on their own after the release: an 8-word lead returns     high 
 R2   Responses inserted into a rate-locked stream overflow ``tx_fifo``     high     A response replaces an idle word of lane 0's transmit stream;  ``config``: writes, reads, a full log read, no word
      and break codewords                                                            one request at a time; requests replaced by idle words         of lane 4's stream lost, every request answered
 R3   The release loop uses deskew entries: 12 entries absorb only          high     Physical depth ``DESKEW_DEPTH`` + 9 loop words + 3 pause       ``skew_fec``, ``skew_transparent``: largest skew
-     8.8 ns of skew                                                                 words; skew beyond the stated one reported while markers       absorbed, one and two words beyond reported
-                                                                                    gather
+     8.8 ns of skew                                                                 words; skew beyond the stated one reported while markers       absorbed; skew stepped up a word at a time until
+                                                                                    gather                                                         reported (first at 15 words); 17 words never released
 R4   ``tx_fifo`` has one word of headroom and no pacing                    medium   16 words, prefill to half, codec input paced from              ``workload_fec``: codec bursts and gaps, no
                                                                                     ``sts_tx_level``; idle words inserted in ``relay_path`` only   transmit FIFO error
 R5   The path switch acts outside the lanes; codec words collide at a      medium   ``relay_path`` applies the path through registers matched to   ``switch_ndr``, ``switch_hdr``: path change each
@@ -38,7 +38,7 @@ R6   A reset of one domain breaks the elastic buffers and ports accept     high 
 R7   A switchover that acts on a lane's next word lands on different       high     Apply registers load on one edge two cycles after the switch   ``switch_ndr``, ``switch_hdr`` with the RTL's
      cycles in the two groups                                                       register, whether or not a word is present                     assertions on every lane's and ``relay_path``'s
                                                                                                                                                    applied setting; netlist trace not yet run
-R8   The codec's ready round trip outruns a skid buffer                    high     Credit-counted output buffer of 6 words in ``fec_port``;       ``errors``: ready low for 1 cycle, the round trip,
+R8   The codec's ready round trip outruns a skid buffer                    high     Credit-counted output buffer of 6 words in ``fec_port``;       ``skew_fec``: ready low for 1 cycle, the round trip,
                                                                                     longer stalls fill the deskew FIFOs                            the longest stated stall and longer
 R9   The FEC budget ignored the clock insertion                            medium   Budgets against the mean clock arrival at the port registers   relay constraints through ``at_mean_arrival``;
                                                                                                                                                    ``signoff`` sdc and clocks checks not yet run
