@@ -13,6 +13,7 @@ export FLOW_HOME NUM_CORES
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+PYTHON_EXE ?= python3
 SIGNOFF  := signoff
 
 LANE  := build/lane
@@ -98,10 +99,55 @@ $(LANE)/8_repair.odb: $(LANE)/7_global_place.odb flow/lane/repair.tcl constraint
 $(LANE)/9_detail_place.odb: $(LANE)/8_repair.odb flow/lane/detail_place.tcl constraints/lane_func.sdc
 	$(call lane_stage,detail_place)
 
-$(LANE)/views/lane.lef: $(LANE)/9_detail_place.odb flow/lane/abstract.tcl
+# Clock trees, scan chains, routing and the hand-off files
+$(LANE)/10_cts.odb: $(LANE)/9_detail_place.odb flow/lane/cts.tcl flow/lane/adopt.tcl constraints/lane_func.sdc
+	$(call lane_stage,cts)
+
+$(LANE)/11_scan_chains.odb: $(LANE)/10_cts.odb flow/lane/scan_chains.tcl
+	$(call lane_stage,scan_chains)
+
+$(LANE)/12_cts_repair.odb: $(LANE)/11_scan_chains.odb flow/lane/cts_repair.tcl constraints/lane_func.sdc
+	$(call lane_stage,cts_repair)
+
+$(LANE)/13_global_route.odb: $(LANE)/12_cts_repair.odb flow/lane/global_route.tcl
+	$(call lane_stage,global_route)
+
+$(LANE)/14_detail_route.odb: $(LANE)/13_global_route.odb flow/lane/detail_route.tcl
+	$(call lane_stage,detail_route)
+
+$(LANE)/final/lane.odb: $(LANE)/14_detail_route.odb flow/lane/final.tcl
+	$(call lane_stage,final)
+
+$(LANE)/final/lane.def $(LANE)/final/lane.v $(LANE)/final/lane.spef $(LANE)/final/lane.sdc: $(LANE)/final/lane.odb
+
+# GDS
+# KLayout finds the LEFs named in its technology file relative to the DEF,
+# so the file is generated beside it.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE)/final/lane.gds: $(LANE)/final/lane.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(LANE)/final/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+	  --reference-dir $(LANE)/final --map-files
+	klayout -zz -rd design_name=lane -rd in_def=$(LANE)/final/lane.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(LANE)/final/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANE)/logs/gds.log
+	test -s $@
+
+# Views for the top, from the routed lane and its parasitics. CI takes
+# them from the lane with its trees and chains, which is enough for the
+# top's early run (LANE_VIEW_DB=build/lane/11_scan_chains.odb).
+LANE_VIEW_DB ?= $(LANE)/final/lane.odb
+export LANE_VIEW_DB
+
+$(LANE)/views/lane.lef: $(LANE_VIEW_DB) flow/lane/abstract.tcl
 	$(call lane_stage,abstract)
 
-$(LANE)/views/lane_%.lib: $(LANE)/9_detail_place.odb flow/lane/views.tcl constraints/lane_func.sdc
+$(LANE)/views/lane_%.lib: $(LANE_VIEW_DB) flow/lane/views.tcl constraints/lane_func.sdc
 	mkdir -p $(LANE)/logs
 	LANE_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/lane/views.tcl 2>&1 \
 	  | tee $(LANE)/logs/views_$*.log
@@ -112,8 +158,15 @@ $(LANE)/reports/lane_placed.png: $(LANE)/9_detail_place.odb flow/lane/image.tcl
 	  > $(LANE)/logs/image.log 2>&1
 	test -s $@
 
+$(LANE)/reports/lane_routed.png: $(LANE)/final/lane.odb flow/lane/image.tcl
+	mkdir -p $(LANE)/logs
+	LANE_IMAGE_DB=$< LANE_IMAGE=$@ LANE_IMAGE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 1 -gui flow/lane/image.tcl > $(LANE)/logs/image_routed.log 2>&1
+	test -s $@
+
 .PHONY: lane-synth lane-floorplan lane-pins lane-regions lane-pdn lane-scan lane-taps \
-        lane-gpl lane-repair lane-place lane-views lane-image
+        lane-gpl lane-repair lane-place lane-cts lane-chains lane-cts-repair lane-grt \
+        lane-drt lane-final lane-gds lane-views lane-image
 lane-synth:     $(LANE)/synth/lane.v
 lane-floorplan: $(LANE)/1_floorplan.odb
 lane-pins:      $(LANE)/2_pins.odb
@@ -124,9 +177,16 @@ lane-taps:      $(LANE)/6_taps.odb
 lane-gpl:       $(LANE)/7_global_place.odb
 lane-repair:    $(LANE)/8_repair.odb
 lane-place:     $(LANE)/9_detail_place.odb
+lane-cts:       $(LANE)/10_cts.odb
+lane-chains:    $(LANE)/11_scan_chains.odb
+lane-cts-repair: $(LANE)/12_cts_repair.odb
+lane-grt:       $(LANE)/13_global_route.odb
+lane-drt:       $(LANE)/14_detail_route.odb
+lane-final:     $(LANE)/final/lane.odb
+lane-gds:       $(LANE)/final/lane.gds
 lane-views:     $(LANE)/views/lane.lef $(LANE)/views/lane_ss.lib \
                 $(LANE)/views/lane_tt.lib $(LANE)/views/lane_ff.lib
-lane-image:     $(LANE)/reports/lane_placed.png
+lane-image:     $(LANE)/reports/lane_placed.png $(LANE)/reports/lane_routed.png
 
 # ----------------------------------------------------------------------------
 # Top synthesis
@@ -137,14 +197,14 @@ relay-synth: $(RELAY)/synth/relay.v
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# The floorplan check passes on the placed lane and must fail on every case
-# under tests/cases.
+# The floorplan check passes on the placed lane with its chains stitched,
+# and must fail on every case under tests/cases.
 .PHONY: lane-check-floorplan lane-check-floorplan-cases lane-early relay-early
-lane-check-floorplan: $(LANE)/9_detail_place.odb
+lane-check-floorplan: $(LANE)/11_scan_chains.odb
 	CHECK_ODB=$< CHECK_SETTINGS=$(LANE_SETUP) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	  | grep '^check_floorplan'
 
-lane-check-floorplan-cases: $(LANE)/9_detail_place.odb
+lane-check-floorplan-cases: $(LANE)/11_scan_chains.odb
 	mkdir -p $(LANE)/logs
 	for case in tests/cases/floorplan_*.tcl; do \
 	  log=$(LANE)/logs/check_$$(basename $$case .tcl).log; \
@@ -185,10 +245,12 @@ coverage: bench
 	$(SIGNOFF) run signoff/relay.toml --only coverage -j $(SIGNOFF_CORES) \
 	  --out build/signoff/relay.coverage
 
-# Continuous integration: bench and mutants at both levels, the lane through
-# placement with its checks, and both levels' early sign-off.
+# Continuous integration: bench, coverage and mutants, the lane through its
+# scan chains with the floorplan and chain checks, and both levels' early
+# sign-off. .ci/run sets LANE_VIEW_DB, so that the top's early run takes
+# the lane's views from its chained database rather than the routed one.
 .PHONY: ci
-ci: bench lane-bench mutants lane-gpl lane-check-floorplan lane-check-floorplan-cases \
+ci: bench lane-bench coverage mutants lane-check-floorplan lane-check-floorplan-cases \
     lane-early relay-early
 
 # ----------------------------------------------------------------------------

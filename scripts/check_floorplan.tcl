@@ -239,7 +239,7 @@ proc module_base_of {inst} {
   return [lindex [split [[$inst getModule] getName] {$}] 0]
 }
 
-# The net that a pin sees through buffers
+# The port that a pin sees through buffers and delay cells
 proc buffered_source {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
@@ -251,7 +251,8 @@ proc buffered_source {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {$driver eq "" || !([string match BUF* $master] || [string match HB* $master])} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -297,6 +298,97 @@ if {$scan_flops != $flops - $exempt} {
 }
 if {$loose} {
   fail "$loose scan flops have SE off scan_en"
+}
+
+# Chains
+# Each chain is traced back from its scan_out pin through port buffers and
+# the scan flops' SI pins to its scan_in pin. A chain holds at most 600
+# flops, all on one clock root (the clock mux that the tree hangs from).
+set chain_limit 600
+
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[string match *_clock_mux/* [$cell getName]]} {
+      return [lindex [split [$cell getName] /] 0]
+    }
+    set master [[$cell getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set on_chain [dict create]
+set chains 0
+set longest 0
+for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
+  incr chains
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set length 0
+  set roots {}
+  set start ""
+  while {1} {
+    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+      set start [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
+      if {[dict exists $on_chain [$cell getName]]} {
+        fail "scan flop [$cell getName] is reached twice, from chain $index"
+        break
+      }
+      dict set on_chain [$cell getName] $index
+      incr length
+      lappend roots [clock_root $cell]
+      set net [[$cell findITerm SI] getNet]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$start ne "scan_in\[$index\]"} {
+    fail "chain $index does not begin at scan_in\[$index\] (traced back $length flops)"
+  }
+  set roots [lsort -unique $roots]
+  if {[llength $roots] != 1 || [lindex $roots 0] eq ""} {
+    fail "chain $index crosses clock roots: [join $roots {, }]"
+  }
+  if {$length > $chain_limit} {
+    fail "chain $index holds $length flops, over $chain_limit"
+  }
+  set longest [expr {max($longest, $length)}]
+}
+lappend notes "$chains chains, longest $longest flops, [dict size $on_chain] scan flops on them"
+if {[dict size $on_chain] != $scan_flops} {
+  fail "[expr {$scan_flops - [dict size $on_chain]}] scan flops are on no chain"
 }
 
 # ----------------------------------------------------------------------------

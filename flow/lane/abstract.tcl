@@ -4,7 +4,7 @@
 
 source flow/lane/setup.tcl
 
-read_db $build/9_detail_place.odb
+read_db [expr {[info exists ::env(LANE_VIEW_DB)] ? $::env(LANE_VIEW_DB) : "$build/final/lane.odb"}]
 file mkdir $build/views
 
 # Every routing layer that the lane uses is blocked over its whole area

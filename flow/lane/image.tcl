@@ -5,14 +5,19 @@
 # Run with openroad -gui on an offscreen display: save_image needs the GUI.
 source flow/lane/setup.tcl
 
-read_db $build/9_detail_place.odb
+# The placed lane by default, or the database and picture named
+set stage_db [expr {[info exists ::env(LANE_IMAGE_DB)] ? $::env(LANE_IMAGE_DB) : "$build/9_detail_place.odb"}]
+set picture  [expr {[info exists ::env(LANE_IMAGE)] ? $::env(LANE_IMAGE) : "$build/reports/lane_placed.png"}]
+read_db $stage_db
 set block [ord::get_db_block]
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
+if {![info exists ::env(LANE_IMAGE_ROUTING)]} {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+}
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
@@ -32,5 +37,5 @@ set die [$block getDieArea]
 file mkdir $build/reports
 save_image -resolution 0.05 \
   -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
-  $build/reports/lane_placed.png
+  $picture
 exit

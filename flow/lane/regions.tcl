@@ -117,9 +117,9 @@ foreach {name spec} $regions {
 }
 
 # Region boxes
-# The line between the north and south bands follows their areas, within
-# the middle fifth of the core, so that the receive regions stay beside the
-# receive pins. In each band the west region starts at the PHY edge, the
+# The line between the north and south bands follows their areas, with
+# the north band between 30% and 60% of the core's height, so that the
+# receive regions stay beside the receive pins. In each band the west region starts at the PHY edge, the
 # east region ends at the core-side edge, and the band's width is shared
 # in proportion to their areas. The channels between regions hold the
 # lane's own cells.
@@ -138,7 +138,7 @@ foreach {name spec} $regions {
   set name_of([join [lrange $spec 0 1] ,]) $name
 }
 set north_share [expr {[dict get $band_area north] / ([dict get $band_area north] + [dict get $band_area south])}]
-set north_share [expr {min(0.6, max(0.4, $north_share))}]
+set north_share [expr {min(0.6, max(0.3, $north_share))}]
 set split [expr {$y1 - int(round($north_share * ($y1 - $y0) / $row)) * $row}]
 
 set span(north) [list [expr {$split + $channel / 2}] $y1]

@@ -28,6 +28,15 @@ foreach port {test_mode scan_en} {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Scan enable tree
+# Case analysis holds scan_en in the functional constraints, and repair
+# leaves a constant net alone, so its 8,500 loads get their buffer tree
+# with the case lifted. The fanout bound holds in this session only.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout 24 [current_design]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Repair
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 200 -skip_last_gasp

@@ -1,0 +1,21 @@
+# ============================================================================
+# detail_route.tcl : lane detailed routing
+# ============================================================================
+
+source flow/lane/setup.tcl
+
+load_stage $build/13_global_route.odb {SS}
+read_guides $build/13_global_route.guide
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+
+detailed_route \
+  -bottom_routing_layer $min_route_layer \
+  -top_routing_layer $max_route_layer \
+  -output_drc $build/reports/detail_route_drc.rpt \
+  -save_guide_updates \
+  -verbose 1
+
+check_antennas -report_file $build/reports/detail_route_antenna.rpt
+
+write_db $build/14_detail_route.odb
+stage_done detail_route

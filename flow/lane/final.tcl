@@ -1,0 +1,46 @@
+# ============================================================================
+# final.tcl : lane fill, extraction and hand-off files
+# ============================================================================
+
+source flow/lane/setup.tcl
+
+load_stage $build/14_detail_route.odb {SS FF}
+set block [ord::get_db_block]
+
+# Fill
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+check_placement
+global_connect
+
+# Checks on the final layout
+set file [open $build/reports/detail_route_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+puts "final: $drc_count routing violations"
+check_antennas -report_file $build/reports/final_antenna.rpt
+
+# Hand-off files
+file mkdir $build/final
+write_db $build/final/lane.odb
+write_def $build/final/lane.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $build/final/lane.v
+
+# Parasitics and timing at both corners
+set ::clock_tree_built 1
+read_sdc $sdc_func
+write_sdc -no_timestamp $build/final/lane.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final/lane.spef
+read_spef $build/final/lane.spef
+
+set report [open $build/reports/final_timing.txt w]
+foreach corner {ss ff} {
+  foreach delay {max min} {
+    set path_end [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] 0]
+    puts $report [format "%s %s wns %8.1f ps" $corner $delay [sta::time_sta_ui [$path_end slack]]]
+  }
+}
+close $report
+report_design_area
+stage_done final
