@@ -36,6 +36,10 @@ module fec_port
   // The output register is one entry of the buffer, the queue holds the rest
   localparam int QUEUE_ENTRIES = FEC_OUT_ENTRIES - 1;
 
+  // Edges from a codec word in word_valid until it shows in the registered
+  // sts_tx_level, as in relay_path
+  localparam int WRITE_LAG = 4;
+
   logic [QUEUE_ENTRIES-1:0]                write_slot;
   logic [QUEUE_ENTRIES-1:0]                read_slot;
   logic [FREE_BITS-1:0]                    queue_count;
@@ -52,6 +56,8 @@ module fec_port
   logic [FREE_BITS-1:0]                    free_if_hold;
   logic [FREE_BITS-1:0]                    free_if_move;
   logic                                    out_clk;
+  logic [WRITE_LAG-1:0]                    recent;
+  logic [2:0]                              unseen;
   logic                                    below_mark;
 
   // --------------------------------------------------------------------------
@@ -149,10 +155,24 @@ module fec_port
   // --------------------------------------------------------------------------
   // Input side
   // --------------------------------------------------------------------------
+  // The ready mark counts the codec words that sts_tx_level does not show
+  // yet, because at the HDR drain rate a burst taken in those edges overfills
+  // the transmit FIFOs. Inserted idle words are left out: relay_path inserts
+  // only below the same mark with every write counted.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      recent <= '0;
+    else
+      recent <= {recent[WRITE_LAG-2:0], word_valid && path_fec};
+  end
+
   always_comb begin
+    unseen = '0;
+    for (int i = 0; i < WRITE_LAG; i++)
+      unseen = unseen + 3'(recent[i]);
     below_mark = 1'b1;
     for (int k = 0; k < 4; k++)
-      below_mark = below_mark && (tx_level[k] < 5'(TX_READY_MARK));
+      below_mark = below_mark && (tx_level[k] + 5'(unseen) < 5'(TX_READY_MARK));
   end
 
   // In the transparent path every codec word is taken and then dropped by

@@ -46,7 +46,8 @@ module relay_path
 );
 
   // Edges from the transmit register until a write shows in the registered
-  // sts_tx_level. Correct it if the lane's transmit latency changes.
+  // sts_tx_level. Correct it, and fec_port's, if the lane's transmit latency
+  // changes.
   localparam int WRITE_LAG = 4;
 
   logic [1:0]                         switch_in;

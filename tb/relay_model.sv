@@ -304,6 +304,7 @@ package relay_model;
     real                  rx_phase      [LANES];
     real                  tx_phase      [LANES];
     real                  word_ns;
+    int                   sweep_left    [LANES];
 
     // transmit checking
     int                   fec_from      [2];
@@ -356,6 +357,7 @@ package relay_model;
     int                   fec_mode      [2];
     bit                   fec_first     [2];
     bit                   fec_lenient   [2];
+    bit                   fec_moved     [2];
     bit                   fec_allowed   [2];
     bit                   fec_jump_due  [2];
     int                   fec_restarts  [2];
@@ -410,6 +412,7 @@ package relay_model;
         window_words[n]  = 0;
         window_now[n]    = 0;
         slot_ref[n]      = 0;
+        sweep_left[n]    = 0;
         for (int r = 0; r < RING; r++) begin
           ring_index[n][r] = -1;
           ring_slot[n][r]  = 0;
@@ -435,6 +438,7 @@ package relay_model;
         fec_mode[g]      = RESYNC;
         fec_first[g]     = 1;
         fec_lenient[g]   = 0;
+        fec_moved[g]     = 0;
         fec_allowed[g]   = 0;
         fec_jump_due[g]  = 0;
         fec_restarts[g]  = 0;
@@ -520,6 +524,8 @@ package relay_model;
         word = IDLE_WORD;
         pause_words[n]--;
       end else begin
+        if (sweep_left[n] > 0 && lane_index[n] % AM_EVERY == AM_EVERY - 8)
+          sweep_slip(n);
         generate_upto(n / 4, lane_index[n]);
         word = src[n][lane_index[n]];
         logs[n].word(word, cycle - reset_cycle);
@@ -535,10 +541,51 @@ package relay_model;
       return pair[WORD_BITS-1:0];
     endfunction
 
+    // Every lane of group g as late as the latest one. In the FEC path the
+    // group sends words of mixed index until it realigns at the next marker.
+    function void level_skew(input int g);
+      int latest;
+      latest = 0;
+      for (int k = 0; k < 4; k++)
+        if (skew_words[4 * g + k] > latest)
+          latest = skew_words[4 * g + k];
+      for (int k = 0; k < 4; k++) begin
+        pause_words[4 * g + k] += latest - skew_words[4 * g + k];
+        skew_words[4 * g + k]   = latest;
+      end
+      fec_moved[g] = fec_allowed[g];
+    endfunction
+
     function void traffic(input int g, input int mode, input int idle_all, input int idle_lane);
       group_mode[g]    = mode;
       idle_all_pct[g]  = idle_all;
       idle_lane_pct[g] = idle_lane;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Bit offset sweep
+    // ------------------------------------------------------------------------
+    // Each source lane moves two bits along eight words ahead of every AM. The
+    // aligner loses lock and relocks at that AM, so each step leaves two log
+    // entries (down, locked), and a step whose offset the aligner cannot take
+    // leaves none.
+    function void sweep(input int steps);
+      for (int n = 0; n < LANES; n++)
+        sweep_left[n] = steps;
+    endfunction
+
+    function void sweep_slip(input int n);
+      bit_offset[n] = (bit_offset[n] + 2) % WORD_BITS;
+      sweep_left[n]--;
+      logs[n].set_state(TRAIN_DOWN, -1);
+      logs[n].set_state(TRAIN_LOCKED, -1);
+    endfunction
+
+    function bit sweeping();
+      for (int n = 0; n < LANES; n++)
+        if (sweep_left[n] > 0)
+          return 1;
+      return 0;
     endfunction
 
     // Responses replace idle words of lane 4's stream, so the cable sources
@@ -995,6 +1042,7 @@ package relay_model;
         fec_first[g]    = 1;
         fec_mode[g]     = RESYNC;
         fec_lenient[g]  = 0;
+        fec_moved[g]    = 0;
         fec_jump_due[g] = 0;
         fec_deadline[g] = 0;
         fec_clear(g);
@@ -1132,7 +1180,8 @@ package relay_model;
         return;
       end
       if (fec_expect(d, s) != word) begin
-        fail($sformatf("fec_%s_out: transfer %h does not hold word %0d of all four lanes", fec_name(d), word, s));
+        if (!fec_moved[d])
+          fail($sformatf("fec_%s_out: transfer %h does not hold word %0d of all four lanes", fec_name(d), word, s));
         fec_clear(d);
         return;
       end
@@ -1180,6 +1229,7 @@ package relay_model;
           fail($sformatf("fec_%s_out: stream resumed at word %0d (after %0d), not at a marker",
                          fec_name(d), first, fec_pos[d]));
         fec_restarts[d]++;
+        fec_moved[d]    = 0;
         fec_jump_due[d] = 0;
         fec_deadline[d] = 0;
       end

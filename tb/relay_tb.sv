@@ -10,13 +10,14 @@ module relay_tb;
   // ==========================================================================
   // Settings
   // ==========================================================================
-  localparam real NDR_NS   = 1.2047;
-  localparam real HDR_NS   = 2.4094;
-  localparam real SCAN_NS  = 10.0;
-  localparam int  AM_EVERY = 64;
-  localparam int  ALL      = 8'hFF;
-  localparam int  HOST     = 8'h0F;
-  localparam int  CABLE    = 8'hF0;
+  localparam real NDR_NS      = 1.2047;
+  localparam real HDR_NS      = 2.4094;
+  localparam real SCAN_NS     = 10.0;
+  localparam int  AM_EVERY    = 64;
+  localparam int  SWEEP_STEPS = 64;
+  localparam int  ALL         = 8'hFF;
+  localparam int  HOST        = 8'h0F;
+  localparam int  CABLE       = 8'hF0;
 
   // A core reset can end between two lanes' markers; the earlier lane then
   // holds too many words once before the group aligns, so deskew error and
@@ -130,6 +131,8 @@ module relay_tb;
   real core_high;
   real core_low;
   real core_phase;
+  bit  core_stop;
+  bit  core_quiet;
   real lane_high;
   real lane_low;
   bit  rx_stop [LANES];
@@ -154,7 +157,8 @@ module relay_tb;
     @(clocks_go);
     #(core_phase);
     forever begin
-      core_clk = 1'b1;
+      if (!core_stop)
+        core_clk = 1'b1;
       #(core_high);
       core_clk = 1'b0;
       #(core_low);
@@ -216,8 +220,11 @@ module relay_tb;
     always @(posedge rx_free[n])
       phy_rx[n] <= sb.phy_word(n);
 
-    always @(posedge tx_clk[n])
+    always @(posedge tx_clk[n]) begin
+      if (core_quiet && phy_tx[n] != IDLE_WORD)
+        sb.fail($sformatf("lane %0d transmit: %h while the core side is in reset", n, phy_tx[n]));
       sb.tx_sample(n, phy_tx[n], !tx_rst_n[n]);
+    end
   end
 
   // The codec is reset with the core, as the chip's codec shares that reset
@@ -853,6 +860,48 @@ module relay_tb;
     check_registers(32'h3_FFFF, AFTER_CORE_RESET);
     check_log(1, 0, 4);
     sb.traffic(1, 1, 30, 0);
+
+    // Core reset pulse with core_clk stopped: the transmit read halves must
+    // see their write halves in reset and send idle words, never words from
+    // the stale write pointer
+    sb.note("core_rst_n pulse with core_clk stopped");
+    core_reset_pulse();
+    wait_flow(ALL, 6000);
+    sb.lock_all();
+
+    // The write pointers advance one word per tx_clk cycle from about 11
+    // tx_clk cycles after a core reset. Stop where they stand near 20 of 32,
+    // well past the prefill mark.
+    do
+      cycles(1);
+    while (int'((sb.cycle - sb.reset_cycle) * core_ns / lane_ns) % 32 != 31);
+    core_stop = 1'b1;
+    #(2.0 * core_ns);
+    core_rst_n = 1'b0;
+    sb.core_reset();
+    #(8.0 * lane_ns);
+    core_quiet = 1'b1;
+    #(12.0 * lane_ns);
+    core_rst_n = 1'b1;
+    #(24.0 * lane_ns);
+    core_quiet = 1'b0;
+
+    // Assert the reset again before the clock runs. A core reset that begins
+    // and ends with core_clk stopped is never seen by the buffers' core
+    // halves, and the lanes then never restart.
+    core_rst_n = 1'b0;
+    #(1.3);
+    core_stop = 1'b0;
+    cycles(20);
+    #(0.217);
+    core_rst_n     = 1'b1;
+    sb.reset_cycle = sb.cycle;
+    wait_flow(ALL, 6000);
+    sb.lock_all();
+    sb.traffic(1, 1, 60, 0);
+    activate(1);
+    check_registers(32'h3_FFFF, AFTER_CORE_RESET);
+    sb.traffic(1, 1, 30, 0);
     final_flow();
   endtask
 
@@ -954,6 +1003,29 @@ module relay_tb;
     sb.slot_on[0] = 1'b1;
     sb.traffic(1, 1, 60, 0);
     check_errors(32'h0001_0000, 32'h000E_0000, "after the transmit FIFO overflow on lane 0");
+    sb.traffic(1, 1, 30, 0);
+
+    // Every lane through 64 bit offsets two bits apart, so that each pair of
+    // the aligner's 128 offsets is taken once. The groups stay unreleased
+    // until the sweep ends, and each lane's log pointer shows every relock.
+    sb.note("bit offset sweep on every lane");
+    sb.lenient_group(0, 1'b1);
+    sb.lenient_group(1, 1'b1);
+    sb.restart_group(0, -1, 0);
+    sb.restart_group(1, -1, 0);
+    sb.sweep(SWEEP_STEPS);
+    while (sb.sweeping())
+      cycles(32);
+    cycles(60);
+    sb.lenient_group(0, 1'b0);
+    sb.lenient_group(1, 1'b0);
+    wait_flow(ALL, 4000);
+    activate(1);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0000_00FF, 32'h0300_FF00, "after the bit offset sweep");
+    for (int n = 0; n < LANES; n++)
+      sb.expect_read(REG_LANE_BASE + 8'(n), sb.logs[n].lane_register(), '1, $sformatf("LANE_%0d after the sweep", n));
+    drain();
     sb.traffic(1, 1, 30, 0);
 
     scan_shift();
@@ -1062,6 +1134,29 @@ module relay_tb;
     sb.fec_lenient[0] = 1'b0;
     sb.lenient_group(1, 1'b0);
     cycles(200);
+
+    // Equal skew in both groups, then ready-low lengths across the deskew
+    // margin in both directions. Near the margin the codec takes words again
+    // just as the FIFOs overflow, so advances read beside the dropped word,
+    // and every FEC word up to the cancel must still hold one word index.
+    sb.note("equal skew, codec ready-low across the deskew margin");
+    for (int d = 0; d < 2; d++) begin
+      sb.fec_lenient[d] = 1'b1;
+      sb.lenient_group(1 - d, 1'b1);
+      sb.restart_group(d, -1, 0);
+      sb.level_skew(d);
+    end
+    cycles(400);
+    for (int length = 26; length <= 40; length++) begin
+      sb.codec_hold[0] = length;
+      sb.codec_hold[1] = length;
+      cycles(length + 180);
+    end
+    for (int d = 0; d < 2; d++) begin
+      sb.fec_lenient[d] = 1'b0;
+      sb.lenient_group(1 - d, 1'b0);
+    end
+    cycles(200);
     final_flow();
   endtask
 
@@ -1156,6 +1251,8 @@ module relay_tb;
   // ==========================================================================
   initial begin : main
     sb         = new();
+    core_stop  = 1'b0;
+    core_quiet = 1'b0;
     core_rst_n = 1'b0;
     test_mode  = 1'b0;
     scan_en    = 1'b0;
