@@ -49,8 +49,10 @@ $(LANE)/synth/lane.v: $(LANE_RTL) constraints/lane_func.sdc flow/lane/config.mk
 	NETLIST=$@ TOP=lane $(OPENROAD) flow/common/cell_count.tcl 2>&1 \
 	  | sed -n '/^unit /,$$p' | tee $(LANE)/reports/synth_cells.txt
 
+# The lane enters synthesis as a black box, so only its pins matter: the
+# Liberty view need only exist.
 $(RELAY)/synth/relay.v: $(RELAY_RTL) constraints/relay_func.sdc flow/relay/config.mk \
-                        $(LANE)/views/lane.lef $(LANE)/views/lane_ss.lib
+                        $(LANE)/views/lane.lef | $(LANE)/views/lane_ss.lib
 	rm -rf $(RELAY_ORFS)
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/relay/config.mk WORK_HOME=$(RELAY_ORFS) \
 	  LANE_VIEWS=$(CURDIR)/$(LANE)/views $(RELAY_ORFS)/results/asap7/relay/base/1_2_yosys.v
@@ -112,6 +114,10 @@ $(LANE)/12_cts_repair.odb: $(LANE)/11_scan_chains.odb flow/lane/cts_repair.tcl c
 $(LANE)/13_global_route.odb: $(LANE)/12_cts_repair.odb flow/lane/global_route.tcl
 	$(call lane_stage,global_route)
 
+# LANE_ROUTE_PASSES caps the router's passes (64 by default)
+LANE_ROUTE_PASSES ?= 64
+export LANE_ROUTE_PASSES
+
 $(LANE)/14_detail_route.odb: $(LANE)/13_global_route.odb flow/lane/detail_route.tcl
 	$(call lane_stage,detail_route)
 
@@ -144,8 +150,12 @@ $(LANE)/final/lane.gds: $(LANE)/final/lane.def
 LANE_VIEW_DB ?= $(LANE)/final/lane.odb
 export LANE_VIEW_DB
 
+# The abstract is replaced only when its content changes, so that a new
+# routing of the lane does not restart the top from its floorplan.
 $(LANE)/views/lane.lef: $(LANE_VIEW_DB) flow/lane/abstract.tcl
-	$(call lane_stage,abstract)
+	mkdir -p $(LANE)/logs $(@D)
+	LANE_ABSTRACT=$@.new $(OPENROAD) flow/lane/abstract.tcl 2>&1 | tee $(LANE)/logs/abstract.log
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LANE)/views/lane_%.lib: $(LANE_VIEW_DB) flow/lane/views.tcl constraints/lane_func.sdc
 	mkdir -p $(LANE)/logs
@@ -254,7 +264,28 @@ ci: bench lane-bench coverage mutants lane-check-floorplan lane-check-floorplan-
     lane-early relay-early
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Each level's whole run writes build/signoff/NAME, where the top's run
+# finds the lane's verdict. The project's own checks follow; make -k runs
+# them all when one fails.
+.PHONY: lane-signoff relay-signoff own-checks signoff
+lane-signoff: $(LANE)/final/lane.gds lane-views
+	$(SIGNOFF) run signoff/lane.toml -j $(SIGNOFF_CORES)
+
+relay-signoff: $(RELAY)/final/relay.gds lane-views
+	$(SIGNOFF) run signoff/relay.toml -j $(SIGNOFF_CORES)
+
+own-checks: lane-check-floorplan lane-check-floorplan-cases \
+            check-flat-timing check-clocks check-gray check-slvt check-regions check-own-cases \
+            check-scan-shift check-reset-x check-switchover check-netsim-cases
+
+signoff: lane-signoff relay-signoff own-checks
+
+# ----------------------------------------------------------------------------
 # Other parts of the flow
 # ----------------------------------------------------------------------------
 -include flow/relay/relay.mk
 -include model/model.mk
+-include scripts/checks.mk
+-include scripts/netsim.mk

@@ -184,14 +184,16 @@ from the core side is reported on ``sts_tx_level``.
 Because tx_clk has the frequency of the partner's rx_clk, nothing may add
 words to a transmit stream in steady operation. Idle words are inserted and
 deleted only in ``relay_path``, in all four lanes of a group on the same
-cycle, and never inside codec output:
+cycle, and never inside a codec word:
 
 * Insertion: in a cycle with no word for a transmit group from its source,
   while the smallest ``sts_tx_level`` of the group is below ``TX_LOW_MARK``
   (11), every lane's is below ``TX_READY_MARK`` and every lane of the group
   reports ``sts_tx_ready``, ``IDLE_WORD`` is
   written to all four lanes. This fills the FIFOs at start-up and across a
-  change of path.
+  change of path. In the FEC path it also applies in a cycle between two
+  codec words, so a codec stream with gaps can carry idle words between its
+  512-bit words. Whether the codec's far end accepts them there is open.
 * Deletion: in the transparent path, when all four words of one advance are
   idle words and the largest ``sts_tx_level`` of the receiving group is above
   ``TX_HIGH_MARK`` (14), the four words are dropped together.
@@ -325,6 +327,13 @@ arrives. The flag of a half is
 cleared asynchronously with its reset, so a half whose clock has stopped is
 seen as in reset by the other.
 
+A core reset must see core_clk running while ``core_rst_n`` is low. If the
+reset both starts and ends with core_clk stopped, each elastic buffer's core
+half keeps waiting for the other half's copy of the reset to fall, and the
+lanes stay not ready until the next core reset with the clock running. The
+bench applies a core reset with core_clk stopped and then repeats it with
+the clock running. Removing this condition needs a change to the lane.
+
 11. Modes and scan
 ==================
 
@@ -339,11 +348,31 @@ clock domain of one level, holds at most about 600 flops and never ends on a
 synchronizer's first stage. Each lane has 16 chains, brought out on the
 top's ``scan_in`` and ``scan_out``, and the top has 24 of its own.
 
+The lane's chains are shared among its domains in proportion to their scan
+flops, as the table shows. Chain C runs from ``scan_in[C]`` to
+``scan_out[C]``. The chains are stitched on the built clock trees, with the
+flops of one clock leaf kept together, so that few links join flops of
+different clock arrival. SDFH has only an inverted output, so every stage
+inverts the shifted data.
+
+========== ============ ======== ====================
+Domain     Scan flops   Chains   Longest chain
+========== ============ ======== ====================
+core_clk   6,485        11       590
+rx_clk     1,846        4        462
+tx_clk     161          1        161
+========== ============ ======== ====================
+
 12. Floorplan
 =============
 
-The lane outline is set from its synthesized area at 58% utilization and a
-1.7 to 1 aspect. In its own orientation the PHY edge is west: receive pins
+The lane outline has a 1.7 to 1 aspect and holds the lane's netlist at 58%
+utilization as placement starts, with every flip-flop counted at the size of
+the scan flop that replaces it: 117.936 x 69.120 um, or 50.3% of the
+synthesized cells. An outline sized from the synthesized cells alone
+(109.728 x 64.800 um) left the south regions 87 to 90% full once the clock
+trees and hold buffers were in, and global routing on M2 to M5 did not
+converge over the deskew storage (run L3). In its own orientation the PHY edge is west: receive pins
 fill the north half of that edge with rx_clk at their middle, transmit pins
 the south half with tx_clk at their middle. The receive logic (capture,
 aligner, write half of ``rx_fifo``) runs east from the PHY edge in the north

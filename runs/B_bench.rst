@@ -65,3 +65,42 @@ What failed or went unchecked:
   alive synchronizer stages, and one node of lane 4's hit tree.
 * Two writes of ``SWITCH`` in one switchover, ``CFG_DROPS`` saturation and
   ``scan_out`` are not checked.
+
+B4 (commit 10681ee). The HDR failure was in ``fec_port``: its ready mark
+read ``sts_tx_level`` alone, which shows a write four edges late, so a
+codec burst that arrived as ready fell took a transmit FIFO to 16 entries.
+The port now adds the group's codec words of the last four edges, as
+specification section 13.3 asks. The highest transmit level at HDR is now
+13 to 14 words over seeds 1 to 8. Three bench phases were added: equal skew
+on a group with codec ready held low for 26 to 40 cycles (``skew_fec``), a
+sweep of 64 bit offsets per lane with the log counts checked (``errors``),
+and a core reset with core_clk stopped while the transmit pointers stand
+near 20 (``resets``).
+
+================================ ============ ============
+Figure                           B3           B4
+================================ ============ ============
+``lane_gbps`` (transparent)      106.25       106.25
+FEC path (Gb/s)                  103.95       103.90
+Lines covered                    99.43%       99.44%
+Branches covered                 99.23%       99.24%
+Mutants caught, all              28 of 30     28 of 30
+Mutants caught, control          12 of 20     16 of 20
+Runs passing at seeds 1 to 8     78 of 80     80 of 80
+Total simulation (s)             31           19.9
+================================ ============ ============
+
+The four control mutants that survive cannot be told apart at the relay's
+ports in any specified operation: lane 5's ``core_tx_reset_late`` first
+stage stuck at 1 lets a lane accept ``tx_word_*`` one edge earlier after a
+reset, which the specification does not fix; lane 2's ``rx_fifo``
+``read_gray`` enable inverted only affects the full term of a FIFO that
+never fills; ``deskew_ctl``'s ``recent`` without reset shifts out before any
+release can use it; lane 7's underrun toggle without ``read_running`` is
+masked by the read-alive flag that falls first.
+
+The new reset phase found that a core reset that starts and ends with
+core_clk stopped leaves the lanes not ready until a reset with the clock
+running (specification, section 10). The bench repeats the reset with the
+clock running, and the lane is unchanged. Not run: any netlist simulation of
+the bench.

@@ -8,9 +8,10 @@ load_stage $build/13_global_route.odb {SS}
 read_guides $build/13_global_route.guide
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 
+# The router's own limit of 64 passes unless a shorter run is asked for
+set passes [expr {[info exists ::env(LANE_ROUTE_PASSES)] ? $::env(LANE_ROUTE_PASSES) : 64}]
 detailed_route \
-  -bottom_routing_layer $min_route_layer \
-  -top_routing_layer $max_route_layer \
+  -droute_end_iter $passes \
   -output_drc $build/reports/detail_route_drc.rpt \
   -save_guide_updates \
   -verbose 1
