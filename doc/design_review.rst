@@ -37,14 +37,16 @@ R6   A reset of one domain breaks the elastic buffers and ports accept     high 
                                                                                     reset; ports ignore transfers in reset                         stopped
 R7   A switchover that acts on a lane's next word lands on different       high     Apply registers load on one edge two cycles after the switch   ``switch_ndr``, ``switch_hdr`` with the RTL's
      cycles in the two groups                                                       register, whether or not a word is present                     assertions on every lane's and ``relay_path``'s
-                                                                                                                                                   applied setting; netlist trace not yet run
+                                                                                                                                                   applied setting; ``check-switchover`` on the
+                                                                                                                                                   netlists (run so far on interim netlists only)
 R8   The codec's ready round trip outruns a skid buffer                    high     Credit-counted output buffer of 6 words in ``fec_port``;       ``skew_fec``: ready low for 1 cycle, the round trip,
                                                                                     longer stalls fill the deskew FIFOs                            the longest stated stall and longer
 R9   The FEC budget ignored the clock insertion                            medium   Budgets against the mean clock arrival at the port registers   relay constraints through ``at_mean_arrival``;
                                                                                                                                                    ``signoff`` sdc and clocks checks not yet run
 R10  The core logic budget was 60 ps too generous                          medium   680 ps of logic, synthesis with a scan setup margin            placed timing at SS with scan flops (runs table)
 R11  The lane's regions cannot hold the receive logic                      high     Regions sized from cell area; deskew and control in the south  floorplan check of per-region utilization and the
-                                                                                    half                                                           placed lane's congestion (runs table)
+                                                                                    half; outline sized for the scan netlist, the south band up    lane's congestion (runs L3 and L4: the first
+                                                                                    to 70% of the height                                           outline reached 90% and did not route)
 R12  Top registers clocked 220 ps before the lanes need 2,400 hold cells   medium   Top registers balanced to the lanes' clock arrival             flat hold timing across both levels: not yet run
 ==== ===================================================================== ======== ============================================================== ===================================================
 

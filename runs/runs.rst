@@ -4,8 +4,8 @@ Runs
 
 Each run below decided something; its record is in the file named. Timing
 is the worst setup slack (WNS) and total negative slack (TNS) at SS in ps,
-with ideal clocks before the tree. A dash marks a figure that the stage does
-not give.
+with ideal clocks before the tree, and hold the worst slack at FF once the
+tree is built. A dash marks a figure that the stage does not give.
 
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 Run   Commit    Stage reached             Level         WNS (ps)     TNS (ps)   Hold (ps)    Overflow   DRC    Area      Record
@@ -16,9 +16,13 @@ R1    e28be34   detailed placement        relay         -477.1       -331,730   
 B1    6efde09   bench, 10 runs            relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
 B2    e28be34   bench, 10 runs            relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
 B3    99debca   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
+L3    5c9f3ae   global routing, stopped   lane          \-           \-         \-           no end     \-     6,738     ``L3_lane_congestion.rst``
+L4    fbee5d7   detailed routing, pass 2  lane          +28.3        0          +8.1         0          7,198  7,752     ``L4_lane_routing.rst``
+B4    10681ee   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
 lane pins against the pre-tree lane view; the top's own paths meet setup by
-+11.6 ps (record R1). Overflow and DRC counts come with global and detailed
-routing, which no run has reached.
++11.6 ps (record R1). L4's timing is after repair on the global routes, and
+its DRC count is the router's after its second pass, the last one finished
+(record L4).
