@@ -1,0 +1,144 @@
+# ============================================================================
+# check_clocks.tcl : clock insertion of every flop at one corner
+# ============================================================================
+
+set ::env(CHECK_MODE) func
+set ::env(CHECK_CLOCK_TREE) 1
+source [file join [file dirname [info script]] check_flat_timing.load.tcl]
+
+set result [open $::env(CHECK_RESULT) w]
+proc record {key value} {
+  global result
+  puts $result [format "%-12s %s" $key $value]
+}
+record session "$level $corner"
+
+# Arrivals are the mean of the early and late figure, which takes the OCV
+# derate out, because insertion belongs to the tree and not to a check.
+sta::worst_slack_cmd max
+proc arrival {pin} {
+  set late  [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]
+      || abs($late) > 1e6 || abs($early) > 1e6} {
+    return ""
+  }
+  return [expr {($late + $early) / 2.0}]
+}
+
+# Flops only: clock gates, latches and the SRAM are no sinks here
+proc flop_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    if {[regexp {^(ASYNC_)?S?DFF|^SDF} [get_property [$pin instance] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Insertion of each pin from a reference time, as {pin ps}
+proc insertions {pins reference} {
+  set found {}
+  foreach pin $pins {
+    set time [arrival $pin]
+    if {$time eq ""} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend found [list [get_full_name $pin] [expr {$time - $reference}]]
+  }
+  return $found
+}
+
+# The entries of a list of {pin ps} whose pin matches, or does not
+proc select {found pattern {match 1}} {
+  set chosen {}
+  foreach entry $found {
+    if {[regexp $pattern [lindex $entry 0]] == $match} {
+      lappend chosen $entry
+    }
+  }
+  return $chosen
+}
+
+# One line per group of flops: count, least and largest insertion, and the
+# pins that have them
+proc record_domain {name found} {
+  if {![llength $found]} {
+    record domain "$name 0"
+    return
+  }
+  set sorted [lsort -real -index 1 $found]
+  lassign [lindex $sorted 0] first_pin first
+  lassign [lindex $sorted end] last_pin last
+  record domain [format "%s %d %.1f %.1f %s %s" $name [llength $found] $first $last $first_pin $last_pin]
+}
+
+# The lane's clock pin is hierarchical and has no arrival of its own. The
+# last pin outside the lane on a flop's clock path, the driver ahead of the
+# lane pin, stands in for it, so the short top wire counts to the lane.
+proc lane_entry {lane pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "no clock path to [get_full_name $pin]"
+  }
+  foreach step [$path pins] {
+    if {![string match $lane/* [get_full_name $step]]} {
+      return $step
+    }
+  }
+  error "the clock path of [get_full_name $pin] never leaves $lane"
+}
+
+# The capture flops sit on a short branch of the receive tree of their own.
+# They are listed apart for the reader and judged with the rest of the
+# domain.
+
+# ----------------------------------------------------------------------------
+# Top and eight lanes
+# ----------------------------------------------------------------------------
+if {$level eq "relay"} {
+  set port [sta::get_port_pin [get_ports core_clk]]
+  set core [insertions [flop_clock_pins core_clk] [arrival $port]]
+  record_domain core_all $core
+  record_domain core_top [select $core {^u_lane\d+/} 0]
+  record_domain core_lanes [select $core {^u_lane\d+/}]
+  foreach lane $lanes {
+    record_domain core_$lane [select $core "^$lane/"]
+  }
+
+  foreach lane $lanes {
+    regexp {\d+$} $lane index
+    foreach side {rx tx} {
+      set pins [flop_clock_pins ${side}_clk$index]
+      if {![llength $pins]} {
+        record domain "${side}_$lane 0"
+        continue
+      }
+      set entry [lane_entry $lane [lindex $pins 0]]
+      record entry "${side}_$lane [get_full_name $entry]"
+      set found [insertions $pins [arrival $entry]]
+      record_domain ${side}_$lane $found
+      if {$side eq "rx"} {
+        record_domain capture_$lane [select $found "^$lane/u_rx_capture/"]
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Lane alone
+# ----------------------------------------------------------------------------
+if {$level eq "lane"} {
+  foreach clock {core_clk rx_clk tx_clk} {
+    set port [sta::get_port_pin [get_ports $clock]]
+    set found [insertions [flop_clock_pins $clock] [arrival $port]]
+    record_domain [lindex [split $clock _] 0] $found
+    if {$clock eq "rx_clk"} {
+      record_domain capture [select $found {^u_rx_capture/}]
+    }
+  }
+}
+
+record done 1
+close $result

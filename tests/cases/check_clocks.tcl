@@ -1,0 +1,34 @@
+# ============================================================================
+# check_clocks.tcl : two lane clock roots made 300 ps slower
+# ============================================================================
+
+# The cells of a clock mux are given 300 ps more than their own delay, as
+# an undersized clock root would. In the flat run lane 5's core clock then
+# spreads the lanes apart and lane 2's receive clock is inserted too late.
+# The lane alone shows the late receive clock.
+proc slow_cells {pattern extra} {
+  set cells [get_cells $pattern]
+  if {![llength $cells]} {
+    error "no cells match $pattern"
+  }
+  sta::worst_slack_cmd max
+  foreach cell $cells {
+    foreach to [get_pins -of_objects $cell -filter "direction == output"] {
+      foreach from [get_pins -of_objects $cell -filter "direction == input"] {
+        set output [get_property $to arrival_max_rise]
+        set input  [get_property $from arrival_max_rise]
+        if {[string is double -strict $output] && [string is double -strict $input]
+            && abs($output) < 1e6 && abs($input) < 1e6} {
+          set_assigned_delay -cell -from $from -to $to [expr {$output - $input + $extra}]
+        }
+      }
+    }
+  }
+}
+
+if {$level eq "relay"} {
+  slow_cells u_lane5/u_core_clock_mux/* 300
+  slow_cells u_lane2/u_rx_clock_mux/* 300
+} else {
+  slow_cells u_rx_clock_mux/* 300
+}
