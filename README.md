@@ -52,7 +52,10 @@ control mutants at 80%), the constraints of both levels in both modes,
 synthesis of both levels, placement of both levels, and the lane's clock
 trees, scan chains, setup and hold repair and global routing. The project's
 own netlist checks (scan shift through every chain, four-state reset,
-switchover trace) are written and pass on interim netlists.
+switchover trace) are written and pass on interim netlists, and its timing
+and layout checks (flat timing, clock insertion, Gray buses, SLVT share,
+region fill) are written and run on the placed databases. Each check is
+seen to fail on its bad case under `tests/cases/`.
 
 Open:
 
@@ -94,6 +97,8 @@ Icarus. Rumur (Debian package `rumur`) runs the protocol models.
 | `make lane-views` | the lane's abstract and timing views for the top, one corner a session |
 | `make relay-place` | the top through detailed placement |
 | `make -k signoff` | both levels to GDS, `signoff` on each, and the project's own checks |
+| `make check-own-cases CHECK_INPUTS=placed` | each timing and layout check on its bad inputs, which it must reject, on the placed databases |
+| `make check-netsim-cases` | each netlist check on its bad inputs; needs the routed netlists |
 | `make model` | the Murphi models of the training exchange and the switchover pipeline |
 
 `LANE_ROUTE_PASSES` caps the lane's detailed routing passes (64 by
