@@ -113,9 +113,12 @@ if {$lanes_found} {
     check lane_phy_edge [expr {$count > 0 && abs($phy_x - $outer) < 1.0}] \
       [format "u_lane%d PHY pins at x %.2f, outer edge %.2f" $index $phy_x $outer]
 
+    # The port strip lies between the lane and its core edge.
     set edge_gap [um [expr {$host ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]]
-    check lane_column [expr {$edge_gap >= 0 && $edge_gap < 1.0}] \
-      [format "u_lane%d %.3f um from the %s core edge" $index $edge_gap [expr {$host ? "west" : "east"}]]
+    set strip $::env(RELAY_PORT_STRIP)
+    check lane_column [expr {$edge_gap >= $strip - 0.06 && $edge_gap < $strip + 1.0}] \
+      [format "u_lane%d %.3f um from the %s core edge (port strip %.2f)" $index $edge_gap \
+        [expr {$host ? "west" : "east"}] $strip]
   }
 
   # Lane 0 at the north, partners side by side, channels

@@ -9,6 +9,18 @@ read_timing_views
 read_constraints
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every data port gets a buffer of its own. PHY and lane scan buffers land
+# in the port strips, codec buffers under their pins. buffer_ports skips
+# the clocks, which the clock tree stage buffers, and inputs under case
+# analysis. Of those, scan_en switches in shift mode, so it is buffered
+# here by hand. test_mode is constant in every mode.
+set_repair_dont_use
+buffer_ports -inputs -outputs -buffer_cell $::env(RELAY_PORT_BUFFER)
+buffer_port scan_en $::env(RELAY_PORT_BUFFER) [port_centre scan_en]
+
+# ----------------------------------------------------------------------------
 # Codec port bands
 # ----------------------------------------------------------------------------
 # The h2c port is fenced into the band above the lanes and the c2h port into

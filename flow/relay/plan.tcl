@@ -6,6 +6,10 @@
 # figures are in um. Lanes 0 to 3 stand in the west column with lane 0 at
 # the north, lanes 4 to 7 in the east column mirrored about the vertical
 # axis, so every PHY edge faces out.
+#
+# A strip of rows runs between each lane column and its core edge. It holds
+# the buffers of the PHY and lane scan ports, so that no port meets a lane
+# pin directly. Its width includes the 2 um row cut beside the lanes.
 
 set site_width 0.054
 set row_height 0.270
@@ -35,13 +39,14 @@ set middle_band $::env(RELAY_MIDDLE_BAND)
 set north_band  $::env(RELAY_NORTH_BAND)
 set south_band  $::env(RELAY_SOUTH_BAND)
 set margin      $::env(RELAY_MARGIN)
+set port_strip  [snap_up $::env(RELAY_PORT_STRIP) $site_width]
 
 # The lane pitch is rounded down to whole rows, so a channel never exceeds
 # the setting.
 set lane_pitch [snap_down [expr {$lane_height + $channel}] $row_height]
 
 # Outline
-set core_width  [snap_up [expr {2 * $lane_width + $middle_band}] $site_width]
+set core_width  [snap_up [expr {2 * ($lane_width + $port_strip) + $middle_band}] $site_width]
 set core_height [snap_up [expr {4 * $lane_pitch - ($lane_pitch - $lane_height) + $north_band + $south_band}] $row_height]
 set core_llx $margin
 set core_lly $margin
@@ -56,9 +61,9 @@ for {set index 0} {$index < 8} {incr index} {
   set row_index [expr {$index % 4}]
   set y [expr {$lane_top - $row_index * $lane_pitch}]
   if {$index < 4} {
-    set lane_site($index) [list $core_llx $y R0]
+    set lane_site($index) [list [expr {$core_llx + $port_strip}] $y R0]
   } else {
-    set lane_site($index) [list [expr {$core_urx - $lane_width}] $y MY]
+    set lane_site($index) [list [expr {$core_urx - $port_strip - $lane_width}] $y MY]
   }
 }
 
@@ -79,4 +84,5 @@ for {set index 0} {$index < 8} {incr index} {
 
 puts [format "plan: lane %.3f x %.3f, pitch %.3f, channel %.3f" \
   $lane_width $lane_height $lane_pitch [expr {$lane_pitch - $lane_height}]]
-puts [format "plan: die %.3f x %.3f, core %.3f x %.3f" $die_width $die_height $core_width $core_height]
+puts [format "plan: die %.3f x %.3f, core %.3f x %.3f, port strip %.3f" \
+  $die_width $die_height $core_width $core_height $port_strip]

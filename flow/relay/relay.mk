@@ -1,5 +1,5 @@
 # ============================================================================
-# relay.mk : placement stages of the top level
+# relay.mk : stages of the top level, floorplan to GDS
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -15,13 +15,15 @@ RELAY_THREADS       ?= 4
 # ----------------------------------------------------------------------------
 # Floorplan (um)
 # ----------------------------------------------------------------------------
-# The margin between die and core is four rows. It is all the wire that a
-# PHY pin has before its lane pin.
+# The margin between die and core is four rows. Between the core edge and
+# each lane column a strip of rows holds the PHY port buffers, 1.78 um of
+# rows beside the 2 um cut along the lane edge.
 RELAY_CHANNEL       ?= 12
 RELAY_MIDDLE_BAND   ?= 82
 RELAY_NORTH_BAND    ?= 22
 RELAY_SOUTH_BAND    ?= 22
 RELAY_MARGIN        ?= 1.08
+RELAY_PORT_STRIP    ?= 3.78
 RELAY_SIGNAL_LAYERS ?= M2-M7
 RELAY_CLOCK_LAYERS  ?= M4-M7
 RELAY_LANE_LAYERS   ?= M1 M2 M3 M4 M5
@@ -40,12 +42,65 @@ RELAY_SOUTH_UNITS   ?= ^u_fec_south/
 RELAY_CLOCK_ROOT    ?= ^u_core_clock_mux/
 RELAY_VT            ?= LVT RVT
 RELAY_SETUP_MARGIN  ?= 0
+RELAY_PORT_BUFFER   ?= BUFx2_ASAP7_75t_R
+RELAY_SCAN_CHAINS   ?= 24
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The trunk is an H-tree of large buffers with a repeater at least every
+# 110 um. A clock gate with more flops than RELAY_GATE_CLONE_SIZE is cloned
+# so that each clone has about that many. The top's registers are balanced
+# to the lanes' mean flop arrival within the tolerance (ps) by chains of
+# delay cells, at most RELAY_MAX_DELAY_CELLS a chain. RELAY_LANE_LATENCY
+# (ps) overrides the lane view's clock tree path, for a try on views
+# written before the lane's tree.
+RELAY_CLOCK_RC_LAYER    ?= M5
+RELAY_TRUNK_BUFFER      ?= BUFx16f_ASAP7_75t_L
+RELAY_TRUNK_SEGMENT     ?= 110
+RELAY_TRUNK_INSET       ?= 4
+RELAY_PHY_CLOCK_BUFFER  ?= BUFx4f_ASAP7_75t_L
+RELAY_CTS_BUFFERS       ?= BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+RELAY_CTS_ROOT_BUFFER   ?= BUFx12f_ASAP7_75t_L
+RELAY_DELAY_BUFFER      ?= BUFx4f_ASAP7_75t_L
+RELAY_GATE_CLONE_SIZE   ?= 64
+RELAY_BALANCE_TOLERANCE ?= 10
+RELAY_MAX_DELAY_CELLS   ?= 40
+RELAY_LANE_LATENCY      ?=
+
+# ----------------------------------------------------------------------------
+# Repair, routing and fill
+# ----------------------------------------------------------------------------
+# Hold is repaired with a margin (ps) for the gap between estimated and
+# extracted parasitics. Global routing keeps half of M2 and a third of M3
+# in reserve.
+RELAY_HOLD_MARGIN          ?= 10
+RELAY_HOLD_BUFFER_PERCENT  ?= 40
+RELAY_GRT_ADJUSTMENTS      ?= M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.15 M7 0.15
+RELAY_DRT_END_ITERATION    ?= 64
+RELAY_FILL_CELLS           ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# Supply bumps (um) for the IR-drop sources that the final stage lists
+RELAY_BUMP_PITCH           ?= 43.2
+RELAY_BUMP_PAD             ?= 16
 
 RELAY_ENV = PLATFORM_DIR=$(RELAY_PLATFORM_DIR) RELAY_BUILD=$(RELAY_BUILD) \
   RELAY_NETLIST=$(RELAY_NETLIST) RELAY_SDC=$(RELAY_SDC) LANE_VIEWS=$(LANE_VIEWS) \
   RELAY_THREADS=$(RELAY_THREADS) RELAY_CHANNEL=$(RELAY_CHANNEL) \
   RELAY_MIDDLE_BAND=$(RELAY_MIDDLE_BAND) RELAY_NORTH_BAND=$(RELAY_NORTH_BAND) \
   RELAY_SOUTH_BAND=$(RELAY_SOUTH_BAND) RELAY_MARGIN=$(RELAY_MARGIN) \
+  RELAY_PORT_STRIP=$(RELAY_PORT_STRIP) RELAY_PORT_BUFFER=$(RELAY_PORT_BUFFER) \
+  RELAY_SCAN_CHAINS=$(RELAY_SCAN_CHAINS) RELAY_CLOCK_RC_LAYER=$(RELAY_CLOCK_RC_LAYER) \
+  RELAY_TRUNK_BUFFER=$(RELAY_TRUNK_BUFFER) RELAY_TRUNK_SEGMENT=$(RELAY_TRUNK_SEGMENT) \
+  RELAY_TRUNK_INSET=$(RELAY_TRUNK_INSET) RELAY_PHY_CLOCK_BUFFER=$(RELAY_PHY_CLOCK_BUFFER) \
+  RELAY_CTS_BUFFERS="$(RELAY_CTS_BUFFERS)" RELAY_CTS_ROOT_BUFFER=$(RELAY_CTS_ROOT_BUFFER) \
+  RELAY_DELAY_BUFFER=$(RELAY_DELAY_BUFFER) RELAY_BALANCE_TOLERANCE=$(RELAY_BALANCE_TOLERANCE) \
+  RELAY_GATE_CLONE_SIZE=$(RELAY_GATE_CLONE_SIZE) \
+  RELAY_MAX_DELAY_CELLS=$(RELAY_MAX_DELAY_CELLS) RELAY_LANE_LATENCY="$(RELAY_LANE_LATENCY)" \
+  RELAY_HOLD_MARGIN=$(RELAY_HOLD_MARGIN) RELAY_HOLD_BUFFER_PERCENT=$(RELAY_HOLD_BUFFER_PERCENT) \
+  RELAY_GRT_ADJUSTMENTS="$(RELAY_GRT_ADJUSTMENTS)" RELAY_DRT_END_ITERATION=$(RELAY_DRT_END_ITERATION) \
+  RELAY_FILL_CELLS="$(RELAY_FILL_CELLS)" RELAY_BUMP_PITCH=$(RELAY_BUMP_PITCH) \
+  RELAY_BUMP_PAD=$(RELAY_BUMP_PAD) \
   RELAY_SIGNAL_LAYERS=$(RELAY_SIGNAL_LAYERS) RELAY_CLOCK_LAYERS=$(RELAY_CLOCK_LAYERS) \
   RELAY_LANE_LAYERS="$(RELAY_LANE_LAYERS)" RELAY_DENSITY=$(RELAY_DENSITY) \
   RELAY_NORTH_UNITS="$(RELAY_NORTH_UNITS)" RELAY_SOUTH_UNITS="$(RELAY_SOUTH_UNITS)" \
@@ -86,23 +141,93 @@ $(RELAY_BUILD)/7_repair.odb: flow/relay/repair.tcl $(RELAY_BUILD)/6_global_place
 $(RELAY_BUILD)/8_detail_place.odb: flow/relay/detail_place.tcl $(RELAY_BUILD)/7_repair.odb
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/8_detail_place.log $<
 
+$(RELAY_BUILD)/9_scan.odb: flow/relay/scan.tcl $(RELAY_BUILD)/8_detail_place.odb
+	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/9_scan.log $<
+
+$(RELAY_BUILD)/10_cts.odb: flow/relay/cts.tcl $(RELAY_BUILD)/9_scan.odb $(LANE_VIEWS)/lane_ss.lib
+	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/10_cts.log $<
+
+$(RELAY_BUILD)/11_cts_repair.odb: flow/relay/cts_repair.tcl $(RELAY_BUILD)/10_cts.odb
+	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/11_cts_repair.log $<
+
+$(RELAY_BUILD)/12_global_route.odb: flow/relay/global_route.tcl $(RELAY_BUILD)/11_cts_repair.odb
+	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/12_global_route.log $<
+
+$(RELAY_BUILD)/13_detail_route.odb: flow/relay/detail_route.tcl $(RELAY_BUILD)/12_global_route.odb
+	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/13_detail_route.log $<
+
+# The final stage writes the database, DEF, netlist and SPEF together.
+$(RELAY_BUILD)/final/relay.odb: flow/relay/final.tcl $(RELAY_BUILD)/13_detail_route.odb
+	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_final.log $<
+
+$(RELAY_BUILD)/final/relay.def $(RELAY_BUILD)/final/relay.v $(RELAY_BUILD)/final/relay.spef: \
+    $(RELAY_BUILD)/final/relay.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# KLayout reads the DEF with the LEFs that a technology file names, by
+# paths that count from the DEF's folder, so the file is written beside it
+# at run time. The log SRAM has no layout in the platform and stays an
+# empty cell, which signoff takes as a black box.
+RELAY_LANE_GDS ?= build/lane/final/lane.gds
+RELAY_LEFS = $(RELAY_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(RELAY_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(RELAY_PLATFORM_DIR)/lef/fakeram_256x64.lef $(LANE_VIEWS)/lane.lef
+RELAY_CELL_GDS = $(foreach vt,R L SL,$(RELAY_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(RELAY_BUILD)/final/relay.lyt: $(RELAY_BUILD)/final/relay.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(RELAY_PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(RELAY_LEFS) --reference-dir $(RELAY_BUILD)/final
+
+$(RELAY_BUILD)/final/relay.gds: $(RELAY_BUILD)/final/relay.def $(RELAY_BUILD)/final/relay.lyt $(RELAY_LANE_GDS)
+	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=relay \
+	  -rd in_def=$(RELAY_BUILD)/final/relay.def \
+	  -rd in_files="$(RELAY_CELL_GDS) $(RELAY_LANE_GDS)" \
+	  -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(RELAY_BUILD)/final/relay.lyt \
+	  -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(RELAY_BUILD)/logs/15_gds.log
+	! grep -q '^\[ERROR\]' $(RELAY_BUILD)/logs/15_gds.log
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+RELAY_IMAGE_RUN = env $(RELAY_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 1 \
+  -gui flow/relay/image.tcl
+
 $(RELAY_BUILD)/reports/relay_placed.png: flow/relay/image.tcl $(RELAY_BUILD)/8_detail_place.odb
-	env $(RELAY_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 1 -gui $< \
-	  > $(RELAY_BUILD)/logs/image.log 2>&1
+	RELAY_IMAGE=placed $(RELAY_IMAGE_RUN) > $(RELAY_BUILD)/logs/image_placed.log 2>&1
+	test -s $@
+
+$(RELAY_BUILD)/reports/relay_routed.png: flow/relay/image.tcl $(RELAY_BUILD)/final/relay.odb
+	RELAY_IMAGE=routed $(RELAY_IMAGE_RUN) > $(RELAY_BUILD)/logs/image_routed.log 2>&1
 	test -s $@
 
 .PHONY: relay-floorplan relay-macros relay-pins relay-pdn relay-taps relay-gpl \
-  relay-repair relay-place relay-image relay-check-floorplan relay-check-floorplan-bad relay-clean
+  relay-repair relay-place relay-scan relay-cts relay-cts-repair relay-grt relay-route \
+  relay-final relay-gds relay-image relay-image-routed relay-all \
+  relay-check-floorplan relay-check-floorplan-bad relay-clean
 
-relay-floorplan: $(RELAY_BUILD)/1_floorplan.odb
-relay-macros:    $(RELAY_BUILD)/2_macros.odb
-relay-pins:      $(RELAY_BUILD)/3_pins.odb
-relay-pdn:       $(RELAY_BUILD)/4_pdn.odb
-relay-taps:      $(RELAY_BUILD)/5_taps.odb
-relay-gpl:       $(RELAY_BUILD)/6_global_place.odb
-relay-repair:    $(RELAY_BUILD)/7_repair.odb
-relay-place:     $(RELAY_BUILD)/8_detail_place.odb
-relay-image:     $(RELAY_BUILD)/reports/relay_placed.png
+relay-floorplan:    $(RELAY_BUILD)/1_floorplan.odb
+relay-macros:       $(RELAY_BUILD)/2_macros.odb
+relay-pins:         $(RELAY_BUILD)/3_pins.odb
+relay-pdn:          $(RELAY_BUILD)/4_pdn.odb
+relay-taps:         $(RELAY_BUILD)/5_taps.odb
+relay-gpl:          $(RELAY_BUILD)/6_global_place.odb
+relay-repair:       $(RELAY_BUILD)/7_repair.odb
+relay-place:        $(RELAY_BUILD)/8_detail_place.odb
+relay-scan:         $(RELAY_BUILD)/9_scan.odb
+relay-cts:          $(RELAY_BUILD)/10_cts.odb
+relay-cts-repair:   $(RELAY_BUILD)/11_cts_repair.odb
+relay-grt:          $(RELAY_BUILD)/12_global_route.odb
+relay-route:        $(RELAY_BUILD)/13_detail_route.odb
+relay-final:        $(RELAY_BUILD)/final/relay.odb
+relay-gds:          $(RELAY_BUILD)/final/relay.gds
+relay-image:        $(RELAY_BUILD)/reports/relay_placed.png
+relay-image-routed: $(RELAY_BUILD)/reports/relay_routed.png
+relay-all:          relay-gds relay-image-routed
 
 # ----------------------------------------------------------------------------
 # Floorplan check

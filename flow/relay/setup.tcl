@@ -61,15 +61,72 @@ proc set_repair_dont_use {} {
   set_dont_use [get_lib_cells $dont_use]
 }
 
-proc read_constraints {} {
+# Once the tree is built, clocks are propagated and the port budgets count
+# from the registers' mean arrival, so the parasitics are estimated (by the
+# given option of estimate_parasitics) before the SDC is read.
+proc read_constraints {{estimate ""}} {
   global platform_dir
-  read_sdc $::env(RELAY_SDC)
   source $platform_dir/setRC.tcl
 
   # The platform leaves M8 and M9 without resistance, which stops the
   # power grid analysis (PSM-0021).
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_wire_rc -clock -layer $::env(RELAY_CLOCK_RC_LAYER)
+    if {$estimate ne ""} {
+      estimate_parasitics $estimate
+    }
+  }
+  read_sdc $::env(RELAY_SDC)
+}
+
+# ----------------------------------------------------------------------------
+# Buffers by hand
+# ----------------------------------------------------------------------------
+# Centre of a port's pin, in um
+proc port_centre {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A buffer between a port and everything else on its net, placed at the
+# given point. The port keeps its net, so the netlist keeps its names.
+proc buffer_port {port master location} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net   [$bterm getNet]
+  set name  [string map {[ _ ] {}} $port]
+  set inner [odb::dbNet_create $block ${name}_port_net]
+  set cell  [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_port_buffer]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$cell findITerm A] connect $inner
+    [$cell findITerm Y] connect $net
+  } else {
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $inner
+  }
+  place_cell $cell $location
+  return $cell
+}
+
+# Place a cell with its centre nearest the point, inside the core rows
+proc place_cell {inst location} {
+  lassign $location x y
+  set master [$inst getMaster]
+  set core [[ord::get_db_block] getCoreArea]
+  set llx [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}]
+  set lly [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+  set llx [expr {max([$core xMin], min($llx, [$core xMax] - [$master getWidth]))}]
+  set lly [expr {max([$core yMin], min($lly, [$core yMax] - [$master getHeight]))}]
+  $inst setLocation $llx $lly
+  $inst setPlacementStatus PLACED
 }
 
 # ----------------------------------------------------------------------------
@@ -92,6 +149,129 @@ proc end_stage {output} {
   puts $log [format "%-14s %8.1f s" $stage_name $seconds]
   close $log
   puts [format "stage %s: %.1f s" $stage_name $seconds]
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# The lane's own core_clk insertion at a corner, as its view's clock tree
+# path gives it: the early (min), late (max) or mean of the two, in ps.
+# RELAY_LANE_LATENCY (ps), if set, stands in for all three.
+proc lane_latency {corner {which mean}} {
+  global lane_views lane_latency_of
+  if {$::env(RELAY_LANE_LATENCY) ne ""} {
+    return $::env(RELAY_LANE_LATENCY)
+  }
+  if {![info exists lane_latency_of($corner,min)]} {
+    set file [open $lane_views/lane_$corner.lib]
+    set text [read $file]
+    close $file
+    set text [string range $text [string first {pin("core_clk")} $text] end]
+    foreach kind {min max} {
+      set pattern [string map [list KIND $kind] \
+        {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+      if {![regexp $pattern $text -> lane_latency_of($corner,$kind)]} {
+        error "no $kind clock tree path on core_clk in lane_$corner.lib"
+      }
+    }
+    set lane_latency_of($corner,mean) \
+      [expr {($lane_latency_of($corner,min) + $lane_latency_of($corner,max)) / 2.0}]
+  }
+  return $lane_latency_of($corner,$which)
+}
+
+# Arrival of the clock's rising edge at a pin, in ps, late or early, at one
+# corner. After any change to the netlist, update_arrivals must run first.
+proc update_arrivals {} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+}
+
+proc clock_arrival {pin corner side} {
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $corner " [$path tag]]} {
+      lappend found [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  if {![llength $found]} {
+    return ""
+  }
+  return [tcl::mathfunc::$side {*}$found]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Late arrivals at the top's flops
+proc register_latencies {corner} {
+  update_arrivals
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock] || ![[$inst getMaster] isSequential]
+        || [string match ICG* [[$inst getMaster] getName]]} continue
+    set arrival [clock_arrival [$inst getName]/CLK $corner max]
+    if {$arrival ne ""} {
+      lappend found $arrival
+    }
+  }
+  return $found
+}
+
+# Mean arrival at each lane's flops: the trunk's at the pin and the lane's own
+proc lane_arrivals {corner {which mean}} {
+  update_arrivals
+  set found {}
+  for {set lane 0} {$lane < 8} {incr lane} {
+    lappend found [expr {[clock_arrival u_lane$lane/core_clk $corner max] + [lane_latency $corner $which]}]
+  }
+  return $found
+}
+
+# Insertion and skew of each clock's sinks at SS and FF. The lanes' flops
+# span their view's early to late clock tree path.
+proc report_clock_table {file} {
+  global sram_master
+  set out [open $file w]
+  puts $out [format "%-6s %-24s %10s %10s %10s %10s" corner sinks min_ps mean_ps max_ps skew_ps]
+  update_arrivals
+  foreach corner {ss ff} {
+    set rows {}
+    set pins {}
+    for {set lane 0} {$lane < 8} {incr lane} {
+      lappend pins [clock_arrival u_lane$lane/core_clk $corner max]
+    }
+    lappend rows "core_clk lane pins" $pins
+    lappend rows "core_clk lane flops" [concat [lane_arrivals $corner min] [lane_arrivals $corner max]]
+    lappend rows "core_clk top registers" [register_latencies $corner]
+    set srams {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend srams [clock_arrival [$inst getName]/clk $corner max]
+      }
+    }
+    lappend rows "core_clk log SRAMs" $srams
+    foreach kind {rx_clk tx_clk} {
+      set pins {}
+      for {set lane 0} {$lane < 8} {incr lane} {
+        lappend pins [clock_arrival u_lane$lane/$kind $corner max]
+      }
+      lappend rows "$kind lane pins" $pins
+    }
+    foreach {label values} $rows {
+      set low  [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts $out [format "%-6s %-24s %10.1f %10.1f %10.1f %10.1f" $corner $label $low [mean $values] \
+        $high [expr {$high - $low}]]
+    }
+  }
+  close $out
+  puts [exec cat $file]
 }
 
 # ----------------------------------------------------------------------------
@@ -122,7 +302,8 @@ proc report_clock_slack {corner file} {
   puts [exec cat $file]
 }
 
-# Standard cell area over the core left free by the macros.
+# Standard cell area over the core left free by the macros. Fillers are
+# left out; taps count.
 proc report_utilization {file} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -135,7 +316,7 @@ proc report_utilization {file} {
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } else {
+    } elseif {[$master getType] ne "CORE_SPACER"} {
       set cell_area [expr {$cell_area + $area}]
       incr cells
     }

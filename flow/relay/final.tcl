@@ -1,0 +1,163 @@
+# ============================================================================
+# final.tcl : fill, hand-off files and extracted timing of relay
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+begin_stage final 13_detail_route
+
+read_timing_views
+set final_dir $build_dir/final
+file mkdir $final_dir
+
+# Filler
+# Plain fillers only, of each Vt flavour, since a gap takes the implant of
+# its neighbours. Decap cells placed after routing can break spacing to the
+# router's wires.
+filler_placement $::env(RELAY_FILL_CELLS)
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Hand-off
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+set physical_only {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master]} {
+    dict set physical_only $master 1
+  }
+}
+write_db  $final_dir/relay.odb
+write_def $final_dir/relay.def
+write_verilog -remove_cells [dict keys $physical_only] $final_dir/relay.v
+
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final_dir/relay.spef
+
+# Timing on the extracted parasitics, read for each corner
+set ::clock_tree_built 1
+foreach corner {ss ff} {
+  read_spef -corner $corner $final_dir/relay.spef
+}
+read_sdc $::env(RELAY_SDC)
+report_clock_slack ss $build_dir/reports/14_final_ss.txt
+report_clock_slack ff $build_dir/reports/14_final_ff.txt
+report_clock_table $build_dir/reports/14_clocks.txt
+foreach corner {ss ff} {
+  sta::redirect_file_begin $build_dir/reports/14_final_clocks_$corner.txt
+  report_clock_latency -include_internal_latency -scenes $corner
+  report_clock_skew -setup -scenes $corner
+  report_clock_skew -hold -scenes $corner
+  sta::redirect_file_end
+}
+check_antennas -report_file $build_dir/reports/14_antennas.txt
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Each listed chain is traced in the final database from its scan_in port,
+# through buffers only, from each flop's QN to the next SI and from the
+# last QN to scan_out.
+proc buffer_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set found [concat $found [buffer_loads [[$inst findITerm Y] getNet]]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend found $bterm
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set file [open $build_dir/reports/scan_chains.txt]
+set broken 0
+set chains 0
+set out [open $build_dir/reports/14_scan_chains.txt w]
+foreach line [split [string trim [read $file]] "\n"] {
+  set port [lindex $line 1]
+  set names [lrange $line 4 end]
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set fault ""
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set fault "$name is not in the database"
+      break
+    }
+    set si [$inst findITerm SI]
+    if {$si ni [buffer_loads $net]} {
+      set fault "$name/SI is not reached from the chain before it"
+      break
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$fault eq "" && [$block findBTerm "scan_out\[$port\]"] ni [buffer_loads $net]} {
+    set fault "scan_out\[$port\] is not reached from the last flop"
+  }
+  incr chains
+  if {$fault ne ""} {
+    incr broken
+    puts $out "FAIL chain $port: $fault"
+  } else {
+    puts $out "PASS chain $port: [llength $names] flops"
+  }
+}
+close $file
+close $out
+puts "final: $chains chains traced, $broken broken"
+
+# ----------------------------------------------------------------------------
+# Supply sources
+# ----------------------------------------------------------------------------
+# Bump sites for the IR-drop analysis: one bump for each rail on every
+# second M9 strap of that rail, RELAY_BUMP_PITCH um apart along it, the two
+# rails staggered by half a pitch. Each bump feeds its strap at three
+# points under its pad.
+set out [open $build_dir/reports/power_sources.toml w]
+puts $out "\[power\]"
+foreach net_name {VDD VSS} offset {0.0 0.5} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend straps [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  set straps [lsort -real -index 0 -unique $straps]
+  set pitch $::env(RELAY_BUMP_PITCH)
+  set half_pad [expr {$::env(RELAY_BUMP_PAD) / 2.0}]
+  set points {}
+  foreach strap [lmap {strap skip} $straps {set strap}] {
+    lassign $strap x y_low y_high
+    for {set y [expr {$y_low + $half_pad + $offset * $pitch}]} {$y <= $y_high - $half_pad} {set y [expr {$y + $pitch}]} {
+      foreach step {-1 0 1} {
+        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step * $half_pad * 0.75}]]
+      }
+    }
+  }
+  puts $out "sources.$net_name = \[[join $points {, }]\]"
+  puts "final: $net_name fed at [llength $points] points on [llength $straps] M9 straps"
+}
+close $out
+report_utilization $build_dir/reports/14_utilization.txt
+report_design_area
+
+# The stage's own copy, for a later stage or an ECO
+set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]
+set log [open $build_dir/reports/runtime.txt a]
+puts $log [format "%-14s %8.1f s" $stage_name $seconds]
+close $log
+puts [format "stage %s: %.1f s" $stage_name $seconds]
