@@ -8,7 +8,9 @@ load_stage $build/14_detail_route.odb {SS FF}
 set block [ord::get_db_block]
 
 # Fill
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Each threshold voltage has its own implant, so every flavour gets fillers
+# of its own
+filler_placement [concat {*}[lmap vt $vt_flavors {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
 check_placement
 global_connect
 
@@ -35,11 +37,9 @@ write_spef $build/final/lane.spef
 read_spef $build/final/lane.spef
 
 set report [open $build/reports/final_timing.txt w]
-foreach corner {ss ff} {
-  foreach delay {max min} {
-    set path_end [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] 0]
-    puts $report [format "%s %s wns %8.1f ps" $corner $delay [sta::time_sta_ui [$path_end slack]]]
-  }
+foreach delay {max min} {
+  puts $report [format "%s over SS and FF: wns %8.1f ps tns %10.1f ps" $delay \
+    [sta::time_sta_ui [sta::worst_slack_cmd $delay]] [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]]
 }
 close $report
 report_design_area
