@@ -65,6 +65,21 @@ A trial in a scratch folder at 50% starting utilization (127.008 x 75.600
 um, 57% after repair) still overflowed global routing by 23 tracks on M4
 with 0.45, 0.3, 0.15 and 0.2; it was not taken further.
 
-Not reached in this run: fill, extraction, GDS, the routed views and
-``signoff`` on the lane. The top's flow runs on views written from the
-globally routed lane (placement-estimated parasitics).
+The router was run again from the same global routes with its passes
+capped (``LANE_ROUTE_PASSES=1``, which ends after pass 1): 7,198 violations,
+the same as the full run's pass 1. That database was filled, extracted and
+streamed out with ``make lane-gds`` (commit 852bcf9 for the fill). On the
+extracted parasitics, func mode, one corner a session:
+
+====== ============== ============
+Corner Setup (ps)     Hold (ps)
+====== ============== ============
+SS     +29.5          +26.8
+FF     +156.7         +6.1
+====== ============== ============
+
+These rest on a layout with 7,198 routing violations, shorts among them,
+so they are estimates. Not reached in this run: a clean route, the routed
+views for the top and ``signoff`` on the lane. The top's flow runs on
+views written from the globally routed lane (placement-estimated
+parasitics).

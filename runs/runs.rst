@@ -17,12 +17,12 @@ B1    6efde09   bench, 10 runs            relay         \-           \-         
 B2    e28be34   bench, 10 runs            relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
 B3    99debca   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
 L3    5c9f3ae   global routing, stopped   lane          \-           \-         \-           no end     \-     6,738     ``L3_lane_congestion.rst``
-L4    fbee5d7   detailed routing, pass 2  lane          +28.3        0          +8.1         0          7,198  7,752     ``L4_lane_routing.rst``
+L4    fbee5d7   GDS, 2 router passes      lane          +29.5        0          +6.1         0          7,198  7,752     ``L4_lane_routing.rst``
 B4    10681ee   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
 lane pins against the pre-tree lane view; the top's own paths meet setup by
-+11.6 ps (record R1). L4's timing is after repair on the global routes, and
-its DRC count is the router's after its second pass, the last one finished
++11.6 ps (record R1). L4's timing is on the extracted parasitics of a
+layout that still has the router's 7,198 violations after its second pass
 (record L4).

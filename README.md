@@ -11,9 +11,9 @@ Tcl.
 
 ![lane after global routing, run L4](runs/images/L4_lane.png)
 
-The design is **not signed off**. The lane has clock trees, scan chains and
-global routing (run L4); its detailed routing is the open item that holds
-everything after it. The top has reached detailed placement (run R1). No
+The design is **not signed off**. The lane has clock trees, scan chains,
+global routing and a GDS, but its detailed routing stops with 7,198
+violations after two passes (run L4), which holds everything after it. The top has reached detailed placement (run R1). No
 `signoff` run has yet been made on a routed level.
 
 ## Targets and results
@@ -31,6 +31,7 @@ commit that carries it.
 | Lane utilization | 58% as placement starts | 58.3% with scan flops (50.3% of the synthesized cells), 67% after hold repair | L4 |
 | Lane setup and hold, on global routes | met at SS and FF | setup +28.3 ps, hold +8.1 ps | L4 |
 | Lane routing | no violation | 7,198 violations after the router's second pass; not converged (open) | L4 |
+| Lane timing, extracted, on that layout (estimate) | met at SS and FF | SS setup +29.5 ps, hold +26.8 ps; FF setup +156.7 ps, hold +6.1 ps | L4 |
 | Top setup at placement, SS | met | top's own paths +11.6 ps; lane pins -477 ps against the pre-tree lane view (open) | R1 |
 | rx_clk and tx_clk in the lane | 250 ps, 80 ps skew | rx 238.0 ps (skew 22.8), tx 116.9 ps (skew 18.8) at SS; capture branch 149.7 ps | L4 |
 | core_clk | 595 ps and 100 ps flat | lane part 275.0 ps at SS (skew 29.6); top tree not built (open) | L4 |
@@ -61,8 +62,8 @@ Open:
 
 * The lane's detailed routing does not converge on M2 to M5: 7,198
   violations after the second pass, on the two horizontal layers over the
-  deskew storage (run L4). Everything after it is open with it: fill, GDS,
-  the routed views, `signoff` on the lane, and all of the top from its
+  deskew storage (run L4). Everything after it is open with it: a clean
+  GDS, the routed views, `signoff` on the lane, and all of the top from its
   clock tree on (scan stitching, trees, routing, GDS, `signoff`).
 * The project's own checks of flat timing, clock insertion across both
   levels, Gray bus spread, SLVT share and region utilization on the routed
