@@ -47,6 +47,11 @@ read_sdc $::env(RELAY_SDC)
 report_clock_slack ss $build_dir/reports/14_final_ss.txt
 report_clock_slack ff $build_dir/reports/14_final_ff.txt
 report_clock_table $build_dir/reports/14_clocks.txt
+sta::redirect_file_begin $build_dir/reports/14_final_paths.txt
+report_checks -path_delay max -scenes ss -group_path_count 40 -endpoint_path_count 1 -format end
+report_checks -path_delay min -scenes ff -group_path_count 40 -endpoint_path_count 1 -format end
+report_checks -path_delay max -scenes ss -group_path_count 1 -fields {capacitance slew fanout}
+sta::redirect_file_end
 foreach corner {ss ff} {
   sta::redirect_file_begin $build_dir/reports/14_final_clocks_$corner.txt
   report_clock_latency -include_internal_latency -scenes $corner
