@@ -125,7 +125,7 @@ Q5   The parser's log, status and control nets crossed the deskew storage  mediu
 5. Changes after the first full pass
 ====================================
 
-Two RTL changes followed the routed runs of both levels. Each is recorded
+Three RTL changes followed the routed runs of both levels. Each is recorded
 with its reason in the specification's section on the RTL freeze.
 
 ==== ===================================================================== ======== ============================================================== ===================================================
@@ -139,6 +139,10 @@ P6   Each lane's core mux took scan_clk from the port and skipped the      high 
      top's core_clk trunk, so shift hold missed from the lanes' flops to            clock mux, which alone takes the ``scan_clk`` port; the lane   and the scan shift simulation on the next layouts:
      the top's registers by 422.4 ps at SS (flat timing, run S2)                    delays its scan feeds to the rx and tx muxes to match its      open
                                                                                     core tree
+P7   With P6, each lane's scan_clk pin carried the core clock in func mode medium   A clock mux per lane on the muxed core clock drives the        the lane's power and IR checks in ``signoff`` on
+     too: the lane's power check refused the workload (scan_clk at 0.889            lane's scan_clk pin: the clock when ``test_mode`` is 1, 0      the workload; the scan shift simulation and the
+     ns against 10 ns), so the lane's IR drop went unmeasured (record               otherwise. It stands on the same trunk leaf as the lane's      bench's shift runs
+     S4)                                                                            core_clk pin
 ==== ===================================================================== ======== ============================================================== ===================================================
 
 The new lane floorplan (specification, section 12) was read against the

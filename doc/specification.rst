@@ -320,10 +320,12 @@ once; the codec's interface does not offer one, and this stays open.
 The clock roots of the lane (rx_clk, tx_clk, core_clk) and of the top
 (core_clk) each pass a ``clock_mux`` that selects scan_clk when
 ``test_mode`` is 1. The top's core clock mux is the only load of the
-``scan_clk`` port. Its output drives the top's core_clk trunk, and both the
-``core_clk`` and the ``scan_clk`` pin of every lane are connected to that
-trunk, so the lanes' core trees take the same clock as the top's registers
-in either mode. The lane keeps its three muxes, because it is also signed
+``scan_clk`` port. Its output drives the top's core_clk trunk. Every
+lane's ``core_clk`` pin is connected to that trunk, and its ``scan_clk`` pin
+to the same trunk through a ``clock_mux`` of its own, which passes the
+clock when ``test_mode`` is 1 and holds the pin low otherwise. The lanes'
+core trees therefore take the same clock as the top's registers in either
+mode. The lane keeps its three muxes, because it is also signed
 off alone with a ``scan_clk`` pin of its own. In the top they pass the
 trunk's clock in either mode. Flip-flop arrays of the elastic buffers and
 the deskew FIFO are written through ``clock_gate`` cells.
@@ -379,8 +381,8 @@ forces every synchronized reset inactive.
 
 In ``shift`` scan_clk enters at the top's ``scan_clk`` port and passes the
 top's core clock mux. From the mux output the core_clk trunk carries it to
-the top's registers and to the ``core_clk`` and ``scan_clk`` pins of every
-lane. Inside a lane the core mux passes it to the core tree, and the rx and
+the top's registers and to the ``core_clk`` pin and, through its own clock
+mux, the ``scan_clk`` pin of every lane. Inside a lane the core mux passes it to the core tree, and the rx and
 tx muxes take it from the same ``scan_clk`` pin. Every register of both
 levels is therefore clocked through one trunk, and no lane sees scan_clk
 ahead of the top's registers. The layout delays each lane's feed to its rx
@@ -722,13 +724,21 @@ No.  Change                          Reason                                     
                                      scan_clk straight from the port and skipped the top's          that mux alone
                                      core_clk trunk, so the lanes' flops saw scan_clk ahead of the
                                      top's registers, which it reached at 1,013 ps at SS in R4.
+3    Each lane's scan_clk pin        the lane's power and IR checks could not run on the routed     ``relay``: one ``clock_mux`` per lane
+     through a clock mux on          lane L8 (record S4): with change 2 the pin carried the core    (``g_lane_scan[N].u_scan_mux``) passes the
+     test_mode                       clock in func mode too, so the workload ran it at 0.889 ns     muxed core clock to that lane's ``scan_clk``
+                                     against scan_clk's 10 ns, and the feed toggled the scan        pin when ``test_mode`` is 1 and a constant 0
+                                     inputs of the lane's clock muxes with no use                   otherwise
 ==== =============================== ============================================================== ==============================================
 
 Change 1 alters the codec's side of the interface: the codec must take a
 word presented in the first cycle in which its ready is 0 (interface
-specification, section 2). With it, ``make bench`` fails the runs ``workload_fec``,
-``switch_ndr``, ``switch_hdr`` and ``skew_fec``, because the bench's codec
-stand-in still takes a word only when valid and ready are both 1 and so
-leaves that word out of the stream it checks. The other six runs pass.
-Neither change has yet been through synthesis, layout or sign-off, and the
-figures above are those of the layouts before the changes.
+specification, section 2). The bench's codec stand-in takes every word
+presented and checks that rule (run B5). Changes 1 and 2 went through
+synthesis, layout and sign-off in runs L8, R6 and record S4. Change 3
+keeps the lane's own RTL as it is: in shift mode the mux passes the
+top's muxed clock, which is then scan_clk, as change 2 did. A clock mux
+is used rather than an integrated clock gate. With a gate there (trial
+R7a), OpenSTA found no clock at the lanes' scan_clk pins in shift mode,
+where case analysis holds the gate's enable at 1, so the project's own
+flat timing would have left the lanes' registers unclocked.

@@ -367,13 +367,27 @@ module relay
   // --------------------------------------------------------------------------
   // Both clock pins of a lane take the top's muxed core clock, so that scan_clk
   // reaches the lanes through the core_clk trunk as it reaches the top's
-  // registers. The lane's own muxes then pass that clock in either mode. The
-  // lane clocks, resets and test controls come straight from the ports.
+  // registers. The lane's own muxes then pass that clock in either mode. A
+  // lane's scan_clk pin feeds only the scan inputs of its clock muxes, so it
+  // takes the muxed core clock through a clock mux of its own, which passes
+  // it in test mode and holds the pin low in func mode. The lane clocks,
+  // resets and test controls come straight from the ports.
+  logic [LANES-1:0] lane_scan_clk;
+
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_scan
+    clock_mux u_scan_mux (
+      .func_clk (1'b0),
+      .scan_clk (clk),
+      .select   (test_mode),
+      .clk      (lane_scan_clk[n])
+    );
+  end
+
   lane u_lane0 (
     .rx_clk        (rx_clk0),
     .tx_clk        (tx_clk0),
     .core_clk      (clk),
-    .scan_clk      (clk),
+    .scan_clk      (lane_scan_clk[0]),
     .rx_rst_n      (rx_rst_n0),
     .tx_rst_n      (tx_rst_n0),
     .core_rst_n    (core_rst_n),
@@ -412,7 +426,7 @@ module relay
     .rx_clk        (rx_clk1),
     .tx_clk        (tx_clk1),
     .core_clk      (clk),
-    .scan_clk      (clk),
+    .scan_clk      (lane_scan_clk[1]),
     .rx_rst_n      (rx_rst_n1),
     .tx_rst_n      (tx_rst_n1),
     .core_rst_n    (core_rst_n),
@@ -451,7 +465,7 @@ module relay
     .rx_clk        (rx_clk2),
     .tx_clk        (tx_clk2),
     .core_clk      (clk),
-    .scan_clk      (clk),
+    .scan_clk      (lane_scan_clk[2]),
     .rx_rst_n      (rx_rst_n2),
     .tx_rst_n      (tx_rst_n2),
     .core_rst_n    (core_rst_n),
@@ -490,7 +504,7 @@ module relay
     .rx_clk        (rx_clk3),
     .tx_clk        (tx_clk3),
     .core_clk      (clk),
-    .scan_clk      (clk),
+    .scan_clk      (lane_scan_clk[3]),
     .rx_rst_n      (rx_rst_n3),
     .tx_rst_n      (tx_rst_n3),
     .core_rst_n    (core_rst_n),
@@ -529,7 +543,7 @@ module relay
     .rx_clk        (rx_clk4),
     .tx_clk        (tx_clk4),
     .core_clk      (clk),
-    .scan_clk      (clk),
+    .scan_clk      (lane_scan_clk[4]),
     .rx_rst_n      (rx_rst_n4),
     .tx_rst_n      (tx_rst_n4),
     .core_rst_n    (core_rst_n),
@@ -568,7 +582,7 @@ module relay
     .rx_clk        (rx_clk5),
     .tx_clk        (tx_clk5),
     .core_clk      (clk),
-    .scan_clk      (clk),
+    .scan_clk      (lane_scan_clk[5]),
     .rx_rst_n      (rx_rst_n5),
     .tx_rst_n      (tx_rst_n5),
     .core_rst_n    (core_rst_n),
@@ -607,7 +621,7 @@ module relay
     .rx_clk        (rx_clk6),
     .tx_clk        (tx_clk6),
     .core_clk      (clk),
-    .scan_clk      (clk),
+    .scan_clk      (lane_scan_clk[6]),
     .rx_rst_n      (rx_rst_n6),
     .tx_rst_n      (tx_rst_n6),
     .core_rst_n    (core_rst_n),
@@ -646,7 +660,7 @@ module relay
     .rx_clk        (rx_clk7),
     .tx_clk        (tx_clk7),
     .core_clk      (clk),
-    .scan_clk      (clk),
+    .scan_clk      (lane_scan_clk[7]),
     .rx_rst_n      (rx_rst_n7),
     .tx_rst_n      (tx_rst_n7),
     .core_rst_n    (core_rst_n),

@@ -90,6 +90,40 @@ for {set lane 0} {$lane < 8} {incr lane} {
     $iterm disconnect
   }
 }
+
+# Each lane's scan_clk pin is driven by its own clock mux, which passes the
+# core clock in test mode and which the tree builder would take as a sink.
+# The mux's cells are traced back from the pin to the one that takes the
+# core clock, whose input comes off too and goes on the trunk leaf beside
+# the lane's core_clk pin.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set clock_name [lindex [dict get $lane_clocks u_lane$lane/core_clk] 1]
+  set scan_input($lane) ""
+  set scan_cells($lane) {}
+  set pending [list [$block findNet [lindex [dict get $lane_clocks u_lane$lane/scan_clk] 1]]]
+  while {[llength $pending] && [llength $scan_cells($lane)] < 4} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set cell [$driver getInst]
+      lappend scan_cells($lane) $cell
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getName] eq $clock_name} {
+          set scan_input($lane) $iterm
+        } else {
+          lappend pending [$iterm getNet]
+        }
+      }
+    }
+  }
+  if {$scan_input($lane) eq ""} {
+    error "u_lane$lane/scan_clk is not driven from the core clock $clock_name within [llength $scan_cells($lane)] cells"
+  }
+  $scan_input($lane) disconnect
+}
+
 set sram_clock {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -225,16 +259,24 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # the mirror of another, so the lanes are matched by construction. The
 # trunk starts at the mux, beside the register tree's root, so that scan_clk
 # reaches the lanes through it in shift mode as core_clk does in func mode.
-# Each lane's scan_clk pin sits beside its core_clk pin on the same leaf.
+# Each lane's scan_clk pin hangs on the same leaf as its core_clk pin,
+# through its own clock mux, which stands beside the pin.
 for {set lane 0} {$lane < 8} {incr lane} {
-  foreach pin {core_clk scan_clk} {
-    lassign [dict get $lane_clocks u_lane$lane/$pin] iterm net_name
-    if {$net_name ne [$register_head getName]} {
-      error "u_lane$lane/$pin was on $net_name, not on the core clock mux's output [$register_head getName]"
+  lassign [dict get $lane_clocks u_lane$lane/core_clk] iterm net_name
+  if {$net_name ne [$register_head getName]} {
+    error "u_lane$lane/core_clk was on $net_name, not on the core clock mux's output [$register_head getName]"
+  }
+  set lane_pin($lane) $iterm
+  lassign [dict get $lane_clocks u_lane$lane/scan_clk] iterm net_name
+  $iterm connect [$block findNet $net_name]
+  lassign [pin_centre $iterm] pin_x pin_y
+  set box [[$block findInst u_lane$lane] getBBox]
+  set outside [expr {$pin_x > ([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2.0 ? 2.0 : -2.0}]
+  foreach cell $scan_cells($lane) {
+    if {![string match TIE* [[$cell getMaster] getName]]} {
+      place_cell $cell [list [expr {$pin_x + $outside}] $pin_y]
     }
   }
-  set lane_pin($lane) [lindex [dict get $lane_clocks u_lane$lane/core_clk] 0]
-  set lane_scan_pin($lane) [lindex [dict get $lane_clocks u_lane$lane/scan_clk] 0]
   lassign [pin_centre $lane_pin($lane)] lane_x($lane) lane_y($lane)
 }
 set west_x [expr {($lane_x(0) + $lane_x(1) + $lane_x(2) + $lane_x(3)) / 4.0}]
@@ -255,7 +297,7 @@ foreach pair {0 2} half {north south} {
     set leaf [clock_buffer core_clk_trunk_${half}_$side $trunk_buffer [list $column_x $pair_y] $pair_net]
     foreach lane [list $first [expr {$first + 1}]] {
       $lane_pin($lane) connect $leaf
-      $lane_scan_pin($lane) connect $leaf
+      $scan_input($lane) connect $leaf
     }
   }
 }
@@ -425,6 +467,7 @@ proc flops_below {gate} {
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
       set inst [$load getInst]
+      if {[$inst isBlock]} continue
       if {[[$inst getMaster] isSequential]} {
         lappend found [$inst getName]
       } elseif {[$inst findITerm Y] ne "NULL"} {
@@ -511,13 +554,40 @@ if {[llength $gate_side] && [llength $register_side]} {
 # clock pin. Gates whose flops come late are left so, because a pin hung
 # higher up the gates' tree loads it with a long wire and slows every
 # branch below. Each round times every gate's flops in one pass.
-set gate_chains {}
-for {set round 0} {$round < 6} {incr round} {
-  set free_mean [mean [free_flop_arrivals ss]]
+proc gate_gaps {corner} {
+  global gated
+  set free_mean [mean [free_flop_arrivals $corner]]
   set gaps {}
   dict for {gate flops} $gated {
-    dict set gaps $gate [expr {[mean [lmap flop $flops {clock_arrival $flop/CLK ss max}]] - $free_mean}]
+    if {[llength $flops]} {
+      dict set gaps $gate [expr {[mean [lmap flop $flops {clock_arrival $flop/CLK $corner max}]] - $free_mean}]
+    }
   }
+  return $gaps
+}
+
+# The late gates, the north codec port's queue among them, came up to 57 ps
+# after the free flops, which set the top registers' spread (113 ps) and
+# the codec port skew (run R6). The free flops are delayed by half the
+# latest gate's gap, so that the later gates sit in the middle of the
+# registers' window, and the early gates then follow the free flops.
+set latest_gap [tcl::mathfunc::max 0 {*}[dict values [gate_gaps ss]]]
+if {$latest_gap > 2 * $::env(RELAY_BALANCE_TOLERANCE)} {
+  set free_target [expr {[mean [free_flop_arrivals ss]] + $latest_gap / 2.0}]
+  puts [format "cts: latest gate %.1f ps after the free flops, which move to %.1f ps" $latest_gap $free_target]
+  set free_loads $register_side
+  set gates_chain [dict get $chains gates second]
+  if {[llength $gates_chain]} {
+    set free_loads [list [[lindex $gates_chain 0] getName]]
+  }
+  dict set chains free {first {} second {}}
+  balance free {expr {$::free_target - [mean [free_flop_arrivals ss]]}} \
+    [list $register_head {} 0] [list $register_head $free_loads 0]
+}
+
+set gate_chains {}
+for {set round 0} {$round < 6} {incr round} {
+  set gaps [gate_gaps ss]
   set changed 0
   dict for {gate gap} $gaps {
     set chain {}

@@ -16,7 +16,7 @@ report_clock_slack ff $build_dir/reports/11_before_repair_ff.txt
 # Electrical repair, then setup and hold against both corners at once. The
 # hold margin covers the log SRAMs' 50 ps hold, timed at the typical view
 # with its derate, and the gap between this estimate and extraction.
-repair_design
+repair_design_with_constants
 repair_timing -setup -setup_margin $::env(RELAY_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(RELAY_HOLD_MARGIN) \
   -max_buffer_percent $::env(RELAY_HOLD_BUFFER_PERCENT)

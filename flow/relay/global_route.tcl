@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-begin_stage global_route 11_cts_repair
+begin_stage global_route 11_shift_hold
 
 read_timing_views
 set_repair_dont_use
@@ -25,7 +25,7 @@ report_clock_slack ff $build_dir/reports/12_before_repair_ff.txt
 
 # Repair on the routed estimate
 # Each repair moves cells, so the router takes up the nets that changed.
-repair_design
+repair_design_with_constants
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/12_congestion_design.rpt

@@ -172,7 +172,11 @@ $(RELAY_BUILD)/10_cts.odb: flow/relay/cts.tcl $(RELAY_BUILD)/9_scan.odb $(LANE_V
 $(RELAY_BUILD)/11_cts_repair.odb: flow/relay/cts_repair.tcl $(RELAY_BUILD)/10_cts.odb
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/11_cts_repair.log $<
 
-$(RELAY_BUILD)/12_global_route.odb: flow/relay/global_route.tcl $(RELAY_BUILD)/11_cts_repair.odb
+$(RELAY_BUILD)/11_shift_hold.odb: flow/relay/shift_hold.tcl $(RELAY_BUILD)/11_cts_repair.odb \
+    $(RELAY_SHIFT_SDC)
+	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/11_shift_hold.log $<
+
+$(RELAY_BUILD)/12_global_route.odb: flow/relay/global_route.tcl $(RELAY_BUILD)/11_shift_hold.odb
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/12_global_route.log $<
 
 $(RELAY_BUILD)/13_detail_route.odb: flow/relay/detail_route.tcl $(RELAY_BUILD)/12_global_route.odb
@@ -252,7 +256,7 @@ $(RELAY_BUILD)/reports/relay_routed.png: flow/relay/image.tcl $(RELAY_BUILD)/fin
 	test -s $@
 
 .PHONY: relay-floorplan relay-macros relay-pins relay-pdn relay-taps relay-gpl \
-  relay-repair relay-place relay-scan relay-cts relay-cts-repair relay-grt relay-route \
+  relay-repair relay-place relay-scan relay-cts relay-cts-repair relay-shift-hold relay-grt relay-route \
   relay-eco relay-scan-clock relay-final relay-gds relay-views relay-image relay-image-routed relay-all \
   relay-check-floorplan relay-check-floorplan-bad relay-clean
 
@@ -267,6 +271,7 @@ relay-place:        $(RELAY_BUILD)/8_detail_place.odb
 relay-scan:         $(RELAY_BUILD)/9_scan.odb
 relay-cts:          $(RELAY_BUILD)/10_cts.odb
 relay-cts-repair:   $(RELAY_BUILD)/11_cts_repair.odb
+relay-shift-hold:   $(RELAY_BUILD)/11_shift_hold.odb
 relay-grt:          $(RELAY_BUILD)/12_global_route.odb
 relay-route:        $(RELAY_BUILD)/13_detail_route.odb
 relay-eco:          $(RELAY_BUILD)/14_eco.odb

@@ -356,3 +356,15 @@ proc report_utilization {file} {
   close $out
   puts [exec cat $file]
 }
+
+# Electrical repair with the constant inputs lifted. Func mode holds
+# test_mode and scan_en by case analysis, and repair leaves a constant net
+# as it is, so the clock gate clones that the tree stage adds on scan_en
+# reached sign-off at up to 0.48 ns of slew (runs R6 and S4). Both nets
+# switch in test.
+proc repair_design_with_constants {} {
+  set constants [get_ports {test_mode scan_en}]
+  unset_case_analysis $constants
+  repair_design
+  set_case_analysis 0 $constants
+}
