@@ -26,12 +26,13 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_rout
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 
-# PHY clock muxes
+# Clock muxes
 # The tree builder moves a root's driver towards its sinks, which put the
-# tx mux 52 um from its pin (run L8). The rx and tx muxes stay fixed beside
-# their pins.
+# tx mux 52 um from its pin and the core mux 53 um from its pins (run L8).
+# All three muxes stay fixed beside their pins.
 foreach inst [$block getInsts] {
-  if {[string match "u_rx_clock_mux/*" [$inst getName]] || [string match "u_tx_clock_mux/*" [$inst getName]]} {
+  if {[string match "u_rx_clock_mux/*" [$inst getName]] || [string match "u_tx_clock_mux/*" [$inst getName]]
+      || [string match "u_core_clock_mux/*" [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

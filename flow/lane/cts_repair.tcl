@@ -20,7 +20,7 @@ estimate_parasitics -placement
 # Repair
 # Flat timing across both levels reads hold inside the lane a few ps worse
 # than the lane alone, so hold is repaired with 10 ps to spare.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_with_constants
 repair_timing -setup -setup_margin 0 -max_passes 100 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 

@@ -161,6 +161,29 @@ foreach kind {rx tx} {
   }
 }
 
+# The core mux goes beside its two clock pins on the east edge. Left free,
+# the tree builder moved it 53 um to the centre of its sinks, so its inputs
+# ran that far unbuffered from the pins at up to 0.43 ns of slew, and the
+# lane's core tree reached 94 ps of skew (runs L8 and S4). From the pins the
+# tree's own buffers carry the clock to the sinks.
+set ys {}
+foreach name {core_clk scan_clk} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set y [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[string match "u_core_clock_mux/*" [$inst getName]]} {
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {[$core xMax] - $width - round(2.0 * [$block getDbUnitsPerMicron])}] $y
+    incr moved
+  }
+}
+if {!$moved} {
+  error "global_place: no cell of u_core_clock_mux"
+}
+
 set failures [macro_failures]
 if {[llength $failures]} {
   error "global_place: [join $failures {; }]"

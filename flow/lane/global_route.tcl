@@ -38,9 +38,12 @@ global_route -congestion_iterations 30 -verbose -allow_congestion \
 # Timing on the routed estimate
 estimate_parasitics -global_routing
 set before [free_cells]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_with_constants
 repair_timing -setup -setup_margin 0 -max_passes 50 -skip_last_gasp
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+# The extracted layout read hold 10 ps worse than this estimate at FF, on
+# the tx_word inputs into tx_fifo (-2.4 ps against a margin of 8, runs L8
+# and S4), so the margin here covers that gap.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 set added [adopt_new_cells $before]
 if {$added} {
   puts "global_route: $added repair cells joined a region"

@@ -215,3 +215,15 @@ proc stage_done {name} {
 
 set ::stage_start [clock milliseconds]
 file mkdir $build/reports
+
+# Slew and capacitance repair with the constant inputs lifted. Func mode
+# holds test_mode and scan_en by case analysis, and repair leaves a
+# constant net as it is, so the storage's scan-enable pins and the clock
+# muxes' select reached sign-off at up to 0.34 and 0.43 ns (runs L8 and
+# S4). Shift mode times scan_en, and both nets toggle in test.
+proc repair_design_with_constants {} {
+  set constants [get_ports {test_mode scan_en}]
+  unset_case_analysis $constants
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 $constants
+}
