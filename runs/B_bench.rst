@@ -136,3 +136,36 @@ edge early, for which no latency is specified) and 105 (lane 7's underrun
 term without ``read_running``; a transmit reset timed to the cycle the
 FIFO runs empty was tried and both designs read the same ERRORS, because
 the core half is already in reset when the event arrives).
+
+B6 (commit d37901f). Each lane's scan_clk pin now takes the muxed core
+clock through a clock mux of its own (specification, section 15, change
+3). The bench passes all ten runs, coverage is unchanged, and the mutant
+set, drawn again from the changed RTL, has new numbers.
+
+================================ ============
+Figure                           B6
+================================ ============
+``lane_gbps`` (transparent)      106.25
+FEC path (Gb/s)                  103.90
+Codec stall absorbed (cycles)    12
+Lines covered                    99.44%
+Branches covered                 99.25%
+Mutants caught, all              27 of 30
+Mutants caught, control          16 of 20
+================================ ============
+
+Survivors, none of them yet given a better test:
+
+* 7 and 97: the receive FIFO's full detection and its read pointer, which
+  the specification says is never full, as in B5.
+* 12: bit 0 of lane 6's synchronized read pointer in the receive FIFO
+  stuck at 0, which again only reaches the full detection. Not analysed
+  further.
+* 11: the clock input of lane 1's new scan clock mux stuck at 1, so the
+  lane's registers get no clock in test mode. The bench runs test mode
+  only to check the resets that follow it and never looks at a lane's
+  registers there, so a test-mode run that expects a lane to move is
+  needed.
+* 95 and 105: as in B5 (lane 5's transmit reset, lane 7's underrun term).
+* 98: the deskew controller's ``recent`` register held by its reset
+  stage. Not analysed.
