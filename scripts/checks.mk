@@ -130,3 +130,12 @@ endef
 
 check-own-cases: $(CHECK_FLAT_FILES)
 	$(foreach check,flat_timing clocks gray slvt regions,$(call own_case,$(check)))
+
+# ----------------------------------------------------------------------------
+# Report excerpts
+# ----------------------------------------------------------------------------
+# The Gray bus, clock, switchover, SLVT and IR reports of a sign-off run,
+# copied into runs/reports for the record named by RECORD
+.PHONY: report-excerpts
+report-excerpts:
+	python3 scripts/report_excerpts.py

@@ -154,7 +154,10 @@ puts "scan_clock: [adopt_new_cells $before] delay buffers joined a region"
 detailed_placement
 estimate_parasitics -placement
 repair_design
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# Shift hold is repaired here only, and the later func repairs, routing
+# and extraction moved these paths by up to 27 ps (trial L10t on run L9's
+# layout), so the margin covers that drift.
+repair_timing -hold -hold_margin 30 -max_buffer_percent 10
 puts "scan_clock: [adopt_new_cells $before] new cells joined a region"
 detailed_placement
 check_placement
