@@ -232,6 +232,86 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
+# Far leaves
+# Where the builder's branch points fall inside the lanes, they are moved
+# out to the channels between them, and some leaves among the middle
+# band's registers then hung from a branch 135 um away through a long-wire
+# repeater, 60 ps after the rest (trial R7b). A leaf whose branch buffer
+# stands over RELAY_LEAF_REACH um away moves to the nearest buffer of the
+# same level, and repeaters left without a load go. On trial R7c this
+# moved 108 leaves and took the registers' spread at SS from 128.4 to 88.0
+# ps.
+proc tree_level {inst} {
+  if {[regexp {^clkbuf_(\d+)_} [$inst getName] -> level]} {
+    return $level
+  }
+  return ""
+}
+
+proc branch_of {leaf} {
+  set net [[$leaf findITerm A] getNet]
+  set repeaters {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      return [list "" $repeaters]
+    }
+    if {[tree_level $driver] ne ""} {
+      return [list $driver $repeaters]
+    }
+    lappend repeaters $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([$::block getDbUnitsPerMicron])}]
+}
+
+set reach $::env(RELAY_LEAF_REACH)
+set by_level {}
+foreach inst [$block getInsts] {
+  set level [tree_level $inst]
+  if {$level ne ""} {
+    dict lappend by_level $level $inst
+  }
+}
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  lassign [branch_of $inst] branch repeaters
+  if {$branch eq "" || [distance $branch $inst] <= $reach} continue
+  regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName] -> tree
+  set best $branch
+  foreach candidate [dict get $by_level [tree_level $branch]] {
+    if {![string match "*_$tree" [$candidate getName]]} continue
+    if {[distance $candidate $inst] < [distance $best $inst]} {
+      set best $candidate
+    }
+  }
+  if {$best eq $branch} continue
+  puts [format "cts: %s from %s (%.0f um) to %s (%.0f um)" [$inst getName] [$branch getName] \
+    [distance $branch $inst] [$best getName] [distance $best $inst]]
+  set input [$inst findITerm A]
+  $input disconnect
+  $input connect [[$best findITerm Y] getNet]
+  incr moved_leaves
+  foreach repeater $repeaters {
+    set output [[$repeater findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1} break
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+  }
+}
+puts "cts: $moved_leaves leaves moved nearer their branch"
+
 # ----------------------------------------------------------------------------
 # PHY clocks
 # ----------------------------------------------------------------------------

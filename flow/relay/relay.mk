@@ -55,7 +55,8 @@ RELAY_SCAN_CHAINS   ?= 24
 # to the lanes' mean flop arrival within the tolerance (ps) by chains of
 # delay cells, at most RELAY_MAX_DELAY_CELLS a chain. RELAY_LANE_LATENCY
 # (ps) overrides the lane view's clock tree path, for a try on views
-# written before the lane's tree.
+# written before the lane's tree. A leaf whose branch buffer stands more
+# than RELAY_LEAF_REACH um away moves to the nearest one of that level.
 RELAY_CLOCK_RC_LAYER    ?= M5
 RELAY_TRUNK_BUFFER      ?= BUFx16f_ASAP7_75t_L
 RELAY_TRUNK_SEGMENT     ?= 110
@@ -68,6 +69,7 @@ RELAY_GATE_CLONE_SIZE   ?= 64
 RELAY_BALANCE_TOLERANCE ?= 10
 RELAY_MAX_DELAY_CELLS   ?= 40
 RELAY_LANE_LATENCY      ?=
+RELAY_LEAF_REACH        ?= 60
 
 # ----------------------------------------------------------------------------
 # Repair, routing and fill
@@ -115,6 +117,7 @@ RELAY_ENV = PLATFORM_DIR=$(RELAY_PLATFORM_DIR) RELAY_BUILD=$(RELAY_BUILD) \
   RELAY_DELAY_BUFFER=$(RELAY_DELAY_BUFFER) RELAY_BALANCE_TOLERANCE=$(RELAY_BALANCE_TOLERANCE) \
   RELAY_GATE_CLONE_SIZE=$(RELAY_GATE_CLONE_SIZE) \
   RELAY_MAX_DELAY_CELLS=$(RELAY_MAX_DELAY_CELLS) RELAY_LANE_LATENCY="$(RELAY_LANE_LATENCY)" \
+  RELAY_LEAF_REACH=$(RELAY_LEAF_REACH) \
   RELAY_HOLD_MARGIN=$(RELAY_HOLD_MARGIN) RELAY_HOLD_BUFFER_PERCENT=$(RELAY_HOLD_BUFFER_PERCENT) \
   RELAY_GRT_ADJUSTMENTS="$(RELAY_GRT_ADJUSTMENTS)" RELAY_DRT_END_ITERATION=$(RELAY_DRT_END_ITERATION) \
   RELAY_FILL_CELLS="$(RELAY_FILL_CELLS)" RELAY_BUMP_PITCH=$(RELAY_BUMP_PITCH) \
