@@ -96,12 +96,13 @@ reference for the top.
 =========== ======= ================================================================
 Edge        Layer   Pins
 =========== ======= ================================================================
-west        M4      ``phy_rx_data`` with ``rx_clk`` and ``rx_rst_n`` (north half),
-                    ``phy_tx_data`` with ``tx_clk`` and ``tx_rst_n`` (south half)
-east        M4      core-side ports (``ctl_``, ``sts_``, ``rx_word_``, ``tx_word_``,
-                    ``log_``), ``core_clk``, ``core_rst_n``
-north       M5      ``test_mode``, ``scan_clk``, ``scan_en``, ``scan_in``
-south       M5      ``scan_out``
+west        M4      ``phy_rx_data`` with ``rx_clk`` and ``rx_rst_n`` (receive band),
+                    ``phy_tx_data`` with ``tx_clk`` and ``tx_rst_n`` (transmit band)
+east        M4      ``rx_word_*``, ``sts_*``, ``ctl_*``, ``core_rst_n``, ``scan_clk``
+                    and ``core_clk`` (receive band), ``tx_word_*`` (transmit band)
+north       M5      ``test_mode``, ``scan_en`` and ``scan_in`` (8 to 30% of the edge
+                    from the west), ``log_valid`` and ``log_entry`` (36 to 58%)
+south       M5      ``scan_out`` (25 to 75%)
 =========== ======= ================================================================
 
 The lane routes on M1 to M5, and its abstract blocks those layers over its
@@ -243,8 +244,15 @@ The scan ports and the functional ports under the tester are budgeted at
 must hold core_clk, every rx_clk and every tx_clk low while it shifts.
 The scan flop (SDFH) has only an inverted output, so every stage inverts
 the shifted data, and the patterns must allow for the chain's length.
-The scan outputs are read by the tester in shift mode only. Nothing on the
-chip may read them, and in func mode no path to them is timed.
+The scan outputs are read by the tester in shift mode only, and nothing on
+the chip may read them. In func mode they are bounded like asynchronous
+ports, at 500 ps from the last chain flop (open, see the README).
+
+Each lane's ``scan_clk`` pin is driven by the top through a clock mux of
+its own, which passes the top's muxed core clock while ``test_mode`` is 1
+and holds the pin low otherwise. A lane placed without the top must hold
+its ``scan_clk`` pin low in func mode too, since the lane's power figures
+assume it.
 
 The chains of run L6 hold 161 to 590 flops in each lane (11 on core_clk,
 4 on rx_clk, 1 on tx_clk), and those of run R4 hold 434 flops each in the

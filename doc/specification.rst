@@ -382,8 +382,9 @@ forces every synchronized reset inactive.
 In ``shift`` scan_clk enters at the top's ``scan_clk`` port and passes the
 top's core clock mux. From the mux output the core_clk trunk carries it to
 the top's registers and to the ``core_clk`` pin and, through its own clock
-mux, the ``scan_clk`` pin of every lane. Inside a lane the core mux passes it to the core tree, and the rx and
-tx muxes take it from the same ``scan_clk`` pin. Every register of both
+mux, the ``scan_clk`` pin of every lane. Inside a lane the core mux passes
+it to the core tree, and the rx and tx muxes take it from the same
+``scan_clk`` pin. Every register of both
 levels is therefore clocked through one trunk, and no lane sees scan_clk
 ahead of the top's registers. The layout delays each lane's feed to its rx
 and tx muxes to match the lane's core tree. That delay is set in the
@@ -441,7 +442,10 @@ height). ``lane_ctl`` and the clock muxes and reset synchronizers join the
 band of their clock, ``lane_ctl`` at the north band's east end beside the
 ``ctl_*`` and ``sts_*`` pins, which end at the band line. The bands are
 placement guides: each keeps its units inside it, but lets them spread
-within it and lets clock and repair buffers in.
+within it and lets clock and repair buffers in. Each of the three clock
+muxes is placed beside its clock pins and held there while the trees are
+built, since the tree builder otherwise moves a root's driver towards its
+sinks (53 um for the core mux in run L8).
 
 The earlier floorplan put ``deskew_fifo`` in the south half beside
 ``tx_fifo``, so the 130-bit transmit bus from the east pins crossed the
