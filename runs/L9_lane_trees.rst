@@ -119,3 +119,38 @@ chain, and was not kept:
 
 On the repaired netlist before routing, slew fell from 220 pins to 0 and
 FF hold from -2.4 ps (45 endpoints) to -2.2 ps (14).
+
+Trial L10
+---------
+
+Two fixes for record S5's lane misses were tried from L9's chained
+database in a build folder of their own (commit 886f3ba): electrical
+repair leaves the scan_clk feed to the clock muxes alone, and the
+scan_clock stage repairs shift hold with 30 ps of margin instead of 10.
+The stage added 1,158 hold buffers (L9: 483) and the tree repair 162 (L9:
+768). The router reached no violation in eight passes, and sign-off on a
+copy of the repository (``--out``, without ``--record``) said ``SIGNOFF
+OPEN lane (not signed off): 25 passed; open: slack, electrical``. No top
+was built on it.
+
+============================ =================== ===================
+Sign-off figure              L9 (S5)             L10
+============================ =================== ===================
+setup, worst                 +40.4 ps            +23.4 ps
+func hold, FF                -14.1 ps (1)        met
+shift hold, SS               -51.3 ps (12)       -37.7 ps (6)
+shift hold, FF               -51.3 ps (14)       -56.5 ps (53)
+slew over 0.32 ns at SS      11 pins, 0.332 ns   10 pins, 0.492 ns
+power, TT                    10.68 mW            10.71 mW
+IR drop, VDD / VSS           0.278 / 0.256%      0.278 / 0.242%
+============================ =================== ===================
+
+The larger margin closed func hold, whose one miss was a scan hop. The
+untouched feed, about 115 um from the east pin to the west edge's muxes,
+now has no repeater, so its slew reaches 0.435 ns at the tx feed's first
+delay cell and 0.425 ns at the rx mux, and the shift hold misses moved to
+the transmit buffer's write-side synchronizers (tx_clk capture). Shift hold
+is still repaired only before global routing, on estimated parasitics.
+The next step is a feed built as a buffered clock net in the scan_clock
+stage, with its delay set after that, and a shift hold repair after global
+routing in a session of its own.

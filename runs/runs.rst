@@ -33,6 +33,11 @@ B5    6ed2b87   bench, coverage, mutants  relay         \-           \-         
 L8    1fbd715   GDS, 7 router passes      lane          +28.9        0          +2.4         0          0      7,752     ``L8_lane_floorplan.rst``
 R6    f09b77d   GDS                       relay         -6.6         -11.3      -7.7         0          0      115,905   ``R6_relay_rebuild.rst``
 S4    9b13d79   sign-off, both levels     lane, relay   see record   \-         -3.2         \-         0      \-        ``S4_signoff.rst``
+L9    998b522   GDS, 7 router passes      lane          +40.4        0          -14.1        0          0      7,752     ``L9_lane_trees.rst``
+B6    d37901f   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
+R7    d37901f   GDS                       relay         -24.3        -24.3      -6.9         0          0      115,905   ``R7_relay_rebuild.rst``
+L10   886f3ba   GDS, trial from the tree  lane          +23.4        0          +7.2         0          0      7,752     ``L9_lane_trees.rst``
+S5    487efb3   sign-off, both levels     lane, relay   see record   \-         -51.3        \-         0      \-        ``S5_signoff.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
@@ -48,5 +53,9 @@ parasitics, and R4's is func mode on extracted parasitics, hold at FF.
 L7's overflow is over its four sets and run L6's layout. L8's timing is
 the worst over SS and FF on extracted parasitics, in func mode. R6's is
 the top's own final report against an early view of the lane (record
-R6). S4's hold and DRC count are the lane's; the top's figures are in the
-record.
+R6). S4's and S5's hold and DRC count are the lane's; the top's figures
+are in the records. L9's and L10's timing is the worst over SS and FF on
+extracted parasitics in func mode, and R7's the top's own final report in
+func mode against the routed lane's views (hold at FF). L10 is a trial
+from L9's chained database in a build folder of its own; no top was built
+on it.
