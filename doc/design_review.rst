@@ -93,10 +93,10 @@ P2   scan_clk was buffered like a data net and reached the top's registers high 
      about 1 ns after its port, later than the lanes' flops, so shift hold          registers across both; a lock-up latch wherever a chain passes simulation: open, not yet run on the new trees (run
      failed from the lanes to the top                                               to another tree or level; shift hold repaired against the      S2: -422.4 ps)
                                                                                     shift constraints
-P3   The core_clk skew limit was judged over the lanes alone, so the top's medium   Skew judged flat over the top's registers and every lane's     flat clock report at SS and FF: open, not yet run
+P3   The core_clk skew limit was judged over the lanes alone, so the top's medium   Skew judged flat over the top's registers and every lane's     flat clock report, record S5: 122.4 ps, open
      registers could spread beyond it unseen                                        flops together
-P4   The sign-off command added the locked 2 mW of each SRAM to the power  medium   The 2 mW removed from the limits; the command's IR figure on   the top's power and ir checks: open, not yet run
-     of the SRAM's Liberty model, so the SRAMs counted twice in power and           the Liberty power is kept as the pessimistic one; a miss       without the locked figure
+P4   The sign-off command added the locked 2 mW of each SRAM to the power  medium   The 2 mW removed from the limits; the command's IR figure on   the top's power and ir checks, record S5: power
+     of the SRAM's Liberty model, so the SRAMs counted twice in power and           the Liberty power is kept as the pessimistic one; a miss       passes, IR 1.88% with the lanes' own power, open
      IR drop                                                                        caused by the SRAM model alone stays listed, with the drop at
                                                                                     2 mW an SRAM beside it
 ==== ===================================================================== ======== ============================================================== ===================================================
@@ -106,20 +106,20 @@ Findings Q1 to Q5 concern the clock budgets and the lane's floorplan.
 ==== ===================================================================== ======== ============================================================== ===================================================
 ID   Failing case                                                          Severity Fix                                                            Covered by
 ==== ===================================================================== ======== ============================================================== ===================================================
-Q1   Balancing scan_clk at the clock mux inputs is the wrong point: the    high     scan_clk balanced at the registers across both levels and      flat shift hold and a flat shift skew figure: open,
-     lanes' core muxes bypass the top's trunk, which left about 318 ps of           muxed onto core_clk once, at the top's root                    not yet run
+Q1   Balancing scan_clk at the clock mux inputs is the wrong point: the    high     scan_clk balanced at the registers across both levels and      flat shift hold and flat shift skew, record S5:
+     lanes' core muxes bypass the top's trunk, which left about 318 ps of           muxed onto core_clk once, at the top's root                    215.7 ps spread, -69.8 ps hold, open
      adverse skew on bits from the lanes to the top in shift
-Q2   The rx_clk tree cannot meet 80 ps of skew: the capture branch arrives medium   The capture branch within 80 ps of the latest rx register; the clock report of each lane, the clocks check of
-     at 150 to 161 ps and the main tree at 215 to 259 ps                            main tree at most about 240 ps; about 125 ps of hold delay on  ``signoff`` and PHY receive hold at FF: open, not
-                                                                                    each receive bit                                               yet run
-Q3   The core_clk insertion and skew budget did not add up across the two  medium   About 260 ps to the lane pins, matched within about 20 ps; at  flat clock report and flat hold, with the count of
-     levels                                                                         most 50 ps inside the lane; the top's registers inside the     the top's hold cells: open, not yet run
-                                                                                    lanes' arrival window; the hold cells that this costs counted
+Q2   The rx_clk tree cannot meet 80 ps of skew: the capture branch arrives medium   The capture branch within 80 ps of the latest rx register; the clock report of each lane and the clocks check of
+     at 150 to 161 ps and the main tree at 215 to 259 ps                            main tree at most about 240 ps; about 125 ps of hold delay on  ``signoff``, record S5: 212.7 ps, 52.0 ps; PHY
+                                                                                    each receive bit                                               receive hold met
+Q3   The core_clk insertion and skew budget did not add up across the two  medium   About 260 ps to the lane pins, matched within about 20 ps; at  flat clock report and flat hold, record S5: lane
+     levels                                                                         most 50 ps inside the lane; the top's registers inside the     pins 258.8 to 263.5 ps; 598.8 and 122.4 ps flat,
+                                                                                    lanes' arrival window; the hold cells that this costs counted  18,167 hold cells (record R7), open
 Q4   The 26 physical entries of the deskew FIFO read as a ``DESKEW_DEPTH`` \-       None, rejected: ``DESKEW_DEPTH`` is the skew absorbed, and the ``skew_fec``, ``skew_transparent``: largest skew
      of 21                                                                          other entries hold the advance threshold, the words of the     absorbed, one word beyond reported or absorbed as
                                                                                     release loop, pointer jitter and the stated codec pause        the clock phases allow (run B4)
 Q5   The parser's log, status and control nets crossed the deskew storage  medium   Those nets run along the boundary between the bands or leave   the lane's congestion map and wire per layer after
-     on their way to the pins                                                       over the north edge                                            global routing: open, not yet run
+     on their way to the pins                                                       over the north edge                                            global routing, runs L8 and L9: no overflow
 ==== ===================================================================== ======== ============================================================== ===================================================
 
 5. Changes after the first full pass
@@ -133,14 +133,14 @@ ID   Failing case                                                          Sever
 ==== ===================================================================== ======== ============================================================== ===================================================
 P5   The codec's output ready reached the enables of the FEC queue's clock high     Ready reaches only the D input of the port's valid register    bench runs ``workload_fec``, ``switch_ndr``,
      gates through the output register's load, the bypass and the push, so          and has a latency of one core cycle: the codec takes every     ``switch_hdr`` and ``skew_fec`` with a codec that
-     func setup at SS missed by 83.0 ps on 71 endpoints (run S2, layout             word presented and may get one word after it drops ready;      takes every word presented; func setup at SS on
-     R4)                                                                            ``FEC_OUT_ENTRIES`` stays 6 (a 7-cycle credit loop)            the next top layout: open
+     func setup at SS missed by 83.0 ps on 71 endpoints (run S2, layout             word presented and may get one word after it drops ready;      takes every word presented; func setup at SS,
+     R4)                                                                            ``FEC_OUT_ENTRIES`` stays 6 (a 7-cycle credit loop)            record S5: met apart from the scan_out bound
 P6   Each lane's core mux took scan_clk from the port and skipped the      high     Both clock pins of every lane on the output of the top's core  flat shift hold at SS and FF, the flat clock report
-     top's core_clk trunk, so shift hold missed from the lanes' flops to            clock mux, which alone takes the ``scan_clk`` port; the lane   and the scan shift simulation on the next layouts:
-     the top's registers by 422.4 ps at SS (flat timing, run S2)                    delays its scan feeds to the rx and tx muxes to match its      open
-                                                                                    core tree
-P7   With P6, each lane's scan_clk pin carried the core clock in func mode medium   A clock mux per lane on the muxed core clock drives the        the lane's power and IR checks in ``signoff`` on
-     too: the lane's power check refused the workload (scan_clk at 0.889            lane's scan_clk pin: the clock when ``test_mode`` is 1, 0      the workload; the scan shift simulation and the
+     top's core_clk trunk, so shift hold missed from the lanes' flops to            clock mux, which alone takes the ``scan_clk`` port; the lane   and the scan shift simulation, record S5: lanes to
+     the top's registers by 422.4 ps at SS (flat timing, run S2)                    delays its scan feeds to the rx and tx muxes to match its      top +10.2 ps, chains shift; flat shift hold -69.8
+                                                                                    core tree                                                      ps, open
+P7   With P6, each lane's scan_clk pin carried the core clock in func mode medium   A clock mux per lane on the muxed core clock drives the        the lane's power and IR checks, record S5: 10.68
+     too: the lane's power check refused the workload (scan_clk at 0.889            lane's scan_clk pin: the clock when ``test_mode`` is 1, 0      mW, 0.278%, pass; scan shift simulation and the
      ns against 10 ns), so the lane's IR drop went unmeasured (record               otherwise. It stands on the same trunk leaf as the lane's      bench's shift runs
      S4)                                                                            core_clk pin
 ==== ===================================================================== ======== ============================================================== ===================================================
