@@ -1,0 +1,127 @@
+=========================================
+S5: sign-off of runs L9 and R7
+=========================================
+
+Record S5 ran ``signoff`` 1.6d with ``--record`` on the lane of run L9
+and the top of run R7, and the project's own checks on the same files.
+R7 is the first top built on the routed lane's own views (from L9's
+final database, one corner a session), not on an early view.
+
+Lane
+----
+
+The first run (configuration of commit 998b522) said ``SIGNOFF FAIL lane
+(not signed off): 23 passed; failed: power, ir; open: slack,
+electrical``. Power and IR drop failed only on their pending rows: with
+each lane's scan_clk pin held low in func mode (specification, section
+15, change 3), the command now takes the workload, and both checks pass.
+The rows were removed (committed in 6ff3ffc), and the second run of the
+same files, with ``--record``, said ``SIGNOFF OPEN lane (not signed off): 25 passed; open:
+slack, electrical``. It took 36 minutes at -j 6.
+
+============ ========= ================================================================
+Check        Verdict   Figure
+============ ========= ================================================================
+power        pass      10.68 mW on the workload at TT (2.09 mW clock)
+ir           pass      0.278% on VDD and 0.256% on VSS (1.94 and 1.79 mV) against 0.4%,
+                       at the 7.68 um strap pitch of run L8
+slack        open      setup +40.4 ps; func hold -14.1 ps at FF and -5.8 ps at TT on one
+                       scan hop (``u_ts_parser/out_data[36]`` into a deskew entry's scan
+                       input); shift hold -51.3 ps at SS (12 endpoints), -50.9 and -51.3
+                       ps at TT and FF (14), ``u_rx_fifo/read_gray`` into its rx-side
+                       synchronizer first stages
+electrical   open      11 pins over 0.32 ns at SS, all in ``u_deskew_fifo``, worst 0.332
+                       ns (S4: 220)
+clocks       pass      port skew 58.8 ps against 60.2 ps; clock slew 42.1 ps at TT
+drc          pass      36 of 84 windows drawn, no marker outside the rules that stock
+                       blocks break
+lvs, routing pass      \-
+============ ========= ================================================================
+
+The shift hold miss has one cause. Global routing's electrical repair,
+with ``test_mode`` lifted, took the scan_clk feed to the rx clock mux for
+a long data net and put two repeaters on it, so in shift mode the rx
+registers came about 110 ps after the core registers that launch into
+their synchronizers. The lane repairs shift hold only at its scan_clock
+stage, before that. The feed is now left alone by that repair, and the
+scan_clock stage repairs with 30 ps of margin (commits 30222b6 and
+886f3ba, trials L10t and L10); neither is in L9.
+
+Top
+---
+
+The first run (configuration of commit 487efb3, -j 10) said ``SIGNOFF
+FAIL relay (not signed off): 23 passed; failed: clocks; open: ir, lvs,
+slack, electrical, levels``, in 68 minutes. The clocks check failed only
+on its pending row: the codec port skew and the clock pin slew now pass
+(port skew 76.6 ps, within the command's window for ports beside macros;
+clock slew 48.1 ps at TT against 60). The row was removed, the other rows brought up to date, and the same
+files were signed off again (see the end).
+
+============ ========= ================================================================
+Check        Verdict   Figure
+============ ========= ================================================================
+crossings    pass      8 of 8, with the shift-mode reset entry of record S4
+clocks       pass      clock slew 48.1 ps at TT (S4: 74.1 ps)
+power        pass      133.0 mW at TT: 110.7 mW in the macros, which are the eight lanes
+                       at their own sign-off figure (10.68 mW each, judged for the first
+                       time) and the eight SRAMs at 3.16 mW each
+slack        open      scan_out bound -115.7 ps (72 ports; S4 -160.9); func hold -6.9 ps
+                       at FF (45 endpoints, ``u_relay_path/fec_write_data`` into the
+                       north codec port's queue entries; S4 -53.4 ps on 487, top to
+                       lanes); shift hold -7.0 ps at SS (1, ``fec_c2h_in_data[29]``) and
+                       -6.9 ps at FF (50; S4 -68.0 ps at SS on 107)
+electrical   open      125 pins over 0.32 ns at SS, 18 at TT (S4: 204 and 70), worst
+                       ``u_relay_path/_7910_/Y`` at 0.613 ns, an INVx2 driving lane 7's
+                       ``tx_word_data`` pin about 180 um away
+ir           open      1.878% on VDD and 1.815% on VSS (13.1 and 12.7 mV), worst at the
+                       east lanes' load points; S4's 1.737% and 1.791% did not count the
+                       lanes' own power
+lvs          open      the 992 n-well findings only (row starting 'tool:')
+drc          pass      238 of 1,188 windows drawn; 98,109 markers in 20 rules that stock
+                       blocks break too, none in another rule
+routing      pass      0 violations, 0 opens of 61,340 signal nets
+levels       open      the lane's run says OPEN
+============ ========= ================================================================
+
+The top-to-lane hold miss of S4 is gone: its trees were balanced to the
+routed lane's views, written one corner a session from L9's final
+database. The remaining hold misses are a few ps on the codec ports.
+
+Project's own checks
+--------------------
+
+=================== ======= ======================================================================
+Check               Verdict Figures
+=================== ======= ======================================================================
+flat timing         fail    setup -29.9 ps (9 endpoints, core_rst_n into the lanes' reset
+                            synchronizers against its 500 ps bound); func hold -14.1 ps at FF (53, the lane's
+                            scan hop in each copy and the top's codec entries); top to lanes +19.1
+                            ps in func at FF (S4: -129.2 ps); shift hold -69.8 ps at SS (107) and
+                            -62.0 ps at FF (360), top to lanes -29.4 ps; lanes to top +10.2 ps
+clocks              fail    core_clk 598.8 ps insertion and 122.4 ps skew flat (S4: 646.9 and
+                            227.0): lanes 509.9 to 583.2 ps, top registers 476.4 to 598.8 ps; rx
+                            and tx 212.7 ps insertion, 52.0 ps skew; scan_clk spread 215.7 ps flat
+Gray buses          pass    233.6 ps, spread 76.5 ps
+SLVT                pass    lane 20.5%, top 8.1%
+regions             pass    rx_band 65.1%, tx_edge 66.4%, tx_band 69.2%
+scan shift          pass    16 of 16 lane chains, 152 of 152 top chains
+four-state reset    pass    0 of 11 lane and 0 of 92 top ports unknown, on RTL and netlists
+switchover          pass    2 stages after the switch register in all eight lanes and relay_path
+n-well taps         pass    992 strips, all tapped; the case without lane 5's taps rejected
+lane floorplan      pass    both cases rejected
+=================== ======= ======================================================================
+
+Every bad case under ``tests/cases`` was rejected by its check. Excerpts
+of the Gray bus, clock, switchover, SLVT and IR reports are in
+``runs/reports/S5_*.txt``, written by ``make report-excerpts RECORD=S5``.
+
+Second top run
+--------------
+
+With ``relay:clocks`` removed from the pending list and the other rows
+brought up to date (commit 2d47087), the same files were signed off again
+with ``--record`` at -j 12, in 73 minutes: ``SIGNOFF OPEN relay (not
+signed off): 24 passed; open: ir, lvs, slack, electrical, levels``. Its
+figures are those above. The IR excerpt adds the lane's worst rail to the
+top's: 2.156% against the two shares' 2.0%, open with the top's drop.

@@ -9,19 +9,23 @@ implemented on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). Synthesis runs
 through OpenROAD-flow-scripts; every later stage is this repository's own
 Tcl.
 
-![top level after detailed routing, run R6](runs/images/R6_relay_routed.png)
+![top level after detailed routing, run R7](runs/images/R7_relay_routed.png)
 
-The design is **not signed off**. The last sign-off run, S4, judged the
-lane of run L8 (commit 1fbd715) and the top of run R6 (built at commits
-0f170d2 to f09b77d) with the configuration of commit 9b13d79. The lane is
-SIGNOFF OPEN, every miss listed in `signoff/pending`, and the top SIGNOFF
-FAIL. The lane was rebuilt on a floorplan in data-flow order and now
-routes to no violation (seven router passes), with clean DRC, LVS,
-routing and clock checks. The top meets its codec ready path and routes
-clean, but misses hold from its registers to the lanes, because its
-trees were balanced to an early view of the lane, and its static IR drop
-is 1.74% against 1.6%. Unless a row says otherwise, the figures below
-come from runs L8, R6 and S4.
+The design is **not signed off**. The last sign-off run, S5, judged the
+lane of run L9 (commit 998b522) and the top of run R7 (commit d37901f),
+the first top built on the routed lane's own views. The lane is SIGNOFF
+OPEN, with a shift-mode hold miss of 51 ps into its receive buffer's
+synchronizers, one func-mode hold miss of 14 ps and 11 slew pins left; its
+power and IR drop are now judged and pass. The top is SIGNOFF OPEN too,
+every miss listed: hold misses of a few ps at its codec ports, the 500 ps
+bound on the lanes' scan outputs, slew on long nets to the far lanes,
+static IR drop (1.88%), the LVS n-well finding that the project's own
+check contradicts, and the lane's OPEN verdict. Top-to-lane hold in func
+mode is now met flat, and core_clk reaches 598.8 ps against 595 ps with
+122.4 ps of flat skew (S4: 646.9 and 227.0 ps). Unless a row says
+otherwise, the figures below come from runs L9, R7 and S5. The flow at the
+head of main has three changes since those runs, each judged on a trial
+and listed under open below.
 
 ## Targets and results
 
@@ -30,35 +34,35 @@ Each figure names its run; each run's commit is in the runs table
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 103.90 Gb/s FEC | S4 |
-| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 26,874 placed (with 884 hold buffers) | L8 |
-| Top cells of its own (estimate) | about 16,000 | 28,394 at synthesis, 62,261 placed with taps, 14,111 of them hold buffers | R6 |
-| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2; 58.3% at placement | L8, S4 |
-| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R6 |
-| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | setup +39.8 ps; hold -2.4 ps at FF in func (45 endpoints) and -3.2 ps in shift (74), tx_word_data into the transmit buffer (open) | S4 |
-| Top setup and hold, extracted | met in func and shift | func SS setup -6.6 ps (2 endpoints, south codec queue gates); hold -53.4 ps at FF (487, top registers to the lanes); shift hold -68.0 ps at SS (107, scan_in) and -53.4 ps at FF (1,255); scan_out bound -160.9 ps (89) (open) | S4 |
-| Flat timing across both levels | met | setup -47.1 ps, hold -129.2 ps top to lanes, shift hold -129.2 ps at SS and -115.4 ps at FF; lanes to top +52.6 ps (was -422.4 ps in S2) (open) | S4 |
-| Lane routing | no violation | 0 after seven passes (run L6: 6,382 after two) | L8, S4 |
-| Top routing | no violation | 0 | R6, S4 |
-| DRC | no class beyond a stock block's | lane: pass; top: pass on the 238 windows drawn (S2: 500 M6 width markers in the grid's stacks) | S4 |
-| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, record S3) | S3, S4 |
-| Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S4 |
-| Slew and capacitance | library limits | lane 220 pins over 0.32 ns (scan enables, clock mux inputs); top 204 (open) | S4 |
-| Static IR drop | 1.6% in the top, 0.4% in the lane | top 1.74% VDD, 1.79% VSS fed at the bump sites (S2: 2.48% and 2.54%); lane not judged, see below (open) | S4 |
-| core_clk | 595 ps and 100 ps, flat over both levels | 646.9 ps insertion, 227.0 ps skew flat (open) | S4 |
-| rx_clk and tx_clk | 250 ps, 80 ps skew | 211.3 ps, 50.6 ps with the capture branch (S2: 84.1 ps) | S4 |
-| scan_clk, flat | one window | 327.8 ps spread (reported, no limit) | S4 |
-| Gray pointer buses | 500 ps, 150 ps spread | 249.6 ps, 75.7 ps | S4 |
-| SLVT share | at most 25% a level | lane 20.6%, top 8.8% | S4 |
-| Lane regions | at most 85% | 64.9 to 69.0% | S4 |
-| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S4 |
-| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S4 |
-| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S4 |
-| Power | (no limit) | top 47.1 mW, with each SRAM and lane at its Liberty figure; lane not judged (see the open list) | S4 |
-| Bench runs | all pass | 10 of 10 | S4 |
-| Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S4 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% of 30, 85% of 20 in control | B5 |
-| Sign-off | SIGNOFF PASS | lane SIGNOFF OPEN (power, IR drop, slack and slew listed); top SIGNOFF FAIL on crossings (mended since), DRC's stale pending row (removed) and levels (the lane's run then said FAIL) | S4 |
+| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 103.90 Gb/s FEC | S5 |
+| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside) | L9, S5 |
+| Top cells of its own (estimate) | about 16,000 | 28,418 at synthesis, 66,425 placed with taps, 18,167 of them hold buffers | R7 |
+| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L9, S5 |
+| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R7 |
+| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | setup +40.4 ps; func hold -14.1 ps at FF (one scan hop); shift hold -51.3 ps (12 to 14 endpoints, rx-side synchronizers) (open) | S5 |
+| Top setup and hold, extracted | met in func and shift | setup met apart from the scan outputs' 500 ps bound (-115.7 ps on 72 ports); func hold -6.9 ps at FF (45 endpoints, `relay_path` into the north codec port's queue); shift hold -7.0 ps at SS (1) and -6.9 ps at FF (50) (open) | S5 |
+| Flat timing across both levels | met | setup -29.9 ps (9 endpoints); func hold -14.1 ps at FF; top to lanes +19.1 ps in func at FF (S4: -129.2 ps); shift hold -69.8 ps at SS, -62.0 ps at FF (open) | S5 |
+| Lane routing | no violation | 0 after seven passes | L9, S5 |
+| Top routing | no violation | 0 after seven passes | R7, S5 |
+| DRC | no class beyond a stock block's | lane: pass; top: pass on the 238 windows drawn, 98,109 markers in 20 rules that stock blocks break too | S5 |
+| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, record S3) | S3, S5 |
+| Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S5 |
+| Slew and capacitance | library limits | lane 11 pins over 0.32 ns (S4: 220); top 125 pins (S4: 204), worst 0.613 ns on the unbuffered nets from `relay_path` to the far lanes' `tx_word_data` pins (open) | S5 |
+| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.278% VDD, 0.256% VSS at its 7.68 um straps; top 1.878% VDD, 1.815% VSS fed at the bump sites, now counting each lane's own 10.68 mW (S4: 1.737% and 1.791%) (open) | S5 |
+| core_clk | 595 ps and 100 ps, flat over both levels | 598.8 ps insertion, 122.4 ps skew flat (open); lane pins matched within 4.6 ps at 259 to 264 ps | S5, R7 |
+| rx_clk and tx_clk | 250 ps, 80 ps skew | 212.7 ps, 52.0 ps with the capture branch | S5 |
+| scan_clk, flat | one window | 215.7 ps spread (S4: 327.8 ps; reported, no limit) | S5 |
+| Gray pointer buses | 500 ps, 150 ps spread | 233.6 ps, 76.5 ps spread | S5 |
+| SLVT share | at most 25% a level | lane 20.5%, top 8.1% | S5 |
+| Lane regions | at most 85% | 65.1 to 69.2% | S5 |
+| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S5 |
+| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S5 |
+| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S5 |
+| Power | (no limit) | lane 10.68 mW on its workload; top 133.0 mW, with each lane at its own sign-off figure and each SRAM at 3.16 mW (S4: 47.1 mW without the lanes) | S5 |
+| Bench runs | all pass | 10 of 10 | S5 |
+| Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S5 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% of 30, 80% of 20 in control; 7 survivors listed in record B6 | B6, S5 |
+| Sign-off | SIGNOFF PASS | lane SIGNOFF OPEN (slack, slew listed); top SIGNOFF OPEN (slack, slew, IR drop, LVS n-wells and levels listed), 24 passed | S5 |
 
 ## Closed and open
 
@@ -66,34 +70,42 @@ Closed: the specification, interface and review table (`doc/`), the
 protocol models (`make model`), the RTL of both levels at full size, the
 bench and its reference model, the constraints of both levels in both
 modes, the whole flow of both levels to GDS, and the hand-off views
-(`make handoff`). The lane's routing, DRC, LVS and clock trees are closed
-(run L8). The project's own checks pass on the routed files for the Gray
+(`make handoff`). The lane's routing, DRC, LVS, clock trees, power and IR
+drop are closed (runs L9 and S5), as are the top's routing, crossings,
+power and the command's clock checks (clock pin slew and port skew). The project's own checks pass on the routed files for the Gray
 buses, SLVT share, region fill, scan shift, four-state reset, the
-switchover trace, n-well taps and the lane floorplan, and each check is seen to fail on its bad case under
-`tests/cases/`.
+switchover trace, n-well taps and the lane floorplan, and each check is
+seen to fail on its bad case under `tests/cases/`.
 
 Open, each with its figure in `signoff/pending`:
 
-* The top's trees were balanced to an early view of the lane, whose core
-  tree the routed lane exceeds, so the top misses hold to the lanes and
-  core_clk misses its 595 ps insertion and 100 ps flat skew. The lane's
-  core tree is deep because the tree builder moved its core mux to the
-  middle of the lane.
-* The lane's scan_clk pin now toggles at the core period in func mode,
-  since the top feeds both lane clock pins from its core clock mux, so the
-  command refuses the lane's workload for power and IR drop. The pin's
-  feed must stop outside shift mode.
-* The top misses shift hold at scan_in into the codec ports' first chain
-  flops, its 500 ps bound on the lanes' scan outputs, and the static IR
-  drop (1.74%, worst at its own clock buffers beside the east lanes).
-* Slew at both levels: the scan-enable pins of the lane's storage and its
-  clock muxes' inputs, and the top's codec queue gates and path logic.
-* The top's LVS reports 992 n-wells without a tap on the full top only,
-  where the project's own check (`make check-nwell`) finds every lane
-  n-well strip tapped; the trigger in the full top is not isolated (record
-  S3).
-* The top's hold buffers (14,111) were not broken down by endpoint group,
-  and the ECO stage stays outside the chain (run R3).
+* Lane shift hold: global routing's electrical repair put two repeaters
+  on the scan_clk feed to the rx clock mux (L9). Trial L10 left the feed
+  alone and repaired shift hold with 30 ps of margin: func hold closed,
+  but the feed's slew reached 0.435 ns and shift hold still missed by 56
+  ps at the transmit buffer's synchronizers (record L9). Both changes are
+  in the flow; the feed needs repeaters of its own and shift hold a repair
+  after global routing.
+* core_clk flat: 598.8 ps and 122.4 ps. The top's registers spread over
+  122 ps because the tree builder hung some leaves up to 142 um from their
+  branch (trial R7b). Moving them took the spread at the tree stage from
+  128.4 to 88.0 ps (trial R7c); that change is in the flow since R7 and
+  has not been through layout. The lane's own core tree spreads over
+  about 70 ps inside its clock-gated branches, against the plan's 50 ps.
+* Top hold and flat shift hold; the top's 500 ps bound on the lanes' scan
+  outputs (-115.7 ps; a false path was tried and reverted, record S4).
+* The top holds 18,167 hold buffers, 45% of them on its own chain hops,
+  since its chains are stitched before the trees (record R7).
+* Slew at the top on the long nets from `relay_path` to the far lanes'
+  `tx_word_data` pins (an INVx2 over about 180 um).
+* The top's static IR drop, worst beside the east lanes' row ends.
+* The top's LVS n-well finding on the full top only, where the project's
+  own check (`make check-nwell`) finds every lane n-well strip tapped
+  (record S3).
+* The ECO stage stays outside the chain: a lane ECO trial showed that its
+  incremental route still passes over the whole lane (record L9).
+* The release run of a clean `make signoff` and `make handoff` was not
+  made.
 * The FEC path cannot answer a configuration request at once, because the
   codec offers no substitution point (specification, section 9).
 * Idle words can be inserted between codec words in the FEC path; whether
@@ -123,6 +135,8 @@ Icarus. Rumur (Debian package `rumur`) runs the protocol models.
 | `make -k signoff` | both levels to GDS with their views, `signoff` on each, and the project's own checks; `signoff run signoff/NAME.toml --record` writes `runs/signoff.csv` |
 | `make check-own-cases CHECK_INPUTS=placed` | each timing and layout check on its bad inputs, which it must reject, on the placed databases |
 | `make check-netsim-cases` | each netlist check on its bad inputs; needs the routed netlists |
+| `make report-excerpts RECORD=S5` | copies the Gray bus, clock, switchover, SLVT and IR reports of a sign-off run into `runs/reports/` |
+| `openroad -exit scripts/hold_breakdown.tcl` | the top's hold buffers by endpoint group |
 | `make check-nwell`, `make check-nwell-cases` | every lane n-well strip of the top's GDS touches a tap, and the check rejects a copy with one lane's taps removed |
 | `make model` | the Murphi models of the training exchange and the switchover pipeline |
 
@@ -130,10 +144,11 @@ Icarus. Rumur (Debian package `rumur`) runs the protocol models.
 default the router runs to its own limit of 64 passes), and `LANE` moves
 the lane's stages to another build folder. The Makefile has a target for
 each stage and level. `build/` is a scratch folder and is never committed.
-The lane of run L8 took about 35 minutes to global routing and 50 minutes
-of detailed routing on 8 threads (12.3 GB at the router's peak); the top
-of run R6 about 3.5 hours on 6 threads, 85 minutes of it detailed routing.
-The sign-off runs of record S4 took 33 and about 80 minutes.
+The lane of run L9 took about 25 minutes to global routing and 41 minutes
+of detailed routing on 8 threads (12.2 GB at the router's peak); the top
+of run R7 about 2.6 hours from synthesis on 6 threads, 81 minutes of it
+detailed routing. The sign-off runs of record S5 took 36 minutes at -j 6 for the lane and
+68 to 73 minutes at -j 10 to 12 for the top.
 
 ## Layout
 
@@ -148,4 +163,4 @@ The sign-off runs of record S4 took 33 and about 80 minutes.
 | `tests/cases/` | the bad inputs on which each check is seen to fail |
 | `signoff/` | the sign-off configurations, locked limits and pending list |
 | `doc/` | specification, interface, review table, protocol models, integration notes |
-| `runs/` | the runs table and the record of each run that decided something |
+| `runs/` | the runs table, the record of each run that decided something, and report excerpts of each sign-off record under `runs/reports/` |
