@@ -151,6 +151,8 @@ now has no repeater, so its slew reaches 0.435 ns at the tx feed's first
 delay cell and 0.425 ns at the rx mux, and the shift hold misses moved to
 the transmit buffer's write-side synchronizers (tx_clk capture). Shift hold
 is still repaired only before global routing, on estimated parasitics.
-The next step is a feed built as a buffered clock net in the scan_clock
-stage, with its delay set after that, and a shift hold repair after global
-routing in a session of its own.
+The feed's exclusion from repair was taken out again after record S5,
+since it traded the shift hold miss for a slew miss; the 30 ps
+margin stays. The next step is a feed built as a buffered clock net in
+the scan_clock stage, with its delay set after that, and a shift hold
+repair after global routing in a session of its own.

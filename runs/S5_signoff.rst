@@ -43,9 +43,10 @@ with ``test_mode`` lifted, took the scan_clk feed to the rx clock mux for
 a long data net and put two repeaters on it, so in shift mode the rx
 registers came about 110 ps after the core registers that launch into
 their synchronizers. The lane repairs shift hold only at its scan_clock
-stage, before that. The feed is now left alone by that repair, and the
-scan_clock stage repairs with 30 ps of margin (commits 30222b6 and
-886f3ba, trials L10t and L10); neither is in L9.
+stage, before that. Trial L10 (record L9) left the feed out of that
+repair and raised the scan_clock stage's margin to 30 ps: func hold
+closed, but the unbuffered feed missed slew and shift hold still missed.
+The margin stays in the flow; the feed's exclusion was taken out again.
 
 Top
 ---

@@ -24,7 +24,7 @@ check contradicts, and the lane's OPEN verdict. Top-to-lane hold in func
 mode is now met flat, and core_clk reaches 598.8 ps against 595 ps with
 122.4 ps of flat skew (S4: 646.9 and 227.0 ps). Unless a row says
 otherwise, the figures below come from runs L9, R7 and S5. The flow at the
-head of main has three changes since those runs, each judged on a trial
+head of main has two changes since those runs, each judged on a trial
 and listed under open below.
 
 ## Targets and results
@@ -83,9 +83,10 @@ Open, each with its figure in `signoff/pending`:
   on the scan_clk feed to the rx clock mux (L9). Trial L10 left the feed
   alone and repaired shift hold with 30 ps of margin: func hold closed,
   but the feed's slew reached 0.435 ns and shift hold still missed by 56
-  ps at the transmit buffer's synchronizers (record L9). Both changes are
-  in the flow; the feed needs repeaters of its own and shift hold a repair
-  after global routing.
+  ps at the transmit buffer's synchronizers (record L9). The flow keeps
+  the margin and repairs the feed again as in L9; the feed needs repeaters
+  of its own in the scan_clock stage, and shift hold a repair after global
+  routing.
 * core_clk flat: 598.8 ps and 122.4 ps. The top's registers spread over
   122 ps because the tree builder hung some leaves up to 142 um from their
   branch (trial R7b). Moving them took the spread at the tree stage from
