@@ -301,3 +301,20 @@ signoff: lane-signoff relay-signoff own-checks
 -include scripts/checks.mk
 -include scripts/netsim.mk
 -include scripts/nwell.mk
+
+# ----------------------------------------------------------------------------
+# Order under make signoff
+# ----------------------------------------------------------------------------
+# Run alone, a check never starts the flow. Under make signoff, each own
+# check waits for both levels' final files and views, and the top's run for
+# the lane's verdict, which it reads.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+OWN_CHECKS := check-flat-timing check-clocks check-gray check-slvt check-regions check-own-cases \
+              check-scan-shift check-reset-x check-switchover check-netsim-cases \
+              check-nwell check-nwell-cases
+
+$(OWN_CHECKS): $(LANE)/final/lane.gds $(LANE)/final/lane.v $(LANE)/final/lane.spef lane-views \
+               $(RELAY)/final/relay.gds $(RELAY)/final/relay.v $(RELAY)/final/relay.spef relay-views
+
+relay-signoff: | lane-signoff
+endif
