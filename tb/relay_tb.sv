@@ -20,6 +20,8 @@ module relay_tb;
   localparam int  CABLE       = 8'hF0;
   localparam int  READY_LEAD  = 6;
   localparam int  READY_LOW   = 5000;
+  localparam int  SCAN_STEPS  = 8;
+  localparam int  SCAN_MOVES  = 4;
 
   // A core reset can end between two lanes' markers; the earlier lane then
   // holds too many words once before the group aligns, so deskew error and
@@ -1059,8 +1061,59 @@ module relay_tb;
     drain();
     sb.traffic(1, 1, 30, 0);
 
+    scan_capture();
     scan_shift();
     final_flow();
+  endtask
+
+  // With test_mode high every register runs on scan_clk, so each lane's
+  // transmit register steps through the words that its FIFO holds. The
+  // functional clocks are held low first, as the tester holds them. Data
+  // words without idles leave about 8 distinct words in each FIFO, so half
+  // of them is the floor. The sample after the first scan edge is the
+  // reference, because a clock mux switching to a stuck pin can give one
+  // edge of its own.
+  task automatic scan_capture();
+    logic [WORD_BITS-1:0] last    [LANES];
+    int                   changes [LANES];
+    string                counts;
+    sb.note("test mode with scan_en low: transmit words on scan_clk");
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 0, 0);
+    cycles(200);
+    sb.checking = 1'b0;
+    core_stop   = 1'b1;
+    rx_stop     = '{LANES{1'b1}};
+    tx_stop     = '{LANES{1'b1}};
+    #(2.0 * lane_ns);
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    @(negedge scan_clk);
+    for (int n = 0; n < LANES; n++) begin
+      last[n]    = phy_tx[n];
+      changes[n] = 0;
+    end
+    repeat (SCAN_STEPS) begin
+      @(negedge scan_clk);
+      for (int n = 0; n < LANES; n++) begin
+        if (phy_tx[n] != last[n])
+          changes[n]++;
+        last[n] = phy_tx[n];
+      end
+    end
+    counts = "";
+    for (int n = 0; n < LANES; n++) begin
+      counts = {counts, $sformatf(" %0d", changes[n])};
+      if (changes[n] < SCAN_MOVES)
+        sb.fail($sformatf("lane %0d transmit: %0d new words in %0d scan_clk cycles of test mode, expected at least %0d",
+                          n, changes[n], SCAN_STEPS, SCAN_MOVES));
+    end
+    sb.note($sformatf("test mode: new transmit words in %0d scan_clk cycles, lanes 0 to 7:%s", SCAN_STEPS, counts));
+
+    // Functional clocks run again under the muxes before test mode ends
+    core_stop = 1'b0;
+    rx_stop   = '{LANES{1'b0}};
+    tx_stop   = '{LANES{1'b0}};
   endtask
 
   task automatic scan_shift();
