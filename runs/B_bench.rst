@@ -169,3 +169,52 @@ Survivors, none of them yet given a better test:
 * 95 and 105: as in B5 (lane 5's transmit reset, lane 7's underrun term).
 * 98: the deskew controller's ``recent`` register held by its reset
   stage. Not analysed.
+
+B7 (commit fb8eeff). The ``errors`` run gains a test-mode phase. After
+200 cycles of data words on both groups, the functional clocks are held
+low, as the tester holds them (integration notes, section 6), and
+test_mode is raised with scan_en low. Every register then runs on
+scan_clk (specification, sections 10 and 11), so each lane's transmit
+register must step through the distinct words that its FIFO still holds.
+The phase counts the new words at ``phy_tx_data`` of all eight lanes over
+8 scan_clk cycles and fails a lane with fewer than 4. The sample after
+the first scan edge is the reference, because a clock mux switching onto
+a stuck pin gives one edge of its own.
+
+The good design gives 8 new words on every lane at seeds 1 to 5. A copy
+of the RTL with mutant 11 built in (lane 1's scan clock mux with its
+scan_clk input tied to 1) failed with 0 new words on lane 1 and 8 on the
+others. The phase adds about 280 ns of simulated time.
+
+================================ ============
+Figure                           B7
+================================ ============
+``lane_gbps`` (transparent)      106.25
+FEC path (Gb/s)                  103.90
+Codec stall absorbed (cycles)    12
+Lines covered                    99.44%
+Branches covered                 99.25%
+Mutants caught, all              28 of 30
+Mutants caught, control          16 of 20
+================================ ============
+
+The draw is B6's. Mutants 27, 92, 96, 99 and 102 count as caught
+because their runs hung, which the command scores as a kill. Survivors,
+each read again against the documents:
+
+* 7, 12 and 97: the receive FIFO's synchronized read pointer feeds only
+  the write half's full term, which can only drop words. The
+  specification (section 3.2) says the FIFO never fills, and the
+  interface gives it no level, status or error bit. It could fill only
+  if core_clk stopped while rx_clk ran outside a reset, which the
+  integration notes (section 5) do not allow, and even then no outcome is
+  stated.
+* 98: with the mutant, ``recent`` still shifts in zeros during a reset,
+  because the release is low and no advance is issued, so it is empty
+  after 5 core edges. A legal core reset lasts at least about 11 cycles
+  with the clocks running (integration notes, section 5), so the two
+  designs cannot differ at a later release.
+* 95 and 105: as in B5 (no release latency is specified for the
+  transmit reset; the underrun toggle is masked by the alive flag).
+
+Not run: the new phase on a netlist (gate-level simulation).

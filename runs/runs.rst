@@ -38,6 +38,7 @@ B6    d37901f   bench, coverage, mutants  relay         \-           \-         
 R7    d37901f   GDS                       relay         -24.3        -24.3      -6.9         0          0      115,905   ``R7_relay_rebuild.rst``
 L10   886f3ba   GDS, trial from the tree  lane          +23.4        0          +7.2         0          0      7,752     ``L9_lane_trees.rst``
 S5    487efb3   sign-off, both levels     lane, relay   see record   \-         -51.3        \-         0      \-        ``S5_signoff.rst``
+B7    fb8eeff   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the

@@ -61,7 +61,7 @@ Each figure names its run; each run's commit is in the runs table
 | Power | (no limit) | lane 10.68 mW on its workload; top 133.0 mW, with each lane at its own sign-off figure and each SRAM at 3.16 mW (S4: 47.1 mW without the lanes) | S5 |
 | Bench runs | all pass | 10 of 10 | S5 |
 | Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S5 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% of 30, 80% of 20 in control; 7 survivors listed in record B6 | B6, S5 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B7 |
 | Sign-off | SIGNOFF PASS | lane SIGNOFF OPEN (slack, slew listed); top SIGNOFF OPEN (slack, slew, IR drop, LVS n-wells and levels listed), 24 passed | S5 |
 
 ## Closed and open
