@@ -286,8 +286,8 @@ relay-signoff: $(RELAY)/final/relay.gds lane-views relay-views
 	$(SIGNOFF) run signoff/relay.toml -j $(SIGNOFF_CORES)
 
 own-checks: lane-check-floorplan lane-check-floorplan-cases \
-            check-flat-timing check-clocks check-gray check-slvt check-regions check-own-cases \
-            check-scan-shift check-reset-x check-switchover check-netsim-cases \
+            check-flat-timing check-clocks check-gray check-slvt check-regions check-lane-views \
+            check-own-cases check-scan-shift check-reset-x check-switchover check-netsim-cases \
             check-nwell check-nwell-cases
 
 signoff: lane-signoff relay-signoff own-checks
@@ -309,7 +309,8 @@ signoff: lane-signoff relay-signoff own-checks
 # check waits for both levels' final files and views, and the top's run for
 # the lane's verdict, which it reads.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-OWN_CHECKS := check-flat-timing check-clocks check-gray check-slvt check-regions check-own-cases \
+OWN_CHECKS := check-flat-timing check-clocks check-gray check-slvt check-regions check-lane-views \
+              check-own-cases \
               check-scan-shift check-reset-x check-switchover check-netsim-cases \
               check-nwell check-nwell-cases
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : flat timing, clock, Gray bus, SLVT and region checks
+# checks.mk : flat timing, clock, Gray bus, SLVT, region, view checks
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -46,6 +46,7 @@ CHECK_CLOCKS      = env $(CHECK_ENV) python3 scripts/check_clocks.py
 CHECK_GRAY        = env $(CHECK_ENV) python3 scripts/check_gray.py
 CHECK_SLVT        = env $(CHECK_ENV) openroad -python -no_splash -exit scripts/check_slvt.py
 CHECK_REGIONS     = env $(CHECK_ENV) openroad -no_init -no_splash -threads 1 -exit scripts/check_regions.tcl
+CHECK_LANE_VIEW   = env $(CHECK_ENV) CHECK_LANE_VIEWS=$(CHECK_LANE_VIEWS) python3 scripts/check_lane_views.py
 
 # ----------------------------------------------------------------------------
 # Placed stand-ins
@@ -71,7 +72,8 @@ check-placed-inputs:
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-.PHONY: check-flat-timing check-clocks check-gray check-slvt check-regions check-own-cases
+.PHONY: check-flat-timing check-clocks check-gray check-slvt check-regions check-lane-views \
+        check-own-cases
 
 check-flat-timing: $(CHECK_FLAT_FILES)
 	CHECK_OUT=$(CHECK_RESULTS)/flat_timing $(CHECK_FLAT_TIMING)
@@ -81,6 +83,9 @@ check-clocks: $(CHECK_FLAT_FILES)
 
 check-gray: $(CHECK_FLAT_FILES)
 	CHECK_OUT=$(CHECK_RESULTS)/gray $(CHECK_GRAY)
+
+check-lane-views: $(CHECK_FLAT_FILES)
+	CHECK_OUT=$(CHECK_RESULTS)/lane_views $(CHECK_LANE_VIEW)
 
 # The OpenROAD checks keep the tool's log and show their own lines
 check-slvt:
@@ -104,12 +109,14 @@ CASE_EXPECT_clocks      := 'core_clk skew flat over the top and the lanes' 'rx_u
 CASE_EXPECT_gray        := 'u_lane3/u_tx_fifo/write spread'
 CASE_EXPECT_slvt        := 'lane: SLVT share'
 CASE_EXPECT_regions     := 'region rx_band is'
+CASE_EXPECT_lane_views  := 'pins timed in one session only'
 
 CASE_RUN_flat_timing := $(CHECK_FLAT_TIMING)
 CASE_RUN_clocks      := $(CHECK_CLOCKS)
 CASE_RUN_gray        := $(CHECK_GRAY)
 CASE_RUN_slvt        := $(CHECK_SLVT)
 CASE_RUN_regions     := $(CHECK_REGIONS)
+CASE_RUN_lane_views  := $(CHECK_LANE_VIEW)
 
 CASE_FILE = $(firstword $(wildcard tests/cases/check_$(1).tcl tests/cases/check_$(1).py))
 
@@ -129,7 +136,7 @@ define own_case
 endef
 
 check-own-cases: $(CHECK_FLAT_FILES)
-	$(foreach check,flat_timing clocks gray slvt regions,$(call own_case,$(check)))
+	$(foreach check,flat_timing clocks gray slvt regions lane_views,$(call own_case,$(check)))
 
 # ----------------------------------------------------------------------------
 # Report excerpts
