@@ -61,9 +61,20 @@ The following views are estimates:
 * The kit has no layout for the log SRAM. In ``relay.gds`` each lane is
   merged from the lane's own GDS, while the eight SRAM cells are empty
   and must be replaced by the SRAM's own layout.
-* The lane's layout of run L6 still has 5,376 router violations (run
-  S2), so its extracted parasitics, and the lane views written from them,
-  come from a layout that is not yet routed clean.
+* The lane's Liberty views hold single-valued setup and hold checks at
+  each input, taken at the input transition of the lane's own
+  constraints (a BUFx2 driver), and carry no derating. Compared pin by
+  pin with flat timing of both levels (``make check-lane-views``, record
+  S5), the clock-to-output arcs agree within 5 ps for setup and are 9 to
+  17 ps optimistic for hold at SS. The input checks are 15 to 19 ps
+  optimistic for setup at ``phy_rx_data``, and up to 273 ps where the top
+  drives an input through a long net with a slow transition (``tx_word_data``,
+  the resets and ``ctl_*``). Flat timing is the reference for every path
+  into a lane, and each lane input should be driven with a transition
+  near that of a BUFx2 beside the pin.
+* The scan ports' 500 ps bound in func mode ignores clock latency, which
+  the views fold into their clock-to-output arcs, so the top's own timing
+  counts the lane's clock insertion into ``scan_out`` (record S5).
 
 2. Placing the lanes
 ====================

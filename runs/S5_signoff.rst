@@ -126,3 +126,48 @@ with ``--record`` at -j 12, in 73 minutes: ``SIGNOFF OPEN relay (not
 signed off): 24 passed; open: ir, lvs, slack, electrical, levels``. Its
 figures are those above. The IR excerpt adds the lane's worst rail to the
 top's: 2.156% against the two shares' 2.0%, open with the top's drop.
+
+Lane views against flat timing
+------------------------------
+
+A new own check, ``make check-lane-views`` (``scripts/check_lane_views.py``),
+was run afterwards on the same files, at commit 575ffea. It times
+the top's own netlist and SPEF twice in func mode at SS and FF: once with
+the lane's Liberty view of the corner, as the top's sign-off does, and once
+with both levels linked flat. For every data pin of the eight lane copies
+it compares the worst slack of the paths through the pin. It fails: the
+largest difference is 325.0 ps, against 5 ps.
+
+======================= ============== ============== =============================================
+Pins (SS)               Setup, view    Hold, view     Cause
+                        minus flat     minus flat
+======================= ============== ============== =============================================
+outputs, data           +0.5 to +4.7   +8.7 to +16.9  hold: not found; the arcs' setup agrees
+phy_rx_data             +15.4 to +18.8 +19.1 to +22.6 the view's checks carry no derating
+tx_word_data            +17.1 to       -208.5 to      single-valued checks, taken at a BUFx2's
+                        +272.7         +24.4          transition, against up to 834 ps here
+ctl_*, resets           +28.1 to       -136.6 to      as tx_word_data; slow nets from the top
+                        +192.9         +8.2
+scan_in, scan_out       +81.9 to +325; \-             the 500 ps bound ignores clock latency,
+                        -316.1 to                     which a view folds into its arcs
+                        -86.7
+======================= ============== ============== =============================================
+
+A positive difference means the view is optimistic. The view's setup and
+hold checks are single values, taken at the input transition of the
+lane's own constraints, so an input that the top drives through a long
+unbuffered net sees much more delay inside the lane than the view holds
+(at lane 7's tx_word_data the hold buffer behind the pin takes 568 ps at
+a 332 ps input transition). Two of the differences change a verdict:
+
+* core_rst_n: the view gives +66.1 ps of setup slack at SS and flat
+  timing -29.9 ps. This is why neither level's own run reports the flat
+  setup miss.
+* tx_word_data: the view gives +274.2 ps at SS, flat timing +1.5 ps.
+* scan_out: the top's sign-off miss of -115.7 ps on the scan outputs'
+  bound is the view's. Flat, the same ports have +194.2 ps at SS.
+
+At FF the differences are about half as large, in the same pattern. The
+check's bad case, which removes lane 2's transmit checks from the view,
+is rejected with 129 pins timed on one side only. Not run: shift mode,
+in which the lane's views are not used by the top's sign-off.

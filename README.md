@@ -49,6 +49,7 @@ Each figure names its run; each run's commit is in the runs table
 | Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S5 |
 | Slew and capacitance | library limits | lane 11 pins over 0.32 ns (S4: 220); top 125 pins (S4: 204), worst 0.613 ns on the unbuffered nets from `relay_path` to the far lanes' `tx_word_data` pins (open) | S5 |
 | Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.278% VDD, 0.256% VSS at its 7.68 um straps; top 1.878% VDD, 1.815% VSS fed at the bump sites, now counting each lane's own 10.68 mW (S4: 1.737% and 1.791%) (open) | S5 |
+| Lane views against flat timing | within a few ps | up to 325.0 ps apart (open): outputs' setup within 4.7 ps; inputs that the top drives through slow nets up to 272.7 ps optimistic; the scan outputs' bound counts the lane's clock insertion in the view only | S5 |
 | core_clk | 595 ps and 100 ps, flat over both levels | 598.8 ps insertion, 122.4 ps skew flat (open); lane pins matched within 4.6 ps at 259 to 264 ps | S5, R7 |
 | rx_clk and tx_clk | 250 ps, 80 ps skew | 212.7 ps, 52.0 ps with the capture branch | S5 |
 | scan_clk, flat | one window | 215.7 ps spread (S4: 327.8 ps; reported, no limit) | S5 |
@@ -95,6 +96,14 @@ Open, each with its figure in `signoff/pending`:
   about 70 ps inside its clock-gated branches, against the plan's 50 ps.
 * Top hold and flat shift hold; the top's 500 ps bound on the lanes' scan
   outputs (-115.7 ps; a false path was tried and reverted, record S4).
+  That miss is the lane view's: flat, the same ports have +194.2 ps,
+  because the bound ignores clock latency, which the view folds into its
+  clock-to-output arcs (record S5).
+* The lane's views differ from flat timing by up to 325 ps (record S5):
+  their input checks are single values without derating, so inputs that
+  the top drives through slow nets look far better in the top's own
+  timing than flat. This hides the flat core_rst_n miss (-29.9 ps, +66.1
+  ps in the view) from the top's sign-off.
 * The top holds 18,167 hold buffers, 45% of them on its own chain hops,
   since its chains are stitched before the trees (record R7).
 * Slew at the top on the long nets from `relay_path` to the far lanes'
@@ -137,6 +146,7 @@ Icarus. Rumur (Debian package `rumur`) runs the protocol models.
 | `make check-own-cases CHECK_INPUTS=placed` | each timing and layout check on its bad inputs, which it must reject, on the placed databases |
 | `make check-netsim-cases` | each netlist check on its bad inputs; needs the routed netlists |
 | `make report-excerpts RECORD=S5` | copies the Gray bus, clock, switchover, SLVT and IR reports of a sign-off run into `runs/reports/` |
+| `make check-lane-views` | the top's timing on the lane's Liberty against flat timing, pin by pin at every lane copy |
 | `openroad -exit scripts/hold_breakdown.tcl` | the top's hold buffers by endpoint group |
 | `make check-nwell`, `make check-nwell-cases` | every lane n-well strip of the top's GDS touches a tap, and the check rejects a copy with one lane's taps removed |
 | `make model` | the Murphi models of the training exchange and the switchover pipeline |
