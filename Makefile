@@ -124,7 +124,10 @@ $(LANE)/13_global_route.odb: $(LANE)/12_cts_repair.odb flow/lane/global_route.tc
 LANE_ROUTE_PASSES ?= 64
 export LANE_ROUTE_PASSES
 
-$(LANE)/14_detail_route.odb: $(LANE)/13_global_route.odb flow/lane/detail_route.tcl
+$(LANE)/13_shift_hold.odb: $(LANE)/13_global_route.odb flow/lane/shift_hold.tcl constraints/lane_shift.sdc
+	$(call lane_stage,shift_hold)
+
+$(LANE)/14_detail_route.odb: $(LANE)/13_shift_hold.odb flow/lane/detail_route.tcl
 	$(call lane_stage,detail_route)
 
 $(LANE)/final/lane.odb: $(LANE)/14_detail_route.odb flow/lane/final.tcl
@@ -182,6 +185,7 @@ $(LANE)/reports/lane_routed.png: $(LANE)/final/lane.odb flow/lane/image.tcl
 
 .PHONY: lane-synth lane-floorplan lane-pins lane-regions lane-pdn lane-scan lane-taps \
         lane-gpl lane-repair lane-place lane-cts lane-chains lane-scan-clock lane-cts-repair lane-grt \
+        lane-shift-hold \
         lane-drt lane-final lane-gds lane-views lane-image
 lane-synth:     $(LANE)/synth/lane.v
 lane-floorplan: $(LANE)/1_floorplan.odb
@@ -198,6 +202,7 @@ lane-chains:    $(LANE)/11_scan_chains.odb
 lane-scan-clock: $(LANE)/11_scan_clock.odb
 lane-cts-repair: $(LANE)/12_cts_repair.odb
 lane-grt:       $(LANE)/13_global_route.odb
+lane-shift-hold: $(LANE)/13_shift_hold.odb
 lane-drt:       $(LANE)/14_detail_route.odb
 lane-final:     $(LANE)/final/lane.odb
 lane-gds:       $(LANE)/final/lane.gds

@@ -4,8 +4,8 @@
 
 source flow/lane/setup.tcl
 
-load_stage $build/13_global_route.odb {SS}
-read_guides $build/13_global_route.guide
+load_stage $build/13_shift_hold.odb {SS}
+read_guides $build/13_shift_hold.guide
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 
 # The router's own limit of 64 passes unless a shorter run is asked for

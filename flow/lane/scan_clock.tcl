@@ -102,23 +102,86 @@ proc feed_pin {mux} {
   error "scan_clock: scan_clk does not reach the $mux clock mux"
 }
 
+# Feeds
+# The muxes sit up to about 115 um from the scan_clk pin. Each takes
+# scan_clk over a repeater chain of its own, laid on the line from the pin,
+# and the chains are kept from later repair, which would otherwise buffer
+# the long feeds after the balance below and shift one tree against the
+# others (run L9).
+set dbu          [$block getDbUnitsPerMicron]
+set feed_master  [$db findMaster BUFx4f_ASAP7_75t_L]
+set feed_spacing [expr {45.0 * $dbu}]
+set port_box     [[$block findBTerm scan_clk] getBBox]
+set port_x       [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y       [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+
+set old_feed {}
+foreach mux $muxes {
+  set pin [feed_pin $mux]
+  set old [$pin getNet]
+  if {$old ne $port_net} {
+    lappend old_feed $old
+  }
+  lassign [[$pin getInst] getLocation] mux_x mux_y
+  set length [expr {abs($mux_x - $port_x) + abs($mux_y - $port_y)}]
+  set count  [expr {max(1, int(ceil($length / $feed_spacing)))}]
+  $pin disconnect
+  set net $port_net
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [odb::dbInst_create $block $feed_master scan_clk_${mux}_feed_buffer_$step]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_clk_${mux}_feed_net_$step]
+    [$buffer findITerm Y] connect $net
+    set x [expr {round($port_x + ($mux_x - $port_x) * double($step) / $count)}]
+    set y [expr {round($port_y + ($mux_y - $port_y) * double($step) / $count)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $net setSigType CLOCK
+  }
+  $pin connect $net
+  puts [format "scan_clock: %s feed %.1f um, %d repeaters" $mux [expr {double($length) / $dbu}] $count]
+}
+
+# Repair buffers left without a load from the old feed
+set removed 0
+while {[llength $old_feed]} {
+  set net [lindex $old_feed 0]
+  set old_feed [lrange $old_feed 1 end]
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lappend old_feed [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "scan_clock: $removed repair buffers of the old feed removed"
+estimate_parasitics -placement
+
 # Balance
 # In shift mode every register is on scan_clk, and the scan_en timing makes
-# every functional path a scan_clk path, crossings included. The rx and tx
-# trees are shorter than the core tree, so their muxes get scan_clk through
-# a chain of buffers that brings their registers' mean to the core's. A
-# buffer that leaves the gap wider than before is taken out again.
+# every functional path a scan_clk path, crossings included. Each mux whose
+# registers' mean is early gets scan_clk through a chain of buffers beside
+# it that brings the mean to the latest tree's. A buffer that leaves the
+# gap wider than before is taken out again.
 set delay_master [$db findMaster BUFx2_ASAP7_75t_R]
 set unbalanced [dict create]
 foreach mux $muxes {
   dict set unbalanced $mux [mean_arrival [dict get $pins_of $mux]]
 }
-set target [dict get $unbalanced core]
-foreach mux {rx tx} {
+set target [tcl::mathfunc::max {*}[dict values $unbalanced]]
+foreach mux $muxes {
   set pin   [feed_pin $mux]
   set added 0
   set mean  [dict get $unbalanced $mux]
-  while {$added < 24} {
+  while {$added < 24 && $mean < $target} {
     set feed   [$pin getNet]
     set buffer [odb::dbInst_create $block $delay_master scan_clk_${mux}_delay_$added]
     set net    [odb::dbNet_create $block scan_clk_${mux}_feed_$added]
@@ -142,9 +205,26 @@ foreach mux {rx tx} {
     set mean $next
     incr added
   }
-  puts [format "scan_clock: %s registers %.1f ps before, %.1f ps after %d buffers, core %.1f ps" \
+  puts [format "scan_clock: %s registers %.1f ps before, %.1f ps after %d buffers, target %.1f ps" \
     $mux [dict get $unbalanced $mux] $mean $added $target]
 }
+
+# The feeds and their delay cells are final from here
+set kept 0
+foreach net [$block getNets] {
+  if {$net eq $port_net || [string match scan_clk_*_feed_* [$net getName]]} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_clk_*_feed_buffer_* [$inst getName]]
+      || [string match scan_clk_*_delay_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "scan_clock: $kept feed nets and cells kept from repair"
 
 # Shift repair
 # scan_en and scan_clk only switch in this mode, so their slew and the

@@ -30,4 +30,31 @@ file mkdir $build/views
 set name lane_[string tolower $corner]
 write_timing_model -library_name $name -cell_name lane $build/views/$name.lib
 
+# Input transition limit
+# The view's input checks are single values, taken at the transition of the
+# BUFx2 that the lane's constraints put beside each input, so the top must
+# drive every data input near that. The limit makes the top's electrical
+# repair do so (trial R8s); without it, slow top nets left the view up to
+# 273 ps optimistic against flat timing (record S5).
+set input_slew_limit 60
+set channel [open $build/views/$name.lib]
+set lines [split [read $channel] "\n"]
+close $channel
+set limited 0
+set pin ""
+set channel [open $build/views/$name.lib w]
+foreach line $lines {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  puts $channel $line
+  if {[regexp {^(\s*)direction : (\w+);} $line -> indent direction]} {
+    if {$direction eq "input" && $pin ne "" && $pin ni {core_clk rx_clk tx_clk scan_clk}} {
+      puts $channel "${indent}max_transition : $input_slew_limit;"
+      incr limited
+    }
+    set pin ""
+  }
+}
+close $channel
+puts "views: max_transition $input_slew_limit ps on $limited input pins"
+
 stage_done views_[string tolower $corner]
