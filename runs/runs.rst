@@ -39,6 +39,8 @@ R7    d37901f   GDS                       relay         -24.3        -24.3      
 L10   886f3ba   GDS, trial from the tree  lane          +23.4        0          +7.2         0          0      7,752     ``L9_lane_trees.rst``
 S5    487efb3   sign-off, both levels     lane, relay   see record   \-         -51.3        \-         0      \-        ``S5_signoff.rst``
 B7    fb8eeff   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
+L12t  ae4e39f   global routing, trial     lane          +0.4         0          +15.0        0          \-     7,752     ``L12_lane_feed.rst``
+R9t   ae4e39f   global routing, trial     relay         +1.1         0          +10.0        0          \-     115,905   ``R9_relay_lane_inputs.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
