@@ -284,11 +284,14 @@ ci: bench lane-bench coverage mutants lane-check-floorplan lane-check-floorplan-
 # finds the lane's verdict. The project's own checks follow; make -k runs
 # them all when one fails.
 .PHONY: lane-signoff relay-signoff own-checks signoff
+# SIGNOFF_FLAGS passes further options to both whole runs, for example
+# --record, which writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 lane-signoff: $(LANE)/final/lane.gds lane-views
-	$(SIGNOFF) run signoff/lane.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 relay-signoff: $(RELAY)/final/relay.gds lane-views relay-views
-	$(SIGNOFF) run signoff/relay.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/relay.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 own-checks: lane-check-floorplan lane-check-floorplan-cases \
             check-flat-timing check-clocks check-gray check-slvt check-regions check-lane-views \
