@@ -209,7 +209,11 @@ foreach mux $muxes {
     $mux [dict get $unbalanced $mux] $mean $added $target]
 }
 
-# The feeds and their delay cells are final from here
+# The feeds and their delay cells are final from here. global_connect
+# passes over do-not-touch cells, so their supply pins are tied first
+# (sign-off's grid check found the 16 feed cells of the first release run
+# on no supply net).
+global_connect
 set kept 0
 foreach net [$block getNets] {
   if {$net eq $port_net || [string match scan_clk_*_feed_* [$net getName]]} {
