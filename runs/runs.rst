@@ -41,6 +41,11 @@ S5    487efb3   sign-off, both levels     lane, relay   see record   \-         
 B7    fb8eeff   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
 L12t  ae4e39f   global routing, trial     lane          +0.4         0          +15.0        0          \-     7,752     ``L12_lane_feed.rst``
 R9t   ae4e39f   global routing, trial     relay         +1.1         0          +10.0        0          \-     115,905   ``R9_relay_lane_inputs.rst``
+L13   c6006c2   GDS, release attempt      lane          -22.0        -82.9      +1.5         0          0      7,752     ``S6_release.rst``
+R10   c6006c2   GDS, release attempt      relay         -14.5        -18.8      -2.6         0          0      115,905   ``S6_release.rst``
+L14   c4cec1d   GDS, release 1.0          lane          -21.9        -83.4      +1.5         0          0      7,752     ``S6_release.rst``
+R11   c4cec1d   GDS, release 1.0          relay         -17.4        -256.2     -5.9         0          0      115,905   ``S6_release.rst``
+S6    c4cec1d   sign-off, release run     lane, relay   see record   \-         \-           \-         0      \-        ``S6_release.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
@@ -61,4 +66,7 @@ are in the records. L9's and L10's timing is the worst over SS and FF on
 extracted parasitics in func mode, and R7's the top's own final report in
 func mode against the routed lane's views (hold at FF). L10 is a trial
 from L9's chained database in a build folder of its own; no top was built
-on it.
+on it. L13, R10, L14 and R11 give the command's figures in func mode on
+extracted parasitics (setup at SS, hold at FF), the top's without the
+scan outputs' bound; R10's come from a run of the command on the first
+attempt's files without the lane's pass (record S6).

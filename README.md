@@ -9,23 +9,25 @@ implemented on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). Synthesis runs
 through OpenROAD-flow-scripts; every later stage is this repository's own
 Tcl.
 
-![top level after detailed routing, run R7](runs/images/R7_relay_routed.png)
+![top level after detailed routing, run R11](runs/images/R11_relay_routed.png)
 
-The design is **not signed off**. The last sign-off run, S5, judged the
-lane of run L9 (commit 998b522) and the top of run R7 (commit d37901f),
-the first top built on the routed lane's own views. The lane is SIGNOFF
-OPEN, with a shift-mode hold miss of 51 ps into its receive buffer's
-synchronizers, one func-mode hold miss of 14 ps and 11 slew pins left; its
-power and IR drop are now judged and pass. The top is SIGNOFF OPEN too,
-every miss listed: hold misses of a few ps at its codec ports, the 500 ps
-bound on the lanes' scan outputs, slew on long nets to the far lanes,
-static IR drop (1.88%), the LVS n-well finding that the project's own
-check contradicts, and the lane's OPEN verdict. Top-to-lane hold in func
-mode is now met flat, and core_clk reaches 598.8 ps against 595 ps with
-122.4 ps of flat skew (S4: 646.9 and 227.0 ps). Unless a row says
-otherwise, the figures below come from runs L9, R7 and S5. The flow at the
-head of main has two changes since those runs, each judged on a trial
-and listed under open below.
+The design is **not signed off**. Release 1.0 was built by the release
+run S6 (commit c4cec1d, with the pending list of commit 88c0a6f): one
+`make signoff` from a clean clone with an empty build folder, then `make
+handoff`, giving the lane of run L14 and the top of run R11. The lane is
+SIGNOFF OPEN: func setup misses by 21.9 ps on 13 endpoints and shift hold
+by 1.1 ps on one, behind the new shift hold repair, and 4 pins miss slew;
+the shift hold miss of S5 (-51.3 ps) is otherwise closed. The top's own
+run under `make signoff` was stopped by the machine's memory limit, so
+the top's verdict comes from its run with the release bars on the same
+files (FAIL, as every open item fails there) and a plain run made
+afterwards (see the release section). Every miss of the top is listed:
+the scan outputs' 500 ps bound, setup and hold of a few to 17 ps at the
+codec ports, the core_clk port skew at the south codec port, slew, static
+IR drop (1.90%) and the LVS n-well finding that the project's own check
+contradicts. Flat over both levels, core_clk reaches 630.0 ps with 130.0
+ps of skew, against 595 and 100 ps. Unless a row says otherwise, the
+figures below come from runs L14, R11 and S6, at commit c4cec1d.
 
 ## Targets and results
 
@@ -34,36 +36,36 @@ Each figure names its run; each run's commit is in the runs table
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 103.90 Gb/s FEC | S5 |
-| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside) | L9, S5 |
-| Top cells of its own (estimate) | about 16,000 | 28,418 at synthesis, 66,425 placed with taps, 18,167 of them hold buffers | R7 |
-| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L9, S5 |
-| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R7 |
-| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | setup +40.4 ps; func hold -14.1 ps at FF (one scan hop); shift hold -51.3 ps (12 to 14 endpoints, rx-side synchronizers) (open) | S5 |
-| Top setup and hold, extracted | met in func and shift | setup met apart from the scan outputs' 500 ps bound (-115.7 ps on 72 ports); func hold -6.9 ps at FF (45 endpoints, `relay_path` into the north codec port's queue); shift hold -7.0 ps at SS (1) and -6.9 ps at FF (50) (open) | S5 |
-| Flat timing across both levels | met | setup -29.9 ps (9 endpoints); func hold -14.1 ps at FF; top to lanes +19.1 ps in func at FF (S4: -129.2 ps); shift hold -69.8 ps at SS, -62.0 ps at FF (open) | S5 |
-| Lane routing | no violation | 0 after seven passes | L9, S5 |
-| Top routing | no violation | 0 after seven passes | R7, S5 |
-| DRC | no class beyond a stock block's | lane: pass; top: pass on the 238 windows drawn, 98,109 markers in 20 rules that stock blocks break too | S5 |
-| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, record S3) | S3, S5 |
-| Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S5 |
-| Slew and capacitance | library limits | lane 11 pins over 0.32 ns (S4: 220); top 125 pins (S4: 204), worst 0.613 ns on the unbuffered nets from `relay_path` to the far lanes' `tx_word_data` pins (open) | S5 |
-| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.278% VDD, 0.256% VSS at its 7.68 um straps; top 1.878% VDD, 1.815% VSS fed at the bump sites, now counting each lane's own 10.68 mW (S4: 1.737% and 1.791%) (open) | S5 |
-| Lane views against flat timing | within a few ps | up to 325.0 ps apart (open): outputs' setup within 4.7 ps; inputs that the top drives through slow nets up to 272.7 ps optimistic; the scan outputs' bound counts the lane's clock insertion in the view only | S5 |
-| core_clk | 595 ps and 100 ps, flat over both levels | 598.8 ps insertion, 122.4 ps skew flat (open); lane pins matched within 4.6 ps at 259 to 264 ps | S5, R7 |
-| rx_clk and tx_clk | 250 ps, 80 ps skew | 212.7 ps, 52.0 ps with the capture branch | S5 |
-| scan_clk, flat | one window | 215.7 ps spread (S4: 327.8 ps; reported, no limit) | S5 |
-| Gray pointer buses | 500 ps, 150 ps spread | 233.6 ps, 76.5 ps spread | S5 |
-| SLVT share | at most 25% a level | lane 20.5%, top 8.1% | S5 |
-| Lane regions | at most 85% | 65.1 to 69.2% | S5 |
-| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S5 |
-| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S5 |
-| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S5 |
-| Power | (no limit) | lane 10.68 mW on its workload; top 133.0 mW, with each lane at its own sign-off figure and each SRAM at 3.16 mW (S4: 47.1 mW without the lanes) | S5 |
-| Bench runs | all pass | 10 of 10 | S5 |
-| Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S5 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B7 |
-| Sign-off | SIGNOFF PASS | lane SIGNOFF OPEN (slack, slew listed); top SIGNOFF OPEN (slack, slew, IR drop, LVS n-wells and levels listed), 24 passed | S5 |
+| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 103.90 Gb/s FEC | S6 |
+| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 27,815 placed | L14, S6 |
+| Top cells of its own (estimate) | about 16,000 | 28,418 at synthesis, 67,977 placed with taps, 18,315 of them hold buffers | R11 |
+| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L14, S6 |
+| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R11 |
+| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | func setup -21.9 ps at SS (13 endpoints: `tx_word` inputs and receive-buffer reads, behind the shift hold repair's buffers) (open); func hold met (+1.5 ps at FF); shift hold +21.2 ps at SS, -1.1 ps at FF on one endpoint (open; S5: -51.3 ps) | L14, S6 |
+| Top setup and hold, extracted | met in func and shift | scan outputs' 500 ps bound -147.3 ps (83 ports); func setup -17.4 ps at SS (45 endpoints, the north codec port's queue count into its output registers); func hold -5.9 ps at FF (5); shift hold -15.4 ps at SS (9), -16.3 ps at FF (28), `fec_c2h_in_data` into the south codec port (open) | R11, S6 |
+| Flat timing across both levels | met | setup -79.3 ps (core_rst_n into the lanes' reset synchronizers); func hold -5.9 ps at FF; shift hold -41.3 ps at SS, -52.0 ps at FF, top to lanes (open) | S6 |
+| Lane routing | no violation | 0 | L14, S6 |
+| Top routing | no violation | 0 | R11, S6 |
+| DRC | no class beyond a stock block's | lane: pass; top: pass on the 238 windows drawn, 96,962 markers in 19 rules that stock blocks break too | S6 |
+| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 and S6) | S6 |
+| Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S6 |
+| Slew and capacitance | library limits | lane 4 pins over 0.32 ns at SS, worst 0.331 ns in `u_deskew_fifo` (S5: 11); top 159 pins at SS, worst 0.449 ns, and 12 at TT on the south codec port's clock gate enables (open); capacitance passes | S6 |
+| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.291% VDD, 0.265% VSS; top 1.900% VDD, 1.842% VSS fed at the bump sites, worst at the east lanes (open) | S6 |
+| Lane views against flat timing | within a few ps | up to 334.2 ps apart (open): `tx_word_data` now 11 to 37 ps optimistic (S5: up to 272.7 ps); resets 78 to 193 ps; the scan ports' bound counts the lane's clock insertion in the view only | S6 |
+| core_clk | 595 ps and 100 ps, flat over both levels | 630.0 ps insertion, 130.0 ps skew flat, latest at the south codec port's registers (open); the lanes' own flops 517.5 to 587.3 ps; on the first attempt's layout R10 580.8 ps and 96.3 ps | S6 |
+| rx_clk and tx_clk | 250 ps, 80 ps skew | 209.9 ps, 50.3 ps with the capture branch | S6 |
+| scan_clk, flat | one window | 201.8 ps spread (reported, no limit) | S6 |
+| Gray pointer buses | 500 ps, 150 ps spread | 254.5 ps, 80.8 ps spread | S6 |
+| SLVT share | at most 25% a level | lane 20.4%, top 7.9% | S6 |
+| Lane regions | at most 85% | 66.1 to 70.3% | S6 |
+| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S6 |
+| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S6 |
+| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S6 |
+| Power | (no limit) | lane 10.82 mW on its workload; top 134.4 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S6 |
+| Bench runs | all pass | 10 of 10 | S6 |
+| Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S6 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B7, S6 |
+| Sign-off | SIGNOFF PASS | lane SIGNOFF OPEN (slack, slew listed); top: its run under `make signoff` stopped for memory; with the release bars FAIL on listed items only (slack, clocks, slew, IR drop, LVS n-wells) and on levels and record | S6 |
 
 ## Closed and open
 
@@ -71,51 +73,48 @@ Closed: the specification, interface and review table (`doc/`), the
 protocol models (`make model`), the RTL of both levels at full size, the
 bench and its reference model, the constraints of both levels in both
 modes, the whole flow of both levels to GDS, and the hand-off views
-(`make handoff`). The lane's routing, DRC, LVS, clock trees, power and IR
-drop are closed (runs L9 and S5), as are the top's routing, crossings,
-power and the command's clock checks (clock pin slew and port skew). The project's own checks pass on the routed files for the Gray
-buses, SLVT share, region fill, scan shift, four-state reset, the
-switchover trace, n-well taps and the lane floorplan, and each check is
-seen to fail on its bad case under `tests/cases/`.
+(`make handoff`). The lane's routing, DRC, LVS, grid, clock trees, power
+and IR drop are closed (runs L14 and S6), as are the top's routing, grid,
+crossings and power. The project's own checks pass on the routed files
+for the Gray buses, SLVT share, region fill, scan shift, four-state
+reset, the switchover trace, n-well taps and the lane floorplan, and each
+check is seen to fail on its bad case under `tests/cases/` (S6).
 
 Open, each with its figure in `signoff/pending`:
 
-* Lane shift hold: global routing's electrical repair put two repeaters
-  on the scan_clk feed to the rx clock mux (L9). Trial L10 left the feed
-  alone and repaired shift hold with 30 ps of margin: func hold closed,
-  but the feed's slew reached 0.435 ns and shift hold still missed by 56
-  ps at the transmit buffer's synchronizers (record L9). The flow keeps
-  the margin and repairs the feed again as in L9; the feed needs repeaters
-  of its own in the scan_clock stage, and shift hold a repair after global
-  routing.
-* core_clk flat: 598.8 ps and 122.4 ps. The top's registers spread over
-  122 ps because the tree builder hung some leaves up to 142 um from their
-  branch (trial R7b). Moving them took the spread at the tree stage from
-  128.4 to 88.0 ps (trial R7c); that change is in the flow since R7 and
-  has not been through layout. The lane's own core tree spreads over
-  about 70 ps inside its clock-gated branches, against the plan's 50 ps.
-* Top hold and flat shift hold; the top's 500 ps bound on the lanes' scan
-  outputs (-115.7 ps; a false path was tried and reverted, record S4).
-  That miss is the lane view's: flat, the same ports have +194.2 ps,
-  because the bound ignores clock latency, which the view folds into its
-  clock-to-output arcs (record S5).
-* The lane's views differ from flat timing by up to 325 ps (record S5):
-  their input checks are single values without derating, so inputs that
-  the top drives through slow nets look far better in the top's own
-  timing than flat. This hides the flat core_rst_n miss (-29.9 ps, +66.1
-  ps in the view) from the top's sign-off.
-* The top holds 18,167 hold buffers, 45% of them on its own chain hops,
-  since its chains are stitched before the trees (record R7).
-* Slew at the top on the long nets from `relay_path` to the far lanes'
-  `tx_word_data` pins (an INVx2 over about 180 um).
-* The top's static IR drop, worst beside the east lanes' row ends.
+* Lane func setup (-21.9 ps on 13 endpoints) and shift hold at FF (-1.1
+  ps on one): the shift_hold stage repairs shift hold with the shift
+  constraints alone, where every functional path is timed on the 10 ns
+  scan_clk, so it put hold buffers on the receive buffer's reads and the
+  `tx_word` inputs without seeing their func budgets. Two trials at
+  global routing did not move those paths (record S6); the stage needs
+  the func constraints in the same repair.
+* core_clk flat: 630.0 ps and 130.0 ps on R11, latest at the south codec
+  port's registers, which also fail the command's port skew check (98.3
+  ps against 44.4 ps). The first attempt's top R10, from the same flow,
+  met both flat figures (580.8 and 96.3 ps) and missed port skew by less
+  (60.0 ps). The lanes' own flops spread over about 70 ps inside their
+  clock-gated branches, against the plan's 50 ps.
+* Top timing: the 500 ps bound on the lanes' scan outputs (-147.3 ps; a
+  miss of the view, since flat the same ports pass, record S5); setup of
+  the north codec port's output registers (-17.4 ps); hold of a few ps at
+  the log SRAM ports and the south codec port's inputs. Flat shift hold
+  from the top to the lanes (-52.0 ps) and the flat core_rst_n bound
+  (-79.3 ps), which the top's own run sees only in part through the lane
+  views (-14.5 ps on R10).
+* The lane's views differ from flat timing by up to 334 ps (record S6):
+  with the 60 ps input transition of the views, `tx_word_data` is now
+  within 11 to 37 ps, but the views' checks carry no derating, and the
+  resets and scan ports remain far apart.
+* The top holds 18,315 hold buffers, most on its own chain hops, since
+  its chains are stitched before the trees (record R7).
+* Slew at the top (159 pins at SS) and the top's static IR drop (1.90%),
+  worst beside the east lanes' row ends.
 * The top's LVS n-well finding on the full top only, where the project's
   own check (`make check-nwell`) finds every lane n-well strip tapped
-  (record S3).
+  (records S3 and S6, tried again on R11).
 * The ECO stage stays outside the chain: a lane ECO trial showed that its
   incremental route still passes over the whole lane (record L9).
-* The release run of a clean `make signoff` and `make handoff` was not
-  made.
 * The FEC path cannot answer a configuration request at once, because the
   codec offers no substitution point (specification, section 9).
 * Idle words can be inserted between codec words in the FEC path; whether
@@ -125,6 +124,60 @@ Open, each with its figure in `signoff/pending`:
 * The lane is 21% under its planned 28,000 cells, and the top's own logic
   77% over its 16,000, mostly in the two FEC ports' 6-word output buffers
   and `relay_path`.
+
+## Release 1.0
+
+Release 1.0 is commit c4cec1d, built by the release run S6 (record
+`runs/S6_release.rst`) on 2026-12-22: `make -j 3 -k signoff NUM_CORES=10
+RELAY_THREADS=12 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record` from a clean
+clone with an empty build folder, then `make -k handoff`. The pending
+list of commit 88c0a6f, which changes nothing else, was pulled into the
+clone before the top's sign-off. `make signoff` took 1 h 56 min and
+hand-off 7 min on 15 cores.
+
+It contains the RTL, the constraints and flow of both levels, and the
+hand-off views built from the run's final databases (layouts L14 and
+R11): GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at each
+corner and SDC for func and shift mode of each level, listed below. The
+views are built, not committed.
+
+The design is not signed off, and release 1.0 goes out from these routed
+databases with every open item above. Verdicts:
+
+* Lane, `make signoff`: SIGNOFF OPEN (24 passed; open: slack,
+  electrical). With the release bars: SIGNOFF FAIL (25 passed; failed:
+  slack, electrical).
+* Top, with the release bars: SIGNOFF FAIL (22 passed; failed: ir, lvs,
+  slack, clocks, electrical, levels, record). Every failed item but two
+  is on the pending list; levels fails because the lane's release run
+  says FAIL, and record because the scan outputs' bound moved from the
+  recorded -115.7 to -147.3 ps. The top's own run under `make signoff`
+  was stopped by the machine's out-of-memory handler (record S6).
+
+A first attempt at commit c6006c2 (layouts L13 and R10) stopped at the
+lane's sign-off, which failed the grid and IR checks: the scan_clk feed
+cells that the scan_clock stage keeps from repair had no supply
+connection. c4cec1d fixes that.
+
+### Hand-off views
+
+`make handoff` writes `build/handoff/lane/` and `build/handoff/relay/`,
+each with a `MANIFEST.txt`; the integration notes (section 1) describe
+them.
+
+| View | Lane | Top | Corner, mode |
+|---|---|---|---|
+| Layout | `lane.gds` | `relay.gds`, lanes merged; the SRAM cells are empty, since the kit has no layout for them | - |
+| Abstract | `lane.lef` | `relay.lef` | - |
+| Liberty | `lane_ss.lib`, `lane_tt.lib`, `lane_ff.lib` | `relay_ss.lib`, `relay_tt.lib`, `relay_ff.lib` | SS, TT, FF; func |
+| Netlist | `lane.v` | `relay.v` | - |
+| Parasitics | `lane_ss.spef`, `lane_tt.spef`, `lane_ff.spef` | `relay_ss.spef`, `relay_tt.spef`, `relay_ff.spef` | SS, TT, FF (one RC model) |
+| Constraints | `lane_func.sdc`, `lane_shift.sdc` | `relay_func.sdc`, `relay_shift.sdc` | func, shift |
+
+Estimates: every path through a log SRAM in the top's Liberty views and
+SDC rests on the SRAM's typical-only timing model, derated by 0.90 and
+1.10; the SRAMs' power, and so the top's power and IR drop, rests on the
+model's Liberty power. No lane view rests on the SRAM model.
 
 ## Using it
 
@@ -142,7 +195,7 @@ Icarus. Rumur (Debian package `rumur`) runs the protocol models.
 | `make relay-place`, `make relay-gds`, `make relay-views` | the top through detailed placement, to GDS, or its abstract, SDC and Liberty views |
 | `make relay-eco` | a trial ECO stage on the routed top, outside the chain; its incremental routing does not end yet (run R3) |
 | `make handoff` | the hand-off views of both levels under `build/handoff/`, with a manifest of corners, modes and estimates |
-| `make -k signoff` | both levels to GDS with their views, `signoff` on each, and the project's own checks; `signoff run signoff/NAME.toml --record` writes `runs/signoff.csv` |
+| `make -k signoff` | both levels to GDS with their views, `signoff` on each, and the project's own checks; `SIGNOFF_FLAGS=--record` (or `signoff run signoff/NAME.toml --record`) writes `runs/signoff.csv` |
 | `make check-own-cases CHECK_INPUTS=placed` | each timing and layout check on its bad inputs, which it must reject, on the placed databases |
 | `make check-netsim-cases` | each netlist check on its bad inputs; needs the routed netlists |
 | `make report-excerpts RECORD=S5` | copies the Gray bus, clock, switchover, SLVT and IR reports of a sign-off run into `runs/reports/` |
@@ -155,11 +208,12 @@ Icarus. Rumur (Debian package `rumur`) runs the protocol models.
 default the router runs to its own limit of 64 passes), and `LANE` moves
 the lane's stages to another build folder. The Makefile has a target for
 each stage and level. `build/` is a scratch folder and is never committed.
-The lane of run L9 took about 25 minutes to global routing and 41 minutes
-of detailed routing on 8 threads (12.2 GB at the router's peak); the top
-of run R7 about 2.6 hours from synthesis on 6 threads, 81 minutes of it
-detailed routing. The sign-off runs of record S5 took 36 minutes at -j 6 for the lane and
-68 to 73 minutes at -j 10 to 12 for the top.
+In the release run S6 on 15 cores, the lane took 33 minutes from
+synthesis to its views on 10 threads (15 of them detailed routing), the
+top 56 minutes on 12 threads (24 of them detailed routing), and the
+lane's sign-off 33 minutes at -j 6; the top's sign-off took about 50
+minutes at -j 6. Two top sign-off runs at once with the own checks
+exceeded the machine's 48 GB (record S6).
 
 ## Layout
 
