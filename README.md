@@ -20,8 +20,9 @@ by 1.1 ps on one, behind the new shift hold repair, and 4 pins miss slew;
 the shift hold miss of S5 (-51.3 ps) is otherwise closed. The top's own
 run under `make signoff` was stopped by the machine's memory limit, so
 the top's verdict comes from its run with the release bars on the same
-files (FAIL, as every open item fails there) and a plain run made
-afterwards (see the release section). Every miss of the top is listed:
+files: FAIL, on the listed items (every open item fails under those
+bars) and on levels and record (see the release section). A plain run of
+the top was started afterwards and had not ended at this commit. Every miss of the top is listed:
 the scan outputs' 500 ps bound, setup and hold of a few to 17 ps at the
 codec ports, the core_clk port skew at the south codec port, slew, static
 IR drop (1.90%) and the LVS n-well finding that the project's own check
@@ -211,8 +212,8 @@ each stage and level. `build/` is a scratch folder and is never committed.
 In the release run S6 on 15 cores, the lane took 33 minutes from
 synthesis to its views on 10 threads (15 of them detailed routing), the
 top 56 minutes on 12 threads (24 of them detailed routing), and the
-lane's sign-off 33 minutes at -j 6; the top's sign-off took about 50
-minutes at -j 6. Two top sign-off runs at once with the own checks
+lane's sign-off 33 minutes at -j 6; the top's sign-off with the
+release bars 59 minutes at -j 6. Two top sign-off runs at once with the own checks
 exceeded the machine's 48 GB (record S6).
 
 ## Layout
