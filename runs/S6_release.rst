@@ -124,8 +124,11 @@ first attempt's files (above) were in memory at once on this machine's 48
 GB. Make then went on with the own checks and the hand-off. The top's
 files were judged by the run with the release bars (below), and by a
 plain run with ``--record`` started afterwards on the same files
-(``signoff run signoff/relay.toml -j 8 --record``), which had not ended
-when this record was written.
+(``signoff run signoff/relay.toml -j 8 --record``, 48 min): ``SIGNOFF FAIL relay
+(not signed off): 22 passed; failed: levels; open: ir, lvs, slack, clocks,
+electrical``. levels read ``build/signoff/lane.release``, the lane's
+release-bar run (FAIL), the newest lane report in the folder. Its figures
+are in ``runs/signoff.csv``.
 
 Per check, on R11 (the release bars' run; a bracket in the command's
 output names the pending row that covers an item):

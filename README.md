@@ -22,7 +22,9 @@ run under `make signoff` was stopped by the machine's memory limit, so
 the top's verdict comes from its run with the release bars on the same
 files: FAIL, on the listed items (every open item fails under those
 bars) and on levels and record (see the release section). A plain run of
-the top was started afterwards and had not ended at this commit. Every miss of the top is listed:
+the top with `--record` on the same files then said SIGNOFF FAIL, with
+ir, lvs, slack, clocks and electrical open and only levels failed: it
+read the lane's release-bar report, the newest in the build folder. Every miss of the top is listed:
 the scan outputs' 500 ps bound, setup and hold of a few to 17 ps at the
 codec ports, the core_clk port skew at the south codec port, slew, static
 IR drop (1.90%) and the LVS n-well finding that the project's own check
@@ -66,7 +68,7 @@ Each figure names its run; each run's commit is in the runs table
 | Bench runs | all pass | 10 of 10 | S6 |
 | Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S6 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B7, S6 |
-| Sign-off | SIGNOFF PASS | lane SIGNOFF OPEN (slack, slew listed); top: its run under `make signoff` stopped for memory; with the release bars FAIL on listed items only (slack, clocks, slew, IR drop, LVS n-wells) and on levels and record | S6 |
+| Sign-off | SIGNOFF PASS | lane SIGNOFF OPEN (slack, slew listed); top: its run under `make signoff` stopped for memory; plain run with `--record` SIGNOFF FAIL on levels only (it read the lane's release-bar FAIL), open: slack, clocks, slew, IR drop, LVS n-wells; with the release bars FAIL on those and on levels and record | S6 |
 
 ## Closed and open
 
@@ -153,7 +155,10 @@ databases with every open item above. Verdicts:
   is on the pending list; levels fails because the lane's release run
   says FAIL, and record because the scan outputs' bound moved from the
   recorded -115.7 to -147.3 ps. The top's own run under `make signoff`
-  was stopped by the machine's out-of-memory handler (record S6).
+  was stopped by the machine's out-of-memory handler (record S6); a
+  plain run with `--record` on the same files afterwards said SIGNOFF
+  FAIL (22 passed; failed: levels; open: ir, lvs, slack, clocks,
+  electrical), levels reading the lane's release-bar FAIL.
 
 A first attempt at commit c6006c2 (layouts L13 and R10) stopped at the
 lane's sign-off, which failed the grid and IR checks: the scan_clk feed
