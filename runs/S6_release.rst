@@ -219,3 +219,12 @@ SPEF at each corner and SDC of each mode. The top's Liberty and SDC are
 marked as estimates for the SRAM paths. The agreement of the top's own
 timing on the lane's Liberty with flat timing is the lane views check
 above: it fails.
+
+Pictures
+--------
+
+``runs/images/R11_relay_routed.png`` is the release clone's ``make
+build/relay/reports/relay_routed.png``. ``runs/images/L14_lane_routed.png``
+is ``flow/lane/image.tcl`` on L14's final database with routing shown and
+``LANE_IMAGE_RESOLUTION=0.12`` (0.12 um a pixel), since the default 0.05
+gives a 2.8 MB file.

@@ -33,9 +33,11 @@ foreach region [$block getRegions] {
   incr colour
 }
 
+# LANE_IMAGE_RESOLUTION, in um a pixel, makes a smaller picture for runs/
+set resolution [expr {[info exists ::env(LANE_IMAGE_RESOLUTION)] ? $::env(LANE_IMAGE_RESOLUTION) : 0.05}]
 set die [$block getDieArea]
 file mkdir $build/reports
-save_image -resolution 0.05 \
+save_image -resolution $resolution \
   -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
   $picture
 exit
