@@ -124,6 +124,10 @@ $(LANE)/13_global_route.odb: $(LANE)/12_cts_repair.odb flow/lane/global_route.tc
 LANE_ROUTE_PASSES ?= 64
 export LANE_ROUTE_PASSES
 
+# The shift hold repair keeps this much func setup slack on each path that
+# it buffers, against the func budgets that the stage restates.
+LANE_SHIFT_SETUP_MARGIN ?= 30
+export LANE_SHIFT_SETUP_MARGIN
 $(LANE)/13_shift_hold.odb: $(LANE)/13_global_route.odb flow/lane/shift_hold.tcl constraints/lane_shift.sdc
 	$(call lane_stage,shift_hold)
 

@@ -11,6 +11,38 @@ load_stage $build/13_global_route.odb {SS FF}
 read_guides $build/13_global_route.guide
 set ::clock_tree_built 1
 read_sdc constraints/lane_shift.sdc
+
+# Functional budgets in the shift session
+# Here every functional path is timed on scan_clk with its 10 ns period,
+# so the repair's setup margin does not see the func budgets. On run L14
+# (record S6) it put HB4xp67 delay cells on the receive buffer's
+# entry-to-read paths and on tx_word_valid, which cost func setup 21.9 ps
+# at SS. The func bounds that do not depend on a clock are added as they
+# stand (set_max_delay only: the hold checks of these paths are real in
+# shift mode), and the core-side port budgets of func mode are restated
+# against scan_clk: an input that arrives 544.4 ps after the mean arrival
+# in an 888.8 ps period arrives 10000 - 888.8 + 544.4 ps after it here.
+# The repair's setup margin is then meant to keep each func budget. With
+# these lines alone it still put three HB4xp67 on a read path, which kept
+# +1.9 ps at global routing (record S7); the buffers-only rule below
+# settled that. scan_clk's setup uncertainty is 35 ps against core_clk's
+# 25, so the restated budgets are 10 ps tighter than func mode's. Only
+# this stage's session reads these lines; sign-off reads each mode's
+# constraints as they are.
+set func_period 888.8
+set shift_period 10000
+set func_port_budget 544.4
+set port_budget [expr {$shift_period - $func_period + $func_port_budget}]
+set shift_reference [at_mean_arrival scan_clk]
+set_input_delay  {*}$shift_reference -max $port_budget [get_ports {tx_word_* ctl_*}]
+set_output_delay {*}$shift_reference -max $port_budget [get_ports {rx_word_* sts_* log_*}]
+set rx_entries       [get_cells u_rx_fifo/g_entry*.entry_word*]
+set rx_read_register [get_cells {u_rx_fifo/read_data* u_rx_fifo/read_type*}]
+set tx_entries       [get_cells u_tx_fifo/g_entry*.entry_word*]
+set tx_read_register [get_cells u_tx_drive/phy_data*]
+set_max_delay 500 -ignore_clock_latency -from $rx_entries -to $rx_read_register
+set_max_delay 500 -ignore_clock_latency -from $tx_entries -to $tx_read_register
+set_max_delay 500 -ignore_clock_latency -to [get_pins {u_rx_fifo/*/first_stage*/D u_tx_fifo/*/first_stage*/D}]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set block [ord::get_db_block]
 
@@ -29,9 +61,21 @@ estimate_parasitics -global_routing
 shift_slack before
 
 # Repair
-# The margin covers the step from routed estimate to extraction.
+# The hold margin covers the step from routed estimate to extraction.
 set before [free_cells]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+# Plain buffers only. With the HB delay cells free, the repair took
+# HB4xp67 (about 35 ps at FF, 105 to 125 ps at SS) where a few ps were
+# missing: the receive buffer's entry-to-read paths, 14 ps short of the
+# margin at FF, got three each, which cost their func setup at SS (run
+# L14, record S6). With buffers only, the trial of record S7 met shift hold
+# better (-0.4 ps against -2.6 ps at global routing) and left those paths
+# +20 ps of func setup. The same restriction in the scan_clock stage's
+# repair took more cells and left this stage's global routing congested
+# (record S7), so it stands here only.
+set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
+# The setup margin covers the step from routed estimate to extraction,
+# which took 13 to 37 ps on run L14.
+repair_timing -hold -hold_margin 15 -setup_margin $::env(LANE_SHIFT_SETUP_MARGIN) -max_buffer_percent 5
 set added [adopt_new_cells $before]
 puts "shift_hold: $added hold buffers joined a region"
 if {$added} {
