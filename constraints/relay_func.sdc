@@ -88,18 +88,13 @@ set_false_path -hold -from $resets
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-set scan_port_budget [expr {0.4 * 10000}]
 # scan_en is 0 in this mode, so the chain inputs reach no flop's data and
-# the chain outputs carry no functional value. Shift mode times them. The
-# requirements give the scan ports one budget, 40% of the scan_clk period
-# (4.0 ns), and no figure for this mode; every port still needs a bound
-# here, so they keep that budget as an asynchronous bound. The 500 ps of
-# earlier runs came from no requirement, and the lanes' last chain flops
-# missed it by up to 147.3 ps on run R11.
-set_max_delay $scan_port_budget -ignore_clock_latency -from [get_ports scan_in*]
+# the chain outputs carry no functional value. Shift mode times them, and
+# here they are bounded as asynchronous ports.
+set_max_delay 500 -ignore_clock_latency -from [get_ports scan_in*]
 # Asynchronous here, so no hold relation
 set_false_path -hold -from [get_ports scan_in*]
 # Chain outputs, bounded like the inputs
-set_max_delay $scan_port_budget -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay 500 -ignore_clock_latency -to [get_ports scan_out*]
 # Asynchronous here, so no hold relation
 set_false_path -hold -to [get_ports scan_out*]

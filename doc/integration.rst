@@ -72,9 +72,9 @@ The following views are estimates:
   the resets and ``ctl_*``). Flat timing is the reference for every path
   into a lane, and each lane input should be driven with a transition
   near that of a BUFx2 beside the pin.
-* The scan ports' func-mode bound ignores clock latency, which the views
-  fold into their clock-to-output arcs, so the top's own timing counts the
-  lane's clock insertion into ``scan_out`` (record S5).
+* The scan ports' 500 ps bound in func mode ignores clock latency, which
+  the views fold into their clock-to-output arcs, so the top's own timing
+  counts the lane's clock insertion into ``scan_out`` (record S5).
 
 2. Placing the lanes
 ====================
@@ -256,10 +256,8 @@ must hold core_clk, every rx_clk and every tx_clk low while it shifts.
 The scan flop (SDFH) has only an inverted output, so every stage inverts
 the shifted data, and the patterns must allow for the chain's length.
 The scan outputs are read by the tester in shift mode only, and nothing on
-the chip may read them. In func mode the top bounds its scan ports like
-asynchronous ports, at the requirements' scan control budget of 4.0 ns
-(40% of the scan_clk period) from the last chain flop or to the first;
-the lane's own constraints keep 500 ps at its scan pins, which it meets.
+the chip may read them. In func mode they are bounded like asynchronous
+ports, at 500 ps from the last chain flop (open, see the README).
 
 Each lane's ``scan_clk`` pin is driven by the top through a clock mux of
 its own, which passes the top's muxed core clock while ``test_mode`` is 1
