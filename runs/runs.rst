@@ -46,6 +46,10 @@ R10   c6006c2   GDS, release attempt      relay         -14.5        -18.8      
 L14   c4cec1d   GDS, release 1.0          lane          -21.9        -83.4      +1.5         0          0      7,752     ``S6_release.rst``
 R11   c4cec1d   GDS, release 1.0          relay         -17.4        -256.2     -5.9         0          0      115,905   ``S6_release.rst``
 S6    c4cec1d   sign-off, release run     lane, relay   see record   \-         \-           \-         0      \-        ``S6_release.rst``
+L15t  f54d5ee   global routing, trials    lane          +16.3        0          \-           0          \-     7,752     ``S7_shift_repair.rst``
+L15   f54d5ee   GDS                       lane          +6.8         0          +1.6         0          0      7,752     ``S7_shift_repair.rst``
+R12   f54d5ee   GDS                       relay         -11.6        -52.6      -12.9        0          0      115,905   ``S7_shift_repair.rst``
+S7    5e0d236   sign-off, both levels     lane, relay   see record   \-         \-           \-         0      \-        ``S7_shift_repair.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
@@ -66,7 +70,9 @@ are in the records. L9's and L10's timing is the worst over SS and FF on
 extracted parasitics in func mode, and R7's the top's own final report in
 func mode against the routed lane's views (hold at FF). L10 is a trial
 from L9's chained database in a build folder of its own; no top was built
-on it. L13, R10, L14 and R11 give the command's figures in func mode on
-extracted parasitics (setup at SS, hold at FF), the top's without the
-scan outputs' bound; R10's come from a run of the command on the first
-attempt's files without the lane's pass (record S6).
+on it. L15t's timing is func mode at global routing (setup at SS) after
+the kept trial of the shift_hold stage. L13, R10, L14, R11, L15 and R12
+give the command's figures in func mode on extracted parasitics (setup at SS,
+hold at FF), the top's without the scan outputs' bound; R10's come from
+a run of the command on the first attempt's files without the lane's
+pass (record S6).

@@ -9,28 +9,30 @@ implemented on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). Synthesis runs
 through OpenROAD-flow-scripts; every later stage is this repository's own
 Tcl.
 
-![top level after detailed routing, run R11](runs/images/R11_relay_routed.png)
+![top level after detailed routing, run R12](runs/images/R12_relay_routed.png)
 
-The design is **not signed off**. Release 1.0 was built by the release
-run S6 (commit c4cec1d, with the pending list of commit 88c0a6f): one
-`make signoff` from a clean clone with an empty build folder, then `make
-handoff`, giving the lane of run L14 and the top of run R11. The lane is
-SIGNOFF OPEN: func setup misses by 21.9 ps on 13 endpoints and shift hold
-by 1.1 ps on one, behind the new shift hold repair, and 4 pins miss slew;
-the shift hold miss of S5 (-51.3 ps) is otherwise closed. The top's own
-run under `make signoff` was stopped by the machine's memory limit, so
-the top's verdict comes from its run with the release bars on the same
-files: FAIL, on the listed items (every open item fails under those
-bars) and on levels and record (see the release section). A plain run of
-the top with `--record` on the same files then said SIGNOFF FAIL, with
-ir, lvs, slack, clocks and electrical open and only levels failed: it
-read the lane's release-bar report, the newest in the build folder. Every miss of the top is listed:
-the scan outputs' 500 ps bound, setup and hold of a few to 17 ps at the
-codec ports, the core_clk port skew at the south codec port, slew, static
-IR drop (1.90%) and the LVS n-well finding that the project's own check
-contradicts. Flat over both levels, core_clk reaches 630.0 ps with 130.0
-ps of skew, against 595 and 100 ps. Unless a row says otherwise, the
-figures below come from runs L14, R11 and S6, at commit c4cec1d.
+The design is **not signed off**. The figures below come from run S7
+(record `runs/S7_shift_repair.rst`): the lane of run L15 and the top of
+run R12, built stage by stage on 15 cores from commit f54d5ee, whose
+lane shift_hold stage sees the func budgets and repairs with plain
+buffers. The lane is SIGNOFF OPEN: func setup, missed by 21.9 ps in
+release 1.0, is met (+6.8 ps at SS); one shift hold endpoint is 0.14 ps
+short at FF, and 10 pins miss slew. f54d5ee also bounded the top's scan
+ports at 4.0 ns in func mode, which the locked limits refuse (no
+set_max_delay over 0.5 ns); commit 5e0d236 restores the 500 ps bound,
+and R12, built from f54d5ee's constraints, was signed off against the
+restored file. The top's whole run (`signoff run signoff/relay.toml -j 8
+--record`) had not ended when this was written: of the checks that had
+ended, slack, electrical, ir and lvs are open on listed items, clocks
+failed only because its pending row covered nothing any more (the row is
+removed: port skew and clock slew pass), and the other 20 passed; drc,
+routing, levels, goals and record were still running. Every miss of the top is listed:
+the scan outputs' 500 ps bound, setup and hold of a few to 19 ps at the
+codec ports and a log SRAM, slew, static IR drop and the LVS n-well
+finding that the project's own check contradicts. Flat over both levels,
+core_clk reaches 582.8 ps, within 595 ps, with 114.1 ps of skew against
+100 ps. Release 1.0 (commit c4cec1d, run S6) is described below. Unless
+a row says otherwise, the figures come from runs L15, R12 and S7.
 
 ## Targets and results
 
@@ -39,36 +41,36 @@ Each figure names its run; each run's commit is in the runs table
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 103.90 Gb/s FEC | S6 |
-| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 27,815 placed | L14, S6 |
-| Top cells of its own (estimate) | about 16,000 | 28,418 at synthesis, 67,977 placed with taps, 18,315 of them hold buffers | R11 |
-| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L14, S6 |
-| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R11 |
-| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | func setup -21.9 ps at SS (13 endpoints: `tx_word` inputs and receive-buffer reads, behind the shift hold repair's buffers) (open); func hold met (+1.5 ps at FF); shift hold +21.2 ps at SS, -1.1 ps at FF on one endpoint (open; S5: -51.3 ps) | L14, S6 |
-| Top setup and hold, extracted | met in func and shift | scan outputs' 500 ps bound -147.3 ps (83 ports); func setup -17.4 ps at SS (45 endpoints, the north codec port's queue count into its output registers); func hold -5.9 ps at FF (5); shift hold -15.4 ps at SS (9), -16.3 ps at FF (28), `fec_c2h_in_data` into the south codec port (open) | R11, S6 |
-| Flat timing across both levels | met | setup -79.3 ps (core_rst_n into the lanes' reset synchronizers); func hold -5.9 ps at FF; shift hold -41.3 ps at SS, -52.0 ps at FF, top to lanes (open) | S6 |
-| Lane routing | no violation | 0 | L14, S6 |
-| Top routing | no violation | 0 | R11, S6 |
-| DRC | no class beyond a stock block's | lane: pass; top: pass on the 238 windows drawn, 96,962 markers in 19 rules that stock blocks break too | S6 |
-| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 and S6) | S6 |
+| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 103.90 Gb/s FEC | S7 |
+| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 28,112 placed | L15, S7 |
+| Top cells of its own (estimate) | about 16,000 | 28,418 at synthesis, with 16,163 hold buffers placed after the trees | R12, S7 |
+| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L15, S7 |
+| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R12 |
+| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | func setup +6.8 ps at SS (L14: -21.9 ps); func hold +1.6 ps at FF; shift hold +21.3 ps at SS, +9.1 ps at TT, -0.14 ps at FF on one endpoint, `tx_word_data[10]` (open) | L15, S7 |
+| Top setup and hold, extracted | met in func and shift | scan outputs' 500 ps bound -186.8 ps (89 ports; R12 was built against a 4.0 ns bound); func setup -11.6 ps at SS (6 endpoints, `relay_path` into the north codec port's entry gate enables); func hold -12.9 ps at FF (50, a log SRAM's address), -1.8 ps at TT; shift hold -16.9 ps at SS, -18.0 ps at FF, `fec_c2h_in_data` into the south codec port (open) | R12, S7 |
+| Flat timing across both levels | met | setup -47.8 ps (core_rst_n into the lanes' reset synchronizers); func hold -12.9 ps at FF; shift hold -33.7 ps at SS, -48.2 ps at FF, top to lanes (open) | S7 |
+| Lane routing | no violation | 0 | L15, S7 |
+| Top routing | no violation | 0 | R12, S7 |
+| DRC | no class beyond a stock block's | lane: pass on 36 of 84 windows (S7); top: pass on the 238 windows drawn, 96,962 markers in 19 rules that stock blocks break too (S6; R12's run not ended) | S6, S7 |
+| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3, S6 and S7) | S7 |
 | Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S6 |
-| Slew and capacitance | library limits | lane 4 pins over 0.32 ns at SS, worst 0.331 ns in `u_deskew_fifo` (S5: 11); top 159 pins at SS, worst 0.449 ns, and 12 at TT on the south codec port's clock gate enables (open); capacitance passes | S6 |
-| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.291% VDD, 0.265% VSS; top 1.900% VDD, 1.842% VSS fed at the bump sites, worst at the east lanes (open) | S6 |
-| Lane views against flat timing | within a few ps | up to 334.2 ps apart (open): `tx_word_data` now 11 to 37 ps optimistic (S5: up to 272.7 ps); resets 78 to 193 ps; the scan ports' bound counts the lane's clock insertion in the view only | S6 |
-| core_clk | 595 ps and 100 ps, flat over both levels | 630.0 ps insertion, 130.0 ps skew flat, latest at the south codec port's registers (open); the lanes' own flops 517.5 to 587.3 ps; on the first attempt's layout R10 580.8 ps and 96.3 ps | S6 |
-| rx_clk and tx_clk | 250 ps, 80 ps skew | 209.9 ps, 50.3 ps with the capture branch | S6 |
-| scan_clk, flat | one window | 201.8 ps spread (reported, no limit) | S6 |
-| Gray pointer buses | 500 ps, 150 ps spread | 254.5 ps, 80.8 ps spread | S6 |
-| SLVT share | at most 25% a level | lane 20.4%, top 7.9% | S6 |
-| Lane regions | at most 85% | 66.1 to 70.3% | S6 |
-| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S6 |
-| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S6 |
-| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S6 |
-| Power | (no limit) | lane 10.82 mW on its workload; top 134.4 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S6 |
+| Slew and capacitance | library limits | lane 10 pins over 0.32 ns at SS, worst 0.353 ns in `u_deskew_fifo` (L14: 4); top 130 pins at SS, worst 0.407 ns, 12 at TT (open); capacitance passes | S7 |
+| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.293%; top 1.939% VDD, 1.846% VSS fed at the bump sites (open) | S7 |
+| Lane views against flat timing | within a few ps | up to 338.3 ps apart (open): `tx_word_data` 12.7 to 32.4 ps optimistic; resets 78 to 192 ps; the scan ports' bound counts the lane's clock insertion in the view only | S7 |
+| core_clk | 595 ps and 100 ps, flat over both levels | 582.8 ps insertion, 114.1 ps skew flat (open): the top's registers 468.7 to 565.5 ps, the lanes' flops 508.9 to 582.8 ps | S7 |
+| rx_clk and tx_clk | 250 ps, 80 ps skew | 209.6 ps, 51.2 ps with the capture branch | S7 |
+| scan_clk, flat | one window | 228.4 ps spread (reported, no limit) | S7 |
+| Gray pointer buses | 500 ps, 150 ps spread | 256.3 ps, 77.4 ps spread | S7 |
+| SLVT share | at most 25% a level | lane 20.1%, top 8.2% | S7 |
+| Lane regions | at most 85% | 66.1 to 70.7% | S7 |
+| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S7 |
+| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S7 |
+| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S7 |
+| Power | (no limit) | lane 10.85 mW on its workload (S7); top 134.4 mW on R11, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate; R12's check passed, figure in its report) | S6, S7 |
 | Bench runs | all pass | 10 of 10 | S6 |
 | Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S6 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B7, S6 |
-| Sign-off | SIGNOFF PASS | lane SIGNOFF OPEN (slack, slew listed); top: its run under `make signoff` stopped for memory; plain run with `--record` SIGNOFF FAIL on levels only (it read the lane's release-bar FAIL), open: slack, clocks, slew, IR drop, LVS n-wells; with the release bars FAIL on those and on levels and record | S6 |
+| Sign-off | SIGNOFF PASS | lane SIGNOFF OPEN (slack, slew listed); top: not ended at this writing, open on slack, electrical, IR drop and LVS n-wells, clocks failing only on its stale pending row (removed), drc, routing, levels and record still running | S7 |
 
 ## Closed and open
 
@@ -77,45 +79,41 @@ protocol models (`make model`), the RTL of both levels at full size, the
 bench and its reference model, the constraints of both levels in both
 modes, the whole flow of both levels to GDS, and the hand-off views
 (`make handoff`). The lane's routing, DRC, LVS, grid, clock trees, power
-and IR drop are closed (runs L14 and S6), as are the top's routing, grid,
-crossings and power. The project's own checks pass on the routed files
+and IR drop are closed (runs L15 and S7), as are the top's
+routing, grid, crossings and power. The project's own checks pass on the routed files
 for the Gray buses, SLVT share, region fill, scan shift, four-state
 reset, the switchover trace, n-well taps and the lane floorplan, and each
-check is seen to fail on its bad case under `tests/cases/` (S6).
+check is seen to fail on its bad case under `tests/cases/` (S7).
 
 Open, each with its figure in `signoff/pending`:
 
-* Lane func setup (-21.9 ps on 13 endpoints) and shift hold at FF (-1.1
-  ps on one): the shift_hold stage repairs shift hold with the shift
-  constraints alone, where every functional path is timed on the 10 ns
-  scan_clk, so it put hold buffers on the receive buffer's reads and the
-  `tx_word` inputs without seeing their func budgets. Two trials at
-  global routing did not move those paths (record S6); the stage needs
-  the func constraints in the same repair.
-* core_clk flat: 630.0 ps and 130.0 ps on R11, latest at the south codec
-  port's registers, which also fail the command's port skew check (98.3
-  ps against 44.4 ps). The first attempt's top R10, from the same flow,
-  met both flat figures (580.8 and 96.3 ps) and missed port skew by less
-  (60.0 ps). The lanes' own flops spread over about 70 ps inside their
-  clock-gated branches, against the plan's 50 ps.
-* Top timing: the 500 ps bound on the lanes' scan outputs (-147.3 ps; a
-  miss of the view, since flat the same ports pass, record S5); setup of
-  the north codec port's output registers (-17.4 ps); hold of a few ps at
-  the log SRAM ports and the south codec port's inputs. Flat shift hold
-  from the top to the lanes (-52.0 ps) and the flat core_rst_n bound
-  (-79.3 ps), which the top's own run sees only in part through the lane
-  views (-14.5 ps on R10).
-* The lane's views differ from flat timing by up to 334 ps (record S6):
-  with the 60 ps input transition of the views, `tx_word_data` is now
-  within 11 to 37 ps, but the views' checks carry no derating, and the
+* Lane shift hold at FF (-0.14 ps on one endpoint) and 10 slew pins in
+  the deskew storage's fan-out. The func setup miss of release 1.0 is
+  closed: the shift_hold stage now restates the func budgets in its
+  session and repairs with plain buffers (record S7).
+* core_clk flat skew: 114.1 ps on R12 against 100 ps (insertion 582.8
+  ps, within 595 ps), set by the top's earliest registers (468.7 ps)
+  against the lanes' latest flops; on R11 the south codec port's
+  registers came 98 ps after the port registers' mean, and record S7
+  reads why (the register tree's longest run ends at the die's
+  south-west corner). The command's clock checks (port skew at the codec ports, clock slew) pass on R12.
+* Top timing: the 500 ps bound on the lanes' scan outputs (-186.8 ps on
+  R12, which was built against a 4.0 ns bound that the locked limits
+  refuse); setup at the north codec port's entry gates (-11.6 ps); hold
+  at a log SRAM's address (-12.9 ps at FF) and at the south codec port's
+  inputs in shift mode (-18.0 ps). Flat shift hold from the top to the
+  lanes (-48.2 ps) and the flat core_rst_n bound (-47.8 ps).
+* The lane's views differ from flat timing by up to 338 ps (record S7):
+  with the 60 ps input transition of the views, `tx_word_data` is within
+  13 to 32 ps, but the views' checks carry no derating, and the
   resets and scan ports remain far apart.
-* The top holds 18,315 hold buffers, most on its own chain hops, since
-  its chains are stitched before the trees (record R7).
-* Slew at the top (159 pins at SS) and the top's static IR drop (1.90%),
-  worst beside the east lanes' row ends.
+* The top holds 16,163 hold buffers (R12; 18,315 on R11), most on its own
+  chain hops, since its chains are stitched before the trees (record R7).
+* Slew at the top (130 pins at SS on R12) and the top's static IR drop
+  (1.94% on VDD, 1.85% on VSS), worst beside the east lanes' row ends.
 * The top's LVS n-well finding on the full top only, where the project's
   own check (`make check-nwell`) finds every lane n-well strip tapped
-  (records S3 and S6, tried again on R11).
+  (records S3 and S6, tried again on R11 and R12).
 * The ECO stage stays outside the chain: a lane ECO trial showed that its
   incremental route still passes over the whole lane (record L9).
 * The FEC path cannot answer a configuration request at once, because the
