@@ -189,8 +189,9 @@ routed lane's views the trees stage put the lanes' flops at 529.4 to
 
 ``signoff run signoff/relay.toml -j 8 --record`` (commit 5e0d236's
 constraints and pending list of that time) had not ended when this
-record was written, after 80 min: drc, routing, levels, goals and record
-were still running. Of the checks that had ended, 20 passed, four are
+record was written, after 88 min: drc, levels, goals and record were
+still running. Of the checks that had ended, 21 passed (routing among
+them: 0 violations), four are
 open on listed items, and clocks failed only on its pending row
 ``relay:clocks``, under which nothing failed any more: R12 meets the
 codec ports' port skew and the clock slew limit. The row is removed.

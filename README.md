@@ -25,9 +25,9 @@ restored file. The top's whole run (`signoff run signoff/relay.toml -j 8
 --record`) had not ended when this was written: of the checks that had
 ended, slack, electrical, ir and lvs are open on listed items, clocks
 failed only because its pending row covered nothing any more (the row is
-removed: port skew and clock slew pass), and the other 20 passed; drc,
-routing, levels, goals and record were still running. Every miss of the top is listed:
-the scan outputs' 500 ps bound, setup and hold of a few to 19 ps at the
+removed: port skew and clock slew pass), and the other 21 passed, routing
+among them; drc, levels, goals and record were still running. Every miss of the top is listed:
+the scan outputs' 500 ps bound, setup and hold misses of 1 to 18 ps at the
 codec ports and a log SRAM, slew, static IR drop and the LVS n-well
 finding that the project's own check contradicts. Flat over both levels,
 core_clk reaches 582.8 ps, within 595 ps, with 114.1 ps of skew against
@@ -70,7 +70,7 @@ Each figure names its run; each run's commit is in the runs table
 | Bench runs | all pass | 10 of 10 | S6 |
 | Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S6 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B7, S6 |
-| Sign-off | SIGNOFF PASS | lane SIGNOFF OPEN (slack, slew listed); top: not ended at this writing, open on slack, electrical, IR drop and LVS n-wells, clocks failing only on its stale pending row (removed), drc, routing, levels and record still running | S7 |
+| Sign-off | SIGNOFF PASS | lane SIGNOFF OPEN (slack, slew listed); top: not ended at this writing, open on slack, electrical, IR drop and LVS n-wells, clocks failing only on its stale pending row (removed), routing passed, drc, levels and record still running | S7 |
 
 ## Closed and open
 
