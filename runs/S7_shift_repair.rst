@@ -188,13 +188,14 @@ routed lane's views the trees stage put the lanes' flops at 529.4 to
 348.1 ps (L14: 277.0 to 342.3 ps in the lane's own run).
 
 ``signoff run signoff/relay.toml -j 8 --record`` (commit 5e0d236's
-constraints and pending list of that time) had not ended when this
-record was written, after 88 min: drc, levels, goals and record were
-still running. Of the checks that had ended, 21 passed (routing among
-them: 0 violations), four are
-open on listed items, and clocks failed only on its pending row
+constraints and pending list of that time, 100 min): ``SIGNOFF FAIL
+relay (not signed off): 23 passed; failed: clocks; open: ir, lvs, slack,
+electrical, levels``. clocks failed only on its pending row
 ``relay:clocks``, under which nothing failed any more: R12 meets the
 codec ports' port skew and the clock slew limit. The row is removed.
+levels reads the lane's OPEN. DRC passed on 238 of 1,188 windows (96,958
+markers in 20 rules that stock blocks break too), routing with 0
+violations; power 134.3 mW.
 
 ============ ========= ================================================================
 Check        Verdict   Figure (R12; R11 in brackets)

@@ -22,11 +22,10 @@ ports at 4.0 ns in func mode, which the locked limits refuse (no
 set_max_delay over 0.5 ns); commit 5e0d236 restores the 500 ps bound,
 and R12, built from f54d5ee's constraints, was signed off against the
 restored file. The top's whole run (`signoff run signoff/relay.toml -j 8
---record`) had not ended when this was written: of the checks that had
-ended, slack, electrical, ir and lvs are open on listed items, clocks
-failed only because its pending row covered nothing any more (the row is
-removed: port skew and clock slew pass), and the other 21 passed, routing
-among them; drc, levels, goals and record were still running. Every miss of the top is listed:
+--record`, 100 min) said SIGNOFF FAIL relay: 23 passed; failed: clocks;
+open: ir, lvs, slack, electrical, levels. clocks failed only because its
+pending row covered nothing any more: port skew and clock slew pass on
+R12, and the row is removed. levels reads the lane's OPEN. Every miss of the top is listed:
 the scan outputs' 500 ps bound, setup and hold misses of 1 to 18 ps at the
 codec ports and a log SRAM, slew, static IR drop and the LVS n-well
 finding that the project's own check contradicts. Flat over both levels,
@@ -43,7 +42,7 @@ Each figure names its run; each run's commit is in the runs table
 |---|---|---|---|
 | Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 103.90 Gb/s FEC | S7 |
 | Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 28,112 placed | L15, S7 |
-| Top cells of its own (estimate) | about 16,000 | 28,418 at synthesis, with 16,163 hold buffers placed after the trees | R12, S7 |
+| Top cells of its own (estimate) | about 16,000 | 28,402 at synthesis, with 16,163 hold buffers placed after the trees | R12, S7 |
 | Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L15, S7 |
 | Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R12 |
 | Lane setup and hold, extracted | met in func and shift at SS, TT and FF | func setup +6.8 ps at SS (L14: -21.9 ps); func hold +1.6 ps at FF; shift hold +21.3 ps at SS, +9.1 ps at TT, -0.14 ps at FF on one endpoint, `tx_word_data[10]` (open) | L15, S7 |
@@ -51,7 +50,7 @@ Each figure names its run; each run's commit is in the runs table
 | Flat timing across both levels | met | setup -47.8 ps (core_rst_n into the lanes' reset synchronizers); func hold -12.9 ps at FF; shift hold -33.7 ps at SS, -48.2 ps at FF, top to lanes (open) | S7 |
 | Lane routing | no violation | 0 | L15, S7 |
 | Top routing | no violation | 0 | R12, S7 |
-| DRC | no class beyond a stock block's | lane: pass on 36 of 84 windows (S7); top: pass on the 238 windows drawn, 96,962 markers in 19 rules that stock blocks break too (S6; R12's run not ended) | S6, S7 |
+| DRC | no class beyond a stock block's | lane: pass on 36 of 84 windows; top: pass on the 238 windows drawn, 96,958 markers in 20 rules that stock blocks break too | S7 |
 | LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3, S6 and S7) | S7 |
 | Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S6 |
 | Slew and capacitance | library limits | lane 10 pins over 0.32 ns at SS, worst 0.353 ns in `u_deskew_fifo` (L14: 4); top 130 pins at SS, worst 0.407 ns, 12 at TT (open); capacitance passes | S7 |
@@ -66,11 +65,11 @@ Each figure names its run; each run's commit is in the runs table
 | Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S7 |
 | Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S7 |
 | Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S7 |
-| Power | (no limit) | lane 10.85 mW on its workload (S7); top 134.4 mW on R11, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate; R12's check passed, figure in its report) | S6, S7 |
+| Power | (no limit) | lane 10.85 mW on its workload; top 134.3 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S7 |
 | Bench runs | all pass | 10 of 10 | S6 |
 | Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S6 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B7, S6 |
-| Sign-off | SIGNOFF PASS | lane SIGNOFF OPEN (slack, slew listed); top: not ended at this writing, open on slack, electrical, IR drop and LVS n-wells, clocks failing only on its stale pending row (removed), routing passed, drc, levels and record still running | S7 |
+| Sign-off | SIGNOFF PASS | lane SIGNOFF OPEN (slack, slew listed); top SIGNOFF FAIL, failed only on clocks' stale pending row (removed; clocks met), open: slack, electrical, IR drop, LVS n-wells, levels | S7 |
 
 ## Closed and open
 
