@@ -128,7 +128,9 @@ export LANE_ROUTE_PASSES
 # it buffers, against the func budgets that the stage restates.
 LANE_SHIFT_SETUP_MARGIN ?= 30
 export LANE_SHIFT_SETUP_MARGIN
-$(LANE)/13_shift_hold.odb: $(LANE)/13_global_route.odb flow/lane/shift_hold.tcl constraints/lane_shift.sdc
+
+$(LANE)/13_shift_hold.odb: $(LANE)/13_global_route.odb flow/lane/shift_hold.tcl constraints/lane_shift.sdc \
+                           constraints/lane_func.sdc
 	$(call lane_stage,shift_hold)
 
 $(LANE)/14_detail_route.odb: $(LANE)/13_shift_hold.odb flow/lane/detail_route.tcl

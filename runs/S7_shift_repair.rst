@@ -95,6 +95,16 @@ real in shift mode), restates the core-side port budgets against
 scan_clk, repairs with a 30 ps setup margin (``LANE_SHIFT_SETUP_MARGIN``)
 and bars the HB cells. The layout L15 is this stage's result routed.
 
+A later commit takes the crossing bounds, the core_clk period and the
+port budget from the func constraints file instead of typing them again,
+and stops the stage when that file gives fewer than its 10 crossing
+lines. Run on the same global routing database, it restated the same
+budget (9,655.6 ps of 10,000), added the same 762 buffers and placed all
+29,108 instances where L15's stage had; with one crossing line taken out
+of a copy of the func constraints it stopped with ``gave period '888.8',
+port budget '544.4' and 9 of the 10 crossing lines``. Its file was given
+the date of the stage's input, so that make kept L15.
+
 Lane L15
 --------
 
@@ -266,7 +276,12 @@ Open after S7
 =============
 
 * Lane: one shift hold endpoint at FF (-0.14 ps) and 10 slew pins in the
-  deskew storage's fan-out.
+  deskew storage's fan-out. The shift hold that the read paths need comes
+  from scan_clk reaching the receive buffer's entries 47 ps before its
+  read registers at FF (126.3 against 173.4 ps at global routing, read on
+  ``read_data[22]``). The buffers-only repair limits what that costs;
+  balancing those registers within the lane's trees in shift mode would
+  remove the need, and was not tried.
 * Top: as listed above and in ``signoff/pending``. No change was made to
   the top's trees; the reading above of the south codec port's late
   registers is where that work starts.
