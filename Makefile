@@ -130,13 +130,25 @@ LANE_SHIFT_SETUP_MARGIN ?= 30
 export LANE_SHIFT_SETUP_MARGIN
 
 $(LANE)/13_shift_hold.odb: $(LANE)/13_global_route.odb flow/lane/shift_hold.tcl constraints/lane_shift.sdc \
-                           constraints/lane_func.sdc
+                           constraints/lane_func.sdc flow/lane/func_budgets.tcl
 	$(call lane_stage,shift_hold)
 
 $(LANE)/14_detail_route.odb: $(LANE)/13_shift_hold.odb flow/lane/detail_route.tcl
 	$(call lane_stage,detail_route)
 
-$(LANE)/final/lane.odb: $(LANE)/14_detail_route.odb flow/lane/final.tcl
+# The ECO mends the last slew and shift hold misses on the routed lane's
+# own extraction (record S8). Its margins are taken off the hold slack and
+# the library's 320 ps slew limit.
+LANE_ECO_HOLD_MARGIN ?= 12
+LANE_ECO_SLEW_MARGIN ?= 20
+export LANE_ECO_HOLD_MARGIN LANE_ECO_SLEW_MARGIN
+
+$(LANE)/15_eco.odb: $(LANE)/14_detail_route.odb flow/lane/eco.tcl flow/common/eco.tcl \
+                    flow/lane/func_budgets.tcl constraints/lane_shift.sdc constraints/lane_func.sdc
+	mkdir -p $(LANE)/logs
+	$(OPENROAD) -log $(LANE)/logs/eco.log flow/lane/eco.tcl
+
+$(LANE)/final/lane.odb: $(LANE)/15_eco.odb flow/lane/final.tcl
 	$(call lane_stage,final)
 
 $(LANE)/final/lane.def $(LANE)/final/lane.v $(LANE)/final/lane.spef $(LANE)/final/lane.sdc: $(LANE)/final/lane.odb
@@ -192,7 +204,7 @@ $(LANE)/reports/lane_routed.png: $(LANE)/final/lane.odb flow/lane/image.tcl
 .PHONY: lane-synth lane-floorplan lane-pins lane-regions lane-pdn lane-scan lane-taps \
         lane-gpl lane-repair lane-place lane-cts lane-chains lane-scan-clock lane-cts-repair lane-grt \
         lane-shift-hold \
-        lane-drt lane-final lane-gds lane-views lane-image
+        lane-drt lane-eco lane-final lane-gds lane-views lane-image
 lane-synth:     $(LANE)/synth/lane.v
 lane-floorplan: $(LANE)/1_floorplan.odb
 lane-pins:      $(LANE)/2_pins.odb
@@ -210,6 +222,7 @@ lane-cts-repair: $(LANE)/12_cts_repair.odb
 lane-grt:       $(LANE)/13_global_route.odb
 lane-shift-hold: $(LANE)/13_shift_hold.odb
 lane-drt:       $(LANE)/14_detail_route.odb
+lane-eco:       $(LANE)/15_eco.odb
 lane-final:     $(LANE)/final/lane.odb
 lane-gds:       $(LANE)/final/lane.gds
 lane-views:     $(LANE)/views/lane.lef $(LANE)/views/lane_ss.lib \

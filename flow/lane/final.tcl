@@ -4,7 +4,7 @@
 
 source flow/lane/setup.tcl
 
-load_stage $build/14_detail_route.odb {SS FF}
+load_stage $build/15_eco.odb {SS FF}
 set block [ord::get_db_block]
 
 # Fill
@@ -15,7 +15,7 @@ check_placement
 global_connect
 
 # Checks on the final layout
-set file [open $build/reports/detail_route_drc.rpt]
+set file [open $build/reports/eco_route_drc.rpt]
 set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 puts "final: $drc_count routing violations"

@@ -87,12 +87,10 @@ RELAY_FILL_CELLS           ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILL
 # ECO on the extracted parasitics
 # ----------------------------------------------------------------------------
 # The ECO times on extracted parasitics, so hold in either mode is repaired
-# with a margin (ps) of its own. A clock gate whose enable misses setup at
-# SS gets delay cells ahead of its clock pin, enough for the slack and the
-# margin (ps), at most RELAY_ECO_GATE_CELLS a gate.
+# with a margin (ps) of its own, and slew and capacitance with a margin (%)
+# off the limits.
 RELAY_ECO_HOLD_MARGIN      ?= 4
-RELAY_ECO_GATE_MARGIN      ?= 10
-RELAY_ECO_GATE_CELLS       ?= 8
+RELAY_ECO_SLEW_MARGIN      ?= 10
 
 # The lane's own scan_clk insertion to its core-side output flops (ps), from
 # its final netlist in shift mode at SS and FF (run L4). The lane's views
@@ -122,8 +120,7 @@ RELAY_ENV = PLATFORM_DIR=$(RELAY_PLATFORM_DIR) RELAY_BUILD=$(RELAY_BUILD) \
   RELAY_GRT_ADJUSTMENTS="$(RELAY_GRT_ADJUSTMENTS)" RELAY_DRT_END_ITERATION=$(RELAY_DRT_END_ITERATION) \
   RELAY_FILL_CELLS="$(RELAY_FILL_CELLS)" RELAY_BUMP_PITCH=$(RELAY_BUMP_PITCH) \
   RELAY_BUMP_PAD=$(RELAY_BUMP_PAD) RELAY_SHIFT_SDC=$(RELAY_SHIFT_SDC) \
-  RELAY_ECO_HOLD_MARGIN=$(RELAY_ECO_HOLD_MARGIN) RELAY_ECO_GATE_MARGIN=$(RELAY_ECO_GATE_MARGIN) \
-  RELAY_ECO_GATE_CELLS=$(RELAY_ECO_GATE_CELLS) \
+  RELAY_ECO_HOLD_MARGIN=$(RELAY_ECO_HOLD_MARGIN) RELAY_ECO_SLEW_MARGIN=$(RELAY_ECO_SLEW_MARGIN) \
   RELAY_LANE_SCAN_LATENCY_SS=$(RELAY_LANE_SCAN_LATENCY_SS) \
   RELAY_LANE_SCAN_LATENCY_FF=$(RELAY_LANE_SCAN_LATENCY_FF) \
   RELAY_SIGNAL_LAYERS=$(RELAY_SIGNAL_LAYERS) RELAY_CLOCK_LAYERS=$(RELAY_CLOCK_LAYERS) \
@@ -185,12 +182,11 @@ $(RELAY_BUILD)/12_global_route.odb: flow/relay/global_route.tcl $(RELAY_BUILD)/1
 $(RELAY_BUILD)/13_detail_route.odb: flow/relay/detail_route.tcl $(RELAY_BUILD)/12_global_route.odb
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/13_detail_route.log $<
 
-# Trial ECO stages on the routed database, outside the chain: their
-# incremental detailed routing passes over the whole die and did not end
-# in a usable time (record R3). The ECO times each mode in a session of its
-# own, which it starts, and takes the log name below for the router's
+# The ECO mends the last slew and hold misses on the routed top's own
+# extraction (record S8). It times and repairs each mode in a session of
+# its own, which it starts, and takes the log name below for the router's
 # messages.
-$(RELAY_BUILD)/14_eco.odb: flow/relay/eco.tcl $(RELAY_BUILD)/13_detail_route.odb \
+$(RELAY_BUILD)/14_eco.odb: flow/relay/eco.tcl flow/common/eco.tcl $(RELAY_BUILD)/13_detail_route.odb \
     $(RELAY_SDC) $(RELAY_SHIFT_SDC)
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_eco.log $<
 
@@ -199,7 +195,7 @@ $(RELAY_BUILD)/14_scan_clock.odb: flow/relay/scan_clock.tcl $(RELAY_BUILD)/13_de
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_scan_clock.log $<
 
 # The final stage writes the database, DEF, netlist and SPEF together.
-$(RELAY_BUILD)/final/relay.odb: flow/relay/final.tcl $(RELAY_BUILD)/13_detail_route.odb
+$(RELAY_BUILD)/final/relay.odb: flow/relay/final.tcl $(RELAY_BUILD)/14_eco.odb
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_final.log $<
 
 $(RELAY_BUILD)/final/relay.def $(RELAY_BUILD)/final/relay.v $(RELAY_BUILD)/final/relay.spef: \

@@ -1,0 +1,248 @@
+# ============================================================================
+# eco.tcl : shared steps of the ECO stages on a routed database
+# ============================================================================
+
+# Each cell's master, place and nets, to find what the ECO changed
+proc cell_signature {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation] $pins]
+}
+
+proc cell_signatures {} {
+  set signatures [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set signatures [$inst getName] [cell_signature $inst]
+  }
+  return $signatures
+}
+
+# Nets on a cell that is new, changed or gone since the signatures were
+# taken. The count of new cells by master and of resized cells goes to the
+# named variables.
+proc changed_nets {original {added_name ""} {resized_name ""}} {
+  if {$added_name ne ""} {
+    upvar $added_name added $resized_name resized
+  }
+  set added {}
+  set resized 0
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [cell_signature $inst]
+    if {[dict exists $original $name]} {
+      set was [dict get $original $name]
+      if {$was eq $now} continue
+      if {[lindex $was 0] ne [lindex $now 0]} {
+        incr resized
+      }
+      foreach {pin net} [lindex $was end] {
+        dict set changed $net 1
+      }
+    } else {
+      dict incr added [lindex $now 0]
+    }
+    foreach {pin net} [lindex $now end] {
+      dict set changed $net 1
+    }
+  }
+  dict for {name signature} $original {
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+      foreach {pin net} [lindex $signature end] {
+        dict set changed $net 1
+      }
+    }
+  }
+  return [dict keys $changed]
+}
+
+# Legalizes new and resized cells only: the rest are locked where they
+# were routed and placed again afterwards.
+proc legalize_changed {original} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original $name]
+        && [lindex [dict get $original $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# The router takes a net with wires as routed, so each changed net loses
+# its wires and is routed again from its new guides.
+proc unroute {net_names} {
+  set count 0
+  foreach name $net_names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Changed nets without a guide cannot be routed
+proc check_guides {net_names} {
+  set unguided {}
+  foreach name $net_names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getGuides]] == 0} {
+      lappend unguided $name
+    }
+  }
+  if {[llength $unguided]} {
+    error "eco: no guides on [llength $unguided] changed nets, such as [lindex $unguided 0]"
+  }
+}
+
+# Detailed routing of the unrouted nets. A moved pin on a net that keeps
+# its wires can be left without an access point (DRT-1231), which stops
+# the router: the nets named in the log then lose their wires as well and
+# the route is run again. Returns the number of restarts.
+proc route_changed {route_log drc_report passes} {
+  set block [ord::get_db_block]
+  set retries 0
+  while 1 {
+    set log_size [expr {[file exists $route_log] ? [file size $route_log] : 0}]
+    if {![catch {
+      detailed_route -output_drc $drc_report -droute_end_iter $passes -verbose 1
+    } message]} break
+    if {![string match *DRT-1231* $message] || [incr retries] > 3} {
+      error "eco: detailed route stopped: $message"
+    }
+    # The log reaches its file some time after the error, so it is read
+    # again for up to a minute
+    set pin_names [regexp -all -inline {Pin (\S+) does not have access point} $message]
+    for {set wait 0} {[llength $pin_names] == 0 && $wait < 12} {incr wait} {
+      after 5000
+      set file [open $route_log]
+      seek $file $log_size
+      set pin_names [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+      close $file
+    }
+    set nets {}
+    foreach {match pin_name} $pin_names {
+      # The log escapes the brackets of bus bits
+      set pin_name [string map {\\ {}} $pin_name]
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst ne "NULL"} {
+        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      } else {
+        set net [[$block findBTerm $pin_name] getNet]
+      }
+      lappend nets [$net getName]
+    }
+    if {[llength $nets] == 0} {
+      error "eco: DRT-1231 without a pin named in $route_log"
+    }
+    puts "eco: pins without access on [join $nets {, }], [unroute $nets] nets unrouted"
+  }
+  return $retries
+}
+
+# Pins over the slew limit, from the timer's own report, as
+# {pin slew_ps limit_ps} rows. A line of the table that does not read as
+# one stops the stage.
+proc slew_violations {file} {
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set rows {}
+  set in_table 0
+  foreach line $lines {
+    if {[string match "-----*" $line]} {
+      set in_table 1
+      continue
+    }
+    if {!$in_table} continue
+    if {[string trim $line] eq ""} {
+      set in_table 0
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      error "eco: unread line in $file: $line"
+    }
+    lappend rows [list $pin $slew $limit]
+  }
+  return $rows
+}
+
+# The next larger buffer or inverter of the same family and threshold
+# voltage, or "" at the largest
+set eco_drive_steps {
+  BUF {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  INV {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+proc next_drive {master_name} {
+  global eco_drive_steps
+  if {![regexp {^((BUF|INV)x[0-9a-z]+)_ASAP7_75t_(\w+)$} $master_name -> cell family vt]} {
+    return ""
+  }
+  set steps [dict get $eco_drive_steps $family]
+  set at [lsearch -exact $steps $cell]
+  if {$at < 0 || $at == [llength $steps] - 1} {
+    return ""
+  }
+  return [lindex $steps [expr {$at + 1}]]_ASAP7_75t_$vt
+}
+
+# Resizes the driver of every net with a pin over the slew limit, one
+# step a round, until none is over or no driver can grow. Returns the
+# rounds' log lines.
+proc repair_slew {report_file rounds} {
+  set log {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set violations [slew_violations $report_file]
+    if {[llength $violations] == 0} break
+    set drivers [dict create]
+    foreach row $violations {
+      lassign $row pin_name slew limit
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "eco: pin $pin_name of the slew report not found"
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        error "eco: $pin_name is over the slew limit on a port, which this repair does not size"
+      }
+      set net [$iterm getNet]
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          dict lappend drivers [[$other getInst] getName] $pin_name
+        }
+      }
+    }
+    set grown 0
+    dict for {inst_name pins} $drivers {
+      set inst [[ord::get_db_block] findInst $inst_name]
+      set master [[$inst getMaster] getName]
+      set next [next_drive $master]
+      if {$next eq ""} {
+        lappend log "round $round: $inst_name ($master) cannot grow, [llength $pins] pins over"
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      lappend log "round $round: $inst_name $master -> $next, [llength $pins] pins over"
+      incr grown
+    }
+    if {$grown == 0} break
+  }
+  return $log
+}

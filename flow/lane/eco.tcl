@@ -1,0 +1,242 @@
+# ============================================================================
+# eco.tcl : lane ECO on the routed database
+# ============================================================================
+# The last slew and hold misses of the routed lane, mended on its own
+# extraction: drivers of nets over the slew limit grow one size a round,
+# and shift-mode hold is repaired with plain buffers against the func
+# budgets. Only new and resized cells move, only their nets are routed
+# again, and the stage times both modes before and after.
+
+source flow/lane/setup.tcl
+source flow/lane/adopt.tcl
+source flow/lane/func_budgets.tcl
+source flow/common/eco.tcl
+
+set eco_dir $build/eco
+file mkdir $eco_dir
+set eco_script [file normalize [info script]]
+set session [expr {[info exists ::env(LANE_ECO_SESSION)] ? $::env(LANE_ECO_SESSION) : "stage"}]
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+# Extraction rewrites every net's wires in memory, after which the router
+# met 616,131 violations (record L9), so it runs in a session of its own.
+# Timing runs one mode and one corner a session, with the parasitics read
+# before the constraints, as sign-off does; the port budgets count from
+# the registers' mean clock arrival as the constraints are read. On L15's
+# routed lane, the shift-mode hold of tx_word_data[10] at FF read +7.0 ps
+# with SS and FF loaded and the constraints first, +0.9 ps with FF alone
+# and the constraints first, -1.6 ps with both corners and the parasitics
+# first, and -0.1 ps with FF alone and the parasitics first, which is
+# sign-off's figure (record S8).
+proc run_session {name args} {
+  global eco_script build
+  set ::env(LANE_ECO_SESSION) $args
+  try {
+    exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+      -log $build/logs/eco_$name.log $eco_script >@ stdout 2>@ stderr
+  } finally {
+    unset ::env(LANE_ECO_SESSION)
+  }
+}
+
+proc write_lines {file lines} {
+  set out [open $file w]
+  puts $out [join $lines "\n"]
+  close $out
+}
+
+proc read_lines {file} {
+  set in [open $file]
+  set lines [split [string trim [read $in]] "\n"]
+  close $in
+  if {[llength $lines] == 0 || [lindex $lines 0] eq ""} {
+    error "eco: $file is empty"
+  }
+  return $lines
+}
+
+switch [lindex $session 0] {
+  extract {
+    lassign $session kind database spef
+    load_stage $database {SS}
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    exit
+  }
+  timing {
+    # Rows: mode corner check wns_ps tns_ps failing, and the slew count
+    lassign $session kind mode corner database spef rows_file
+    load_stage $database [list $corner]
+    # The parasitics come first, since the port budgets count from the
+    # registers' mean clock arrival when the constraints are read
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc [expr {$mode eq "func" ? $sdc_func : "constraints/lane_shift.sdc"}]
+    set rows {}
+    foreach {check delay} {setup max hold min} {
+      set failing [llength [find_timing_paths -path_delay $delay -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]]
+      lappend rows [format "%-6s %-3s %-6s %10.1f %12.1f %8d" $mode $corner $check \
+        [sta::time_sta_ui [sta::worst_slack_cmd $delay]] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]] $failing]
+    }
+    set over [llength [slew_violations [file rootname $rows_file]_slew.rpt]]
+    lappend rows [format "%-6s %-3s %-6s %10s %12s %8d" $mode $corner slew - - $over]
+    write_lines $rows_file $rows
+    sta::redirect_file_begin [file rootname $rows_file]_paths.txt
+    report_checks -path_delay min_max -group_path_count 5 -endpoint_path_count 1 -format end
+    sta::redirect_file_end
+    exit
+  }
+  report {
+    # Before and after side by side, from the files that the stage wrote
+    set rows {}
+    foreach tag {before after} {
+      foreach {mode corner} {func SS func FF shift SS shift FF} {
+        lappend rows {*}[read_lines $eco_dir/${tag}_${mode}_$corner.txt]
+      }
+    }
+    set half [expr {[llength $rows] / 2}]
+    set lines [list [format "%-6s %-3s %-6s | %10s %12s %8s | %10s %12s %8s" \
+      mode corner check wns_ps tns_ps failing wns_ps tns_ps failing]]
+    foreach before [lrange $rows 0 [expr {$half - 1}]] after [lrange $rows $half end] {
+      if {[lrange $before 0 2] ne [lrange $after 0 2]} {
+        error "eco: timing rows out of step: $before / $after"
+      }
+      lappend lines [format "%-6s %-3s %-6s | %10s %12s %8s | %10s %12s %8s" \
+        {*}[lrange $before 0 2] {*}[lrange $before 3 5] {*}[lrange $after 3 5]]
+    }
+    set changes {}
+    foreach line [read_lines $eco_dir/changes.txt] {
+      dict set changes {*}$line
+    }
+    set added [dict get $changes added]
+    lappend lines "" "drivers resized for slew:"
+    foreach line [read_lines $eco_dir/slew_log.txt] {
+      lappend lines "  $line"
+    }
+    lappend lines "cells added: [tcl::mathop::+ 0 {*}[dict values $added]]"
+    dict for {master count} $added {
+      lappend lines [format "  %-28s %6d" $master $count]
+    }
+    lappend lines "cells resized: [dict get $changes resized]" \
+      "changed nets: [dict get $changes changed], unrouted before the route: [dict get $changes unrouted]" \
+      "router violations: [dict get $changes violations], restarts after DRT-1231: [dict get $changes retries]" \
+      "" "steps:"
+    foreach line [read_lines $eco_dir/steps.txt] {
+      lappend lines "  $line"
+    }
+    write_lines $build/reports/eco.txt $lines
+    exit
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stage
+# ----------------------------------------------------------------------------
+set step_times {}
+set step_start [clock milliseconds]
+proc step_done {name} {
+  global step_times step_start
+  set seconds [expr {([clock milliseconds] - $step_start) / 1000.0}]
+  lappend step_times [format "%-22s %8.1f s" $name $seconds]
+  puts [format "eco: %s, %.1f s" $name $seconds]
+  set step_start [clock milliseconds]
+}
+
+proc time_both_modes {tag database spef} {
+  global eco_dir
+  set rows {}
+  foreach {mode corner} {func SS func FF shift SS shift FF} {
+    set file $eco_dir/${tag}_${mode}_$corner.txt
+    run_session ${tag}_${mode}_$corner timing $mode $corner $database $spef $file
+    lappend rows {*}[read_lines $file]
+  }
+  return $rows
+}
+
+set input $build/14_detail_route.odb
+set before_spef $eco_dir/before.spef
+run_session extract_before extract $input $before_spef
+step_done "extraction before"
+set before_rows [time_both_modes before $input $before_spef]
+step_done "timing before"
+
+# The repair session: shift mode, whose hold misses these are, with the
+# func budgets restated
+load_stage $input {SS FF}
+set block [ord::get_db_block]
+read_spef $before_spef
+set ::clock_tree_built 1
+read_sdc constraints/lane_shift.sdc
+restate_func_budgets $sdc_func eco
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+foreach {layer adjustment} $grt_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+if {![grt::have_routes]} {
+  read_guides $build/13_shift_hold.guide
+}
+set original [cell_signatures]
+global_route -start_incremental
+step_done "repair session loaded"
+
+# Slew: the drivers of nets over the limit less the margin grow a size a
+# round. On L15 all ten pins over were loads of one BUFx2 with 15 of
+# them, in the deskew storage's scan-enable fan-out.
+set_max_transition [expr {320 - $::env(LANE_ECO_SLEW_MARGIN)}] [current_design]
+set slew_log [repair_slew $eco_dir/slew_repair.rpt 3]
+set slew_left [llength [slew_violations $eco_dir/slew_left.rpt]]
+puts "eco: [llength [lsearch -all $slew_log {* -> *}]] drivers resized, $slew_left pins over the slew limit less the margin"
+step_done "slew repair"
+
+# Hold in shift mode, plain buffers only, as in the shift_hold stage. The
+# margin covers the router's changes and leaves sign-off a few ps.
+set before_cells [free_cells]
+set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
+repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) \
+  -setup_margin $::env(LANE_SHIFT_SETUP_MARGIN) -max_buffer_percent 2
+set adopted [adopt_new_cells $before_cells]
+puts "eco: $adopted hold buffers joined a region"
+step_done "shift hold repair"
+
+legalize_changed $original
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+global_connect
+set changed [changed_nets $original added resized]
+set unrouted [unroute $changed]
+check_guides $changed
+puts "eco: [llength $changed] changed nets, $unrouted unrouted"
+step_done "legalization"
+
+set retries [route_changed $build/logs/eco.log $build/reports/eco_route_drc.rpt $::env(LANE_ROUTE_PASSES)]
+set file [open $build/reports/eco_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+check_antennas -report_file $build/reports/eco_antenna.rpt
+puts "eco: detailed route, $violations violations, $retries restarts"
+write_db $build/15_eco.odb
+step_done "detailed route"
+
+# ----------------------------------------------------------------------------
+# After
+# ----------------------------------------------------------------------------
+set after_spef $eco_dir/after.spef
+run_session extract_after extract $build/15_eco.odb $after_spef
+set after_rows [time_both_modes after $build/15_eco.odb $after_spef]
+step_done "timing after"
+
+write_lines $eco_dir/slew_log.txt [expr {[llength $slew_log] ? $slew_log : [list none]}]
+write_lines $eco_dir/changes.txt [list [list added $added] [list resized $resized] \
+  [list changed [llength $changed]] [list unrouted $unrouted] [list violations $violations] \
+  [list retries $retries]]
+write_lines $eco_dir/steps.txt $step_times
+file delete $build/reports/eco.txt
+run_session report report
+if {![file exists $build/reports/eco.txt]} {
+  error "eco: the report session wrote no $build/reports/eco.txt"
+}
+puts [join [read_lines $build/reports/eco.txt] "\n"]
+stage_done eco
