@@ -134,6 +134,43 @@ switch [lindex $session 0] {
     sta::redirect_file_end
     exit
   }
+  report {
+    # Before and after side by side, from the files that the stage wrote
+    set rows {}
+    foreach tag {before after} {
+      foreach mode {func shift} {
+        lappend rows {*}[read_lines $eco_dir/${tag}_$mode.txt]
+      }
+    }
+    set half [expr {[llength $rows] / 2}]
+    set lines [list [format "%-6s %-3s %-6s | %10s %12s %8s | %10s %12s %8s" \
+      mode corner check wns_ps tns_ps failing wns_ps tns_ps failing]]
+    foreach before [lrange $rows 0 [expr {$half - 1}]] after [lrange $rows $half end] {
+      if {[lrange $before 0 2] ne [lrange $after 0 2]} {
+        error "eco: timing rows out of step: $before / $after"
+      }
+      lappend lines [format "%-6s %-3s %-6s | %10s %12s %8s | %10s %12s %8s" \
+        {*}[lrange $before 0 2] {*}[lrange $before 3 5] {*}[lrange $after 3 5]]
+    }
+    set changes {}
+    foreach line [read_lines $eco_dir/changes.txt] {
+      dict set changes {*}$line
+    }
+    set added [dict get $changes added]
+    lappend lines "" "cells added: [tcl::mathop::+ 0 {*}[dict values $added]]"
+    dict for {master count} $added {
+      lappend lines [format "  %-28s %6d" $master $count]
+    }
+    lappend lines "cells resized: [dict get $changes resized]" \
+      "changed nets: [dict get $changes changed], unrouted before the route: [dict get $changes unrouted]" \
+      "router violations: [dict get $changes violations], restarts after DRT-1231: [dict get $changes retries]" \
+      "" "steps:"
+    foreach line [read_lines $eco_dir/steps.txt] {
+      lappend lines "  $line"
+    }
+    write_lines $build_dir/reports/14_eco.txt $lines
+    exit
+  }
   repair {
     # The SPEF from before the ECO stands for the nets that an earlier
     # session changed, and their new nets go without wires; the tables
@@ -245,25 +282,16 @@ run_session extract_after extract $build_dir/14_eco.odb $after_spef
 set after_rows [time_both_modes after $build_dir/14_eco.odb $after_spef]
 step_done "timing after"
 
-set lines [list [format "%-6s %-3s %-6s | %10s %12s %8s | %10s %12s %8s" \
-  mode corner check wns_ps tns_ps failing wns_ps tns_ps failing]]
-foreach before $before_rows after $after_rows {
-  if {[lrange $before 0 2] ne [lrange $after 0 2]} {
-    error "eco: timing rows out of step: $before / $after"
-  }
-  lappend lines [format "%-6s %-3s %-6s | %10s %12s %8s | %10s %12s %8s" \
-    {*}[lrange $before 0 2] {*}[lrange $before 3 5] {*}[lrange $after 3 5]]
+write_lines $eco_dir/changes.txt [list [list added $added] [list resized $resized] \
+  [list changed [llength $changed]] [list unrouted $unrouted] [list violations $violations] \
+  [list retries $retries]]
+write_lines $eco_dir/steps.txt $step_times
+file delete $build_dir/reports/14_eco.txt
+run_session report report
+if {![file exists $build_dir/reports/14_eco.txt]} {
+  error "eco: the report session wrote no $build_dir/reports/14_eco.txt"
 }
-lappend lines "" "cells added: [tcl::mathop::+ 0 {*}[dict values $added]]"
-dict for {master count} $added {
-  lappend lines [format "  %-28s %6d" $master $count]
-}
-lappend lines "cells resized: $resized" \
-  "changed nets: [llength $changed], unrouted before the route: $unrouted" \
-  "router violations: $violations, restarts after DRT-1231: $retries" \
-  "" "steps:" {*}[lmap line $step_times {string cat "  " $line}]
-write_lines $build_dir/reports/14_eco.txt $lines
-puts [join $lines "\n"]
+puts [join [read_lines $build_dir/reports/14_eco.txt] "\n"]
 report_utilization $build_dir/reports/14_eco_utilization.txt
 
 # The database is written before the timing sessions, which read it, so

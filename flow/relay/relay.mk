@@ -182,10 +182,13 @@ $(RELAY_BUILD)/12_global_route.odb: flow/relay/global_route.tcl $(RELAY_BUILD)/1
 $(RELAY_BUILD)/13_detail_route.odb: flow/relay/detail_route.tcl $(RELAY_BUILD)/12_global_route.odb
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/13_detail_route.log $<
 
-# The ECO mends the last slew and hold misses on the routed top's own
-# extraction (record S8). It times and repairs each mode in a session of
-# its own, which it starts, and takes the log name below for the router's
-# messages.
+# A trial ECO stage on the routed database, outside the chain. It mends the
+# last slew and hold misses on the routed top's own extraction, timing and
+# repairing each mode in a session of its own, which it starts, and takes
+# the log name below for the router's messages. On R12 its incremental
+# route stopped twice at 70% of the first pass, about 80 minutes in, on a
+# pin without an access point (DRT-1231) whose name reached the log file
+# only after the session ended (record S8).
 $(RELAY_BUILD)/14_eco.odb: flow/relay/eco.tcl flow/common/eco.tcl $(RELAY_BUILD)/13_detail_route.odb \
     $(RELAY_SDC) $(RELAY_SHIFT_SDC)
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_eco.log $<
@@ -195,7 +198,7 @@ $(RELAY_BUILD)/14_scan_clock.odb: flow/relay/scan_clock.tcl $(RELAY_BUILD)/13_de
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_scan_clock.log $<
 
 # The final stage writes the database, DEF, netlist and SPEF together.
-$(RELAY_BUILD)/final/relay.odb: flow/relay/final.tcl $(RELAY_BUILD)/14_eco.odb
+$(RELAY_BUILD)/final/relay.odb: flow/relay/final.tcl $(RELAY_BUILD)/13_detail_route.odb
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_final.log $<
 
 $(RELAY_BUILD)/final/relay.def $(RELAY_BUILD)/final/relay.v $(RELAY_BUILD)/final/relay.spef: \
