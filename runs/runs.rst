@@ -50,6 +50,9 @@ L15t  f54d5ee   global routing, trials    lane          +16.3        0          
 L15   f54d5ee   GDS                       lane          +6.8         0          +1.6         0          0      7,752     ``S7_shift_repair.rst``
 R12   f54d5ee   GDS                       relay         -11.6        -52.6      -12.9        0          0      115,905   ``S7_shift_repair.rst``
 S7    5e0d236   sign-off, both levels     lane, relay   see record   \-         \-           \-         0      \-        ``S7_shift_repair.rst``
+L16   a81175d   GDS, ECO stage            lane          +5.9         0          +13.0        0          0      7,752     ``S8_eco.rst``
+R12e  a81175d   ECO trial, stopped        relay         \-           \-         \-           \-         \-     115,905   ``S8_eco.rst``
+S8    0dd8e65   sign-off, both levels     lane, relay   see record   \-         \-           \-         0      \-        ``S8_eco.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
@@ -71,8 +74,9 @@ extracted parasitics in func mode, and R7's the top's own final report in
 func mode against the routed lane's views (hold at FF). L10 is a trial
 from L9's chained database in a build folder of its own; no top was built
 on it. L15t's timing is func mode at global routing (setup at SS) after
-the kept trial of the shift_hold stage. L13, R10, L14, R11, L15 and R12
+the kept trial of the shift_hold stage. L13, R10, L14, R11, L15, R12 and L16
 give the command's figures in func mode on extracted parasitics (setup at SS,
 hold at FF), the top's without the scan outputs' bound; R10's come from
 a run of the command on the first attempt's files without the lane's
-pass (record S6).
+pass (record S6). R12e is the top's ECO stage on R12 in a trial folder; its route
+stopped (record S8), and R12 is signed off as routed.

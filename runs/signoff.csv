@@ -28,8 +28,8 @@ relay,exceptions,12
 relay,hold_slack_ns,-0.01804
 relay,max_delays_ns,0.5
 relay,period_ns,0.8888
-relay,power_mw,134.285
-relay,setup_slack_ns,-0.186837
+relay,power_mw,134.813
+relay,setup_slack_ns,-0.18772
 relay,synth_cells,28402
 relay,timed_endpoints,60521
 relay,wire_length_um,1.04866e+06
