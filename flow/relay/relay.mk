@@ -186,7 +186,7 @@ $(RELAY_BUILD)/13_detail_route.odb: flow/relay/detail_route.tcl $(RELAY_BUILD)/1
 # last slew and hold misses on the routed top's own extraction, timing and
 # repairing each mode in a session of its own, which it starts, and takes
 # the log name below for the router's messages. On R12 its incremental
-# route stopped twice at 70% of the first pass, about 80 minutes in, on a
+# route stopped twice at 70% of the first pass, 20 to 30 minutes in, on a
 # pin without an access point (DRT-1231) whose name reached the log file
 # only after the session ended (record S8).
 $(RELAY_BUILD)/14_eco.odb: flow/relay/eco.tcl flow/common/eco.tcl $(RELAY_BUILD)/13_detail_route.odb \
