@@ -265,6 +265,10 @@ lane views                   FAIL    up to 339.2 ps from flat (338.3)
 Gray, SLVT, regions          pass    256.3 ps, 77.4 ps spread; 20.1% and 8.2%; 66.1 to
                                      71.1%
 scan shift                   pass    16 of 16 lane and 152 of 152 top chains
+four-state reset             pass    0 of 11 lane and 0 of 92 top ports unknown, RTL and
+                                     netlists
+switchover                   pass    2 stages in all eight lanes and ``relay_path``
+n-well taps                  pass    992 strips in the merged GDS, 0 without a tap
 ============================ ======= ====================================================
 
 Each check was also run on its bad case under ``tests/cases/`` and

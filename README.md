@@ -60,8 +60,8 @@ Each figure names its run; each run's commit is in the runs table
 | SLVT share | at most 25% a level | lane 20.1%, top 8.2% | S8 |
 | Lane regions | at most 85% | 66.1 to 71.1% | S8 |
 | Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S8 |
-| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S7 |
-| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S7 |
+| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S8 |
+| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S8 |
 | Power | (no limit) | lane 10.89 mW on its workload; top 134.8 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S8 |
 | Bench runs | all pass | 10 of 10 | S6 |
 | Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S6 |
