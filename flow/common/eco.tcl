@@ -246,3 +246,92 @@ proc repair_slew {report_file rounds} {
   }
   return $log
 }
+
+# ----------------------------------------------------------------------------
+# Sessions and reports
+# ----------------------------------------------------------------------------
+# Starts the stage's script in a session of its own, which reads its kind
+# and arguments from the environment variable named.
+proc run_eco_session {script variable threads log args} {
+  set ::env($variable) $args
+  try {
+    exec openroad -no_init -no_splash -threads $threads -exit -log $log $script \
+      >@ stdout 2>@ stderr
+  } finally {
+    unset ::env($variable)
+  }
+}
+
+proc write_lines {file lines} {
+  set out [open $file w]
+  puts $out [join $lines "\n"]
+  close $out
+}
+
+proc read_lines {file} {
+  set in [open $file]
+  set lines [split [string trim [read $in]] "\n"]
+  close $in
+  if {[llength $lines] == 0 || [lindex $lines 0] eq ""} {
+    error "eco: $file is empty"
+  }
+  return $lines
+}
+
+# Before and after side by side, from the timing rows files (mode corner
+# check wns_ps tns_ps failing), then the changes and the steps as the
+# stage wrote them
+proc eco_report {before_files after_files changes_file steps_file {slew_file ""}} {
+  set before {}
+  foreach file $before_files {
+    lappend before {*}[read_lines $file]
+  }
+  set after {}
+  foreach file $after_files {
+    lappend after {*}[read_lines $file]
+  }
+  set lines [list [format "%-6s %-3s %-6s | %10s %12s %8s | %10s %12s %8s" \
+    mode corner check wns_ps tns_ps failing wns_ps tns_ps failing]]
+  foreach was $before now $after {
+    if {[lrange $was 0 2] ne [lrange $now 0 2]} {
+      error "eco: timing rows out of step: $was / $now"
+    }
+    lappend lines [format "%-6s %-3s %-6s | %10s %12s %8s | %10s %12s %8s" \
+      {*}[lrange $was 0 2] {*}[lrange $was 3 5] {*}[lrange $now 3 5]]
+  }
+  set changes {}
+  foreach line [read_lines $changes_file] {
+    dict set changes {*}$line
+  }
+  set added [dict get $changes added]
+  lappend lines ""
+  if {$slew_file ne ""} {
+    lappend lines "drivers resized for slew:"
+    foreach line [read_lines $slew_file] {
+      lappend lines "  $line"
+    }
+  }
+  lappend lines "cells added: [tcl::mathop::+ 0 {*}[dict values $added]]"
+  dict for {master count} $added {
+    lappend lines [format "  %-28s %6d" $master $count]
+  }
+  lappend lines "cells resized: [dict get $changes resized]" \
+    "changed nets: [dict get $changes changed], unrouted before the route: [dict get $changes unrouted]" \
+    "router violations: [dict get $changes violations], restarts after DRT-1231: [dict get $changes retries]" \
+    "" "steps:"
+  foreach line [read_lines $steps_file] {
+    lappend lines "  $line"
+  }
+  return $lines
+}
+
+# Each step's time since the one before, for the stage's report
+set step_times {}
+set step_start [clock milliseconds]
+proc step_done {name} {
+  global step_times step_start
+  set seconds [expr {([clock milliseconds] - $step_start) / 1000.0}]
+  lappend step_times [format "%-22s %8.1f s" $name $seconds]
+  puts [format "eco: %s, %.1f s" $name $seconds]
+  set step_start [clock milliseconds]
+}

@@ -32,29 +32,7 @@ set session [expr {[info exists ::env(LANE_ECO_SESSION)] ? $::env(LANE_ECO_SESSI
 # sign-off's figure (record S8).
 proc run_session {name args} {
   global eco_script build
-  set ::env(LANE_ECO_SESSION) $args
-  try {
-    exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
-      -log $build/logs/eco_$name.log $eco_script >@ stdout 2>@ stderr
-  } finally {
-    unset ::env(LANE_ECO_SESSION)
-  }
-}
-
-proc write_lines {file lines} {
-  set out [open $file w]
-  puts $out [join $lines "\n"]
-  close $out
-}
-
-proc read_lines {file} {
-  set in [open $file]
-  set lines [split [string trim [read $in]] "\n"]
-  close $in
-  if {[llength $lines] == 0 || [lindex $lines 0] eq ""} {
-    error "eco: $file is empty"
-  }
-  return $lines
+  run_eco_session $eco_script LANE_ECO_SESSION $::env(NUM_CORES) $build/logs/eco_$name.log {*}$args
 }
 
 switch [lindex $session 0] {
@@ -92,42 +70,14 @@ switch [lindex $session 0] {
   }
   report {
     # Before and after side by side, from the files that the stage wrote
-    set rows {}
+    array set files {}
     foreach tag {before after} {
       foreach {mode corner} {func SS func FF shift SS shift FF} {
-        lappend rows {*}[read_lines $eco_dir/${tag}_${mode}_$corner.txt]
+        lappend files($tag) $eco_dir/${tag}_${mode}_$corner.txt
       }
     }
-    set half [expr {[llength $rows] / 2}]
-    set lines [list [format "%-6s %-3s %-6s | %10s %12s %8s | %10s %12s %8s" \
-      mode corner check wns_ps tns_ps failing wns_ps tns_ps failing]]
-    foreach before [lrange $rows 0 [expr {$half - 1}]] after [lrange $rows $half end] {
-      if {[lrange $before 0 2] ne [lrange $after 0 2]} {
-        error "eco: timing rows out of step: $before / $after"
-      }
-      lappend lines [format "%-6s %-3s %-6s | %10s %12s %8s | %10s %12s %8s" \
-        {*}[lrange $before 0 2] {*}[lrange $before 3 5] {*}[lrange $after 3 5]]
-    }
-    set changes {}
-    foreach line [read_lines $eco_dir/changes.txt] {
-      dict set changes {*}$line
-    }
-    set added [dict get $changes added]
-    lappend lines "" "drivers resized for slew:"
-    foreach line [read_lines $eco_dir/slew_log.txt] {
-      lappend lines "  $line"
-    }
-    lappend lines "cells added: [tcl::mathop::+ 0 {*}[dict values $added]]"
-    dict for {master count} $added {
-      lappend lines [format "  %-28s %6d" $master $count]
-    }
-    lappend lines "cells resized: [dict get $changes resized]" \
-      "changed nets: [dict get $changes changed], unrouted before the route: [dict get $changes unrouted]" \
-      "router violations: [dict get $changes violations], restarts after DRT-1231: [dict get $changes retries]" \
-      "" "steps:"
-    foreach line [read_lines $eco_dir/steps.txt] {
-      lappend lines "  $line"
-    }
+    set lines [eco_report $files(before) $files(after) $eco_dir/changes.txt $eco_dir/steps.txt \
+      $eco_dir/slew_log.txt]
     write_lines $build/reports/eco.txt $lines
     exit
   }
@@ -136,16 +86,6 @@ switch [lindex $session 0] {
 # ----------------------------------------------------------------------------
 # Stage
 # ----------------------------------------------------------------------------
-set step_times {}
-set step_start [clock milliseconds]
-proc step_done {name} {
-  global step_times step_start
-  set seconds [expr {([clock milliseconds] - $step_start) / 1000.0}]
-  lappend step_times [format "%-22s %8.1f s" $name $seconds]
-  puts [format "eco: %s, %.1f s" $name $seconds]
-  set step_start [clock milliseconds]
-}
-
 proc time_both_modes {tag database spef} {
   global eco_dir
   set rows {}
