@@ -273,3 +273,10 @@ n-well taps                  pass    992 strips in the merged GDS, 0 without a t
 
 Each check was also run on its bad case under ``tests/cases/`` and
 rejected it.
+
+Commit 6e0ceeb moved the procedures that both ECO stages share (session
+start, result files, step times, the report table) into
+``flow/common/eco.tcl``. The lane's report session, run again on L16's
+saved tables, wrote the same report byte for byte, and the top's ran on
+R12e's tables; the lane's ECO and later files were then redated again in
+their order.
