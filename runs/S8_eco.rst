@@ -280,3 +280,12 @@ start, result files, step times, the report table) into
 saved tables, wrote the same report byte for byte, and the top's ran on
 R12e's tables; the lane's ECO and later files were then redated again in
 their order.
+
+A last commit counts the router's violations in one place
+(``flow/common/router.tcl``, which the top's stages had in their setup),
+for the lane's ECO and final stages too (0 on L16's report, 2 on a made-up
+report with two), and takes out of the ECO's DRT-1231 retry a wait for the
+log file that run R12e showed to be of no use: the retry reads the pin's
+name from the error and the log once, and otherwise stops. The lane's files
+from the ECO on were redated in their order once more.
+

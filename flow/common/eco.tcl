@@ -125,16 +125,13 @@ proc route_changed {route_log drc_report passes} {
     if {![string match *DRT-1231* $message] || [incr retries] > 3} {
       error "eco: detailed route stopped: $message"
     }
-    # The log reaches its file some time after the error, so it is read
-    # again for up to a minute
-    set pin_names [regexp -all -inline {Pin (\S+) does not have access point} $message]
-    for {set wait 0} {[llength $pin_names] == 0 && $wait < 12} {incr wait} {
-      after 5000
-      set file [open $route_log]
-      seek $file $log_size
-      set pin_names [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-      close $file
-    }
+    # The pin is named in the log. On the top's trial (run R12e, record S8)
+    # the session's log file received that line only after the session had
+    # ended, so the name was not found and the stage stopped here.
+    set file [open $route_log]
+    seek $file $log_size
+    set pin_names [regexp -all -inline {Pin (\S+) does not have access point} "$message\n[read $file]"]
+    close $file
     set nets {}
     foreach {match pin_name} $pin_names {
       # The log escapes the brackets of bus bits
@@ -149,7 +146,7 @@ proc route_changed {route_log drc_report passes} {
       lappend nets [$net getName]
     }
     if {[llength $nets] == 0} {
-      error "eco: DRT-1231 without a pin named in $route_log"
+      error "eco: DRT-1231 without a pin named in the error or in $route_log"
     }
     puts "eco: pins without access on [join $nets {, }], [unroute $nets] nets unrouted"
   }

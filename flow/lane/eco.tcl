@@ -11,6 +11,7 @@ source flow/lane/setup.tcl
 source flow/lane/adopt.tcl
 source flow/lane/func_budgets.tcl
 source flow/common/eco.tcl
+source flow/common/router.tcl
 
 set eco_dir $build/eco
 file mkdir $eco_dir
@@ -152,9 +153,7 @@ puts "eco: [llength $changed] changed nets, $unrouted unrouted"
 step_done "legalization"
 
 set retries [route_changed $build/logs/eco.log $build/reports/eco_route_drc.rpt $::env(LANE_ROUTE_PASSES)]
-set file [open $build/reports/eco_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
+set violations [router_violations $build/reports/eco_route_drc.rpt]
 check_antennas -report_file $build/reports/eco_antenna.rpt
 puts "eco: detailed route, $violations violations, $retries restarts"
 write_db $build/15_eco.odb

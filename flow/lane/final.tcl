@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lane/setup.tcl
+source flow/common/router.tcl
 
 load_stage $build/15_eco.odb {SS FF}
 set block [ord::get_db_block]
@@ -15,9 +16,7 @@ check_placement
 global_connect
 
 # Checks on the final layout
-set file [open $build/reports/eco_route_drc.rpt]
-set drc_count [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
+set drc_count [router_violations $build/reports/eco_route_drc.rpt]
 puts "final: $drc_count routing violations"
 check_antennas -report_file $build/reports/final_antenna.rpt
 
