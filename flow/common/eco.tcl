@@ -275,6 +275,15 @@ proc read_lines {file} {
   return $lines
 }
 
+# What the stage changed, and its steps' times, for the report session
+proc write_eco_changes {eco_dir added resized changed unrouted violations retries} {
+  global step_times
+  write_lines $eco_dir/changes.txt [list [list added $added] [list resized $resized] \
+    [list changed $changed] [list unrouted $unrouted] [list violations $violations] \
+    [list retries $retries]]
+  write_lines $eco_dir/steps.txt $step_times
+}
+
 # Before and after side by side, from the timing rows files (mode corner
 # check wns_ps tns_ps failing), then the changes and the steps as the
 # stage wrote them

@@ -168,10 +168,7 @@ set after_rows [time_both_modes after $build/15_eco.odb $after_spef]
 step_done "timing after"
 
 write_lines $eco_dir/slew_log.txt [expr {[llength $slew_log] ? $slew_log : [list none]}]
-write_lines $eco_dir/changes.txt [list [list added $added] [list resized $resized] \
-  [list changed [llength $changed]] [list unrouted $unrouted] [list violations $violations] \
-  [list retries $retries]]
-write_lines $eco_dir/steps.txt $step_times
+write_eco_changes $eco_dir $added $resized [llength $changed] $unrouted $violations $retries
 file delete $build/reports/eco.txt
 run_session report report
 if {![file exists $build/reports/eco.txt]} {

@@ -226,10 +226,7 @@ run_session extract_after extract $build_dir/14_eco.odb $after_spef
 set after_rows [time_both_modes after $build_dir/14_eco.odb $after_spef]
 step_done "timing after"
 
-write_lines $eco_dir/changes.txt [list [list added $added] [list resized $resized] \
-  [list changed [llength $changed]] [list unrouted $unrouted] [list violations $violations] \
-  [list retries $retries]]
-write_lines $eco_dir/steps.txt $step_times
+write_eco_changes $eco_dir $added $resized [llength $changed] $unrouted $violations $retries
 file delete $build_dir/reports/14_eco.txt
 run_session report report
 if {![file exists $build_dir/reports/14_eco.txt]} {
