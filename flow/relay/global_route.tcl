@@ -25,7 +25,10 @@ report_clock_slack ff $build_dir/reports/12_before_repair_ff.txt
 
 # Repair on the routed estimate
 # Each repair moves cells, so the router takes up the nets that changed.
-repair_design_with_constants
+# Electrical repair keeps a margin off the limits: on R12 the top's own
+# pins reached sign-off at up to 0.407 ns against 0.32 ns after a repair
+# without one (record S8).
+repair_design_with_constants $::env(RELAY_GRT_SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/12_congestion_design.rpt
@@ -34,6 +37,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(RELAY_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(RELAY_HOLD_MARGIN) \
   -max_buffer_percent $::env(RELAY_HOLD_BUFFER_PERCENT)
+# Hold buffers load the nets that they split, so electrical repair runs
+# once more
+repair_design_with_constants $::env(RELAY_GRT_SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/12_congestion_timing.rpt

@@ -42,7 +42,9 @@ RELAY_NORTH_UNITS   ?= ^u_fec_north/
 RELAY_SOUTH_UNITS   ?= ^u_fec_south/
 RELAY_CLOCK_ROOT    ?= ^u_core_clock_mux/
 RELAY_VT            ?= LVT RVT
-RELAY_SETUP_MARGIN  ?= 0
+# Setup is repaired with a margin (ps): with none, R12 missed func setup
+# at sign-off by 11.6 ps (record S8).
+RELAY_SETUP_MARGIN  ?= 15
 RELAY_PORT_BUFFER   ?= BUFx2_ASAP7_75t_R
 RELAY_SCAN_CHAINS   ?= 24
 
@@ -75,9 +77,12 @@ RELAY_LEAF_REACH        ?= 60
 # Repair, routing and fill
 # ----------------------------------------------------------------------------
 # Hold is repaired with a margin (ps) for the gap between estimated and
-# extracted parasitics. Global routing keeps half of M2 and a third of M3
-# in reserve.
-RELAY_HOLD_MARGIN          ?= 10
+# extracted parasitics: with 10 ps, R12 missed func hold by 12.9 ps and
+# shift hold by 18.0 ps at sign-off (record S8), a gap of 23 to 28 ps.
+# Electrical repair on the global routes keeps a margin (%) off the limits
+# likewise. Global routing keeps half of M2 and a third of M3 in reserve.
+RELAY_HOLD_MARGIN          ?= 25
+RELAY_GRT_SLEW_MARGIN      ?= 20
 RELAY_HOLD_BUFFER_PERCENT  ?= 40
 RELAY_GRT_ADJUSTMENTS      ?= M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.15 M7 0.15
 RELAY_DRT_END_ITERATION    ?= 64
@@ -117,6 +122,7 @@ RELAY_ENV = PLATFORM_DIR=$(RELAY_PLATFORM_DIR) RELAY_BUILD=$(RELAY_BUILD) \
   RELAY_MAX_DELAY_CELLS=$(RELAY_MAX_DELAY_CELLS) RELAY_LANE_LATENCY="$(RELAY_LANE_LATENCY)" \
   RELAY_LEAF_REACH=$(RELAY_LEAF_REACH) \
   RELAY_HOLD_MARGIN=$(RELAY_HOLD_MARGIN) RELAY_HOLD_BUFFER_PERCENT=$(RELAY_HOLD_BUFFER_PERCENT) \
+  RELAY_GRT_SLEW_MARGIN=$(RELAY_GRT_SLEW_MARGIN) \
   RELAY_GRT_ADJUSTMENTS="$(RELAY_GRT_ADJUSTMENTS)" RELAY_DRT_END_ITERATION=$(RELAY_DRT_END_ITERATION) \
   RELAY_FILL_CELLS="$(RELAY_FILL_CELLS)" RELAY_BUMP_PITCH=$(RELAY_BUMP_PITCH) \
   RELAY_BUMP_PAD=$(RELAY_BUMP_PAD) RELAY_SHIFT_SDC=$(RELAY_SHIFT_SDC) \

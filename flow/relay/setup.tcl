@@ -348,10 +348,11 @@ proc report_utilization {file} {
 # test_mode and scan_en by case analysis, and repair leaves a constant net
 # as it is, so the clock gate clones that the tree stage adds on scan_en
 # reached sign-off at up to 0.48 ns of slew (runs R6 and S4). Both nets
-# switch in test.
-proc repair_design_with_constants {} {
+# switch in test. A margin (%) off the slew and capacitance limits leaves
+# room for the gap between estimated and extracted wires.
+proc repair_design_with_constants {{margin 0}} {
   set constants [get_ports {test_mode scan_en}]
   unset_case_analysis $constants
-  repair_design
+  repair_design -slew_margin $margin -cap_margin $margin
   set_case_analysis 0 $constants
 }
