@@ -94,8 +94,7 @@ set_false_path -hold -from $resets
 set_max_delay 500 -ignore_clock_latency -from [get_ports scan_in*]
 # Asynchronous here, so no hold relation
 set_false_path -hold -from [get_ports scan_in*]
-# Chain outputs: the tester strobes them on scan_clk, which runs in scan
-# shift only (requirements, clocks), so in this mode no one samples them.
-# A bound here would only time the lanes' clock-to-scan_out arcs, which
-# carry each lane's clock insertion (record S8).
-set_false_path -to [get_ports scan_out*]
+# Chain outputs, bounded like the inputs
+set_max_delay 500 -ignore_clock_latency -to [get_ports scan_out*]
+# Asynchronous here, so no hold relation
+set_false_path -hold -to [get_ports scan_out*]
