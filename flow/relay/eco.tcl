@@ -89,9 +89,11 @@ switch [lindex $session 0] {
     foreach corner {ss ff} {
       foreach {check delay} {setup max hold min} {
         # A search frees the path ends of the one before, so each is read
-        # at once
+        # at once. Without sorting, the first path is that of the first
+        # path group, not the worst (R13e's table before the ECO gave +28.7
+        # ps beside a failing endpoint; record S9).
         set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner \
-          -group_path_count 1] 0] slack]
+          -group_path_count 1 -sort_by_slack] 0] slack]
         set tns 0.0
         set failing 0
         foreach path_end [find_timing_paths -path_delay $delay -corner $corner \
@@ -111,6 +113,18 @@ switch [lindex $session 0] {
     report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 -format end
     report_checks -path_delay min -corner ss -group_path_count 10 -endpoint_path_count 1 -format end
     sta::redirect_file_end
+    exit
+  }
+  route {
+    # Detailed routing of the changed nets. The router names a pin without
+    # access in the session's log only as the session ends (run R12e,
+    # record S8), so it routes in a session of its own, which writes its
+    # database only once the route is done.
+    lassign $session kind database output drc_report
+    read_db $database
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(RELAY_DRT_END_ITERATION) \
+      -verbose 1
+    write_db $output
     exit
   }
   report {
@@ -214,11 +228,53 @@ check_guides $changed
 puts "eco: [llength $changed] changed nets, $unrouted unrouted"
 step_done "legalization"
 
-set retries [route_changed $build_dir/logs/14_eco.log $build_dir/reports/14_eco_route_drc.rpt \
-  $::env(RELAY_DRT_END_ITERATION)]
-set violations [router_violations $build_dir/reports/14_eco_route_drc.rpt]
+# On the routed top the router stopped with DRT-1231 at a pin of a net
+# that the ECO had not changed (run R12e, record S8). Such a net loses its
+# wires, so that the router takes it up as a new net, and the route starts
+# again, at most three times.
+proc access_point_nets {log} {
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    # The log names the instance as the database does, brackets escaped
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin_name named in $log"
+    }
+    lappend nets [[[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet] getName]
+  }
+  return $nets
+}
+
+set drc_report $build_dir/reports/14_eco_route_drc.rpt
+set retries 0
+write_db $eco_dir/legal.odb
+while 1 {
+  file delete -force $eco_dir/routed.odb
+  set route_log $build_dir/logs/14_eco_route_$retries.log
+  if {![catch {run_session route_$retries route $eco_dir/legal.odb $eco_dir/routed.odb \
+                 $drc_report} message]} break
+  set nets [access_point_nets $route_log]
+  if {[llength $nets] == 0} {
+    error "eco: the route session stopped without DRT-1231: $message"
+  }
+  if {[incr retries] > 3} {
+    error "eco: DRT-1231 after three restarts, on [join $nets {, }]"
+  }
+  check_guides $nets
+  puts "eco: pins without access on [join $nets {, }], [unroute $nets] nets unrouted"
+  write_db $eco_dir/legal.odb
+}
+if {![file exists $eco_dir/routed.odb]} {
+  error "eco: the route session wrote no $eco_dir/routed.odb"
+}
+file copy -force $eco_dir/routed.odb $build_dir/14_eco.odb
+set violations [router_violations $drc_report]
 puts "eco: detailed route, $violations violations, $retries restarts"
-write_db $build_dir/14_eco.odb
 step_done "detailed route"
 
 set after_spef $eco_dir/after.spef

@@ -189,12 +189,12 @@ $(RELAY_BUILD)/13_detail_route.odb: flow/relay/detail_route.tcl $(RELAY_BUILD)/1
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/13_detail_route.log $<
 
 # A trial ECO stage on the routed database, outside the chain. It mends the
-# last slew and hold misses on the routed top's own extraction, timing and
-# repairing each mode in a session of its own, which it starts, and takes
-# the log name below for the router's messages. On R12 its incremental
-# route stopped twice at 70% of the first pass, 20 to 30 minutes in, on a
-# pin without an access point (DRT-1231) whose name reached the log file
-# only after the session ended (record S8).
+# last setup, slew and hold misses on the routed top's own extraction,
+# timing and repairing each mode in a session of its own, which it starts,
+# and routes the changed nets in a session of its own too. On R12 the
+# router stopped at 70% of its first pass on a pin without an access point
+# (DRT-1231) of a net that the ECO had not changed; the stage takes that
+# net's wires off and routes again (record S9).
 $(RELAY_BUILD)/14_eco.odb: flow/relay/eco.tcl flow/common/eco.tcl $(RELAY_BUILD)/13_detail_route.odb \
     $(RELAY_SDC) $(RELAY_SHIFT_SDC)
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_eco.log $<
