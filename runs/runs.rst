@@ -53,6 +53,10 @@ S7    5e0d236   sign-off, both levels     lane, relay   see record   \-         
 L16   a81175d   GDS, ECO stage            lane          +5.9         0          +13.0        0          0      7,752     ``S8_eco.rst``
 R12e  a81175d   ECO trial, stopped        relay         \-           \-         \-           \-         \-     115,905   ``S8_eco.rst``
 S8    0dd8e65   sign-off, both levels     lane, relay   see record   \-         \-           \-         0      \-        ``S8_eco.rst``
+R13   b625187   GDS                       relay         -1.0         -1.0       +3.6         0          0      115,905   ``S9_relay_margins.rst``
+R12e2 7c2f10a   ECO trial, stopped        relay         \-           \-         \-           \-         \-     115,905   ``S9_relay_margins.rst``
+R13e  7c2f10a   ECO trial, routed         relay         +17.2        0          +4.7         \-         0      115,905   ``S9_relay_margins.rst``
+S9    1c2870a   sign-off, top             relay         see record   \-         +3.2         \-         0      \-        ``S9_relay_margins.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the

@@ -9,9 +9,15 @@ implemented on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). Synthesis runs
 through OpenROAD-flow-scripts; every later stage is this repository's own
 Tcl.
 
-![top level after detailed routing, run R12](runs/images/R12_relay_routed.png)
+![top level after detailed routing, run R13](runs/images/R13_relay_routed.png)
 
-The design is **not signed off**: the lane is, the top is not. The
+The design is **not signed off**: the lane is, the top is not. Record S9
+(`runs/S9_relay_margins.rst`, commit 1c2870a's constraints) rebuilt the top
+as R13 with repair margins on L16's views: SIGNOFF OPEN relay, 25 passed;
+open: ir, lvs, slack (func setup -1.0 ps on one endpoint and the scan
+outputs' 500 ps bound), electrical (36 pins at SS); hold is met in both
+modes at every corner, with 29,613 hold buffers. The top rows below give
+R13's figures where they name S9. The other
 figures below come from run S8 (record `runs/S8_eco.rst`): the lane of
 run L16 and the top of run R12, on 15 cores. L16 is run L15's routed
 lane (commit f54d5ee) finished by the lane's ECO stage of commit a81175d,
@@ -39,21 +45,21 @@ Each figure names its run; each run's commit is in the runs table
 |---|---|---|---|
 | Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 103.90 Gb/s FEC | S8 |
 | Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 28,228 placed | L16, S8 |
-| Top cells of its own (estimate) | about 16,000 | 28,402 at synthesis, with 16,163 hold buffers placed after the trees | R12, S8 |
+| Top cells of its own (estimate) | about 16,000 | 28,402 at synthesis, with 29,613 hold buffers placed after the trees (R12: 16,163) | R13, S9 |
 | Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L16, S8 |
 | Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R12 |
 | Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +5.9 ps at SS; func hold +13.0 ps at FF; shift hold +29.0 ps at SS, +20.9 ps at TT, +11.7 ps at FF (L15: -0.14 ps at FF) | L16, S8 |
-| Top setup and hold, extracted | met in func and shift | scan outputs' 500 ps bound -187.7 ps (89 ports; the lane's view counts its own clock insertion; R12 was built against a 4.0 ns bound); func setup -11.6 ps at SS (6 endpoints, `relay_path` into the north codec port's entry gate enables); func hold -12.9 ps at FF (50, a log SRAM's address), -1.8 ps at TT; shift hold -16.9 ps at SS, -18.0 ps at FF, `fec_c2h_in_data` into the south codec port (open) | R12, S8 |
-| Flat timing across both levels | met | setup -48.2 ps (core_rst_n into the lanes' reset synchronizers); func hold -12.9 ps at FF; shift hold -19.0 ps at SS, -34.3 ps at FF, top to lanes (L15: -33.7, -48.2 ps) (open) | S8 |
+| Top setup and hold, extracted | met in func and shift | scan outputs' 500 ps bound -185.3 ps (89 ports; the lane's view counts its own clock insertion; a false path fails the command's constrained and exceptions items); func setup -1.0 ps at SS (1 endpoint); hold met: func +3.6 ps at FF, shift +3.2 ps at FF (open) | R13, S9 |
+| Flat timing across both levels | met | setup -56.1 ps (core_rst_n into the lanes' reset synchronizers); func hold +3.6 ps at FF; shift hold -20.6 ps at SS, -37.9 ps at FF, top to lanes (open) | S9 |
 | Lane routing | no violation | 0 | L16, S8 |
 | Top routing | no violation | 0 | R12, S8 |
 | DRC | no class beyond a stock block's | lane: pass on 36 of 84 windows; top: pass on the 238 windows drawn, 97,146 markers in 20 rules that stock blocks break too | S8 |
 | LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3, S6, S7 and S8) | S8 |
 | Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S6 |
-| Slew and capacitance | library limits | lane: met, worst 0.319 ns (L15: 10 pins over); top 287 pins at SS (open): 112 of its own, worst 0.407 ns, and 175 lane inputs over the views' 60 ps input transition (18 with L15's views), since the lane's ECO buffers lengthened its `tx_word_data` port nets; capacitance passes | S8 |
-| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.300%; top 1.950% VDD, 1.854% VSS fed at the bump sites (open) | S8 |
+| Slew and capacitance | library limits | lane: met, worst 0.319 ns; top 36 of its own pins at SS, worst 0.393 ns, none at TT or FF (open); capacitance passes | S9 |
+| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.300%; top 1.912% VDD, 1.854% VSS fed at the bump sites (open) | S9 |
 | Lane views against flat timing | within a few ps | up to 339.2 ps apart (open): `tx_word_data` 1.8 to 34.2 ps optimistic; resets 78 to 192 ps; the scan ports' bound counts the lane's clock insertion in the view only | S8 |
-| core_clk | 595 ps and 100 ps, flat over both levels | 584.0 ps insertion, 115.3 ps skew flat (open): the top's registers 468.7 to 565.5 ps, the lanes' flops 509.9 to 584.0 ps | S8 |
+| core_clk | 595 ps and 100 ps, flat over both levels | 599.6 ps insertion (open), 97.3 ps skew flat: the top's registers 502.3 to 582.5 ps, the lanes' flops 522.9 to 599.6 ps | S9 |
 | rx_clk and tx_clk | 250 ps, 80 ps skew | 209.6 ps, 51.2 ps with the capture branch | S8 |
 | scan_clk, flat | one window | 229.7 ps spread (reported, no limit) | S8 |
 | Gray pointer buses | 500 ps, 150 ps spread | 256.3 ps, 77.4 ps spread | S8 |
@@ -66,7 +72,7 @@ Each figure names its run; each run's commit is in the runs table
 | Bench runs | all pass | 10 of 10 | S6 |
 | Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S6 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B7, S6 |
-| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L16); top SIGNOFF OPEN, open: slack, electrical, IR drop, LVS n-wells, each listed | S8 |
+| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L16); top SIGNOFF OPEN (R13), open: slack, electrical, IR drop, LVS n-wells, each listed | S8, S9 |
 
 ## Closed and open
 
@@ -198,7 +204,7 @@ Icarus. Rumur (Debian package `rumur`) runs the protocol models.
 | `make lane-place`, `make lane-grt`, `make lane-eco`, `make lane-gds` | the lane through placement, global routing, its ECO stage on the routed database, or to GDS |
 | `make lane-views` | the lane's abstract and timing views for the top, one corner a session |
 | `make relay-place`, `make relay-gds`, `make relay-views` | the top through detailed placement, to GDS, or its abstract, SDC and Liberty views |
-| `make relay-eco` | a trial ECO stage on the routed top, outside the chain; its route stopped on a pin without access (runs R3 and R12e) |
+| `make relay-eco` | a trial ECO stage on the routed top, outside the chain; it routes in a session of its own and restarts after DRT-1231 (runs R12e2 and R13e, record S9) |
 | `make handoff` | the hand-off views of both levels under `build/handoff/`, with a manifest of corners, modes and estimates |
 | `make -k signoff` | both levels to GDS with their views, `signoff` on each, and the project's own checks; `SIGNOFF_FLAGS=--record` (or `signoff run signoff/NAME.toml --record`) writes `runs/signoff.csv` |
 | `make check-own-cases CHECK_INPUTS=placed` | each timing and layout check on its bad inputs, which it must reject, on the placed databases |
