@@ -89,40 +89,30 @@ for the Gray buses, SLVT share, region fill, scan shift, four-state
 reset, the switchover trace, n-well taps and the lane floorplan, and each
 check is seen to fail on its bad case under `tests/cases/` (S8).
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` (top figures from R13,
+built at commit b625187, and sign-off run S9 with commit 1c2870a's
+constraints; record S9):
 
-* core_clk flat skew: 115.3 ps against 100 ps (insertion 584.0 ps,
-  within 595 ps), set by the top's earliest registers (468.7 ps) against
-  the lanes' latest flops; on R11 the south codec port's registers came
-  98 ps after the port registers' mean, and record S7 reads why (the
-  register tree's longest run ends at the die's south-west corner). The
-  command's clock checks pass on R12.
-* Top timing: the 500 ps bound on the lanes' scan outputs (-187.7 ps),
-  which the lane's view misses by itself, since it folds the lane's clock
-  insertion into its arcs; read as core_clk outputs instead they miss by
-  376 ps (record S8). Setup at the north codec port's entry gates (-11.6
-  ps); hold at a log SRAM's address (-12.9 ps at FF) and at the south
-  codec port's inputs in shift mode (-18.0 ps). Flat shift hold from the
-  top to the lanes (-34.3 ps at FF) and the flat core_rst_n bound (-48.2
-  ps).
-* The top's ECO stage (`make relay-eco`) stays outside the chain: on R12
-  it met the entry gates and repaired hold and slew before routing, but
-  its route stopped twice on a pin without an access point (DRT-1231)
-  whose name reached the log only after the session (record S8).
-* The lane's views differ from flat timing by up to 339 ps (record S8):
-  with the 60 ps input transition of the views, `tx_word_data` is within
-  2 to 34 ps, but the views' checks carry no derating, and the resets
-  and scan ports remain far apart.
-* The top holds 16,163 hold buffers (R12; 18,315 on R11), most on its own
-  chain hops, since its chains are stitched before the trees (record R7).
-* Slew at the top (287 pins at SS): 112 of its own, and 175 lane inputs
-  over the views' 60 ps input transition, up from 18 with L15's views,
-  because the lane's ECO put its hold buffers on the `tx_word_data` port
-  nets and so lengthened them (record S8). The top's static IR drop
-  (1.95% on VDD, 1.85% on VSS), worst beside the east lanes' row ends.
+* core_clk flat insertion 599.6 ps against 595 ps at a lane's tx_fifo;
+  flat skew 97.3 ps now passes 100 ps.
+* Top timing: the 500 ps bound on the lanes' scan outputs (-185.3 ps),
+  which the lane's view misses by itself (505 ps arcs); a false path
+  there fails the command's constrained and exceptions items (record
+  S9). Func setup -1.0 ps on one endpoint. Flat shift hold from the top
+  to the lanes (-37.9 ps at FF) and the flat core_rst_n bound (-56.1 ps).
+* The top's ECO stage (`make relay-eco`) stays outside the chain: it now
+  routes in a session of its own and restarts after DRT-1231; on R13
+  (trial R13e) it routed its 319 changed nets to 0 violations and met
+  setup on its own tables, but no sign-off has read its database.
+* The lane's views differ from flat timing by up to 339 ps.
+* The top holds 29,613 hold buffers (R12: 16,163), 21,652 on its chain
+  hops: the 25 ps hold margin also applies to every hop, since the top's
+  chains are stitched before the trees.
+* Slew at the top: 36 of its own pins at SS. Static IR drop 1.91% on
+  VDD and 1.85% on VSS.
 * The top's LVS n-well finding on the full top only, where the project's
   own check (`make check-nwell`) finds every lane n-well strip tapped
-  (records S3 and S6, tried again on R11, R12 and in S8).
+  (records S3 to S9).
 * The FEC path cannot answer a configuration request at once, because the
   codec offers no substitution point (specification, section 9).
 * Idle words can be inserted between codec words in the FEC path; whether
