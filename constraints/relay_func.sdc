@@ -94,7 +94,10 @@ set_false_path -hold -from $resets
 set_max_delay 500 -ignore_clock_latency -from [get_ports scan_in*]
 # Asynchronous here, so no hold relation
 set_false_path -hold -from [get_ports scan_in*]
-# Chain outputs, bounded like the inputs
+# Chain outputs, bounded like the inputs. test_mode, 0 here, holds the
+# lanes' chain outputs (scan_out[127:0]) at 0, so the bound times the top's
+# own chains; the lanes' views fold their clock insertion into the
+# clock-to-scan_out arcs, which a latency-free bound cannot take (record S9).
 set_max_delay 500 -ignore_clock_latency -to [get_ports scan_out*]
 # Asynchronous here, so no hold relation
 set_false_path -hold -to [get_ports scan_out*]

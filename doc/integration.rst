@@ -74,7 +74,10 @@ The following views are estimates:
   near that of a BUFx2 beside the pin.
 * The scan ports' 500 ps bound in func mode ignores clock latency, which
   the views fold into their clock-to-output arcs, so the top's own timing
-  counts the lane's clock insertion into ``scan_out`` (record S5).
+  counted the lane's clock insertion into ``scan_out`` (records S5 and
+  S9). The top now holds the lanes' chain outputs at 0 while
+  ``test_mode`` is 0 (specification, section 15), so no func path ends
+  at them.
 
 2. Placing the lanes
 ====================
@@ -247,7 +250,8 @@ Port           Use
 ``scan_clk``   shift clock, 100 MHz
 ``scan_en``    1 shifts the chains; timed against scan_clk
 ``scan_in``    152 chain inputs
-``scan_out``   152 chain outputs
+``scan_out``   152 chain outputs; bits 127:0, the lanes' chains, are 0
+               while ``test_mode`` is 0
 ============== ===============================================================
 
 The scan ports and the functional ports under the tester are budgeted at

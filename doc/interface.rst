@@ -48,7 +48,7 @@ Port                      Dir    Width    Clock      Function
 ``test_mode``             in     1        static     1 selects scan_clk at every clock root
 ``scan_en``               in     1        scan_clk   1 shifts the scan chains
 ``scan_in``               in     152      scan_clk   chain inputs
-``scan_out``              out    152      scan_clk   chain outputs
+``scan_out``              out    152      scan_clk   chain outputs; bits 127:0 are 0 while ``test_mode`` is 0
 ``phy_rx_dataN``          in     128      rx_clkN    receive PHY word, bit 0 earliest
 ``phy_tx_dataN``          out    128      tx_clkN    transmit PHY word, bit 0 earliest
 ``fec_h2c_out_data``      out    512      core_clk   host group to the codec

@@ -709,8 +709,9 @@ the reset after test mode). From that commit on, an RTL change is made only
 for a reason from a report, a review item or a failing test, and the
 reason is recorded with the change.
 
-The changes made after the freeze are listed below. Both answer misses of
-sign-off record S2 (commit afa2bbd, routed layouts L6 and R4).
+The changes made after the freeze are listed below. Changes 1 to 3 answer
+misses of sign-off record S2 (commit afa2bbd, routed layouts L6 and R4) and
+the records that followed it; change 4 answers sign-off record S9.
 
 ==== =============================== ============================================================== ==============================================
 No.  Change                          Reason                                                         RTL
@@ -733,6 +734,15 @@ No.  Change                          Reason                                     
      test_mode                       clock in func mode too, so the workload ran it at 0.889 ns     muxed core clock to that lane's ``scan_clk``
                                      against scan_clk's 10 ns, and the feed toggled the scan        pin when ``test_mode`` is 1 and a constant 0
                                      inputs of the lane's clock muxes with no use                   otherwise
+4    The lanes' chain outputs held   func output setup at SS missed by 185.3 ps on 89 of the        ``relay``: ``scan_out[127:0]`` is each lane's
+     low while test_mode is 0        scan_out ports against their 500 ps bound (record S9, layout   chain output ANDed with ``test_mode``; the
+                                     R13). The bound ignores clock latency, but the lane's timing   top's own chains, ``scan_out[151:128]``, are
+                                     view folds the lane's own clock insertion into its             stitched in the layout as before
+                                     clock-to-``scan_out`` arcs (505.0 ps at 1.44 fF for
+                                     ``scan_out[14]`` in the SS view of L16), so no top layout
+                                     could meet it. Inside the lane the same path takes 224.1 ps
+                                     from the flop's clock pin. A false path instead was refused
+                                     by the sign-off command (record S9).
 ==== =============================== ============================================================== ==============================================
 
 Change 1 alters the codec's side of the interface: the codec must take a
@@ -746,3 +756,11 @@ is used rather than an integrated clock gate. With a gate there (trial
 R7a), OpenSTA found no clock at the lanes' scan_clk pins in shift mode,
 where case analysis holds the gate's enable at 1, so the project's own
 flat timing would have left the lanes' registers unclocked.
+
+Change 4 keeps the lane's RTL and its chains as they are, and changes
+nothing in shift mode, where ``test_mode`` is 1 and the AND passes each
+chain. In func mode the lanes' chain outputs are constant 0, so the test
+port shows no lane state while the relay runs and no func path ends at
+them; the 500 ps bound of the func constraints then holds the top's own
+24 chain outputs, whose last flops are the top's. The bench checks on
+every core_clk edge that ``scan_out`` is 0 while ``test_mode`` is 0.

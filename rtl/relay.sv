@@ -373,6 +373,7 @@ module relay
   // it in test mode and holds the pin low in func mode. The lane clocks,
   // resets and test controls come straight from the ports.
   logic [LANES-1:0] lane_scan_clk;
+  logic [LANES*LANE_SCAN_CHAINS-1:0] lane_scan_out;
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane_scan
     clock_mux u_scan_mux (
@@ -394,7 +395,7 @@ module relay
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:0]),
-    .scan_out      (scan_out[15:0]),
+    .scan_out      (lane_scan_out[15:0]),
     .phy_rx_data   (phy_rx_data0),
     .phy_tx_data   (phy_tx_data0),
     .rx_word_data  (rx_word_data[0]),
@@ -433,7 +434,7 @@ module relay
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[31:16]),
-    .scan_out      (scan_out[31:16]),
+    .scan_out      (lane_scan_out[31:16]),
     .phy_rx_data   (phy_rx_data1),
     .phy_tx_data   (phy_tx_data1),
     .rx_word_data  (rx_word_data[1]),
@@ -472,7 +473,7 @@ module relay
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[47:32]),
-    .scan_out      (scan_out[47:32]),
+    .scan_out      (lane_scan_out[47:32]),
     .phy_rx_data   (phy_rx_data2),
     .phy_tx_data   (phy_tx_data2),
     .rx_word_data  (rx_word_data[2]),
@@ -511,7 +512,7 @@ module relay
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[63:48]),
-    .scan_out      (scan_out[63:48]),
+    .scan_out      (lane_scan_out[63:48]),
     .phy_rx_data   (phy_rx_data3),
     .phy_tx_data   (phy_tx_data3),
     .rx_word_data  (rx_word_data[3]),
@@ -550,7 +551,7 @@ module relay
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[79:64]),
-    .scan_out      (scan_out[79:64]),
+    .scan_out      (lane_scan_out[79:64]),
     .phy_rx_data   (phy_rx_data4),
     .phy_tx_data   (phy_tx_data4),
     .rx_word_data  (rx_word_data[4]),
@@ -589,7 +590,7 @@ module relay
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[95:80]),
-    .scan_out      (scan_out[95:80]),
+    .scan_out      (lane_scan_out[95:80]),
     .phy_rx_data   (phy_rx_data5),
     .phy_tx_data   (phy_tx_data5),
     .rx_word_data  (rx_word_data[5]),
@@ -628,7 +629,7 @@ module relay
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[111:96]),
-    .scan_out      (scan_out[111:96]),
+    .scan_out      (lane_scan_out[111:96]),
     .phy_rx_data   (phy_rx_data6),
     .phy_tx_data   (phy_tx_data6),
     .rx_word_data  (rx_word_data[6]),
@@ -667,7 +668,7 @@ module relay
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[127:112]),
-    .scan_out      (scan_out[127:112]),
+    .scan_out      (lane_scan_out[127:112]),
     .phy_rx_data   (phy_rx_data7),
     .phy_tx_data   (phy_tx_data7),
     .rx_word_data  (rx_word_data[7]),
@@ -694,6 +695,13 @@ module relay
     .log_valid     (log_valid[7]),
     .log_entry     (log_entry[7])
   );
+
+  // A lane's chains end at flops inside the partition. test_mode holds
+  // their outputs low in func mode, so that the test port is quiet and
+  // shows no lane state while the relay runs, and the partition's clock
+  // insertion, which its timing view folds into the clock-to-output arcs,
+  // bounds no func path. In shift test_mode is 1 and the chains pass.
+  assign scan_out[LANES*LANE_SCAN_CHAINS-1:0] = lane_scan_out & {LANES*LANE_SCAN_CHAINS{test_mode}};
 
   // The top's own scan chains are stitched in the layout
   assign scan_out[SCAN_CHAINS-1:LANES*LANE_SCAN_CHAINS] = '0;

@@ -231,6 +231,12 @@ module relay_tb;
     end
   end
 
+  // With test_mode low the lanes' chain outputs are held low. The top's own
+  // chains are stitched in the layout, so the RTL drives those low as well.
+  always @(posedge core_clk)
+    if (test_mode === 1'b0 && scan_out !== '0)
+      sb.fail($sformatf("scan_out: %h while test_mode is low", scan_out));
+
   // The codec is reset with the core, as the chip's codec shares that reset.
   // Output ready takes effect one cycle late, so every word presented is
   // taken whatever ready is now, and a word presented in the cycle after one
