@@ -48,14 +48,18 @@ proc load_extracted {database spef mode} {
   read_constraints "" [mode_sdc $mode]
 }
 
-# The lanes and SRAMs are hard macros with their own budgets at every pin,
-# so repair leaves the nets on their pins as they are.
+# The lanes and SRAMs are hard macros with their own budgets at every input
+# pin, so repair leaves the nets into those pins as they are. A net that a
+# macro output drives alone is the top's to buffer: on R13 the one slew
+# miss that the ECO left was u_lane0's log_entry[0], a long net to the log
+# SRAM's first buffer (trial R13e, record S10).
 proc protect_macro_nets {flag} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![$inst isBlock]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+          && [$iterm isInputSignal]} {
         $net setDoNotTouch $flag
       }
     }
@@ -164,11 +168,6 @@ switch [lindex $session 0] {
       unset_case_analysis $constants
       repair_design -slew_margin $::env(RELAY_ECO_SLEW_MARGIN) -cap_margin $::env(RELAY_ECO_SLEW_MARGIN)
       set_case_analysis 0 $constants
-      # The scan outputs' bound is missed inside the lane's timing view,
-      # whose arcs carry the lane's clock insertion, so the top cannot mend
-      # it: on R12 the repair resized 392 cells for it in vain (record S8).
-      # This session alone leaves those ports out.
-      set_false_path -to [get_ports scan_out*]
       # Buffer removal, pin swaps and cloning rewire routed nets that the
       # router must then take up whole, so sizing and buffering only
       repair_timing -setup -setup_margin $::env(RELAY_SETUP_MARGIN) -repair_tns 100 \

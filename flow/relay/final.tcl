@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-begin_stage final 13_detail_route
+begin_stage final 14_eco
 
 read_timing_views
 set final_dir $build_dir/final

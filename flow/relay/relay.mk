@@ -188,13 +188,15 @@ $(RELAY_BUILD)/12_global_route.odb: flow/relay/global_route.tcl $(RELAY_BUILD)/1
 $(RELAY_BUILD)/13_detail_route.odb: flow/relay/detail_route.tcl $(RELAY_BUILD)/12_global_route.odb
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/13_detail_route.log $<
 
-# A trial ECO stage on the routed database, outside the chain. It mends the
-# last setup, slew and hold misses on the routed top's own extraction,
-# timing and repairing each mode in a session of its own, which it starts,
-# and routes the changed nets in a session of its own too. On R12 the
-# router stopped at 70% of its first pass on a pin without an access point
-# (DRT-1231) of a net that the ECO had not changed; the stage takes that
-# net's wires off and routes again (record S9).
+# The ECO stage on the routed database mends the last setup, slew and hold
+# misses on the routed top's own extraction, timing and repairing each mode
+# in a session of its own, which it starts, and routes the changed nets in
+# a session of its own too. On R12 the router stopped at 70% of its first
+# pass on a pin without an access point (DRT-1231) of a net that the ECO
+# had not changed; the stage takes that net's wires off and routes again
+# (record S9). On R13 it routed its 319 changed nets to no violation in
+# four passes (trial R13e, record S9), so the final stage takes its
+# database.
 $(RELAY_BUILD)/14_eco.odb: flow/relay/eco.tcl flow/common/eco.tcl $(RELAY_BUILD)/13_detail_route.odb \
     $(RELAY_SDC) $(RELAY_SHIFT_SDC)
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_eco.log $<
@@ -204,7 +206,7 @@ $(RELAY_BUILD)/14_scan_clock.odb: flow/relay/scan_clock.tcl $(RELAY_BUILD)/13_de
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_scan_clock.log $<
 
 # The final stage writes the database, DEF, netlist and SPEF together.
-$(RELAY_BUILD)/final/relay.odb: flow/relay/final.tcl $(RELAY_BUILD)/13_detail_route.odb
+$(RELAY_BUILD)/final/relay.odb: flow/relay/final.tcl $(RELAY_BUILD)/14_eco.odb
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_final.log $<
 
 $(RELAY_BUILD)/final/relay.def $(RELAY_BUILD)/final/relay.v $(RELAY_BUILD)/final/relay.spef: \
