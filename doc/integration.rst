@@ -148,10 +148,18 @@ M4 rails. In run R4 the M8 and M9 straps were 1.6 um wide at a pitch of
 21.6 um, and the M5 straps over the top's rows, like those inside the lane
 of run L6, stood 5.4 um apart.
 
-The chip feeds both rails at its bumps. For the top's IR analysis each
-rail has a bump on every second M9 strap of that rail, 43.2 um apart along
-it and staggered by half a pitch against the other rail, and each 16 um
-pad feeds its strap at three points (192 points a rail in run R4).
+The chip feeds both rails at its bumps. Up to run R13 the top's IR
+analysis gave each rail a bump on every second M9 strap of that rail,
+43.2 um apart along it and staggered by half a pitch against the other
+rail (192 points a rail). From run R14 the bumps stand in rows on the M8
+straps: on the pair of each lane's centre row, where the analysis loads
+the lane, on the pair midway between two lane rows, and on the pairs at
+that 40.5 um step beyond them while the pad stays on the die, nine rows in
+all. A VDD bump is centred on the pair's VDD strap and a VSS bump on its
+VSS strap, and along a row the rails take alternate M9 straps, VSS the
+first: 63 VDD and 72 VSS bumps. Each 16 um pad feeds its strap at three
+points, 6 um apart (189 and 216 points). ``flow/relay/bumps.tcl`` lists
+them from the grid (record S10).
 
 The results of run S2 are listed below.
 

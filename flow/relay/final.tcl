@@ -126,37 +126,10 @@ puts "final: $chains chains traced, $broken broken"
 # ----------------------------------------------------------------------------
 # Supply sources
 # ----------------------------------------------------------------------------
-# Bump sites for the IR-drop analysis: one bump for each rail on every
-# second M9 strap of that rail, RELAY_BUMP_PITCH um apart along it, the two
-# rails staggered by half a pitch. Each bump feeds its strap at three
-# points under its pad.
-set out [open $build_dir/reports/power_sources.toml w]
-puts $out "\[power\]"
-foreach net_name {VDD VSS} offset {0.0 0.5} {
-  set straps {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      lappend straps [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
-    }
-  }
-  set straps [lsort -real -index 0 -unique $straps]
-  set pitch $::env(RELAY_BUMP_PITCH)
-  set half_pad [expr {$::env(RELAY_BUMP_PAD) / 2.0}]
-  set points {}
-  foreach strap [lmap {strap skip} $straps {set strap}] {
-    lassign $strap x y_low y_high
-    for {set y [expr {$y_low + $half_pad + $offset * $pitch}]} {$y <= $y_high - $half_pad} {set y [expr {$y + $pitch}]} {
-      foreach step {-1 0 1} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step * $half_pad * 0.75}]]
-      }
-    }
-  }
-  puts $out "sources.$net_name = \[[join $points {, }]\]"
-  puts "final: $net_name fed at [llength $points] points on [llength $straps] M9 straps"
-}
-close $out
+# The chip's bump sites, as the IR-drop sources of the sign-off
+# configuration (flow/relay/bumps.tcl)
+source [file join [file dirname [info script]] bumps.tcl]
+write_bump_sources $build_dir/reports/power_sources.toml $::env(RELAY_BUMP_PAD)
 report_utilization $build_dir/reports/14_utilization.txt
 report_design_area
 

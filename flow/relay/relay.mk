@@ -103,8 +103,8 @@ RELAY_ECO_SLEW_MARGIN      ?= 10
 RELAY_LANE_SCAN_LATENCY_SS ?= 360
 RELAY_LANE_SCAN_LATENCY_FF ?= 207
 
-# Supply bumps (um) for the IR-drop sources that the final stage lists
-RELAY_BUMP_PITCH           ?= 43.2
+# Supply bump pad (um) for the IR-drop sources that the final stage lists;
+# the rows and columns follow the grid (flow/relay/bumps.tcl)
 RELAY_BUMP_PAD             ?= 16
 
 RELAY_ENV = PLATFORM_DIR=$(RELAY_PLATFORM_DIR) RELAY_BUILD=$(RELAY_BUILD) \
@@ -124,8 +124,7 @@ RELAY_ENV = PLATFORM_DIR=$(RELAY_PLATFORM_DIR) RELAY_BUILD=$(RELAY_BUILD) \
   RELAY_HOLD_MARGIN=$(RELAY_HOLD_MARGIN) RELAY_HOLD_BUFFER_PERCENT=$(RELAY_HOLD_BUFFER_PERCENT) \
   RELAY_GRT_SLEW_MARGIN=$(RELAY_GRT_SLEW_MARGIN) \
   RELAY_GRT_ADJUSTMENTS="$(RELAY_GRT_ADJUSTMENTS)" RELAY_DRT_END_ITERATION=$(RELAY_DRT_END_ITERATION) \
-  RELAY_FILL_CELLS="$(RELAY_FILL_CELLS)" RELAY_BUMP_PITCH=$(RELAY_BUMP_PITCH) \
-  RELAY_BUMP_PAD=$(RELAY_BUMP_PAD) RELAY_SHIFT_SDC=$(RELAY_SHIFT_SDC) \
+  RELAY_FILL_CELLS="$(RELAY_FILL_CELLS)" RELAY_BUMP_PAD=$(RELAY_BUMP_PAD) RELAY_SHIFT_SDC=$(RELAY_SHIFT_SDC) \
   RELAY_ECO_HOLD_MARGIN=$(RELAY_ECO_HOLD_MARGIN) RELAY_ECO_SLEW_MARGIN=$(RELAY_ECO_SLEW_MARGIN) \
   RELAY_LANE_SCAN_LATENCY_SS=$(RELAY_LANE_SCAN_LATENCY_SS) \
   RELAY_LANE_SCAN_LATENCY_FF=$(RELAY_LANE_SCAN_LATENCY_FF) \
@@ -206,7 +205,7 @@ $(RELAY_BUILD)/14_scan_clock.odb: flow/relay/scan_clock.tcl $(RELAY_BUILD)/13_de
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_scan_clock.log $<
 
 # The final stage writes the database, DEF, netlist and SPEF together.
-$(RELAY_BUILD)/final/relay.odb: flow/relay/final.tcl $(RELAY_BUILD)/14_eco.odb
+$(RELAY_BUILD)/final/relay.odb: flow/relay/final.tcl flow/relay/bumps.tcl $(RELAY_BUILD)/14_eco.odb
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_final.log $<
 
 $(RELAY_BUILD)/final/relay.def $(RELAY_BUILD)/final/relay.v $(RELAY_BUILD)/final/relay.spef: \
