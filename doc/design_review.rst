@@ -143,7 +143,7 @@ P7   With P6, each lane's scan_clk pin carried the core clock in func mode mediu
      too: the lane's power check refused the workload (scan_clk at 0.889            lane's scan_clk pin: the clock when ``test_mode`` is 1, 0      mW, 0.278%, pass; scan shift simulation and the
      ns against 10 ns), so the lane's IR drop went unmeasured (record               otherwise. It stands on the same trunk leaf as the lane's      bench's shift runs
      S4)                                                                            core_clk pin
-P8   The scan outputs' 500 ps func bound ignores clock latency only up to  medium   ``test_mode`` gates the lanes' chain outputs at the top, so    the bench's check that ``scan_out`` is 0 while
+P8   The scan outputs' 500 ps func bound ignores clock latency only up to  medium   ``test_mode`` gates the lanes' chain outputs at the top, so    the bench's check that the lanes' bits are 0 while
      the lane's pin: the lane's view carries its clock insertion in the             they are 0 in func mode and end no func path; the bound holds  ``test_mode`` is 0, the scan shift simulation
      clock-to-``scan_out`` arcs, so the top missed the bound by 185.3 ps            the top's own chain outputs                                    through every chain, and the command's slack and
      on 89 ports whatever its layout (record S9)                                                                                                   constrained items on the next top layout

@@ -763,4 +763,6 @@ chain. In func mode the lanes' chain outputs are constant 0, so the test
 port shows no lane state while the relay runs and no func path ends at
 them; the 500 ps bound of the func constraints then holds the top's own
 24 chain outputs, whose last flops are the top's. The bench checks on
-every core_clk edge that ``scan_out`` is 0 while ``test_mode`` is 0.
+every core_clk edge that ``scan_out[127:0]`` is 0 while ``test_mode`` is
+0. The top's own chain outputs carry their last flops' state in func mode
+and are left out of that check.

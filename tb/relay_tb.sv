@@ -232,10 +232,12 @@ module relay_tb;
   end
 
   // With test_mode low the lanes' chain outputs are held low. The top's own
-  // chains are stitched in the layout, so the RTL drives those low as well.
+  // chains are stitched in the layout and carry their last flops' state in
+  // a netlist, so they are not checked.
   always @(posedge core_clk)
-    if (test_mode === 1'b0 && scan_out !== '0)
-      sb.fail($sformatf("scan_out: %h while test_mode is low", scan_out));
+    if (test_mode === 1'b0 && scan_out[LANES*LANE_SCAN_CHAINS-1:0] !== '0)
+      sb.fail($sformatf("scan_out[%0d:0]: %h while test_mode is low", LANES*LANE_SCAN_CHAINS-1,
+                        scan_out[LANES*LANE_SCAN_CHAINS-1:0]));
 
   // The codec is reset with the core, as the chip's codec shares that reset.
   // Output ready takes effect one cycle late, so every word presented is
