@@ -15,10 +15,26 @@ read_constraints
 # in the port strips, codec buffers under their pins. buffer_ports skips
 # the clocks, which the clock tree stage buffers, and inputs under case
 # analysis. Of those, scan_en switches in shift mode, so it is buffered
-# here by hand. test_mode is constant in every mode.
+# here by hand. test_mode is constant in every mode. buffer_ports also
+# passes over outputs that case analysis holds constant, which the lanes'
+# chain outputs are in func mode behind their test_mode gates; they switch
+# in shift mode, so every output still driven by a cell other than a
+# buffer gets one here by hand too (R14 left 128 such ports, record S10).
 set_repair_dont_use
 buffer_ports -inputs -outputs -buffer_cell $::env(RELAY_PORT_BUFFER)
 buffer_port scan_en $::env(RELAY_PORT_BUFFER) [port_centre scan_en]
+set by_hand 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      buffer_port [$bterm getName] $::env(RELAY_PORT_BUFFER) [port_centre [$bterm getName]]
+      incr by_hand
+      break
+    }
+  }
+}
+puts "global_place: $by_hand output ports buffered by hand"
 
 # ----------------------------------------------------------------------------
 # Codec port bands
