@@ -66,6 +66,24 @@ proc protect_macro_nets {flag} {
   }
 }
 
+# A macro input pin over its own slew limit is the exception: its net is
+# freed for repair. R14's ECO left three such pins over the lanes' 60 ps
+# (u_lane4's scan_in[9] and [14] at 68.9 ps, u_lane5's tx_word_data[54] at
+# 60.8 ps; record S10), since their nets were protected whole.
+proc free_slew_macro_nets {report} {
+  set block [ord::get_db_block]
+  set freed 0
+  foreach row [slew_violations $report] {
+    set iterm [$block findITerm [lindex $row 0]]
+    if {$iterm eq "NULL" || ![[$iterm getInst] isBlock] || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    $net setDoNotTouch 0
+    incr freed
+  }
+  puts "eco: freed $freed macro input nets over their slew limit"
+}
+
 proc load_guides {} {
   foreach {layer adjustment} $::env(RELAY_GRT_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -166,6 +184,7 @@ switch [lindex $session 0] {
       # the repair stage, and a margin off the limits
       set constants [get_ports {test_mode scan_en}]
       unset_case_analysis $constants
+      free_slew_macro_nets $::eco_dir/repair_slew_$mode.rpt
       repair_design -slew_margin $::env(RELAY_ECO_SLEW_MARGIN) -cap_margin $::env(RELAY_ECO_SLEW_MARGIN)
       set_case_analysis 0 $constants
       # Buffer removal, pin swaps and cloning rewire routed nets that the
