@@ -57,6 +57,11 @@ R13   b625187   GDS                       relay         -1.0         -1.0       
 R12e2 7c2f10a   ECO trial, stopped        relay         \-           \-         \-           \-         \-     115,905   ``S9_relay_margins.rst``
 R13e  7c2f10a   ECO trial, routed         relay         +17.2        0          +4.7         \-         0      115,905   ``S9_relay_margins.rst``
 S9    1c2870a   sign-off, top             relay         see record   \-         +3.2         \-         0      \-        ``S9_relay_margins.rst``
+S10e  7c2f10a   sign-off trial, timing    relay         met          0          +4.3         \-         \-     \-        ``S10_relay_eco_bumps.rst``
+R14   ec561b8   GDS, ECO stage            relay         +17.9        0          +5.4         0          0      115,905   ``S10_relay_eco_bumps.rst``
+R14e2 ec561b8   ECO trial, stopped        relay         \-           \-         \-           \-         \-     115,905   ``S10_relay_eco_bumps.rst``
+R15gp fbe9621   global placement trial    relay         -310.6       \-         \-           \-         \-     115,905   ``S10_relay_eco_bumps.rst``
+S10   7640a84   sign-off, cut off         relay         \-           \-         \-           \-         \-     \-        ``S10_relay_eco_bumps.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
