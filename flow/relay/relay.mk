@@ -143,7 +143,8 @@ RELAY_OPENROAD = mkdir -p $(RELAY_BUILD)/logs && env $(RELAY_ENV) openroad -no_i
 RELAY_COMMON = flow/relay/setup.tcl flow/relay/relay.mk
 
 $(RELAY_BUILD)/1_floorplan.odb: flow/relay/floorplan.tcl flow/relay/plan.tcl $(RELAY_COMMON) \
-    $(RELAY_NETLIST) $(RELAY_SDC) $(LANE_VIEWS)/lane.lef
+    $(RELAY_NETLIST) $(RELAY_SDC) $(LANE_VIEWS)/lane.lef \
+    $(LANE_VIEWS)/lane_ss.lib $(LANE_VIEWS)/lane_tt.lib $(LANE_VIEWS)/lane_ff.lib
 	rm -f $(RELAY_BUILD)/reports/runtime.txt
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/1_floorplan.log $<
 
