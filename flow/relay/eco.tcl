@@ -84,6 +84,34 @@ proc free_slew_macro_nets {report} {
   puts "eco: freed $freed macro input nets over their slew limit"
 }
 
+# Nets of cells that the ECO added, resized, moved or rewired, where a
+# macro that stays in place counts only its rewired pins. Counted whole, a
+# lane with one input buffered gave every net on its 645 pins, the
+# dangling status outputs among them, which have no guide (first ECO
+# attempt of run R15, record S11).
+proc changed_nets_of_macro_pins {original added_name resized_name} {
+  upvar $added_name added $resized_name resized
+  set rewired {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![$inst isBlock] || ![dict exists $original $name]} continue
+    set was [dict get $original $name]
+    set now [cell_signature $inst]
+    if {$was eq $now || [lrange $was 0 end-1] ne [lrange $now 0 end-1]} continue
+    set was_pins [lindex $was end]
+    set now_pins [lindex $now end]
+    foreach {pins other} [list $was_pins $now_pins $now_pins $was_pins] {
+      dict for {pin net} $pins {
+        if {![dict exists $other $pin] || [dict get $other $pin] ne $net} {
+          dict set rewired $net 1
+        }
+      }
+    }
+    dict set original $name $now
+  }
+  return [lsort -unique [concat [changed_nets $original added resized] [dict keys $rewired]]]
+}
+
 proc load_guides {} {
   foreach {layer adjustment} $::env(RELAY_GRT_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -240,7 +268,7 @@ global_route -start_incremental
 legalize_changed $original
 global_route -end_incremental -congestion_report_file $build_dir/reports/14_eco_congestion.rpt
 global_connect
-set changed [changed_nets $original added resized]
+set changed [changed_nets_of_macro_pins $original added resized]
 set unrouted [unroute $changed]
 check_guides $changed
 puts "eco: [llength $changed] changed nets, $unrouted unrouted"
