@@ -1,6 +1,6 @@
-======================================================================
+=======================================================================
 S10: lanes' scan outputs gated, ECO in the chain, bump rows, layout R14
-======================================================================
+=======================================================================
 
 Record S10 follows record S9. It signs off the timing of R13e (R13 with
 the top's ECO stage), reads where the top's IR drop arises, moves the

@@ -62,6 +62,9 @@ R14   ec561b8   GDS, ECO stage            relay         +17.9        0          
 R14e2 ec561b8   ECO trial, stopped        relay         \-           \-         \-           \-         \-     115,905   ``S10_relay_eco_bumps.rst``
 R15gp fbe9621   global placement trial    relay         -310.6       \-         \-           \-         \-     115,905   ``S10_relay_eco_bumps.rst``
 S10   7640a84   sign-off, cut off         relay         \-           \-         \-           \-         \-     \-        ``S10_relay_eco_bumps.rst``
+L17   b2eef02   GDS, rebuilt              lane          +5.9         0          +13.0        0          0      7,752     ``S11_rebuild.rst``
+R15   23f6ec9   GDS, ECO stage            relay         +15.6        0          +3.6         0          0      115,905   ``S11_rebuild.rst``
+S11   23f6ec9   sign-off, both levels     lane, relay   see record   \-         +4.0         \-         0      \-        ``S11_rebuild.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
@@ -83,9 +86,12 @@ extracted parasitics in func mode, and R7's the top's own final report in
 func mode against the routed lane's views (hold at FF). L10 is a trial
 from L9's chained database in a build folder of its own; no top was built
 on it. L15t's timing is func mode at global routing (setup at SS) after
-the kept trial of the shift_hold stage. L13, R10, L14, R11, L15, R12 and L16
+the kept trial of the shift_hold stage. L13, R10, L14, R11, L15, R12, L16 and L17
 give the command's figures in func mode on extracted parasitics (setup at SS,
 hold at FF), the top's without the scan outputs' bound; R10's come from
 a run of the command on the first attempt's files without the lane's
 pass (record S6). R12e is the top's ECO stage on R12 in a trial folder; its route
-stopped (record S8), and R12 is signed off as routed.
+stopped (record S8), and R12 is signed off as routed. R14's and R15's
+timing is the ECO stage's own table after its route, hold the worst of
+shift mode at FF; S11's hold is the top's worst at sign-off. L17 is
+L16's files rebuilt on a new machine.

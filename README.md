@@ -9,32 +9,21 @@ implemented on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). Synthesis runs
 through OpenROAD-flow-scripts; every later stage is this repository's own
 Tcl.
 
-![top level after detailed routing, run R13](runs/images/R13_relay_routed.png)
+![top level after detailed routing, run R15](runs/images/R15_relay_routed.png)
 
-The design is **not signed off**: the lane is, the top is not. Record S9
-(`runs/S9_relay_margins.rst`, commit 1c2870a's constraints) rebuilt the top
-as R13 with repair margins on L16's views: SIGNOFF OPEN relay, 25 passed;
-open: ir, lvs, slack (func setup -1.0 ps on one endpoint and the scan
-outputs' 500 ps bound), electrical (36 pins at SS); hold is met in both
-modes at every corner, with 29,613 hold buffers. The top rows below give
-R13's figures where they name S9. The other
-figures below come from run S8 (record `runs/S8_eco.rst`): the lane of
-run L16 and the top of run R12, on 15 cores. L16 is run L15's routed
-lane (commit f54d5ee) finished by the lane's ECO stage of commit a81175d,
-which grows the drivers of nets over the slew limit and repairs shift
-hold on the lane's own extraction, then routes only the changed nets.
-Its whole run (`signoff run signoff/lane.toml -j 4 --record`) said
-**SIGNOFF PASS lane**: 27 passed. The top R12 (commit f54d5ee's top,
-record S7) was signed off again with L16 inside (commit 0dd8e65's
-constraints and pending list): SIGNOFF OPEN relay: 25 passed; open: ir, lvs, slack, electrical, every one on the pending list, and levels now reads the lane's PASS. Its misses are
-listed: the scan outputs' 500 ps bound, which the lane's timing view
-misses by itself, setup and hold misses of 1 to 18 ps at the codec ports
-and a log SRAM, slew, static IR drop and the LVS n-well finding that the
-project's own check contradicts. The same ECO stage on the top was tried
-and its route stopped; it stays outside the chain. Flat over both levels,
-core_clk reaches 584.0 ps, within 595 ps, with 115.3 ps of skew against
-100 ps. Release 1.0 (commit c4cec1d, run S6) is described below. Unless
-a row says otherwise, the figures come from runs L16, R12 and S8.
+The design is **not signed off**: the lane is, the top is not. Record
+S11 (`runs/S11_rebuild.rst`) rebuilt both levels on a new machine from
+commit 23f6ec9's files. The lane L17 (L16's files) said **SIGNOFF PASS
+lane** (27 passed) with the same figures as L16. The top R15, whose ECO
+stage now runs in the chain before the final stage, said SIGNOFF FAIL
+relay: 26 passed; failed: clocks (core_clk port skew at SS 44.9 ps
+against 44.44 ps), constrained (40 lane chain outputs that the lanes'
+func-mode views leave unclocked in shift mode); open: lvs (the n-well
+finding of the pending list). Both failed items were added to the
+pending list after the run. Slack (func setup +15.6 ps at SS, hold +4.0
+ps at worst), slew and capacitance, port buffers, IR drop (1.39% and
+1.40%), DRC, routing and power passed. Unless a row says otherwise, the
+figures below come from runs L17, R15 and S11 (commit 23f6ec9).
 
 ## Targets and results
 
@@ -43,76 +32,76 @@ Each figure names its run; each run's commit is in the runs table
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 103.90 Gb/s FEC | S8 |
-| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 28,228 placed | L16, S8 |
-| Top cells of its own (estimate) | about 16,000 | 28,402 at synthesis, with 29,613 hold buffers placed after the trees (R12: 16,163) | R13, S9 |
-| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L16, S8 |
-| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R12 |
-| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +5.9 ps at SS; func hold +13.0 ps at FF; shift hold +29.0 ps at SS, +20.9 ps at TT, +11.7 ps at FF (L15: -0.14 ps at FF) | L16, S8 |
-| Top setup and hold, extracted | met in func and shift | scan outputs' 500 ps bound -185.3 ps (89 ports; the lane's view counts its own clock insertion; a false path fails the command's constrained and exceptions items); func setup -1.0 ps at SS (1 endpoint); hold met: func +3.6 ps at FF, shift +3.2 ps at FF (open) | R13, S9 |
-| Flat timing across both levels | met | setup -56.1 ps (core_rst_n into the lanes' reset synchronizers); func hold +3.6 ps at FF; shift hold -20.6 ps at SS, -37.9 ps at FF, top to lanes (open) | S9 |
-| Lane routing | no violation | 0 | L16, S8 |
-| Top routing | no violation | 0 | R12, S8 |
-| DRC | no class beyond a stock block's | lane: pass on 36 of 84 windows; top: pass on the 238 windows drawn, 97,146 markers in 20 rules that stock blocks break too | S8 |
-| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3, S6, S7 and S8) | S8 |
+| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 103.90 Gb/s FEC | S11 |
+| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 28,228 placed | L16, S8 (L17 the same at synthesis) |
+| Top cells of its own (estimate) | about 16,000 | 28,533 at synthesis, with 31,123 hold buffers placed after the trees, 22,075 of them on the top's chain hops | R15, S11 |
+| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L17, S11 |
+| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R15, S11 |
+| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +5.9 ps at SS; func hold +13.0 ps at FF; shift hold +28.9 ps at SS, +11.7 ps at FF | L17, S11 |
+| Top setup and hold, extracted | met in func and shift | met: func setup +15.6 ps at SS; worst hold +4.0 ps, shift mode at FF; 40 lane chain outputs unconstrained in shift mode (open) | R15, S11 |
+| Flat timing across both levels | met | setup -69.6 ps (core_rst_n into the lanes' reset synchronizers, 8 endpoints); func hold +7.2 ps at FF; shift hold -33.8 ps at SS, -43.5 ps at FF, top to lanes (open) | S11 |
+| Lane routing | no violation | 0 | L17, S11 |
+| Top routing | no violation | 0, 1,081,858 um of wire | R15, S11 |
+| DRC | no class beyond a stock block's | lane: pass on the 36 of 84 windows drawn; top: pass on the 238 of 1,188 windows drawn, 100,104 markers in 20 rules that stock blocks break too | S11 |
+| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 to S11) | S11 |
 | Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S6 |
-| Slew and capacitance | library limits | lane: met, worst 0.319 ns; top 36 of its own pins at SS, worst 0.393 ns, none at TT or FF (open); capacitance passes | S9 |
-| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.300%; top 1.912% VDD, 1.854% VSS fed at the bump sites (open) | S9 |
-| Lane views against flat timing | within a few ps | up to 339.2 ps apart (open): `tx_word_data` 1.8 to 34.2 ps optimistic; resets 78 to 192 ps; the scan ports' bound counts the lane's clock insertion in the view only | S8 |
-| core_clk | 595 ps and 100 ps, flat over both levels | 599.6 ps insertion (open), 97.3 ps skew flat: the top's registers 502.3 to 582.5 ps, the lanes' flops 522.9 to 599.6 ps | S9 |
-| rx_clk and tx_clk | 250 ps, 80 ps skew | 209.6 ps, 51.2 ps with the capture branch | S8 |
-| scan_clk, flat | one window | 229.7 ps spread (reported, no limit) | S8 |
-| Gray pointer buses | 500 ps, 150 ps spread | 256.3 ps, 77.4 ps spread | S8 |
-| SLVT share | at most 25% a level | lane 20.1%, top 8.2% | S8 |
-| Lane regions | at most 85% | 66.1 to 71.1% | S8 |
-| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S8 |
-| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S8 |
-| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S8 |
-| Power | (no limit) | lane 10.89 mW on its workload; top 134.8 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S8 |
-| Bench runs | all pass | 10 of 10 | S6 |
-| Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S6 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B7, S6 |
-| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L16); top SIGNOFF OPEN (R13), open: slack, electrical, IR drop, LVS n-wells, each listed | S8, S9 |
+| Slew and capacitance | library limits | met at both levels, lane inputs against their views included | S11 |
+| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.300% (S8); top 1.394% VDD, 1.401% VSS at the bump rows | S11 |
+| Lane views against flat timing | within a few ps | up to 316.1 ps apart (open): resets, `tx_word_data`, and the scan ports, whose bound counts the lane's clock insertion in the view only | S11 |
+| core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 597.4 ps insertion (open), 94.9 ps skew flat: the top's registers 502.5 to 581.4 ps, the lanes' flops 523.0 to 597.4 ps; port skew at SS 44.9 ps against 44.44 ps (open) | S11 |
+| rx_clk and tx_clk | 250 ps, 80 ps skew | 209.6 ps, 51.2 ps with the capture branch | S11 |
+| scan_clk, flat | one window | 209.3 ps spread (reported, no limit) | S11 |
+| Gray pointer buses | 500 ps, 150 ps spread | 256.3 ps, 77.4 ps spread | S11 |
+| SLVT share | at most 25% a level | lane 20.1%, top 6.5% | S11 |
+| Lane regions | at most 85% | 66.1 to 71.1% | S11 |
+| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S11 |
+| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S11 |
+| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S11 |
+| Power | (no limit) | lane 10.89 mW on its workload; top 135.4 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S11 |
+| Bench runs | all pass | 30 of 30 | S11 |
+| Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S11 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B7, S11 |
+| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L17); top SIGNOFF FAIL (R15): failed clocks and constrained, now listed; open LVS n-wells | S11 |
 
 ## Closed and open
 
 Closed: the specification, interface and review table (`doc/`), the
 protocol models (`make model`), the RTL of both levels at full size, the
 bench and its reference model, the constraints of both levels in both
-modes, the whole flow of both levels to GDS, and the hand-off views
-(`make handoff`). The lane is closed at SIGNOFF PASS (run L16, record
-S8): timing in both modes at every corner, slew, routing, DRC, LVS, grid,
-clock trees, power and IR drop; its chain ends with an ECO stage on the
-routed database (`make lane-eco`). The top's routing, grid, crossings,
-clocks, power and levels are closed. The project's own checks pass on the routed files
-for the Gray buses, SLVT share, region fill, scan shift, four-state
-reset, the switchover trace, n-well taps and the lane floorplan, and each
-check is seen to fail on its bad case under `tests/cases/` (S8).
+modes, the whole flow of both levels to GDS with an ECO stage on each
+routed database (`make lane-eco`, `make relay-eco`), and the hand-off
+views (`make handoff`). The lane is closed at SIGNOFF PASS (run L17,
+record S11): timing in both modes at every corner, slew, routing, DRC,
+LVS, grid, clock trees, power and IR drop. At the top, slack in both
+modes at every corner, slew and capacitance, port buffers, IR drop,
+power, DRC, routing, grid, crossings and levels pass at sign-off (S11).
+The project's own checks pass on the routed files for the Gray buses,
+SLVT share, region fill, scan shift, four-state reset, the switchover
+trace, n-well taps and the lane floorplan, and each check is seen to
+fail on its bad case under `tests/cases/` (S11).
 
-Open, each with its figure in `signoff/pending` (top figures from R13,
-built at commit b625187, and sign-off run S9 with commit 1c2870a's
-constraints; record S9):
+Open, each with its figure in `signoff/pending` (runs L17 and R15,
+commit 23f6ec9, sign-off run S11; record S11):
 
-* core_clk flat insertion 599.6 ps against 595 ps at a lane's tx_fifo;
-  flat skew 97.3 ps now passes 100 ps.
-* Top timing: the 500 ps bound on the lanes' scan outputs (-185.3 ps),
-  which the lane's view misses by itself (505 ps arcs); a false path
-  there fails the command's constrained and exceptions items (record
-  S9). Func setup -1.0 ps on one endpoint. Flat shift hold from the top
-  to the lanes (-37.9 ps at FF) and the flat core_rst_n bound (-56.1 ps).
-* The top's ECO stage (`make relay-eco`) stays outside the chain: it now
-  routes in a session of its own and restarts after DRT-1231; on R13
-  (trial R13e) it routed its 319 changed nets to 0 violations and met
-  setup on its own tables, but no sign-off has read its database.
-* The lane's views differ from flat timing by up to 339 ps.
-* The top holds 29,613 hold buffers (R12: 16,163), 21,652 on its chain
-  hops: the 25 ps hold margin also applies to every hop, since the top's
-  chains are stitched before the trees.
-* Slew at the top: 36 of its own pins at SS. Static IR drop 1.91% on
-  VDD and 1.85% on VSS.
+* Top clocks: core_clk port skew at SS 44.9 ps against 44.44 ps, the
+  north codec port's registers late on the tree (19 of 2,054 port
+  registers over); TT and FF pass.
+* Top shift constraints: 40 lane chain outputs (chains 0, 1, 2, 4 and 5
+  of each lane end on the lane's rx or tx flops) are unconstrained in
+  shift mode, because the lanes' views are of func mode and shift mode
+  holds the rx and tx clock ports at 0. They are timed inside the lane
+  only.
+* core_clk flat insertion 597.4 ps against 595 ps at a lane's tx_fifo
+  (R14: 576.4 ps); flat skew 94.9 ps passes 100 ps.
+* Flat timing: the core_rst_n bound into the lanes' reset synchronizers
+  (-69.6 ps) and shift hold from the top to the lanes (-43.5 ps at FF).
+* The lane's views differ from flat timing by up to 316 ps.
+* The top holds 31,123 hold buffers, 22,075 on its chain hops: the 25 ps
+  hold margin also applies to every hop, since the top's chains are
+  stitched before the trees.
 * The top's LVS n-well finding on the full top only, where the project's
   own check (`make check-nwell`) finds every lane n-well strip tapped
-  (records S3 to S9).
+  (records S3 to S11).
 * The FEC path cannot answer a configuration request at once, because the
   codec offers no substitution point (specification, section 9).
 * Idle words can be inserted between codec words in the FEC path; whether
@@ -120,7 +109,7 @@ constraints; record S9):
 * A core reset with core_clk stopped throughout leaves the lanes not ready
   until a reset with the clock running (specification, section 10).
 * The lane is 21% under its planned 28,000 cells, and the top's own logic
-  77% over its 16,000, mostly in the two FEC ports' 6-word output buffers
+  78% over its 16,000, mostly in the two FEC ports' 6-word output buffers
   and `relay_path`.
 
 ## Release 1.0
@@ -194,7 +183,7 @@ Icarus. Rumur (Debian package `rumur`) runs the protocol models.
 | `make lane-place`, `make lane-grt`, `make lane-eco`, `make lane-gds` | the lane through placement, global routing, its ECO stage on the routed database, or to GDS |
 | `make lane-views` | the lane's abstract and timing views for the top, one corner a session |
 | `make relay-place`, `make relay-gds`, `make relay-views` | the top through detailed placement, to GDS, or its abstract, SDC and Liberty views |
-| `make relay-eco` | a trial ECO stage on the routed top, outside the chain; it routes in a session of its own and restarts after DRT-1231 (runs R12e2 and R13e, record S9) |
+| `make relay-eco` | the top's ECO stage on the routed database, in the chain before the final stage: slew and setup repair by sizing and buffering, then hold in both modes, and a route of the changed nets in a session of its own that restarts after DRT-1231 (record S10) |
 | `make handoff` | the hand-off views of both levels under `build/handoff/`, with a manifest of corners, modes and estimates |
 | `make -k signoff` | both levels to GDS with their views, `signoff` on each, and the project's own checks; `SIGNOFF_FLAGS=--record` (or `signoff run signoff/NAME.toml --record`) writes `runs/signoff.csv` |
 | `make check-own-cases CHECK_INPUTS=placed` | each timing and layout check on its bad inputs, which it must reject, on the placed databases |
@@ -214,7 +203,11 @@ synthesis to its views on 10 threads (15 of them detailed routing), the
 top 56 minutes on 12 threads (24 of them detailed routing), and the
 lane's sign-off 33 minutes at -j 6; the top's sign-off with the
 release bars 59 minutes at -j 6. Two top sign-off runs at once with the own checks
-exceeded the machine's 48 GB (record S6).
+exceeded the machine's 48 GB (record S6). In record S11, on a machine of 15 cores and 47 GB, the lane
+took 73 minutes from synthesis to its views at 6 threads (24 of them
+detailed routing), the top's stages 88 minutes at 10 threads (24
+detailed routing, 29 its ECO stage), the lane's sign-off 35 minutes at
+-j 4 and the top's 47 minutes at -j 12.
 
 ## Layout
 
