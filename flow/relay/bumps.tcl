@@ -55,14 +55,7 @@ proc write_bump_sources {file_name pad} {
   set die_high [ord::dbu_to_microns [$die yMax]]
   set half_pad [expr {$pad / 2.0}]
 
-  set lane_rows {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "lane"} {
-      set box [$inst getBBox]
-      lappend lane_rows [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-  set lane_rows [lsort -real -unique $lane_rows]
+  set lane_rows [lane_centre_rows]
   if {[llength $lane_rows] < 2} {
     error "bumps: [llength $lane_rows] lane rows, at least two needed"
   }

@@ -38,14 +38,7 @@ set m8_spacing 1.0
 set m8_pitch   13.5
 set pair_half  [expr {($m8_width + $m8_spacing) / 2}]
 set core_y     [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-set lane_rows  {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "lane"} {
-    set box [$inst getBBox]
-    lappend lane_rows [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-}
-set lane_rows [lsort -real -unique $lane_rows]
+set lane_rows  [lane_centre_rows]
 set m8_offset [expr {fmod([lindex $lane_rows 0] - $core_y - $pair_half, $m8_pitch)}]
 foreach row $lane_rows {
   set miss [expr {fmod($row - $core_y - $pair_half - $m8_offset, $m8_pitch)}]

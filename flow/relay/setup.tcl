@@ -83,6 +83,22 @@ proc read_constraints {{estimate ""} {sdc ""}} {
 }
 
 # ----------------------------------------------------------------------------
+# Lane rows
+# ----------------------------------------------------------------------------
+# The y (um) of each lane row's centre line, lowest first: the grid's M8
+# pairs and the bump rows follow them
+proc lane_centre_rows {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "lane"} {
+      set box [$inst getBBox]
+      lappend rows [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return [lsort -real -unique $rows]
+}
+
+# ----------------------------------------------------------------------------
 # Buffers by hand
 # ----------------------------------------------------------------------------
 # Centre of a port's pin, in um
