@@ -151,7 +151,7 @@ $(LANE)/15_eco.odb: $(LANE)/14_detail_route.odb flow/lane/eco.tcl flow/common/ec
 $(LANE)/final/lane.odb: $(LANE)/15_eco.odb flow/lane/final.tcl
 	$(call lane_stage,final)
 
-$(LANE)/final/lane.def $(LANE)/final/lane.v $(LANE)/final/lane.spef $(LANE)/final/lane.sdc: $(LANE)/final/lane.odb
+$(LANE)/final/lane.def $(LANE)/final/lane.v $(LANE)/final/lane.spef $(LANE)/final/lane.sdc: $(LANE)/final/lane.odb ;
 
 # GDS
 # KLayout finds the LEFs named in its technology file relative to the DEF,
@@ -184,10 +184,42 @@ $(LANE)/views/lane.lef: $(LANE_VIEW_DB) flow/lane/abstract.tcl
 	LANE_ABSTRACT=$@.new $(OPENROAD) flow/lane/abstract.tcl 2>&1 | tee $(LANE)/logs/abstract.log
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The lane's view of each corner is written in func mode; the shift view
+# is written in a session of its own, and the merged view, the func view
+# with the shift view's scan_clk arcs, serves the top's ECO stage, which
+# repairs shift hold at the lanes' pins.
 $(LANE)/views/lane_%.lib: $(LANE_VIEW_DB) flow/lane/views.tcl constraints/lane_func.sdc
 	mkdir -p $(LANE)/logs
-	LANE_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/lane/views.tcl 2>&1 \
+	LANE_CORNER=$(shell echo $* | tr a-z A-Z) LANE_VIEW_MODE=func $(OPENROAD) flow/lane/views.tcl 2>&1 \
 	  | tee $(LANE)/logs/views_$*.log
+
+$(LANE)/views/modes/lane_%_shift.lib: $(LANE_VIEW_DB) flow/lane/views.tcl constraints/lane_shift.sdc
+	mkdir -p $(LANE)/logs
+	LANE_CORNER=$(shell echo $* | tr a-z A-Z) LANE_VIEW_MODE=shift $(OPENROAD) flow/lane/views.tcl 2>&1 \
+	  | tee $(LANE)/logs/views_$*_shift.log
+
+.PRECIOUS: $(LANE)/views/modes/lane_%_shift.lib
+
+$(LANE)/views/merged/lane_%.lib: $(LANE)/views/lane_%.lib $(LANE)/views/modes/lane_%_shift.lib \
+    flow/lane/merge_views.py
+	mkdir -p $(@D)
+	python3 flow/lane/merge_views.py $(word 1,$^) $(word 2,$^) $@.new
+	mv $@.new $@
+
+# The merge of a good pair of small views must succeed and name the added
+# arcs, and that of a shift view with an arc related to another clock must
+# stop with its finding.
+MERGE_CASES := tests/cases/merge_views
+.PHONY: check-merge-views-cases
+check-merge-views-cases:
+	mkdir -p build/checks/merge_views
+	python3 flow/lane/merge_views.py $(MERGE_CASES)/func.lib $(MERGE_CASES)/shift.lib \
+	  build/checks/merge_views/good.lib | grep -q '2 shift groups added to 2 pins of 3'
+	grep -q 'related_pin : "scan_clk";' build/checks/merge_views/good.lib
+	! python3 flow/lane/merge_views.py $(MERGE_CASES)/func.lib $(MERGE_CASES)/shift_bad.lib \
+	  build/checks/merge_views/bad.lib > build/checks/merge_views/bad.log 2>&1
+	grep -q 'not to scan_clk alone' build/checks/merge_views/bad.log
+	@echo "check-merge-views-cases: PASS (the good pair merges, the bad shift view is refused)"
 
 $(LANE)/reports/lane_placed.png: $(LANE)/9_detail_place.odb flow/lane/image.tcl
 	mkdir -p $(LANE)/logs
@@ -294,7 +326,7 @@ coverage: bench
 # the lane's views from its chained database rather than the routed one.
 .PHONY: ci
 ci: bench lane-bench coverage mutants lane-check-floorplan lane-check-floorplan-cases \
-    lane-early relay-early
+    check-merge-views-cases lane-early relay-early
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -315,7 +347,7 @@ relay-signoff: $(RELAY)/final/relay.gds lane-views relay-views
 own-checks: lane-check-floorplan lane-check-floorplan-cases \
             check-flat-timing check-clocks check-gray check-slvt check-regions check-lane-views \
             check-own-cases check-scan-shift check-reset-x check-switchover check-netsim-cases \
-            check-nwell check-nwell-cases
+            check-nwell check-nwell-cases check-merge-views-cases
 
 signoff: lane-signoff relay-signoff own-checks
 

@@ -78,6 +78,25 @@ The following views are estimates:
   S9). The top now holds the lanes' chain outputs at 0 while
   ``test_mode`` is 0 (specification, section 15), so no func path ends
   at them.
+* The lane's views (``lane_ss.lib``, ``lane_tt.lib``, ``lane_ff.lib``)
+  are written in func mode. In shift mode the lane's clock muxes pass its
+  ``scan_clk`` pin, which those views do not time, and the top holds the
+  rx and tx clock ports low, so the chain arcs that start at the lane's
+  rx or tx flops time nothing at the top. A merged view of each corner
+  (``merged/lane_CORNER.lib``: the func view with the arcs of a view
+  written in shift mode, every one related to ``scan_clk``) serves the
+  top's ECO stage in shift mode. It is not a sign-off view: the timer
+  counts a pin as an unconstrained endpoint when any of its checks is
+  related to a clock pin that carries no clock. On R15 in shift mode the
+  merged views timed the 40 chain outputs, but left 1,088 lane inputs
+  (``phy_rx_data``, five ``scan_in`` bits and the resets of each lane)
+  in that list beside their new ``scan_clk`` checks, which the sign-off
+  does not set aside as it does pins whose every check starts at a held
+  clock (trial of record S12; func mode was not run, where the lanes'
+  ``scan_clk`` pins are held low). Feeding the lanes' rx and tx clock
+  pins from the top's muxed clock in test mode, as their core_clk pins
+  are, would let the func views time those chains at the top; that is an
+  RTL change and was not made.
 
 2. Placing the lanes
 ====================

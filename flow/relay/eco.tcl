@@ -38,8 +38,20 @@ proc mode_sdc {mode} {
   return [expr {$mode eq "func" ? $::env(RELAY_SDC) : $::env(RELAY_SHIFT_SDC)}]
 }
 
+# Shift mode reads the lanes' merged views, which add the lane's scan_clk
+# arcs to its func view. Through the func view alone the lanes' pins are
+# timed in shift mode only where a lane's core_clk pin takes scan_clk, and
+# the top's chain hops and tester inputs into the lanes' rx and tx flops
+# went untimed: flat, shift hold missed by 33.8 ps at SS and 43.5 ps at FF
+# from the top into the lanes (runs L17 and R15, record S11). On R15 the
+# merged views show the top those misses at the lanes' scan_in pins
+# (record S12).
 proc load_extracted {database spef mode} {
+  global lane_views
   read_db $database
+  if {$mode eq "shift"} {
+    set lane_views $::env(RELAY_ECO_LANE_VIEWS)
+  }
   read_timing_views
   set ::clock_tree_built 1
   foreach corner {ss ff} {
@@ -112,6 +124,174 @@ proc changed_nets_of_macro_pins {original added_name resized_name} {
   return [lsort -unique [concat [changed_nets $original added resized] [dict keys $rewired]]]
 }
 
+# A macro input pin whose hold slack is under the margin gets its net
+# freed for hold repair too, as the slew exception above: the lanes' scan_in
+# pins in shift mode are reached from the top's chain flops and scan ports
+# only through the net into the pin.
+proc free_hold_macro_nets {margin} {
+  set block [ord::get_db_block]
+  set freed 0
+  foreach corner {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      set iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
+      if {$iterm eq "NULL" || $iterm eq "" || ![[$iterm getInst] isBlock] || ![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+      $net setDoNotTouch 0
+      incr freed
+    }
+  }
+  puts "eco: freed $freed macro input nets with hold slack under $margin ps"
+}
+
+# Port registers: the registers at the ends of the timed paths from the
+# codec's input ports and at the starts of those to its output ports, as
+# the sign-off's port skew window counts them
+proc port_registers {} {
+  set names {}
+  foreach {direction side} {input endpoint output startpoint} {
+    set ports [get_ports -filter "direction == $direction" fec_*]
+    set option [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach path_end [find_timing_paths $option $ports -path_delay max -corner ss \
+                        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set iterm [sta::sta_to_db_pin [get_property $path_end $side]]
+      if {$iterm eq "" || $iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      if {![$inst isBlock] && [[$inst getMaster] isSequential]} {
+        dict set names [$inst getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# Arrivals at SS, each the middle of its early and late arrival, as the
+# sign-off's port skew takes them: the late and early sides of the port
+# registers (latest less the mean, mean less the earliest) against the
+# mean over every core_clk register of the top, the mean, and the earliest
+# and latest port registers
+proc clock_middle {pin} {
+  set early [clock_arrival $pin ss min]
+  set late  [clock_arrival $pin ss max]
+  if {$early eq "" || $late eq ""} {
+    error "eco: no core_clk arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc port_skew_sides {registers} {
+  update_arrivals
+  set all {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [[$iterm getInst] isBlock]
+        || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend all [clock_middle [get_full_name $pin]]
+  }
+  set mean [mean $all]
+  set rows [lsort -real -index 0 [lmap register $registers {list [clock_middle $register/CLK] $register}]]
+  return [list [expr {[lindex $rows end 0] - $mean}] [expr {$mean - [lindex $rows 0 0]}] $mean \
+    [lindex $rows 0 1] [lindex $rows end 1]]
+}
+
+# The buffers on a register's clock path, from its leaf up, through the
+# clock gates
+proc clock_path_buffers {register} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set iterm [[$block findInst $register] findITerm CLK]
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+      continue
+    }
+    if {![string match BUF* $master]} break
+    lappend buffers $driver
+    set iterm [$driver findITerm A]
+  }
+  return $buffers
+}
+
+# Port skew at SS. The sign-off's window for the codec port registers is
+# 5% of the core_clk period from the mean arrival of all the top's core_clk
+# registers. On R15 it held at TT and FF and missed at SS by 0.5 ps:
+# u_fec_north's word_data[60] at 581.4 ps against a mean of 536.5 ps, 19
+# of 2,054 over (record S11), all on leaves at the north-east corner,
+# which hang on their branch buffer 75 um to the west. On R15's database a
+# larger branch buffer, leaf or any buffer up that path made those
+# registers later, not earlier: the long wires delay them, and a larger
+# cell loads the stage before. A delay cell added ahead of a tree's half
+# gave figures that did not add up, since its nets had no extracted
+# parasitics. So the mean is raised instead: each round, every buffer of
+# the first two levels of the register tree and of the gates' tree that is
+# not on the latest register's path is made one drive step smaller in
+# turn, and the one that most lowers the late side stays, while the early
+# side stays within the window, until the late side is within the window
+# less a margin (ps) for the route of the resized cells. A resized cell
+# keeps its pins, so the extracted parasitics still hold (record S12).
+proc smaller_drive {master_name} {
+  global eco_drive_steps
+  if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} $master_name -> cell vt]} {
+    return ""
+  }
+  set steps [dict get $eco_drive_steps BUF]
+  set at [lsearch -exact $steps $cell]
+  if {$at <= 0} {
+    return ""
+  }
+  return [lindex $steps [expr {$at - 1}]]_ASAP7_75t_$vt
+}
+
+proc repair_port_skew {margin} {
+  set block [ord::get_db_block]
+  set window [expr {0.05 * [get_property [get_clocks core_clk] period] - $margin}]
+  set registers [port_registers]
+  set log {}
+  for {set round 1} {$round <= 8} {incr round} {
+    lassign [port_skew_sides $registers] late early mean earliest latest
+    lappend log [format "round %d: %d port registers, mean %.1f ps, late side %.1f ps (%s), early side %.1f ps (%s), window less margin %.1f ps" \
+      $round [llength $registers] $mean $late $latest $early $earliest $window]
+    if {$late <= $window} break
+    set on_latest [lmap buffer [clock_path_buffers $latest] {$buffer getName}]
+    set best ""
+    set best_late $late
+    foreach inst [$block getInsts] {
+      if {![regexp {^clkbuf_[12]_\d+_\d+_} [$inst getName]] || [$inst getName] in $on_latest} continue
+      set master [[$inst getMaster] getName]
+      set smaller [smaller_drive $master]
+      if {$smaller eq ""} continue
+      $inst swapMaster [[ord::get_db] findMaster $smaller]
+      lassign [port_skew_sides $registers] trial_late trial_early
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      lappend log [format "  %s %s -> %s: late side %.1f ps, early side %.1f ps" [$inst getName] $master $smaller $trial_late $trial_early]
+      if {$trial_late < $best_late - 0.1 && $trial_early <= $window} {
+        set best $inst
+        set best_master $smaller
+        set best_late $trial_late
+      }
+    }
+    if {$best eq ""} {
+      lappend log "  no smaller buffer lowers the late side"
+      break
+    }
+    lappend log "  keep [$best getName] [[$best getMaster] getName] -> $best_master"
+    $best swapMaster [[ord::get_db] findMaster $best_master]
+  }
+  foreach line $log {
+    puts "eco: port skew: $line"
+  }
+  write_lines $::eco_dir/port_skew.txt $log
+}
+
 proc load_guides {} {
   foreach {layer adjustment} $::env(RELAY_GRT_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -177,6 +357,43 @@ switch [lindex $session 0] {
     write_db $output
     exit
   }
+  slew {
+    # A macro input pin over its slew limit on the routed database gets its
+    # driver grown, one step a round and one step more as margin, and the
+    # nets of the grown drivers are routed again. The repair sessions see
+    # the nets of the cells that they add without wires, so a hold buffer
+    # that drives a lane pin through a long net can end over the pin's 60
+    # ps once routed (run R17: u_lane4's scan_in[10] at 68.9 ps).
+    lassign $session kind database spef output
+    load_extracted $database $spef func
+    set original [cell_signatures]
+    load_guides
+    global_route -start_incremental
+    set log [repair_slew $::eco_dir/slew_after_route.rpt 3]
+    set grown {}
+    foreach line $log {
+      if {[regexp {^round \d+: (\S+) \S+ -> } $line -> name]} {
+        dict set grown $name 1
+      }
+    }
+    foreach name [dict keys $grown] {
+      set inst [[ord::get_db_block] findInst $name]
+      set next [next_drive [[$inst getMaster] getName]]
+      if {$next ne ""} {
+        lappend log "margin: $name [[$inst getMaster] getName] -> $next"
+        $inst swapMaster [[ord::get_db] findMaster $next]
+      }
+    }
+    legalize_changed $original
+    global_route -end_incremental -congestion_report_file $build_dir/reports/14_eco_congestion_slew.rpt
+    global_connect
+    set changed [changed_nets $original]
+    unroute $changed
+    check_guides $changed
+    write_lines $::eco_dir/slew_changes.txt [concat [list [llength $changed]] $log]
+    write_db $output
+    exit
+  }
   report {
     # Before and after side by side, from the files that the stage wrote
     array set files {}
@@ -205,7 +422,11 @@ switch [lindex $session 0] {
     }
     load_guides
     global_route -start_incremental
+    if {$mode eq "func"} {
+      repair_port_skew $::env(RELAY_ECO_SKEW_MARGIN)
+    }
     protect_macro_nets 1
+    free_hold_macro_nets $::env(RELAY_ECO_HOLD_MARGIN)
     set_repair_dont_use
     if {$mode eq "func"} {
       # Slew and capacitance, with the constant test inputs lifted, as in
@@ -222,6 +443,15 @@ switch [lindex $session 0] {
     }
     repair_timing -hold -hold_margin $::env(RELAY_ECO_HOLD_MARGIN) \
       -setup_margin $::env(RELAY_SETUP_MARGIN) -max_buffer_percent 2
+    if {$mode eq "shift"} {
+      # The hold buffers on the freed lane input nets left two lane pins
+      # over their 60 ps (run R16: u_lane0's scan_in[5] at 68.6 ps and
+      # scan_in[7] at 63.7 ps after the route), so electrical repair with
+      # the margin follows, and hold repair once more.
+      repair_design -slew_margin $::env(RELAY_ECO_SLEW_MARGIN) -cap_margin $::env(RELAY_ECO_SLEW_MARGIN)
+      repair_timing -hold -hold_margin $::env(RELAY_ECO_HOLD_MARGIN) \
+        -setup_margin $::env(RELAY_SETUP_MARGIN) -max_buffer_percent 2
+    }
     protect_macro_nets 0
     global_route -end_incremental -congestion_report_file $build_dir/reports/14_eco_congestion_$mode.rpt
     write_db $output
@@ -322,6 +552,33 @@ file copy -force $eco_dir/routed.odb $build_dir/14_eco.odb
 set violations [router_violations $drc_report]
 puts "eco: detailed route, $violations violations, $retries restarts"
 step_done "detailed route"
+
+# Slew on the routed database: the drivers of pins still over their limit
+# grow, and their nets are routed again in a session of their own
+set routed_spef $eco_dir/routed.spef
+run_session extract_routed extract $build_dir/14_eco.odb $routed_spef
+file delete -force $eco_dir/slew.odb $eco_dir/slew_changes.txt
+run_session slew slew $build_dir/14_eco.odb $routed_spef $eco_dir/slew.odb
+if {![file exists $eco_dir/slew_changes.txt]} {
+  error "eco: the slew session wrote no $eco_dir/slew_changes.txt"
+}
+set slew_lines [read_lines $eco_dir/slew_changes.txt]
+set slew_nets [lindex $slew_lines 0]
+foreach line [lrange $slew_lines 1 end] {
+  puts "eco: slew after the route: $line"
+}
+if {$slew_nets > 0} {
+  set slew_drc $build_dir/reports/14_eco_slew_route_drc.rpt
+  file delete -force $eco_dir/slew_routed.odb
+  run_session route_slew route $eco_dir/slew.odb $eco_dir/slew_routed.odb $slew_drc
+  if {![file exists $eco_dir/slew_routed.odb]} {
+    error "eco: the route session wrote no $eco_dir/slew_routed.odb"
+  }
+  file copy -force $eco_dir/slew_routed.odb $build_dir/14_eco.odb
+  set violations [router_violations $slew_drc]
+  puts "eco: slew after the route: $slew_nets nets routed again, $violations violations"
+}
+step_done "slew after the route"
 
 set after_spef $eco_dir/after.spef
 run_session extract_after extract $build_dir/14_eco.odb $after_spef

@@ -96,6 +96,11 @@ RELAY_FILL_CELLS           ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILL
 # off the limits.
 RELAY_ECO_HOLD_MARGIN      ?= 4
 RELAY_ECO_SLEW_MARGIN      ?= 10
+# The codec port registers are brought within the sign-off's port skew
+# window less this margin (ps), and shift mode is timed and repaired on the
+# lanes' merged views.
+RELAY_ECO_SKEW_MARGIN      ?= 5
+RELAY_ECO_LANE_VIEWS       ?= $(LANE_VIEWS)/merged
 
 # The lane's own scan_clk insertion to its core-side output flops (ps), from
 # its final netlist in shift mode at SS and FF (run L4). The lane's views
@@ -126,6 +131,7 @@ RELAY_ENV = PLATFORM_DIR=$(RELAY_PLATFORM_DIR) RELAY_BUILD=$(RELAY_BUILD) \
   RELAY_GRT_ADJUSTMENTS="$(RELAY_GRT_ADJUSTMENTS)" RELAY_DRT_END_ITERATION=$(RELAY_DRT_END_ITERATION) \
   RELAY_FILL_CELLS="$(RELAY_FILL_CELLS)" RELAY_BUMP_PAD=$(RELAY_BUMP_PAD) RELAY_SHIFT_SDC=$(RELAY_SHIFT_SDC) \
   RELAY_ECO_HOLD_MARGIN=$(RELAY_ECO_HOLD_MARGIN) RELAY_ECO_SLEW_MARGIN=$(RELAY_ECO_SLEW_MARGIN) \
+  RELAY_ECO_SKEW_MARGIN=$(RELAY_ECO_SKEW_MARGIN) RELAY_ECO_LANE_VIEWS=$(RELAY_ECO_LANE_VIEWS) \
   RELAY_LANE_SCAN_LATENCY_SS=$(RELAY_LANE_SCAN_LATENCY_SS) \
   RELAY_LANE_SCAN_LATENCY_FF=$(RELAY_LANE_SCAN_LATENCY_FF) \
   RELAY_SIGNAL_LAYERS=$(RELAY_SIGNAL_LAYERS) RELAY_CLOCK_LAYERS=$(RELAY_CLOCK_LAYERS) \
@@ -198,7 +204,7 @@ $(RELAY_BUILD)/13_detail_route.odb: flow/relay/detail_route.tcl $(RELAY_BUILD)/1
 # four passes (trial R13e, record S9), so the final stage takes its
 # database.
 $(RELAY_BUILD)/14_eco.odb: flow/relay/eco.tcl flow/common/eco.tcl $(RELAY_BUILD)/13_detail_route.odb \
-    $(RELAY_SDC) $(RELAY_SHIFT_SDC)
+    $(RELAY_SDC) $(RELAY_SHIFT_SDC) $(RELAY_ECO_LANE_VIEWS)/lane_ss.lib $(RELAY_ECO_LANE_VIEWS)/lane_ff.lib
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_eco.log $<
 
 $(RELAY_BUILD)/14_scan_clock.odb: flow/relay/scan_clock.tcl $(RELAY_BUILD)/13_detail_route.odb \
@@ -209,8 +215,11 @@ $(RELAY_BUILD)/14_scan_clock.odb: flow/relay/scan_clock.tcl $(RELAY_BUILD)/13_de
 $(RELAY_BUILD)/final/relay.odb: flow/relay/final.tcl flow/relay/bumps.tcl $(RELAY_BUILD)/14_eco.odb
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_final.log $<
 
+# The empty recipe makes make look at their dates again once the database
+# is remade; without it, one run that remade the final stage kept the old
+# GDS (run R16).
 $(RELAY_BUILD)/final/relay.def $(RELAY_BUILD)/final/relay.v $(RELAY_BUILD)/final/relay.spef: \
-    $(RELAY_BUILD)/final/relay.odb
+    $(RELAY_BUILD)/final/relay.odb ;
 
 # ----------------------------------------------------------------------------
 # GDS
