@@ -545,11 +545,15 @@ while 1 {
   puts "eco: pins without access on [join $nets {, }], [unroute $nets] nets unrouted"
   write_db $eco_dir/legal.odb
 }
-if {![file exists $eco_dir/routed.odb]} {
-  error "eco: the route session wrote no $eco_dir/routed.odb"
+# A route session's database becomes the stage's; returns its violations
+proc take_route {routed drc_report} {
+  if {![file exists $routed]} {
+    error "eco: the route session wrote no $routed"
+  }
+  file copy -force $routed $::build_dir/14_eco.odb
+  return [router_violations $drc_report]
 }
-file copy -force $eco_dir/routed.odb $build_dir/14_eco.odb
-set violations [router_violations $drc_report]
+set violations [take_route $eco_dir/routed.odb $drc_report]
 puts "eco: detailed route, $violations violations, $retries restarts"
 step_done "detailed route"
 
@@ -571,11 +575,7 @@ if {$slew_nets > 0} {
   set slew_drc $build_dir/reports/14_eco_slew_route_drc.rpt
   file delete -force $eco_dir/slew_routed.odb
   run_session route_slew route $eco_dir/slew.odb $eco_dir/slew_routed.odb $slew_drc
-  if {![file exists $eco_dir/slew_routed.odb]} {
-    error "eco: the route session wrote no $eco_dir/slew_routed.odb"
-  }
-  file copy -force $eco_dir/slew_routed.odb $build_dir/14_eco.odb
-  set violations [router_violations $slew_drc]
+  set violations [take_route $eco_dir/slew_routed.odb $slew_drc]
   puts "eco: slew after the route: $slew_nets nets routed again, $violations violations"
 }
 step_done "slew after the route"
