@@ -65,6 +65,11 @@ S10   7640a84   sign-off, cut off         relay         \-           \-         
 L17   b2eef02   GDS, rebuilt              lane          +5.9         0          +13.0        0          0      7,752     ``S11_rebuild.rst``
 R15   23f6ec9   GDS, ECO stage            relay         +15.6        0          +3.6         0          0      115,905   ``S11_rebuild.rst``
 S11   23f6ec9   sign-off, both levels     lane, relay   see record   \-         +4.0         \-         0      \-        ``S11_rebuild.rst``
+R16   680873f   ECO from R15's route      relay         +15.7        0          +1.8         0          0      115,905   ``S12_relay_eco_views.rst``
+R17   680873f   ECO from R15's route      relay         +15.6        0          +1.8         0          0      115,905   ``S12_relay_eco_views.rst``
+S12a  680873f   sign-off of R17           relay         see record   \-         +4.4         \-         0      \-        ``S12_relay_eco_views.rst``
+R18   680873f   ECO from R15's route      relay         +15.6        0          +1.8         0          0      115,905   ``S12_relay_eco_views.rst``
+S12   6b1da6f   sign-off of R18           relay         see record   \-         +4.4         \-         0      \-        ``S12_relay_eco_views.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
@@ -94,4 +99,7 @@ pass (record S6). R12e is the top's ECO stage on R12 in a trial folder; its rout
 stopped (record S8), and R12 is signed off as routed. R14's and R15's
 timing is the ECO stage's own table after its route, hold the worst of
 shift mode at FF; S11's hold is the top's worst at sign-off. L17 is
-L16's files rebuilt on a new machine.
+L16's files rebuilt on a new machine. R16, R17 and R18 are R15's
+detailed route with the ECO stage of their commit (R16 and R17 with
+parts of it, record S12); their timing is the ECO stage's own table,
+hold the worst of shift mode at FF on the lanes' merged views.

@@ -20,16 +20,16 @@ relay,bench_codec_stall_cycles,12
 relay,bench_deskew_skew_words,15
 relay,bench_fec_lane_gbps,103.904
 relay,bench_lane_gbps,106.251
-relay,cell_area_um2,9014.23
+relay,cell_area_um2,9062.62
 relay,core_area_um2,115905
 relay,die_area_um2,117382
 relay,excepted_endpoints,456
 relay,exceptions,12
-relay,hold_slack_ns,0.003981
+relay,hold_slack_ns,0.004422
 relay,max_delays_ns,0.5
 relay,period_ns,0.8888
-relay,power_mw,135.377
-relay,setup_slack_ns,0.015613
+relay,power_mw,135.415
+relay,setup_slack_ns,0.015607
 relay,synth_cells,28533
 relay,timed_endpoints,60393
-relay,wire_length_um,1.08162e+06
+relay,wire_length_um,1.08215e+06

@@ -9,21 +9,23 @@ implemented on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). Synthesis runs
 through OpenROAD-flow-scripts; every later stage is this repository's own
 Tcl.
 
-![top level after detailed routing, run R15](runs/images/R15_relay_routed.png)
+![top level after detailed routing and its ECO, run R18](runs/images/R18_relay_routed.png)
 
-The design is **not signed off**: the lane is, the top is not. Record
-S11 (`runs/S11_rebuild.rst`) rebuilt both levels on a new machine from
-commit 23f6ec9's files. The lane L17 (L16's files) said **SIGNOFF PASS
-lane** (27 passed) with the same figures as L16. The top R15, whose ECO
-stage now runs in the chain before the final stage, said SIGNOFF FAIL
-relay: 26 passed; failed: clocks (core_clk port skew at SS 44.9 ps
-against 44.44 ps), constrained (40 lane chain outputs that the lanes'
-func-mode views leave unclocked in shift mode); open: lvs (the n-well
-finding of the pending list). Both failed items were added to the
-pending list after the run. Slack (func setup +15.6 ps at SS, hold +4.0
-ps at worst), slew and capacitance, port buffers, IR drop (1.39% and
-1.40%), DRC, routing and power passed. Unless a row says otherwise, the
-figures below come from runs L17, R15 and S11 (commit 23f6ec9).
+The design is **not signed off**: the lane is, the top is open on two
+items. Record S12 (`runs/S12_relay_eco_views.rst`) ran the top's ECO
+stage again on R15's detailed route (commit 23f6ec9's layout), with
+shift mode timed on lane views that carry the lane's scan_clk arcs and
+a port skew step. Its sign-off on R18 said **SIGNOFF OPEN relay**: 27
+passed; open: constrained (40 lane chain outputs that the lanes'
+func-mode views leave unclocked in shift mode) and lvs (the n-well tool
+row), both on the pending list. Clocks (port skew at SS 38.5 ps against
+44.44 ps), slack (func setup +15.6 ps at SS, worst hold +4.4 ps), slew
+and capacitance, IR drop (1.40% and 1.40%), DRC, routing and power
+pass. The lane L17 says **SIGNOFF PASS lane** (record S11). Unless a row
+says otherwise, the figures below come from runs L17 (record S11), R18
+and S12. R18 ran the top's ECO stage of commit 680873f; commit 6b1da6f
+then moved one repeated step of that stage into a procedure, which was
+not run again (record S12).
 
 ## Targets and results
 
@@ -32,36 +34,36 @@ Each figure names its run; each run's commit is in the runs table
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 103.90 Gb/s FEC | S11 |
+| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 103.90 Gb/s FEC | S12 |
 | Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 28,228 placed | L16, S8 (L17 the same at synthesis) |
-| Top cells of its own (estimate) | about 16,000 | 28,533 at synthesis, with 31,123 hold buffers placed after the trees, 22,075 of them on the top's chain hops | R15, S11 |
+| Top cells of its own (estimate) | about 16,000 | 28,533 at synthesis, with 31,785 hold buffers placed after the trees, 22,075 of them on the top's chain hops; 82,298 cells placed | R18, S12 |
 | Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L17, S11 |
-| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R15, S11 |
+| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R18, S12 |
 | Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +5.9 ps at SS; func hold +13.0 ps at FF; shift hold +28.9 ps at SS, +11.7 ps at FF | L17, S11 |
-| Top setup and hold, extracted | met in func and shift | met: func setup +15.6 ps at SS; worst hold +4.0 ps, shift mode at FF; 40 lane chain outputs unconstrained in shift mode (open) | R15, S11 |
-| Flat timing across both levels | met | setup -69.6 ps (core_rst_n into the lanes' reset synchronizers, 8 endpoints); func hold +7.2 ps at FF; shift hold -33.8 ps at SS, -43.5 ps at FF, top to lanes (open) | S11 |
+| Top setup and hold, extracted | met in func and shift | met: func setup +15.6 ps at SS; worst hold +4.4 ps, shift mode at FF; 40 lane chain outputs unconstrained in shift mode (open) | R18, S12 |
+| Flat timing across both levels | met | setup -69.7 ps (core_rst_n into the lanes' reset synchronizers, 8 endpoints); func hold +4.4 ps at FF; shift hold -8.6 ps at SS, -17.7 ps at FF (top to lanes -16.2 ps) (open) | S12 |
 | Lane routing | no violation | 0 | L17, S11 |
-| Top routing | no violation | 0, 1,081,858 um of wire | R15, S11 |
-| DRC | no class beyond a stock block's | lane: pass on the 36 of 84 windows drawn; top: pass on the 238 of 1,188 windows drawn, 100,104 markers in 20 rules that stock blocks break too | S11 |
-| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 to S11) | S11 |
+| Top routing | no violation | 0, 1,082,148 um of wire | R18, S12 |
+| DRC | no class beyond a stock block's | lane: pass on the 36 of 84 windows drawn; top: pass, 100,095 markers in the rules that stock blocks break too (S12) | S11, S12 |
+| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 to S12) | S12 |
 | Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S6 |
-| Slew and capacitance | library limits | met at both levels, lane inputs against their views included | S11 |
-| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.300% (S8); top 1.394% VDD, 1.401% VSS at the bump rows | S11 |
-| Lane views against flat timing | within a few ps | up to 316.1 ps apart (open): resets, `tx_word_data`, and the scan ports, whose bound counts the lane's clock insertion in the view only | S11 |
-| core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 597.4 ps insertion (open), 94.9 ps skew flat: the top's registers 502.5 to 581.4 ps, the lanes' flops 523.0 to 597.4 ps; port skew at SS 44.9 ps against 44.44 ps (open) | S11 |
-| rx_clk and tx_clk | 250 ps, 80 ps skew | 209.6 ps, 51.2 ps with the capture branch | S11 |
-| scan_clk, flat | one window | 209.3 ps spread (reported, no limit) | S11 |
-| Gray pointer buses | 500 ps, 150 ps spread | 256.3 ps, 77.4 ps spread | S11 |
-| SLVT share | at most 25% a level | lane 20.1%, top 6.5% | S11 |
-| Lane regions | at most 85% | 66.1 to 71.1% | S11 |
-| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S11 |
-| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S11 |
-| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S11 |
-| Power | (no limit) | lane 10.89 mW on its workload; top 135.4 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S11 |
-| Bench runs | all pass | 30 of 30 | S11 |
-| Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S11 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B7, S11 |
-| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L17); top SIGNOFF FAIL (R15): failed clocks and constrained, now listed; open LVS n-wells | S11 |
+| Slew and capacitance | library limits | met at both levels, lane inputs against their views included | S11, S12 |
+| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.300% (S8); top 1.400% VDD, 1.402% VSS at the bump rows | S12 |
+| Lane views against flat timing | within a few ps | up to 318.0 ps apart (open): resets, `tx_word_data`, and the scan ports, whose bound counts the lane's clock insertion in the view only | S12 |
+| core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 597.4 ps insertion (open), 95.0 ps skew flat: the top's registers 502.4 to 581.4 ps, the lanes' flops 523.0 to 597.4 ps; port skew at SS 38.5 ps against 44.44 ps | S12 |
+| rx_clk and tx_clk | 250 ps, 80 ps skew | 209.6 ps, 51.2 ps with the capture branch | S12 |
+| scan_clk, flat | one window | 209.4 ps spread (reported, no limit) | S12 |
+| Gray pointer buses | 500 ps, 150 ps spread | 256.3 ps, 77.4 ps spread | S12 |
+| SLVT share | at most 25% a level | lane 20.1%, top 6.4% | S12 |
+| Lane regions | at most 85% | 66.1 to 71.1% | S12 |
+| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S12 |
+| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S12 |
+| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S12 |
+| Power | (no limit) | lane 10.89 mW on its workload; top 135.4 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S12 |
+| Bench runs | all pass | 30 of 30 | S12 |
+| Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S12 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B7, S12 |
+| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L17, S11); top **SIGNOFF OPEN** (R18): open constrained and the LVS n-wells, both listed | S11, S12 |
 
 ## Closed and open
 
@@ -73,35 +75,38 @@ routed database (`make lane-eco`, `make relay-eco`), and the hand-off
 views (`make handoff`). The lane is closed at SIGNOFF PASS (run L17,
 record S11): timing in both modes at every corner, slew, routing, DRC,
 LVS, grid, clock trees, power and IR drop. At the top, slack in both
-modes at every corner, slew and capacitance, port buffers, IR drop,
-power, DRC, routing, grid, crossings and levels pass at sign-off (S11).
-The project's own checks pass on the routed files for the Gray buses,
-SLVT share, region fill, scan shift, four-state reset, the switchover
-trace, n-well taps and the lane floorplan, and each check is seen to
-fail on its bad case under `tests/cases/` (S11).
+modes at every corner, clocks (the port skew window at every corner),
+slew and capacitance, port buffers, IR drop, power, DRC, routing, grid,
+crossings and levels pass at sign-off (S12). The project's own checks
+pass on the routed files for the Gray buses, SLVT share, region fill,
+scan shift, four-state reset, the switchover trace, n-well taps, the
+lane floorplan and the merged lane views' cases, and each check is seen
+to fail on its bad case under `tests/cases/` (S12).
 
-Open, each with its figure in `signoff/pending` (runs L17 and R15,
-commit 23f6ec9, sign-off run S11; record S11):
+Open, each with its figure in `signoff/pending` (runs L17 and R18, sign-off
+run S12; record S12):
 
-* Top clocks: core_clk port skew at SS 44.9 ps against 44.44 ps, the
-  north codec port's registers late on the tree (19 of 2,054 port
-  registers over); TT and FF pass.
 * Top shift constraints: 40 lane chain outputs (chains 0, 1, 2, 4 and 5
   of each lane end on the lane's rx or tx flops) are unconstrained in
   shift mode, because the lanes' views are of func mode and shift mode
-  holds the rx and tx clock ports at 0. They are timed inside the lane
-  only.
-* core_clk flat insertion 597.4 ps against 595 ps at a lane's tx_fifo
-  (R14: 576.4 ps); flat skew 94.9 ps passes 100 ps.
+  holds the rx and tx clock ports at 0. A lane view merged with the
+  lane's shift-mode arcs times them, but then 1,088 lane inputs count as
+  unconstrained, so that view serves only the top's ECO stage (record
+  S12). Feeding the lanes' rx and tx clock pins from the top's muxed
+  clock in test mode is the next step, an RTL change not begun.
+* core_clk flat insertion 597.4 ps against 595 ps at a lane's tx_fifo;
+  the lanes' pins arrive up to 8.9 ps apart once routed; flat skew 95.0
+  ps passes 100 ps.
 * Flat timing: the core_rst_n bound into the lanes' reset synchronizers
-  (-69.6 ps) and shift hold from the top to the lanes (-43.5 ps at FF).
-* The lane's views differ from flat timing by up to 316 ps.
-* The top holds 31,123 hold buffers, 22,075 on its chain hops: the 25 ps
+  (-69.7 ps), and shift hold at FF (-17.7 ps; from the top to the lanes
+  -16.2 ps, against -43.5 ps on R15).
+* The lane's views differ from flat timing by up to 318 ps.
+* The top holds 31,785 hold buffers, 22,075 on its chain hops: the 25 ps
   hold margin also applies to every hop, since the top's chains are
   stitched before the trees.
 * The top's LVS n-well finding on the full top only, where the project's
   own check (`make check-nwell`) finds every lane n-well strip tapped
-  (records S3 to S11).
+  (records S3 to S12).
 * The FEC path cannot answer a configuration request at once, because the
   codec offers no substitution point (specification, section 9).
 * Idle words can be inserted between codec words in the FEC path; whether
@@ -191,6 +196,7 @@ Icarus. Rumur (Debian package `rumur`) runs the protocol models.
 | `make report-excerpts RECORD=S5` | copies the Gray bus, clock, switchover, SLVT and IR reports of a sign-off run into `runs/reports/` |
 | `make check-lane-views` | the top's timing on the lane's Liberty against flat timing, pin by pin at every lane copy |
 | `openroad -exit scripts/hold_breakdown.tcl` | the top's hold buffers by endpoint group |
+| `make check-merge-views-cases` | the merge of the lane's func and shift views on a good pair of small views and a bad one |
 | `make check-nwell`, `make check-nwell-cases` | every lane n-well strip of the top's GDS touches a tap, and the check rejects a copy with one lane's taps removed |
 | `make model` | the Murphi models of the training exchange and the switchover pipeline |
 
@@ -207,7 +213,10 @@ exceeded the machine's 48 GB (record S6). In record S11, on a machine of 15 core
 took 73 minutes from synthesis to its views at 6 threads (24 of them
 detailed routing), the top's stages 88 minutes at 10 threads (24
 detailed routing, 29 its ECO stage), the lane's sign-off 35 minutes at
--j 4 and the top's 47 minutes at -j 12.
+-j 4 and the top's 47 minutes at -j 12. In record S12 the top's ECO
+stage with its slew step after the route took 52 minutes at 8 threads
+(two routes of about 19 and 21 minutes), and the top's sign-off 42
+minutes at -j 12 beside the own checks.
 
 ## Layout
 
