@@ -69,7 +69,7 @@ R16   680873f   ECO from R15's route      relay         +15.7        0          
 R17   680873f   ECO from R15's route      relay         +15.6        0          +1.8         0          0      115,905   ``S12_relay_eco_views.rst``
 S12a  680873f   sign-off of R17           relay         see record   \-         +4.4         \-         0      \-        ``S12_relay_eco_views.rst``
 R18   680873f   ECO from R15's route      relay         +15.6        0          +1.8         0          0      115,905   ``S12_relay_eco_views.rst``
-S12   6b1da6f   sign-off of R18           relay         see record   \-         +4.4         \-         0      \-        ``S12_relay_eco_views.rst``
+S12   512144f   sign-off of R18           relay         see record   \-         +4.4         \-         0      \-        ``S12_relay_eco_views.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
