@@ -181,23 +181,25 @@ proc slew_violations {file} {
   return $rows
 }
 
-# The next larger buffer or inverter of the same family and threshold
-# voltage, or "" at the largest
+# The buffer or inverter of the same family and threshold voltage that is
+# the given number of drive steps larger (smaller if negative), or "" past
+# either end
 set eco_drive_steps {
   BUF {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
   INV {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 }
-proc next_drive {master_name} {
+proc next_drive {master_name {step 1}} {
   global eco_drive_steps
   if {![regexp {^((BUF|INV)x[0-9a-z]+)_ASAP7_75t_(\w+)$} $master_name -> cell family vt]} {
     return ""
   }
   set steps [dict get $eco_drive_steps $family]
   set at [lsearch -exact $steps $cell]
-  if {$at < 0 || $at == [llength $steps] - 1} {
+  set to [expr {$at + $step}]
+  if {$at < 0 || $to < 0 || $to >= [llength $steps]} {
     return ""
   }
-  return [lindex $steps [expr {$at + 1}]]_ASAP7_75t_$vt
+  return [lindex $steps $to]_ASAP7_75t_$vt
 }
 
 # Resizes the driver of every net with a pin over the slew limit, one

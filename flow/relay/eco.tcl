@@ -238,19 +238,6 @@ proc clock_path_buffers {register} {
 # side stays within the window, until the late side is within the window
 # less a margin (ps) for the route of the resized cells. A resized cell
 # keeps its pins, so the extracted parasitics still hold (record S12).
-proc smaller_drive {master_name} {
-  global eco_drive_steps
-  if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} $master_name -> cell vt]} {
-    return ""
-  }
-  set steps [dict get $eco_drive_steps BUF]
-  set at [lsearch -exact $steps $cell]
-  if {$at <= 0} {
-    return ""
-  }
-  return [lindex $steps [expr {$at - 1}]]_ASAP7_75t_$vt
-}
-
 proc repair_port_skew {margin} {
   set block [ord::get_db_block]
   set window [expr {0.05 * [get_property [get_clocks core_clk] period] - $margin}]
@@ -267,7 +254,7 @@ proc repair_port_skew {margin} {
     foreach inst [$block getInsts] {
       if {![regexp {^clkbuf_[12]_\d+_\d+_} [$inst getName]] || [$inst getName] in $on_latest} continue
       set master [[$inst getMaster] getName]
-      set smaller [smaller_drive $master]
+      set smaller [next_drive $master -1]
       if {$smaller eq ""} continue
       $inst swapMaster [[ord::get_db] findMaster $smaller]
       lassign [port_skew_sides $registers] trial_late trial_early
