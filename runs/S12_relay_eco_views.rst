@@ -161,7 +161,9 @@ slew                      25 pins                2 pins       1 pin        0 pin
 R18 ran the ECO stage of commit 680873f; that commit's comments were
 reworded after the run to name this record. Commit 512144f then moved the
 two route sessions' hand-over into one procedure, ``take_route``, which
-``duplicates`` had found written twice; it was not run again.
+``duplicates`` had found written twice, and commit 924c992 let the port
+skew step ask ``next_drive`` (``flow/common/eco.tcl``) for a smaller
+buffer instead of a copy of it. Neither was run again.
 
 Sign-off of R17 (S12a)
 ======================
@@ -260,7 +262,23 @@ the rx and tx clocks, which the top cannot time through func views in
 shift mode) and the n-well tool row. The design is not signed off. The
 own checks still miss the flat reset bound, the flat shift hold at FF,
 the flat core_clk insertion by 2.4 ps and the lane views' agreement.
+Two of the ECO stage's new steps mend what an earlier stage leaves, not
+its cause:
+
+* The port skew step moves the mean of the top's registers; the late
+  registers stay late, on leaves 75 um from their branch buffer, which
+  the clock tree stage places. The cause is there, in the far-leaf move
+  of ``flow/relay/cts.tcl``, which finds no nearer buffer of the same
+  level for them.
+* The slew step after the route mends what the repair sessions cannot
+  see: the nets of the cells that they add have no wires in their
+  timing. Estimating those nets over the extracted rest crashes the
+  timer (``EstimateParasitics::computeAverageCutResistance``, as the ECO
+  stage's repair session notes), so the step measures on the routed database
+  instead, at the cost of a second route of 21 minutes.
+
 Next steps, none begun: feed the lanes' rx and tx clock pins from the
 top's muxed clock in test mode (an RTL change); bound ``core_rst_n``
 into the lanes at the top by 500 ps less the lane's own part; match the
-trunk's branches to the lanes once routed.
+trunk's branches to the lanes once routed; give the far north-east
+leaves a branch of their own in the clock tree stage.

@@ -23,9 +23,11 @@ row), both on the pending list. Clocks (port skew at SS 38.5 ps against
 and capacitance, IR drop (1.40% and 1.40%), DRC, routing and power
 pass. The lane L17 says **SIGNOFF PASS lane** (record S11). Unless a row
 says otherwise, the figures below come from runs L17 (record S11), R18
-and S12. R18 ran the top's ECO stage of commit 680873f; commit 512144f
-then moved one repeated step of that stage into a procedure, which was
-not run again (record S12).
+and S12. R18 ran the top's ECO stage of commit 680873f; commits 512144f
+and 924c992 then folded two repeated pieces of it into procedures, and
+were not run again (record S12). The port skew passes because the ECO
+stage raises the registers' mean arrival; the late registers' long
+leaves, which the clock tree stage leaves, are unchanged.
 
 ## Targets and results
 
