@@ -8,9 +8,9 @@ Sandstone-RTM link-training relay: protocol models
 Two explicit-state models in Murphi check the parts of the relay where
 requests and pipeline registers meet. They are checked with Rumur. The
 message model covers the training and configuration exchange between the
-host partner, the relay and the cable partner. The pipeline model is a
-cycle model of the switchover broadcast, the deskew release and the group
-advance, down to the FEC port and the codec.
+host partner, the relay and the cable partner, in both paths. The pipeline
+model is a cycle model of the switchover broadcast, the deskew release and
+the group advance, down to the FEC port and the codec.
 
 The two models are listed below.
 
@@ -18,7 +18,8 @@ The two models are listed below.
 Model         Source                 Scope
 ============= ====================== ============================================================
 messages      ``model/messages.m``   TS1/TS2 exchange, speed rewrite, preset requests, SWITCH
-                                     writes and reads on host lane 0, drops while busy
+                                     writes and reads on host lane 0, drops while busy, path
+                                     changes, held change to FEC, requests in the FEC path
 pipeline      ``model/pipeline.m``   switch register to apply registers, deskew FIFOs, release,
                                      cancel, hold-off, advance, FEC port credit, codec count
 ============= ====================== ============================================================
@@ -47,17 +48,35 @@ Word            Fields kept
 =============== =============================================================
 TS1, TS2        speed bits 0 (HDR) and 1 (NDR), preset request, preset status
 data, idle      none
-request         tag (2 values), write or read, SWITCH speed bit
+request         tag (2 values), write or read, SWITCH speed and path bits
 response        tag, value
 =============== =============================================================
 
-The relay clears the NDR bit of every TS while the applied speed is HDR, as
-in the design specification, section 3.3, and relays the preset fields
-unchanged. A request is replaced by an idle word and taken by the decoder,
-or dropped and counted if a response is pending. A response replaces the
-next idle word of lane 4's receive stream. The apply edge of a SWITCH write
-is a separate step that can fall between any two words, which covers the two
-core cycles of the design and more.
+The switch register holds a speed bit and a path bit. The apply registers
+take its value at the apply edge, a separate step that can fall between any
+two words, which covers the two core cycles of the design and more.
+
+In the transparent path the relay clears the NDR bit of every TS while the
+applied speed is HDR, as in the design specification, section 3.3, and
+relays the preset fields unchanged. A request is replaced by an idle word
+and taken by the decoder, or dropped and counted if a response is pending.
+A response replaces the next idle word of lane 4's receive stream once the
+switch register is applied.
+
+In the FEC path every word passes through the codec unchanged, and no
+response is substituted. A request still reaches the decoder and passes on,
+without its fields, to the cable partner, which ignores it. The codec is
+kept only as empty or not. Any word in the FEC path leaves it not empty,
+and it can empty at any step in the transparent path, where the relay
+discards what the codec returns.
+
+A write that changes the path to FEC is answered at once and held. The held
+change is loaded at a step in which its response has left, the codec is
+empty, the switch register is applied and the decoder is idle. The decoder
+takes a request in the step that forwards it, so none arrives at the load.
+A later write replaces a held change, or cancels it if its path bit is 0.
+While the switch register selects FEC only a write with the path bit at 0
+is carried out, and every other request is dropped and counted.
 
 Each partner runs a reduced training sequence: poll (TS1), configuration
 (TS2) and active (data and idle). A partner sends at least one TS1 before it
@@ -66,25 +85,36 @@ a TS2 only if its preset status acknowledges the partner's current preset
 request. A partner changes its preset request at each retrain of its own,
 so a TS2 left from an earlier exchange is ignored. On entering active a
 partner takes NDR if the last TS received offered it. The host partner
-sends requests while active, retrains after each SWITCH write response, and
-gives up on a request only when no copy of it or of its response is left in
-the relay or the streams.
+sends requests while active, writes either path (a change to FEC always at
+HDR), retrains after each SWITCH write response, and gives up on a request
+only when no copy of it or of its response is left in the relay or the
+streams.
 
 2.2 Checks
 ----------
 
 * Ownership: a response reaches only the host, matches an outstanding tag,
-  and a write response holds the value written. No request or response
-  reaches the cable partner. A request that is never answered has been
-  counted as dropped.
-* Data: once both links are active with no TS in flight and no switchover
-  pending, both partners run at the same speed, NDR only while the relay
-  applies NDR, and each partner holds the other's current preset request.
+  and a write response holds the value written. No response reaches the
+  cable partner, and no request reaches the host partner. A request that is
+  never answered has been counted as dropped.
+* Data: once both links are active in the transparent path with no TS in
+  flight and no switchover pending, both partners run at the same speed,
+  NDR only while the relay applies NDR. Once both links are active with no
+  TS in flight, in either path, each partner holds the other's current
+  preset request.
 * Order: a partner in configuration that has not yet counted a TS2 receives
   no data or idle word. Any word a state does not expect stops the check.
-* Progress: from every reachable state a state can be reached with both
-  links active, the decoder idle and the switch register applied (Rumur
-  liveness), and no state is without a successor.
+* Return: while the switch register selects FEC the decoder holds no
+  request or response, so it is free for the write that returns the relay
+  to the transparent path.
+* Progress (Rumur liveness): from every reachable state a state can be
+  reached in which the switch register and the apply registers select the
+  transparent path, so a write of ``SWITCH`` with the path bit at 0 can
+  always be carried out. From every reachable state a state can be reached
+  with no response in the decoder or on lane 0's transmit stream, so every
+  request carried out is answered, and one with both links active, the
+  decoder idle and the switch register applied. No state is without a
+  successor.
 
 2.3 Left out
 ------------
@@ -94,8 +124,12 @@ the relay or the streams.
 * More than one word in flight per stream. With two words per stream the
   state count grows about thirty times and the liveness check runs past
   the 5-minute limit.
-* The FEC path, in which the relay neither rewrites TS nor serves requests,
-  and responses held across a change to FEC.
+* The codec's delay and contents. Words pass it in one step, none is lost
+  at the change to transparent, and its count is kept only as 0 or more.
+* The speed in the FEC path, where TS are relayed unchanged. A change to FEC
+  is always written at HDR.
+* Idle words that ``relay_path`` inserts while the cable group sends
+  nothing, which a response can also replace.
 * The width field, ``SUP_SPEED`` and ``SUP_WIDTH`` writes, log reads, the
   other registers, error responses, wrong check fields and loss of lock.
 
@@ -144,9 +178,9 @@ The sizes of the model and of the design are listed below.
 Size                 Model   Design    Note
 ==================== ======= ========= ====================================================
 lanes per group      2       4
-deskew FIFO entries  3       24
-AM period (words)    5       <= 64     must exceed FIFO entries plus skew (R9)
-lane skew (words)    1       12
+deskew FIFO entries  3       26
+AM period (words)    5       41 to 64  must exceed FIFO entries plus skew (R9)
+lane skew (words)    1       14
 hold-off (cycles)    3       8         3 is the least that the chains of section 3.1 allow
 FEC port buffer      2       6         with a credit in both paths (R6)
 codec words          1       \-
@@ -189,14 +223,17 @@ codec words          1       \-
 
 Both models are run with ``make model``, which writes a summary line per
 model to ``build/model/RESULTS.txt``. The results with every rule of
-section 5 in place are listed below (Rumur 2025.02.02, 2 threads).
+section 5 in place are listed below (Rumur 2025.02.02).
 
-========= ======= =========== ============ =======
-Model     Result  States      Rules fired  Time
-========= ======= =========== ============ =======
-messages  pass    1 166 319   4 548 178    21 s
-pipeline  pass    540 742     15 805 324   87 s
-========= ======= =========== ============ =======
+========= ======= =========== ============ ======= =======
+Model     Result  States      Rules fired  Time    Threads
+========= ======= =========== ============ ======= =======
+messages  pass    6 057 631   27 421 130   89 s    4
+pipeline  pass    540 742     15 805 324   87 s    2
+========= ======= =========== ============ ======= =======
+
+Most of the message model's time goes to the liveness proof, which runs on
+one thread. With 2 threads the same model passes in 107 s.
 
 Each rule was checked by setting its constant false or its size one lower.
 The outcomes are listed below.
@@ -206,6 +243,8 @@ Change                           Outcome                                        
 ================================ ======================================================= ========
 RESPONSE_AFTER_APPLY false       partners settle at different speeds                     6.1
 REQUEST_WHEN_ACTIVE false        idle word inside the cable partner's TS2 exchange       6.2
+DECODER_FREE_IN_FEC false        decoder busy while FEC is selected                      6.11
+either half of R11 alone         decoder busy while FEC is selected                      6.11
 FLUSH_ON_NOT_READY false         group read one AM period out of alignment               6.4
 FLUSH_ON_HUNT_OVERFLOW false     group read one AM period out of alignment               6.5
 HOLDOFF 2                        group released on stale markers, read out of alignment  6.6
@@ -218,6 +257,13 @@ PERIOD 3 (FIFO 3)                group read one AM period out of alignment      
 PERIOD 4 (FIFO 3, skew 1)        pass                                                    6.5
 RELEASE_LIMIT 1, ADVANCE_LIMIT 0 progress bound exceeded (bounds are tight)              \-
 ================================ ======================================================= ========
+
+With ``DECODER_FREE_IN_FEC`` false the return check fails at once, after
+3 260 states and 7 810 rules fired in 0 s with 4 threads (the count at
+which the threads stop varies from run to run). The busy decoder then holds
+the relay in the FEC path for good. With the return check left out, all
+three liveness checks fail after 7 107 239 states and 31 245 162 rules
+fired, in 230 s with 4 threads and 274 s with 2, close to the 300 s limit.
 
 Two rules that were tried are not needed. Holding a speed apply until lanes
 0 and 4 are both active gives no counterexample once rule R1 holds, and
@@ -282,12 +328,12 @@ R8. A change to FEC is loaded only in a cycle in which ``CODEC_WORDS`` is 0
     after the count was read.
 
 R9. The far end's AM spacing must exceed ``DESKEW_ENTRIES`` plus the
-    largest lane-to-lane skew, 24 + 12 = 36 words (interface specification,
+    largest lane-to-lane skew, 26 + 14 = 40 words (interface specification,
     section 4). A lane that holds an AM which another lane missed must
     overflow and hunt again before the other lane takes the next AM.
     Otherwise the group is released one AM period out of step with an AM in
     every lane, which the partial-AM check cannot see. "At least every 64
-    words" allows such spacings, so a spacing of 37 to 64 words should be
+    words" allows such spacings, so a spacing of 41 to 64 words is
     required. The model fails at a spacing equal to its FIFO size and passes
     at its FIFO size plus its skew.
 
@@ -297,12 +343,25 @@ R10. ``deskew_ctl`` counts an advance as not yet seen in ``sts_held`` for
      3.1, one more with a status register in the top). A shorter count lets
      an advance reach an empty FIFO.
 
+R11. While the switch register selects FEC, from the cycle in which a
+     change to FEC is loaded, only a write of ``SWITCH`` with bit 1 at 0 is
+     carried out, and every other request is dropped and counted. A held
+     change to FEC is loaded only in a cycle in which the decoder has no
+     request in progress, no response to send and no request arriving
+     (design specification, section 9, and interface specification,
+     section 6). Otherwise a response can be held until the path is
+     transparent again, either that of a read carried out in the FEC path
+     or one that still waits for an idle word on lane 4 when the change is
+     loaded. The write of ``SWITCH`` back to transparent is then dropped, as
+     is every later request, and the relay stays in the FEC path. Each half
+     of the rule is needed.
+
 6. Cases for the testbench
 ==========================
 
 Each case gives the stimuli and the outcome that the bench must check. The
-host partner and cable partner are bench models. Cases 6.1 to 6.3 use lanes
-0 and 4, and cases 6.4 to 6.10 use the host group unless stated.
+host partner and cable partner are bench models. Cases 6.1 to 6.3 and 6.11
+use lanes 0 and 4, and cases 6.4 to 6.10 use the host group unless stated.
 
 6.1 SWITCH response against the apply edge
 ------------------------------------------
@@ -354,12 +413,12 @@ advance reads words of one index in all four lanes.
 ----------------------------
 
 Stimuli: lane 2 held out of lock while AM k passes and relocked before AM
-k + 1, with lane 2 the earliest lane at the full skew of 12 words. Run with
-AM spacings of 64 and of 37 words.
+k + 1, with lane 2 the earliest lane at the full skew of 14 words. Run with
+AM spacings of 64 and of 41 words.
 
 Outcome: the lanes that hold AM k overflow, pulse error bit 1 and hunt
 before lane 2 takes AM k + 1, and the group is released aligned at AM
-k + 1. A run with a spacing of 24 words, which rule R9 excludes, shows
+k + 1. A run with a spacing of 26 words, which rule R9 excludes, shows
 whether the group is released out of step.
 
 6.6 Cancel and stale markers
@@ -413,6 +472,21 @@ back to back, the second one cycle after the first response leaves.
 Outcome: the change to FEC is held until the transparent value is in every
 apply register and ``CODEC_WORDS`` is 0. No word of the first FEC period is
 returned by the codec into the second.
+
+6.11 Return from FEC
+--------------------
+
+Stimuli: both links active, transparent path. The host writes ``SWITCH``
+path = FEC and, once ``sts_path`` of all lanes shows FEC, sends a read and
+then a write of path = transparent. Repeat with the read sent as soon as
+the first response arrives and the cable partner sending data words, so
+that the read's response waits for an idle word.
+
+Outcome: the read in the FEC path is dropped, counted in ``CFG_DROPS`` and
+reaches lane 4 unchanged. The write of path = transparent is carried out,
+and its response leaves on lane 0 once ``sts_path`` of all lanes shows
+transparent. In the repeat the change to FEC loads only after the read's
+response has left.
 
 7. Running the models
 =====================

@@ -14,6 +14,7 @@ const
   -- of each is listed in the protocol models document.
   RESPONSE_AFTER_APPLY : true;  -- SWITCH response waits for the apply edge
   REQUEST_WHEN_ACTIVE  : true;  -- host sends requests only while active
+  DECODER_FREE_IN_FEC  : true;  -- FEC loaded with the decoder idle, only a return served
 
 type
   side_t   : 0..1;
@@ -32,6 +33,7 @@ type
     tag    : tag_t;         -- configuration words only
     op     : op_t;          -- request only
     value  : value_t;       -- write data or read data
+    fec    : value_t;       -- SWITCH bit 1 (1 FEC), write request only
   end;
 
   queue_t : record
@@ -57,12 +59,22 @@ type
     rsp   : word_t;
   end;
 
+  held_t : record
+    valid    : boolean;
+    ndr      : value_t;
+    answered : boolean;     -- its response has left
+  end;
+
 var
   to_relay    : array [side_t] of queue_t;   -- lane 0 rx, lane 4 rx
   from_relay  : array [side_t] of queue_t;   -- lane 0 tx, lane 4 tx
   partner     : array [side_t] of partner_t;
   switch_ndr  : value_t;
+  switch_fec  : value_t;
   applied_ndr : value_t;
+  applied_fec : value_t;
+  held        : held_t;                      -- change to FEC not yet loaded
+  codec_words : 0..1;                        -- both directions, 1 for any count
   decoder     : decoder_t;
   outstanding : array [tag_t] of boolean;
   expected    : array [tag_t] of value_t;    -- undefined for a read
@@ -116,6 +128,11 @@ begin
     end;
   end;
   return false;
+end;
+
+function settled() : boolean;
+begin
+  return applied_ndr = switch_ndr & applied_fec = switch_fec;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -259,7 +276,8 @@ ruleset s : side_t do
       assert partner[s].state != CONFIG | partner[s].got_ts2 "data or idle word before the far TS2";
 
     case CFG_REQ:
-      error "configuration request reached a partner";
+      -- passed on only by the FEC path, and ignored
+      assert s = CABLE "configuration request reached the host partner";
 
     case CFG_RSP:
       assert s = HOST "configuration response reached the cable partner";
@@ -278,10 +296,13 @@ end;
 -- ----------------------------------------------------------------------------
 -- Host configuration requests
 -- ----------------------------------------------------------------------------
-ruleset t : tag_t; op : op_t; v : value_t do
+-- A change to FEC is written at HDR. The speed is checked only in the
+-- transparent path, and the write that returns to it sets the speed again.
+ruleset t : tag_t; op : op_t; v : value_t; path : value_t do
   rule "host sends request"
     !outstanding[t] & to_relay[HOST].count < QUEUE_DEPTH
-    & (op = OP_WRITE | v = 0)
+    & (op = OP_WRITE | (v = 0 & path = 0))
+    & (path = 0 | v = 0)
     & (!REQUEST_WHEN_ACTIVE | partner[HOST].state = ACTIVE)
   ==>
   var w : word_t;
@@ -292,6 +313,7 @@ ruleset t : tag_t; op : op_t; v : value_t do
     w.op   := op;
     if op = OP_WRITE then
       w.value     := v;
+      w.fec       := path;
       expected[t] := v;
     end;
     push(to_relay[HOST], w);
@@ -319,6 +341,15 @@ end;
 -- ----------------------------------------------------------------------------
 -- Relay
 -- ----------------------------------------------------------------------------
+procedure clear_held();
+begin
+  held.valid := false;
+  undefine held.ndr;
+  undefine held.answered;
+end;
+
+-- A change to FEC is answered at once and held in switch_seq, so its
+-- response holds the value written rather than the register.
 procedure decode(w : word_t);
 var r : word_t;
 begin
@@ -326,15 +357,38 @@ begin
   r.kind := CFG_RSP;
   r.tag  := w.tag;
   if w.op = OP_WRITE then
-    switch_ndr := w.value;
-    r.value    := w.value;
+    if w.fec = 1 & switch_fec = 0 then
+      held.valid    := true;
+      held.ndr      := w.value;
+      held.answered := false;
+    else
+      switch_ndr := w.value;
+      switch_fec := w.fec;
+      clear_held();
+    end;
+    r.value := w.value;
   else
-    r.value    := switch_ndr;
+    r.value := switch_ndr;
   end;
   decoder.busy := true;
   decoder.rsp  := r;
 end;
 
+-- No response can leave while FEC is selected, so only a write that returns
+-- to the transparent path is carried out then.
+procedure take_request(w : word_t);
+begin
+  if decoder.busy
+     | (DECODER_FREE_IN_FEC & switch_fec = 1 & !(w.op = OP_WRITE & w.fec = 0)) then
+    drops := (drops = 2) ? 2 : drops + 1;
+  else
+    decode(w);
+  end;
+end;
+
+-- The FEC path passes every word through the codec unchanged, because the
+-- codec stream carries its parity. A request keeps no fields there, since
+-- the cable partner ignores it.
 ruleset s : side_t do
   rule "relay forwards a word"
     to_relay[s].count > 0 & from_relay[1 - s].count < QUEUE_DEPTH
@@ -346,27 +400,36 @@ ruleset s : side_t do
 
     switch w.kind
     case TS1, TS2:
-      w.ndr := w.ndr & applied_ndr = 1;
+      if applied_fec = 0 then
+        w.ndr := w.ndr & applied_ndr = 1;
+      end;
 
     case CFG_REQ:
       assert s = HOST "request on a cable lane";
-      if decoder.busy then
-        drops := (drops = 2) ? 2 : drops + 1;
+      take_request(w);
+      if applied_fec = 0 then
+        w := plain_word(IDLE);
       else
-        decode(w);
+        w := plain_word(CFG_REQ);
       end;
-      w := plain_word(IDLE);
 
     case IDLE:
-      if s = CABLE & decoder.busy
-         & (!RESPONSE_AFTER_APPLY | applied_ndr = switch_ndr) then
+      if s = CABLE & applied_fec = 0 & decoder.busy
+         & (!RESPONSE_AFTER_APPLY | settled()) then
         w := decoder.rsp;
         decoder.busy := false;
         undefine decoder.rsp;
+        if held.valid then
+          held.answered := true;
+        end;
       end;
 
     case CFG_RSP:
       error "response on a receive stream";
+    end;
+
+    if applied_fec = 1 then
+      codec_words := 1;
     end;
 
     push(from_relay[1 - s], w);
@@ -376,10 +439,31 @@ end;
 -- The apply edge comes two core cycles after the load, which is any number
 -- of words here.
 rule "apply edge"
-  applied_ndr != switch_ndr
+  !settled()
 ==>
 begin
   applied_ndr := switch_ndr;
+  applied_fec := switch_fec;
+end;
+
+-- The decoder must be idle as well, or a response still to be sent would be
+-- held in the FEC path.
+rule "load held change to FEC"
+  held.valid & held.answered & codec_words = 0 & settled()
+  & (!DECODER_FREE_IN_FEC | !decoder.busy)
+==>
+begin
+  switch_ndr := held.ndr;
+  switch_fec := 1;
+  clear_held();
+end;
+
+-- In the transparent path the input sides discard what the codec returns.
+rule "codec empties"
+  codec_words > 0 & applied_fec = 0
+==>
+begin
+  codec_words := 0;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -391,6 +475,7 @@ startstate "links down"
     undefine from_relay;
     undefine partner;
     undefine decoder.rsp;
+    undefine held;
     undefine expected;
     for s : side_t do
       to_relay[s].count   := 0;
@@ -404,7 +489,11 @@ startstate "links down"
     partner[HOST].eq_req  := 0;
     partner[CABLE].eq_req := 1;
     switch_ndr   := 0;
+    switch_fec   := 0;
     applied_ndr  := 0;
+    applied_fec  := 0;
+    held.valid   := false;
+    codec_words  := 0;
     decoder.busy := false;
     drops        := 0;
     retrain_due  := false;
@@ -418,7 +507,7 @@ end;
 -- ----------------------------------------------------------------------------
 invariant "partners agree on the speed once settled"
   (partner[HOST].state = ACTIVE & partner[CABLE].state = ACTIVE
-   & !ts_in_flight() & applied_ndr = switch_ndr & !retrain_due
+   & !ts_in_flight() & settled() & switch_fec = 0 & !retrain_due
    & !exists t : tag_t do outstanding[t] & !isundefined(expected[t]) end)
   -> (partner[HOST].ndr = partner[CABLE].ndr
       & (partner[HOST].ndr -> applied_ndr = 1));
@@ -428,6 +517,17 @@ invariant "each side holds the far end's current preset request once settled"
   -> (partner[HOST].eq_ack = partner[CABLE].eq_req
       & partner[CABLE].eq_ack = partner[HOST].eq_req);
 
-liveness "links active, decoder idle and speed applied"
+-- No response can leave while FEC is selected, so a busy decoder here would
+-- drop the write that returns the relay, and every request after it.
+invariant "decoder free while FEC is selected"
+  switch_fec = 1 -> !decoder.busy;
+
+liveness "relay back in the transparent path"
+  switch_fec = 0 & applied_fec = 0;
+
+liveness "every request carried out is answered"
+  !exists t : tag_t do response_queued(t) end;
+
+liveness "links active, decoder idle and switch applied"
   partner[HOST].state = ACTIVE & partner[CABLE].state = ACTIVE
-  & !decoder.busy & applied_ndr = switch_ndr;
+  & !decoder.busy & settled();
