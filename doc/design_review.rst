@@ -90,9 +90,10 @@ P1   The word bus to the transmit buffer ran from the core-side pins       high 
      over that storage                                                              transmit units in a south band; regions only guide placement;
                                                                                     the M5 strap pitch taken from the lane's IR share
 P2   scan_clk was buffered like a data net and reached the top's registers high     scan_clk built as a clock in both levels and balanced at the   flat shift hold at SS and FF and the scan shift
-     about 1 ns after its port, later than the lanes' flops, so shift hold          registers across both; a lock-up latch wherever a chain passes simulation: open, not yet run on the new trees (run
-     failed from the lanes to the top                                               to another tree or level; shift hold repaired against the      S2: -422.4 ps)
-                                                                                    shift constraints
+     about 1 ns after its port, later than the lanes' flops, so shift hold          registers across both; shift hold repaired against the shift   simulation: open, not yet run on the new trees (run
+     failed from the lanes to the top                                               constraints; no lock-up latch is placed, since every chain     S2: -422.4 ps)
+                                                                                    stays in one clock domain of one level (design specification,
+                                                                                    section 11)
 P3   The core_clk skew limit was judged over the lanes alone, so the top's medium   Skew judged flat over the top's registers and every lane's     flat clock report, record S5: 122.4 ps, open
      registers could spread beyond it unseen                                        flops together
 P4   The sign-off command added the locked 2 mW of each SRAM to the power  medium   The 2 mW removed from the limits; the command's IR figure on   the top's power and ir checks, record S5: power

@@ -180,22 +180,21 @@ first: 63 VDD and 72 VSS bumps. Each 16 um pad feeds its strap at three
 points, 6 um apart (189 and 216 points). ``flow/relay/bumps.tcl`` lists
 them from the grid (record S10).
 
-The results of run S2 are listed below.
+The drops at sign-off are listed below.
 
 =========== ============ ============ ==================================================
 Level       Limit        Drop         Note
 =========== ============ ============ ==================================================
-lane        0.4%         0.19%        1.33 mV, 10.69 mW
-top         1.6%         2.54%        2.48% on VDD, 2.54% on VSS, worst at the north
-                                      lanes; open
+lane        0.4%         0.300%       0.300% on VDD, 0.271% on VSS, 10.89 mW (run L16,
+                                      record S8)
+top         1.6%         1.402%       1.400% on VDD, 1.402% on VSS, 135.4 mW (run R18,
+                                      record S12)
 =========== ============ ============ ==================================================
 
 The top's analysis takes the SRAMs' power from their Liberty model, which
-makes its drop the pessimistic figure. In run S2 the sign-off command
-also added 2 mW an SRAM to that figure (design review, item P4), and the
-SRAMs came to 126.8 mW of the top's 148.6 mW. A miss that comes from the
-SRAM model alone stays listed, with the drop at 2 mW an SRAM beside it.
-Neither analysis has been run since the addition was removed.
+makes its drop the pessimistic figure (design review, item P4). A miss
+that comes from the SRAM model alone stays listed, with the drop at 2 mW
+an SRAM beside it.
 
 4. Clocks
 =========
@@ -213,26 +212,24 @@ the clock muxes of test mode, in the design specification, section
 The top's timing takes every clock ideal at its port, driven by a
 ``BUFx2_ASAP7_75t_R``. The PHY data budgets count from the lane clock's
 edge at the port, and the codec budgets from the mean core_clk arrival at
-the top's registers (474 ps at SS in run S2). The clock arrivals from the
-top's ports in run R4, on the extracted parasitics with the lane views of
-run L6, are listed below.
+the top's registers (543.0 ps at SS in run R18, record S12). The clock
+arrivals in flat timing of both levels in run R18 (record S12) are listed
+below, each the mean of the early and late arrival.
 
 =========================== ================== ================== ============
 Sinks                       SS (ps)            FF (ps)            Skew SS (ps)
 =========================== ================== ================== ============
-core_clk at the lane pins   277.1 to 290.6     191.7 to 202.7     13.4
-core_clk at the lane flops  514.1 to 571.3     334.4 to 377.6     57.2
-core_clk at top registers   452.9 to 563.0     285.1 to 371.5     110.1
-core_clk at the log SRAMs   509.2 to 570.3     318.2 to 370.0     61.1
-rx_clk at the lane pins     34.6 to 35.1       18.1 to 18.4       0.5
-tx_clk at the lane pins     30.0 to 30.6       15.9 to 16.2       0.7
+core_clk at the lane flops  523.0 to 597.4     324.5 to 385.4     74.4
+core_clk at top registers   502.4 to 581.4     312.4 to 384.9     79.0
+core_clk at all registers   502.4 to 597.4     312.4 to 385.4     95.0
+rx_clk at the lane flops    155.1 to 206.3     87.3 to 121.4      51.2
+tx_clk at the lane flops    77.5 to 86.2       45.9 to 51.1       8.6
 =========================== ================== ================== ============
 
-The lane flops' figures add the lane view's own clock tree path to the
-arrival at the lane pin. In run S2 the lane's own mean insertion from its
-pins at SS was 312 ps for core_clk, 226 ps for rx_clk and 113 ps for
-tx_clk, and the top's registers spread over 103.2 ps flat, against 100 ps
-(open).
+core_clk counts from the top's port, and rx_clk and tx_clk from the
+driver ahead of the lane pin. Their skew is that within one lane. The
+lane's own mean insertion from its pins at SS is 302.6 ps for core_clk,
+193.6 ps for rx_clk and 85.2 ps for tx_clk (run L17, record S12).
 
 5. Resets
 =========
@@ -261,6 +258,10 @@ tx_rst_nN      lane N's transmit side is reset and sends idle words; the lane ig
 A core reset that starts and ends with core_clk stopped leaves the lanes
 not ready until a core reset with the clock running.
 
+A transmit clock that stops with its lane out of reset overflows its
+``tx_fifo`` and may let the other lanes of its group underrun (error bit
+2). In the FEC path the group's codec input ready falls to 0.
+
 6. Scan and test
 ================
 
@@ -288,7 +289,7 @@ The scan flop (SDFH) has only an inverted output, so every stage inverts
 the shifted data, and the patterns must allow for the chain's length.
 The scan outputs are read by the tester in shift mode only, and nothing on
 the chip may read them. In func mode they are bounded like asynchronous
-ports, at 500 ps from the last chain flop (open, see the README).
+ports, at 500 ps from the last chain flop.
 
 Each lane's ``scan_clk`` pin is driven by the top through a clock mux of
 its own, which passes the top's muxed core clock while ``test_mode`` is 1
@@ -298,10 +299,9 @@ assume it.
 
 The chains of run L6 hold 161 to 590 flops in each lane (11 on core_clk,
 4 on rx_clk, 1 on tx_clk), and those of run R4 hold 434 flops each in the
-top, 416 in the last. Shift was simulated through all 152 chains in run
-S2. Shift-mode hold is not yet met: in run S2 scan_clk reached the top's
-registers at 1,013 ps at SS, after the lanes' flops, and flat hold from
-the lanes to the top missed by 422.4 ps (open).
+top, 416 in the last. Shift was simulated through all 152 chains in
+record S12. Flat shift hold in run R18 misses by 8.6 ps at SS and 17.7 ps
+at FF (record S12, open).
 
 7. FEC codec
 ============
@@ -314,15 +314,18 @@ codec hold its ready low in the design specification, section "FEC
 route". The relay does not alter a word that passes to or from the
 codec.
 
-In the FEC path the relay may insert idle words into a transmit group in
-a cycle between two 512-bit codec words, when the transmit FIFOs run low.
-Whether the codec's far end accepts idle words there is open.
+In the FEC path the relay inserts idle words into a transmit group only
+from the change to FEC until 16 cycles after the codec first offers a
+word, and after a
+lane of the group restarts (design specification, section 5). Whether the
+codec's far end accepts idle words between two 512-bit codec words after
+such a restart is open.
 
 Configuration requests that arrive in the FEC path reach the codec
-unchanged. The relay still carries each one out, and holds its response
-until the path is transparent again, because no word can be substituted
-inside the codec's stream. A host that writes ``SWITCH`` in the FEC path
-therefore gets its answer only after the change to the transparent path.
+unchanged. No response can be substituted inside the codec's stream, so
+the relay carries out only a write of ``SWITCH`` that returns it to the
+transparent path, and answers that write after the change. It drops and
+counts every other request while FEC is selected.
 
 8. Far-end obligations
 ======================
@@ -333,9 +336,14 @@ The relay relies on the following from the PHYs and link partners:
   every 41 to 64 words, so that skew of up to ``DESKEW_DEPTH`` words is
   removed;
 * configuration requests arrive on host lane 0 only while that lane is
-  active, one at a time, and the cable side sends idle words on lane 4 for
-  the responses to take; a host retrains only after the response to a
-  speed change;
+  active, one at a time, and while the cable group is released the cable
+  side sends idle words on lane 4 for the responses to take; a host
+  retrains only after the response to a speed change;
 * the FEC codec returns exactly the words that it was sent, in order, and
   honours the valid and ready rules of the interface specification,
-  section "Top-level ports".
+  section "Top-level ports";
+* in the FEC path the codec offers each word a fixed latency after it took
+  it, later only while ``fec_*_in_ready`` is 0, and it holds at most 4,095
+  words in each direction;
+* the FEC codec is reset with ``core_rst_n`` and returns no word taken
+  before it.

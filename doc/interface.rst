@@ -28,7 +28,8 @@ scan_clk    ``scan_clk`` / ``scan_clk``  10000        shift only
 =========== ============================ ============ =======================
 
 At HDR the lane clocks run at half rate (2409.4 ps). tx_clkN has the
-frequency of its partner's rx_clk and an unrelated phase.
+frequency of its partner's rx_clk and an unrelated phase, and its phase
+wanders by at most 2 words.
 
 2. Top-level ports
 ==================
@@ -165,14 +166,14 @@ A word is 128 bits, bit 0 first on the wire. The stream on a PHY lane is a
 sequence of such words at any bit offset to the PHY's parallel words. Bits
 7 to 0 of a word give its kind.
 
-=============== ================================ =========== =================================
+=============== ================================ =========== ========================================================================================
 Kind            Bits 7 to 0 (31 to 0 for OS)     Tag         Content
-=============== ================================ =========== =================================
+=============== ================================ =========== ========================================================================================
 data            ``8'h3C``                        0 data      payload in bits 127 to 8
-idle            ``8'h7C``                        3 idle      the relay sends ``IDLE_WORD`` (rest 0)
+idle            ``8'h7C``                        3 idle      idle words that the relay makes are ``IDLE_WORD``; received ones are forwarded unchanged
 configuration   ``8'h5C``                        2 cfg       section 5
 ordered set     ``32'hA55A_0FBC``                1 os        kind in bits 39 to 32
-=============== ================================ =========== =================================
+=============== ================================ =========== ========================================================================================
 
 A word that matches none of these is an invalid word. It is forwarded with
 the data tag.
@@ -226,6 +227,8 @@ is answered by one response holding the value. A log read of count C is
 answered by C + 1 responses, the entries at addresses start, start + 1 and so
 on modulo 256, in that order. A request to an unmapped address, or with an
 unknown opcode, is answered by one response with opcode ``8'hFF`` and data 0.
+A response copies the request's address; every bit with no content for it
+is 0.
 
 6. Registers and log
 ====================
@@ -241,8 +244,8 @@ Address   Name             Access Reset        Content
 0x03      ``SUP_WIDTH``    RW     0x05         bits 7:0, width capabilities supported
 0x04      ``LANE_STATUS``  RO     0            bits 7:0 rx ready per lane, 15:8 tx ready, 16 host group released, 17 cable group released
 0x05      ``ERRORS``       W1C    0            sticky: 7:0 lock lost, 15:8 deskew overflow or underflow, 23:16 transmit FIFO error, 25:24 group fault (host, cable): markers misaligned, or skew beyond ``DESKEW_DEPTH``
-0x06      ``CFG_DROPS``    RO     0            bits 15:0, requests dropped while busy, saturating
-0x07      ``CODEC_WORDS``  RO     0            bits 7:0 words inside the h2c codec, 15:8 inside the c2h codec
+0x06      ``CFG_DROPS``    RO     0            bits 15:0, requests dropped while busy or while FEC is selected, saturating
+0x07      ``CODEC_WORDS``  RO     0            bits 11:0 words inside the h2c codec, 27:16 inside the c2h codec
 0x08+N    ``LANE_N``       RO     0            lane N: 2:0 training state, 15:8 log write pointer, 16 log has wrapped
 ========= ================ ====== ============ =======================================================
 
@@ -250,31 +253,36 @@ A write to ``SWITCH`` loads the switch register in ``switch_seq``, and its
 response leaves once the value is in every apply register. A write that
 changes the path to FEC is answered at once and is loaded after its response
 has left, in the first cycle in which ``CODEC_WORDS`` is 0 in both
-directions and every apply register holds the switch register's value. The
-response holds the value written.
+directions, every apply register holds the switch register's value and no
+request is in progress or arriving. While the switch register selects FEC
+only a write of ``SWITCH`` with bit 1 at 0 is carried out. The
+response holds bits 1:0 of the value written.
 
 A log event is a change of a lane's training state, or a TS1 or TS2 with a
 correct check field whose lane, speed, width or equalization request field
 differs from the lane's last logged TS. The lane sends it on ``log_valid``
 and ``log_entry``:
 
-============= ========= ==================================================
+============= ========= ==============================================================
 Field         Bits      Content
-============= ========= ==================================================
+============= ========= ==============================================================
 state         2:0       training state after the event
 event         4:3       1 state change, 2 TS fields changed, 3 both
 lane          7:5       the lane's identity, from ``ctl_lane_id``
-speed         15:8      speed field of the last TS received
-width         23:16     width field of the last TS received
-eq request    31:24     equalization request of the last TS received
-lane number   39:32     lane number field of the last TS received
-============= ========= ==================================================
+speed         15:8      speed field of the last TS with a correct check field
+width         23:16     width field of the last TS with a correct check field
+eq request    31:24     equalization request of the last TS with a correct check field
+lane number   39:32     lane number field of the last TS with a correct check field
+============= ========= ==============================================================
+
+After a core reset the last TS fields are 0.
 
 ``exch_log`` writes ``{timestamp[23:0], log_entry[39:0]}`` to the lane's
 SRAM at its write pointer, which starts at 0 after ``core_rst_n`` and
 advances by one for each entry. The timestamp is a free-running 24-bit count
-of core cycles, zero at the end of the core reset. A core reset does not
-clear the SRAM contents.
+of core cycles, zero at the end of the core reset. Each entry carries the
+timestamp of the cycle in which ``exch_log`` takes it from ``log_valid``. A
+core reset does not clear the SRAM contents.
 
 7. Status and errors
 ====================
@@ -296,21 +304,23 @@ Bit  Event
 The outcome where two requests meet on one address or resource is given
 below.
 
-=========================================================== =======================================================================
-Case                                                        Outcome
-=========================================================== =======================================================================
-Log write and configuration read of one SRAM in one cycle   The write goes first; the read waits for a cycle with no write pending, so a read of the address being written returns the new entry
-Configuration write to ``SWITCH`` during a switchover       The switch register takes each write in order; each value reaches all apply registers two edges after it was loaded, so the last write wins
-Change to FEC while words are inside the codec              Held until ``CODEC_WORDS`` is 0 in both directions (section 6)
-Request while a response is pending                         The request is dropped, replaced by an idle word as usual, and counted in ``CFG_DROPS``
-Request in the FEC path                                     Carried out; the request word goes to the codec unchanged and the response is held until the path is transparent (specification, section 9)
-Pending response when the path changes to FEC               Held, and sent once the path is transparent again
-Core reset during a log read                                The read and its remaining responses are abandoned
-Reset of a lane during a transfer on ``tx_word_*``          The lane ignores ``tx_word_*`` from the first edge at which its transmit side is in reset; words are dropped, not queued
-Reset of a lane of a released group                         The group's release is cancelled; the other lanes flush and all four wait for the next marker
-Codec ready low at the release                              The release stands; advances stop when the FEC port's credit runs out and resume with it
-Codec ready low longer than the credit covers               The deskew FIFOs fill; on overflow the group's release is cancelled and restarts at the next marker
-Codec output ready falls in a cycle with a word presented   The word is taken at the edge that ends the cycle; no word is presented in the next cycle
-Codec output ready rises                                    A word held in the output buffer is presented from the next cycle on
-Change to transparent while an output word is presented     The word presented in the cycle before the apply edge is taken and counted in ``CODEC_WORDS``; from the apply edge valid is 0, the output buffer is empty and ready is ignored until the path is FEC again
-=========================================================== =======================================================================
+================================================================ =======================================================================
+Case                                                             Outcome
+================================================================ =======================================================================
+Log write and configuration read of one SRAM in one cycle        The write goes first; the read waits for a cycle with no write pending, so a read of the address being written returns the new entry
+Write of ``ERRORS`` and a new error of the same bit in one cycle The bit stays set
+Configuration write to ``SWITCH`` during a switchover            The switch register takes each write in order; each value reaches all apply registers two edges after it was loaded, so the last write wins
+Change to FEC while words are inside the codec                   Held until ``CODEC_WORDS`` is 0 in both directions (section 6)
+Request while a response is pending                              The request is dropped, replaced by an idle word as usual, and counted in ``CFG_DROPS``
+Request while the switch register selects FEC                    A write of ``SWITCH`` with bit 1 at 0 is carried out and answered once the path is transparent; any other request is dropped and counted in ``CFG_DROPS``. In the FEC path the request word goes to the codec unchanged (specification, section 9)
+Pending response when a held change to FEC is due                The change waits until the response has left and no request is in progress
+Request while a host lane is not ready                           Lane 0 is released alone, and the request is carried out and answered (specification, section 4)
+Core reset during a log read                                     The read and its remaining responses are abandoned
+Reset of a lane during a transfer on ``tx_word_*``               The lane ignores ``tx_word_*`` from the first edge at which its transmit side is in reset; words are dropped, not queued
+Reset of a lane of a released group                              The group's release is cancelled; the other lanes flush and all four wait for the next marker
+Codec ready low at the release                                   The release stands; advances stop when the FEC port's credit runs out and resume with it
+Codec ready low longer than the credit covers                    The deskew FIFOs fill; on overflow the group's release is cancelled and restarts at the next marker
+Codec output ready falls in a cycle with a word presented        The word is taken at the edge that ends the cycle; no word is presented in the next cycle
+Codec output ready rises                                         A word held in the output buffer is presented from the next cycle on
+Change to transparent while an output word is presented          The word presented in the cycle before the apply edge is taken and counted in ``CODEC_WORDS``; from the apply edge valid is 0, the output buffer is empty and ready is ignored until the path is FEC again
+================================================================ =======================================================================

@@ -113,15 +113,18 @@ still tracks the training state and logs.
 
 The training state of each lane follows the words received:
 
-============== ========================================= ============
-State          Entered when                              Code
-============== ========================================= ============
-down           reset, or the receive side is not ready   0
-locked         the receive side becomes ready            1
-TS1            a TS1 with a correct check field          2
-TS2            a TS2 with a correct check field          3
-active         a data, idle or configuration word in TS2 4
-============== ========================================= ============
+============== ================================================== ============
+State          Entered when                                       Code
+============== ================================================== ============
+down           reset, or the receive side is not ready            0
+locked         the receive side becomes ready                     1
+TS1            a TS1 with a correct check field                   2
+TS2            a TS2 with a correct check field                   3
+active         a data, idle, configuration or invalid word in TS2 4
+============== ================================================== ============
+
+Ordered sets of other kinds are forwarded unchanged and leave the training
+state as it is.
 
 Log events are defined in the interface specification, section 6.
 
@@ -163,7 +166,10 @@ not taken again, and the group then waits for all four lanes to hold a new
 marker. A misaligned group therefore realigns at the next marker. The
 markers of a group must be more than ``DESKEW_ENTRIES`` + ``DESKEW_DEPTH``
 words apart (41 at the chosen depth), or a lane that relocks could take the
-next marker and be released one marker period out of step.
+next marker and be released one marker period out of step. Lanes that
+lock on different markers at start-up report deskew errors and a group
+fault before the first release; clear ``ERRORS`` once both groups are
+released.
 
 While a group is released, ``deskew_ctl`` raises ``ctl_advance`` in a cycle
 when every lane of the group reports at least ``ADVANCE_THRESHOLD`` word
@@ -176,6 +182,14 @@ group's transmit FIFOs, which never stop the advance, because the PHY is
 never stalled. The four FIFOs of a group are read only together, so the
 group leaves aligned although each lane's words reach the core clock on
 different cycles.
+
+While a host lane is not ready the host group cannot gather its markers,
+and configuration requests on lane 0 would wait with it. ``deskew_ctl``
+then releases and advances lane 0 alone, on lane 0's own marker and with
+the same hold-off after an error, whenever it holds a word. ``relay_path``
+takes configuration requests from those words and sends none of them on.
+The lone release falls once every host lane is ready, so that lane 0
+flushes and gathers with the others.
 
 Every lane has the same register count from its deskew FIFO to the FEC port
 and to its partner lane.
@@ -193,20 +207,36 @@ from the core side is reported on ``sts_tx_level``.
 
 Because tx_clk has the frequency of the partner's rx_clk, nothing may add
 words to a transmit stream in steady operation. Idle words are inserted and
-deleted only in ``relay_path``, in all four lanes of a group on the same
-cycle, and never inside a codec word:
+deleted only in ``relay_path``, and never inside a codec word. Each lane's
+level below is its ``sts_tx_level`` plus the writes to it that the level
+does not show yet (section 13.3).
 
-* Insertion: in a cycle with no word for a transmit group from its source,
-  while the smallest ``sts_tx_level`` of the group is below ``TX_LOW_MARK``
-  (11), every lane's is below ``TX_READY_MARK`` and every lane of the group
-  reports ``sts_tx_ready``, ``IDLE_WORD`` is
-  written to all four lanes. This fills the FIFOs at start-up and across a
-  change of path. In the FEC path it also applies in a cycle between two
-  codec words, so a codec stream with gaps can carry idle words between its
-  512-bit words. Whether the codec's far end accepts them there is open.
+* Insertion, transparent path: in a cycle with no word for a transmit group
+  from its source, while the group's smallest level is below ``TX_LOW_MARK``
+  (11), every lane's is below ``TX_READY_MARK`` (13) and every lane of the
+  group reports ``sts_tx_ready``, ``IDLE_WORD`` is written to all four
+  lanes. This fills the FIFOs at start-up and after a lane reset.
+* Insertion, FEC path: from the apply edge of a change to FEC until 16
+  cycles after the codec first offers a word to the group, in a cycle with
+  no codec word, while every lane's level is below ``TX_START_MARK`` (16)
+  and every lane reports ``sts_tx_ready``, ``IDLE_WORD`` is written to all
+  four lanes. The codec's input ready stays 0 until then, so the codec
+  holds its first words. No idle word is inserted after that, so the
+  codec's stream reaches the transmitters with nothing added.
 * Deletion: in the transparent path, when all four words of one advance are
-  idle words and the largest ``sts_tx_level`` of the receiving group is above
+  idle words and the largest level of the receiving group is above
   ``TX_HIGH_MARK`` (14), the four words are dropped together.
+* Realignment, both paths: a lane that restarts after its own reset, or
+  after a FIFO error, prefills alone and comes back a few words deeper than
+  the other three. For 127 cycles after a lane of the group raises
+  ``sts_tx_ready`` or reports error bit 2, a group whose levels differ by 3
+  or more gets ``IDLE_WORD``, in a cycle with no word from its source, only
+  in each lane that did not restart, is at least 2 below the deepest and
+  is below ``TX_START_MARK``. Those lanes thus meet the restarted one.
+  Outside that window the four lanes are always written alike.
+
+The lanes of a transmit group send the words of one column within 3 words
+of each other.
 
 6. FEC route
 ============
@@ -263,7 +293,7 @@ The change therefore lands on one core edge in all eight lanes and
 
 A change from the transparent path to FEC stops the transparent route at the
 apply edge. The transmit groups get idle words by insertion (section 5)
-until the codec's first words arrive.
+until 16 cycles after the codec first offers a word.
 
 A change from FEC to transparent starts the transparent route at the apply
 edge. The words still inside the codec cannot be sent as well, so the input
@@ -295,9 +325,10 @@ configuration word of lane 0's receive stream by ``IDLE_WORD`` in the stream
 forwarded to lane 4, and hands it to ``cfg_decoder``. The decoder takes one
 request at a time; a request that arrives while a response is still to be
 sent is dropped and counted. Responses replace idle words of the stream
-bound for lane 0's transmitter (from lane 4), one response per idle word, so
-the stream keeps its length. A log read reads the exchange log one entry per
-response.
+bound for lane 0's transmitter, one response per idle word, so the stream
+keeps its length. The idle word is either one forwarded from lane 4 or,
+while the cable group sends nothing, one that ``relay_path`` inserts. A
+log read reads the exchange log one entry per response.
 
 9. FEC path and configuration
 =============================
@@ -306,11 +337,15 @@ The codec corrects the received stream and encodes it again, so the stream
 that the relay sees in the FEC path carries the codec's parity. Replacing a
 word on either side of the codec would either be corrected away or damage
 the codeword. The relay therefore neither removes requests nor substitutes
-responses in the FEC path: lane 0's words go to the codec unchanged. A
-request seen in the FEC path is still carried out, and its response is held
-until the path is transparent again, so a write of ``SWITCH`` can return the
-relay to the transparent path. A request in the FEC path thus also reaches
-the cable partner, which ignores configuration words. A substitution point
+responses in the FEC path: lane 0's words go to the codec unchanged, and a
+request there also reaches the cable partner, which ignores configuration
+words. No response can leave until the path is transparent again, so while
+the switch register selects FEC only a write of ``SWITCH`` with bit 1 at 0
+is carried out. Its response leaves once the path is transparent. Every
+other request in that time is dropped and counted in ``CFG_DROPS``, so the
+decoder is always free for the write that returns the relay to the
+transparent path. A held change to FEC is loaded only while the decoder has
+no request in progress and no response to send (section 7). A substitution point
 between the codec's decoder and encoder would let the FEC path answer at
 once; the codec's interface does not offer one, and this stays open.
 
@@ -533,16 +568,12 @@ total ``DESKEW_ENTRIES``                           26
 While the codec holds ready low, the ``fec_port`` buffer takes the advances
 that its credit allows (6 words) and the deskew FIFOs then fill at 0.74
 words a cycle. At the largest stated skew the earliest lane has 3 entries
-left, so a ready-low of about (6 + 3) / 0.74, 12 cycles, is absorbed without
-loss; the bench measures the exact figure.
+left, so a ready-low of up to 11 cycles is absorbed without loss.
 
 Ready takes effect one cycle after the codec drives it (section 6). A
 ready-low of N cycles stops N transfers, one cycle later than the codec's
-ready, so the buffer and the deskew FIFOs fill for the same N cycles and the
-figure stays at 12 cycles. The bench measured 12 cycles before the ready
-latency was introduced (``make bench``, run ``skew_fec``, figure
-``codec_stall_cycles``). It is to be measured again once the bench's codec
-stand-in takes the word presented after ready falls.
+ready, so the buffer and the deskew FIFOs fill for N cycles, and the 11
+cycles are counted on the ready that the codec drives.
 
 13.3 Transmit FIFO marks
 ------------------------
@@ -552,20 +583,32 @@ which reads 2 to 3 words above the transmit side's own fill because of the
 read pointer's synchronizer. At a transmit-side fill of 8 after prefill the
 core side reads about 10.5, and the marks sit around that.
 
-================== ====== ================================================
+================== ====== ===========================================================================
 Mark               Words  Use
-================== ====== ================================================
+================== ====== ===========================================================================
 ``TX_PREFILL``     8      reading starts at half full (transmit side)
 ``TX_LOW_MARK``    11     ``relay_path`` inserts idle words below it
 ``TX_READY_MARK``  13     codec input ready is 0 at or above it
 ``TX_HIGH_MARK``   14     ``relay_path`` deletes idle words above it
-================== ====== ================================================
+``TX_START_MARK``  16     FEC path: ``relay_path`` inserts idle words below it at the start
+================== ====== ===========================================================================
 
-Both marks count the group's writes that ``sts_tx_level`` does not show yet
-(4 cycles). The low mark leaves about 8 words at the transmit side, which
-covers the 7 or 8 cycles from a level report to an inserted word's arrival,
-during which about 6 words leave. The ready mark leaves 3 entries for
-the words already on their way when ready falls.
+Every mark but the prefill counts the lane's own writes that
+``sts_tx_level`` does not show yet (4 cycles). The low mark leaves about 8
+words at the transmit side, which covers the 7 or 8 cycles from a level
+report to an inserted word's arrival, during which about 6 words leave. The
+ready mark leaves 3 entries for the words already on their way when ready
+falls.
+
+The start mark is the highest that cannot overflow a FIFO, since the core
+side reads 2 to 3 words above the transmit side. In the FEC path the codec
+input ready also counts every write, inserted idle words included, and is
+held at 0 for 16 cycles after the codec first offers a word. The codec
+then keeps about 12 words at NDR beyond its latency, and the FIFOs are
+full. A codec ready-low of 11 cycles stops 8.1 words at 0.74 words a
+cycle, which the words held in the codec cover before the FIFOs draw on
+their own fill, with margin for a transmit clock that wanders by 2 words
+(interface specification, section 1).
 
 13.4 Cell counts
 ----------------
@@ -711,7 +754,9 @@ reason is recorded with the change.
 
 The changes made after the freeze are listed below. Changes 1 to 3 answer
 misses of sign-off record S2 (commit afa2bbd, routed layouts L6 and R4) and
-the records that followed it; change 4 answers sign-off record S9.
+the records that followed it; change 4 answers sign-off record S9. Changes
+5 to 9 answer faults that directed inputs showed at the top-level ports,
+each with a bench test that fails without the change.
 
 ==== =============================== ============================================================== ==============================================
 No.  Change                          Reason                                                         RTL
@@ -743,6 +788,32 @@ No.  Change                          Reason                                     
                                      could meet it. Inside the lane the same path takes 224.1 ps
                                      from the flop's clock pin. A false path instead was refused
                                      by the sign-off command (record S9).
+5    No idle word inserted in the    In the FEC path an idle word inserted between codec words      ``relay_path``: FEC insertion only at the
+     FEC path after its start        stayed in the stream for good, so after every codec ready-low  start, up to ``TX_START_MARK``, with the
+                                     that the buffers absorb the codec kept one more word per       codec's first words held 16 cycles;
+                                     inserted one. Its backlog grew without bound, and the FEC      ``fec_port``: input ready from ``relay_path``,
+                                     lanes carried 103.9 to 105.1 Gb/s of received words against    all writes counted
+                                     106.25 Gb/s.
+6    Realignment of a transmit group A lane that restarts after its own transmit reset prefills     ``relay_path``: per-lane levels, and idle
+     after a lane restarts           alone and came back about 3 words deeper than the other three. words to the lanes that did not restart inside
+                                     Insertion needed room in all four lanes and deletion a level   a rejoin window
+                                     above the high mark, so the spread stayed, and a later change
+                                     to FEC underran the shallow lanes one at a time and left one 8
+                                     words out of step.
+7    Configuration while the switch  A request carried out in the FEC path held its response, and   ``cfg_decoder``: only a ``SWITCH`` write with
+     register selects FEC            with it the decoder, until the path was transparent, so the    bit 1 at 0 is carried out while FEC is
+                                     write of ``SWITCH`` that was to return the relay was dropped.  selected; ``switch_seq``: a held change to FEC
+                                     A held change to FEC could also be loaded while another        waits for an idle decoder
+                                     response waited. Only ``core_rst_n`` recovered.
+8    Lane 0 released alone while a   With a host lane in reset, requests on lane 0 were discarded   ``deskew_ctl``: lone release and advance of
+     host lane is not ready          in its deskew FIFO and neither answered nor counted. With a    lane 0; ``relay_path``: requests from its
+                                     cable lane in reset, a response waited for the cable group's   words, and responses also in idle words
+                                     release, because it could only replace an idle word forwarded  inserted to lane 0
+                                     from lane 4.
+9    ``CODEC_WORDS`` counts up to    The 8-bit counts wrapped at 256 words. With a codec of 400     ``fec_port``, ``cfg_decoder``, ``switch_seq``:
+     4,095 words                     cycles latency (296 words inside each way) the h2c count       12-bit counts, ``CODEC_WORDS`` bits 11:0 and
+                                     reached 0 with 225 words still inside, a held change to FEC    27:16
+                                     was loaded, and those words came back in the new FEC period.
 ==== =============================== ============================================================== ==============================================
 
 Change 1 alters the codec's side of the interface: the codec must take a

@@ -14,6 +14,7 @@ module cfg_decoder
   output logic                         response_valid,
   output logic [WORD_BITS-1:0]         response_data,
   input  logic                         response_taken,
+  output logic                         idle,
 
   // Switch register
   output logic                         switch_write,
@@ -32,7 +33,7 @@ module cfg_decoder
   input  logic [LANES-1:0][2:0]        lane_errors,
   input  logic [1:0]                   misaligned,
   input  logic [LANES-1:0][2:0]        lane_state,
-  input  logic [1:0][7:0]              codec_words,
+  input  logic [1:0][CODEC_COUNT_BITS-1:0] codec_words,
 
   // Exchange logs
   input  logic [LANES-1:0][7:0]        log_pointer,
@@ -61,6 +62,8 @@ module cfg_decoder
   logic [25:0]  errors;
   logic [15:0]  cfg_drops;
 
+  logic         returning;
+  logic         accepted;
   logic         is_log_read;
   logic         known;
   logic         register_write;
@@ -88,14 +91,22 @@ module cfg_decoder
   // Sequence
   // --------------------------------------------------------------------------
   // One request at a time. Anything that arrives before the last response
-  // has been sent is dropped and counted.
+  // has been sent is dropped and counted. While the switch register selects
+  // FEC, no response can leave until the path is transparent again, so only
+  // a write of SWITCH that returns to the transparent path is carried out.
+  // Any other request then is dropped and counted, and the decoder stays
+  // free for that write.
+  assign returning = request_data[15:8] == OP_WRITE && request_data[23:16] == REG_SWITCH && !request_data[33];
+  assign accepted  = request_valid && state == IDLE && (!switch_setting[1] || returning);
+  assign idle      = state == IDLE && !request_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
     end else begin
       case (state)
         IDLE:
-          if (request_valid)
+          if (accepted)
             state <= EXECUTE;
         EXECUTE:
           state <= is_log_read ? LOG_WAIT : PENDING;
@@ -111,7 +122,7 @@ module cfg_decoder
 
   // Request fields
   always_ff @(posedge clk) begin
-    if (state == IDLE && request_valid) begin
+    if (accepted) begin
       opcode        <= request_data[15:8];
       address       <= request_data[23:16];
       tag           <= request_data[31:24];
@@ -161,7 +172,7 @@ module cfg_decoder
       sup_speed <= sup_speed_next;
       sup_width <= sup_width_next;
       errors    <= errors_next;
-      if (request_valid && state != IDLE && cfg_drops != 16'hFFFF)
+      if (request_valid && !accepted && cfg_drops != 16'hFFFF)
         cfg_drops <= cfg_drops + 16'd1;
     end
   end
@@ -188,8 +199,10 @@ module cfg_decoder
         read_value[25:0] = errors_next;
       REG_CFG_DROPS[3:0]:
         read_value[15:0] = cfg_drops;
-      REG_CODEC_WORDS[3:0]:
-        read_value[15:0] = {codec_words[1], codec_words[0]};
+      REG_CODEC_WORDS[3:0]: begin
+        read_value[CODEC_COUNT_BITS-1:0] = codec_words[0];
+        read_value[16 +: CODEC_COUNT_BITS] = codec_words[1];
+      end
       default:
         read_value[16:0] = {log_wrapped[lane], log_pointer[lane], 5'd0, lane_state[lane]};
     endcase

@@ -26,6 +26,10 @@ module deskew_ctl
   output logic [1:0]                  group_release,
   output logic [1:0]                  group_advance,
 
+  // Lane 0 alone, while another host lane is not ready
+  output logic                        lone_release,
+  output logic                        lone_advance,
+
   // Skew beyond DESKEW_DEPTH words while the group gathers its markers
   output logic [1:0]                  skew_error
 );
@@ -146,5 +150,51 @@ module deskew_ctl
 
     assign group_advance[g] = recent[0];
   end
+
+  // --------------------------------------------------------------------------
+  // Lane 0 alone
+  // --------------------------------------------------------------------------
+  // A host lane that is not ready keeps the group from gathering, and with
+  // it the configuration requests on lane 0. Lane 0 is then released and
+  // advanced alone, with the group's hold-off, and relay_path takes only
+  // requests from its words. The lone release falls once every host lane is
+  // ready, so that lane 0 flushes and gathers with the others.
+  logic [HELD_LAG-1:0] lone_recent;
+  logic [2:0]          lone_since;
+  logic [3:0]          lone_hold;
+  logic                lone_trouble;
+  logic                lone_next;
+
+  always_comb begin
+    lone_since = '0;
+    for (int i = 0; i < HELD_LAG; i++)
+      lone_since = lone_since + 3'(lone_recent[i]);
+  end
+
+  assign lone_trouble = (&rx_ready[3:0]) || !rx_ready[0] || (|lane_errors[0]) || group_release[0];
+  assign lone_next    = lone_release && !lone_trouble && (held[0] >= 5'(lone_since) + 5'(ADVANCE_THRESHOLD));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lone_release <= 1'b0;
+      lone_hold    <= '0;
+    end else if (lone_trouble) begin
+      lone_release <= 1'b0;
+      lone_hold    <= 4'(HOLD_OFF - 1);
+    end else if (lone_hold != '0) begin
+      lone_hold    <= lone_hold - 4'd1;
+    end else if (marker[0]) begin
+      lone_release <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lone_recent <= '0;
+    else
+      lone_recent <= {lone_recent[HELD_LAG-2:0], lone_next};
+  end
+
+  assign lone_advance = lone_recent[0];
 
 endmodule

@@ -27,18 +27,15 @@ module fec_port
   output logic                      in_ready,
   output logic                      word_valid,
   output logic [FEC_BITS-1:0]       word_data,
+  output logic                      word_offered,
+  input  logic                      accept,
   input  logic [3:0]                tx_ready,
-  input  logic [3:0][4:0]           tx_level,
 
-  output logic [7:0]                codec_words
+  output logic [CODEC_COUNT_BITS-1:0] codec_words
 );
 
   // The output register is one entry of the buffer, the queue holds the rest
   localparam int QUEUE_ENTRIES = FEC_OUT_ENTRIES - 1;
-
-  // Edges from a codec word in word_valid until it shows in the registered
-  // sts_tx_level, as in relay_path
-  localparam int WRITE_LAG = 4;
 
   logic [QUEUE_ENTRIES-1:0]                write_slot;
   logic [QUEUE_ENTRIES-1:0]                read_slot;
@@ -58,9 +55,6 @@ module fec_port
   logic [FREE_BITS-1:0]                    free_if_hold;
   logic [FREE_BITS-1:0]                    free_if_move;
   logic                                    out_clk;
-  logic [WRITE_LAG-1:0]                    recent;
-  logic [2:0]                              unseen;
-  logic                                    below_mark;
 
   // --------------------------------------------------------------------------
   // Output buffer
@@ -164,37 +158,21 @@ module fec_port
   // --------------------------------------------------------------------------
   // Input side
   // --------------------------------------------------------------------------
-  // The ready mark counts the codec words that sts_tx_level does not show
-  // yet, because at the HDR drain rate a burst taken in those edges overfills
-  // the transmit FIFOs. Inserted idle words are left out: relay_path inserts
-  // only below the same mark with every write counted.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      recent <= '0;
-    else
-      recent <= {recent[WRITE_LAG-2:0], word_valid && path_fec};
-  end
-
-  always_comb begin
-    unseen = '0;
-    for (int i = 0; i < WRITE_LAG; i++)
-      unseen = unseen + 3'(recent[i]);
-    below_mark = 1'b1;
-    for (int k = 0; k < 4; k++)
-      below_mark = below_mark && (tx_level[k] + 5'(unseen) < 5'(TX_READY_MARK));
-  end
-
-  // In the transparent path every codec word is taken and then dropped by
+  // In the FEC path relay_path decides when the group takes codec words,
+  // from levels that count every write, inserted idle words included. In
+  // the transparent path every codec word is taken and then dropped by
   // relay_path, so the codec drains. A lane in reset holds ready low in
   // either path.
   always_ff @(posedge clk) begin
     word_data <= in_data;
     if (!rst_n) begin
-      word_valid <= 1'b0;
-      in_ready   <= 1'b0;
+      word_valid   <= 1'b0;
+      word_offered <= 1'b0;
+      in_ready     <= 1'b0;
     end else begin
-      word_valid <= in_valid && in_ready;
-      in_ready   <= (&tx_ready) && (below_mark || !path_fec);
+      word_valid   <= in_valid && in_ready;
+      word_offered <= in_valid;
+      in_ready     <= (&tx_ready) && (accept || !path_fec);
     end
   end
 
@@ -210,9 +188,9 @@ module fec_port
     end else begin
       transfer_last <= transfer;
       if (transfer_last && !word_valid)
-        codec_words <= codec_words + 8'd1;
+        codec_words <= codec_words + 1'b1;
       else if (word_valid && !transfer_last && codec_words != '0)
-        codec_words <= codec_words - 8'd1;
+        codec_words <= codec_words - 1'b1;
     end
   end
 

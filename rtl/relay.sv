@@ -106,6 +106,7 @@ module relay
   logic [LANES-1:0][2:0]               state_q;
   logic [LANES-1:0][2:0]               errors_q;
   logic [LANES-1:0][1:0]               deskew_errors;
+  logic [LANES-1:0]                    tx_errors;
 
   // Central registers
   logic                                switch_speed;
@@ -113,6 +114,9 @@ module relay
   logic                                switch_settled;
   logic [1:0]                          group_release;
   logic [1:0]                          group_advance;
+  logic                                lone_release;
+  logic                                lone_advance;
+  logic                                decoder_idle;
   logic [7:0]                          sup_speed;
   logic [7:0]                          sup_width;
 
@@ -123,9 +127,11 @@ module relay
   logic [1:0]                          fec_write_valid;
   logic [1:0][FEC_BITS-1:0]            fec_write_data;
   logic [1:0]                          fec_word_valid;
+  logic [1:0]                          fec_word_offered;
+  logic [1:0]                          fec_accept;
   logic [1:0][FEC_BITS-1:0]            fec_word_data;
   logic [1:0][2:0]                     fec_free;
-  logic [1:0][7:0]                     codec_words;
+  logic [1:0][CODEC_COUNT_BITS-1:0]    codec_words;
   logic [1:0]                          misaligned;
   logic [1:0]                          skew_error;
   logic [1:0]                          group_fault;
@@ -199,8 +205,10 @@ module relay
   end
 
   always_comb begin
-    for (int n = 0; n < LANES; n++)
+    for (int n = 0; n < LANES; n++) begin
       deskew_errors[n] = errors_q[n][1:0];
+      tx_errors[n]     = errors_q[n][2];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -215,6 +223,7 @@ module relay
     .write_valid   (switch_write),
     .write_value   (switch_value),
     .response_sent (cfg_response_taken),
+    .decoder_idle  (decoder_idle),
     .codec_words   (codec_words),
     .speed         (switch_speed),
     .path          (switch_path),
@@ -232,6 +241,8 @@ module relay
     .free_entries  (fec_free),
     .group_release (group_release),
     .group_advance (group_advance),
+    .lone_release  (lone_release),
+    .lone_advance  (lone_advance),
     .skew_error    (skew_error)
   );
 
@@ -251,14 +262,18 @@ module relay
     .rx_word_data       (rx_word_data),
     .rx_word_type       (rx_word_type),
     .rx_word_valid      (rx_word_valid),
+    .lone_advance       (lone_advance),
     .tx_word_data       (tx_word_data),
     .tx_word_valid      (tx_word_valid),
     .tx_level           (tx_level_q),
     .tx_ready           (tx_ready_q),
+    .tx_errors          (tx_errors),
     .fec_write_valid    (fec_write_valid),
     .fec_write_data     (fec_write_data),
     .fec_word_valid     (fec_word_valid),
     .fec_word_data      (fec_word_data),
+    .fec_word_offered   (fec_word_offered),
+    .fec_accept         (fec_accept),
     .cfg_request_valid  (cfg_request_valid),
     .cfg_request_data   (cfg_request_data),
     .cfg_response_valid (cfg_response_valid),
@@ -285,8 +300,9 @@ module relay
     .in_ready      (fec_h2c_in_ready),
     .word_valid    (fec_word_valid[0]),
     .word_data     (fec_word_data[0]),
+    .word_offered  (fec_word_offered[0]),
+    .accept        (fec_accept[1]),
     .tx_ready      (tx_ready_q[7:4]),
-    .tx_level      (tx_level_q[7:4]),
     .codec_words   (codec_words[0])
   );
 
@@ -308,8 +324,9 @@ module relay
     .in_ready      (fec_c2h_in_ready),
     .word_valid    (fec_word_valid[1]),
     .word_data     (fec_word_data[1]),
+    .word_offered  (fec_word_offered[1]),
+    .accept        (fec_accept[0]),
     .tx_ready      (tx_ready_q[3:0]),
-    .tx_level      (tx_level_q[3:0]),
     .codec_words   (codec_words[1])
   );
 
@@ -324,6 +341,7 @@ module relay
     .response_valid (cfg_response_valid),
     .response_data  (cfg_response_data),
     .response_taken (cfg_response_taken),
+    .idle           (decoder_idle),
     .switch_write   (switch_write),
     .switch_value   (switch_value),
     .switch_setting ({switch_path, switch_speed}),
@@ -405,8 +423,8 @@ module relay
     .tx_word_valid (tx_word_valid[0]),
     .ctl_speed     (switch_speed),
     .ctl_path      (switch_path),
-    .ctl_release   (group_release[0]),
-    .ctl_advance   (group_advance[0]),
+    .ctl_release   (group_release[0] || lone_release),
+    .ctl_advance   (group_advance[0] || lone_advance),
     .ctl_sup_speed (sup_speed),
     .ctl_sup_width (sup_width),
     .ctl_lane_id   (3'd0),
@@ -731,8 +749,9 @@ module relay
       scanned <= 1'b1;
   end
 
-  // The lanes take the core reset two edges after the top, so the check
-  // stops as soon as the reset pin falls. A scan shift loads the apply and
+  // The lanes take the core reset two edges before the top, whose own
+  // synchronizer has a stage more, so the check stops as soon as the reset
+  // pin falls. A scan shift loads the apply and
   // status registers with chain data, so the check waits for the reset
   // that follows test mode.
   always @(posedge clk) begin

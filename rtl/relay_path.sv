@@ -19,6 +19,7 @@ module relay_path
   input  logic [LANES-1:0][WORD_BITS-1:0]     rx_word_data,
   input  logic [LANES-1:0][1:0]               rx_word_type,
   input  logic [LANES-1:0]                    rx_word_valid,
+  input  logic                                lone_advance,
 
   // Words to the transmitters
   output logic [LANES-1:0][WORD_BITS-1:0]     tx_word_data,
@@ -27,12 +28,15 @@ module relay_path
   // Registered transmit status of the lanes
   input  logic [LANES-1:0][4:0]               tx_level,
   input  logic [LANES-1:0]                    tx_ready,
+  input  logic [LANES-1:0]                    tx_errors,
 
   // FEC ports, index 0 h2c and 1 c2h
   output logic [1:0]                          fec_write_valid,
   output logic [1:0][FEC_BITS-1:0]            fec_write_data,
   input  logic [1:0]                          fec_word_valid,
   input  logic [1:0][FEC_BITS-1:0]            fec_word_data,
+  input  logic [1:0]                          fec_word_offered,
+  output logic [1:0]                          fec_accept,
 
   // Configuration requests and responses
   output logic                                cfg_request_valid,
@@ -50,6 +54,17 @@ module relay_path
   // changes.
   localparam int WRITE_LAG = 4;
 
+  // Levels this far apart mean a lane out of step with its group. Lanes in
+  // step differ by up to 2, from their clock phases. The rejoin window covers
+  // a restarted lane's prefill and the words that meet it.
+  localparam int UNEVEN_SPREAD = 3;
+  localparam int REJOIN_BITS   = 7;
+
+  // Cycles for which a codec's first words are held in the codec at the
+  // start of the FEC path, while insertion keeps the FIFOs full. The codec
+  // then holds about 12 words at NDR beyond its latency.
+  localparam int CODEC_HOLD = 16;
+
   logic [1:0]                         switch_in;
   logic [1:0]                         applied;
   logic [LANES-1:0][WORD_BITS-1:0]    rx_data;
@@ -57,12 +72,14 @@ module relay_path
   logic [LANES-1:0]                   rx_valid;
   logic [LANES-1:0]                   rx_idle;
   logic [LANES-1:0]                   rx_marker;
+  logic [3:0]                         lone_delay;
+  logic                               lone_word;
   logic [LANES-1:0]                   deletable;
   logic [1:0]                         group_high;
   logic [1:0]                         group_ready;
   logic [1:0]                         forward;
   logic [1:0]                         from_codec;
-  logic [1:0]                         insert;
+  logic [LANES-1:0]                   insert;
   logic [LANES-1:0]                   pass;
   logic                               cfg_request_taken;
   logic                               substitute;
@@ -101,6 +118,18 @@ module relay_path
       rx_valid <= rx_word_valid;
   end
 
+  // Lane 0's words from a lone advance reach the entry register four edges
+  // after it: lane ctl_ input register, FIFO read register, rx_word_
+  // register, entry register. They carry only configuration requests.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lone_delay <= '0;
+    else
+      lone_delay <= {lone_delay[2:0], lone_advance};
+  end
+
+  assign lone_word = lone_delay[3];
+
   // --------------------------------------------------------------------------
   // Word classes and group status
   // --------------------------------------------------------------------------
@@ -111,8 +140,9 @@ module relay_path
     end
   end
 
-  // Requests on lane 0 are served in both paths. Only the transparent path
-  // takes them out of the stream; the codec's stream must reach it unaltered.
+  // Requests on lane 0 are served in both paths and while lane 0 is advanced
+  // alone. Only the transparent path takes them out of the stream, because
+  // the codec's stream must reach it unaltered.
   assign cfg_request_valid = rx_valid[0] && (rx_type[0] == TYPE_CFG);
   assign cfg_request_taken = !applied_path && cfg_request_valid;
   assign cfg_request_data  = rx_data[0][79:8];
@@ -143,57 +173,123 @@ module relay_path
     logic source_valid;
     logic delete;
 
-    assign source_valid = |rx_valid[4 * g +: 4];
+    assign source_valid = |rx_valid[4 * g +: 4] && !(g == 0 && lone_word);
     assign delete       = !applied_path && (&deletable[4 * g +: 4]) && group_high[1 - g];
     assign forward[g]   = !applied_path && source_valid && !delete;
 
     assign fec_write_valid[g] = applied_path && source_valid;
     assign fec_write_data[g]  = rx_data[4 * g +: 4];
 
-    assign misaligned_next[g] = (|rx_marker[4 * g +: 4]) && !(&rx_marker[4 * g +: 4]);
+    assign misaligned_next[g] = source_valid && (|rx_marker[4 * g +: 4]) && !(&rx_marker[4 * g +: 4]);
   end
 
   // Destination group h takes codec words from FEC port 1 - h, and gets idle
   // words in a cycle with nothing from its source.
   // A write shows in sts_tx_level only WRITE_LAG edges after the transmit
   // register takes it (lane tx_word_ register, FIFO write, sts_ register, top
-  // status register). Insertion counts the writes not yet shown, because
-  // without them it overshoots past TX_READY_MARK and holds off the codec.
+  // status register). Each lane's level counts its own writes not yet shown,
+  // because without them insertion overshoots its mark.
   for (genvar h = 0; h < 2; h++) begin : g_destination
-    logic [WRITE_LAG-1:0] recent;
-    logic [2:0]           unseen;
-    logic                 low;
-    logic                 room;
+    logic [3:0][WRITE_LAG-1:0] recent;
+    logic [3:0][4:0]           level;
+    logic [3:0]                room;
+    logic [3:0]                ready_last;
+    logic [3:0]                restarted;
+    logic [REJOIN_BITS-1:0]    rejoin_count;
+    logic                      rejoin;
+    logic [4:0]                deepest;
+    logic [4:0]                shallowest;
+    logic                      uneven;
+    logic [4:0]                start_count;
+    logic                      started;
+    logic                      fill;
+    logic                      gap;
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
-        recent <= '0;
-      else
-        recent <= {recent[WRITE_LAG-2:0], next_valid[4 * h]};
-    end
-
-    always_comb begin
-      unseen = '0;
-      for (int i = 0; i < WRITE_LAG; i++)
-        unseen = unseen + 3'(recent[i]);
-      low  = 1'b0;
-      room = 1'b1;
       for (int k = 0; k < 4; k++) begin
-        low  = low || (tx_level[4 * h + k] + 5'(unseen) < 5'(TX_LOW_MARK));
-        room = room && (tx_level[4 * h + k] + 5'(unseen) < 5'(TX_READY_MARK));
+        if (!rst_n)
+          recent[k] <= '0;
+        else
+          recent[k] <= {recent[k][WRITE_LAG-2:0], next_valid[4 * h + k]};
       end
     end
 
+    always_comb begin
+      deepest    = '0;
+      shallowest = '1;
+      for (int k = 0; k < 4; k++) begin
+        level[k] = tx_level[4 * h + k];
+        for (int i = 0; i < WRITE_LAG; i++)
+          level[k] = level[k] + 5'(recent[k][i]);
+        room[k] = level[k] < 5'(TX_READY_MARK);
+        if (level[k] > deepest)
+          deepest = level[k];
+        if (level[k] < shallowest)
+          shallowest = level[k];
+      end
+      uneven = rejoin && (deepest - shallowest >= 5'(UNEVEN_SPREAD));
+    end
+
+    // Rejoin window, opened when a lane's transmit side comes up or its FIFO
+    // reports an error, so that only a lane that has just restarted is met
+    // by the others and no passing spread of the levels moves a lane in step.
+    // The restarted lane itself gets no extra word, which would only deepen
+    // its prefill.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_last   <= '0;
+        restarted    <= '0;
+        rejoin_count <= '0;
+      end else begin
+        ready_last <= tx_ready[4 * h +: 4];
+        if (|((tx_ready[4 * h +: 4] & ~ready_last) | tx_errors[4 * h +: 4])) begin
+          restarted    <= restarted | (tx_ready[4 * h +: 4] & ~ready_last) | tx_errors[4 * h +: 4];
+          rejoin_count <= '1;
+        end else if (rejoin_count != '0) begin
+          rejoin_count <= rejoin_count - 1'b1;
+        end else begin
+          restarted    <= '0;
+        end
+      end
+    end
+
+    assign rejoin = rejoin_count != '0;
+
+    // In the FEC path the FIFOs are filled above the ready mark until
+    // CODEC_HOLD cycles after the codec first offers a word, and the codec's
+    // words wait in the codec until then. The words held in both absorb a
+    // codec ready-low. A word inserted later would stay in the stream and
+    // hold one more word back in the codec for good.
+    always_ff @(posedge clk) begin
+      if (!rst_n || !applied_path)
+        start_count <= '0;
+      else if (!started && (start_count != '0 || fec_word_offered[1 - h]))
+        start_count <= start_count + 5'd1;
+    end
+
+    assign started       = start_count == 5'(CODEC_HOLD);
+    assign fec_accept[h] = started && (&room);
     assign from_codec[h] = applied_path && fec_word_valid[1 - h];
-    // A lane that lags its group, after its own reset, must not overfill the
-    // other three: insertion also needs room below the ready mark in all four.
-    assign insert[h]     = !(forward[1 - h] || from_codec[h]) && low && room && group_ready[h];
+    assign fill          = applied_path ? !started && deepest < 5'(TX_START_MARK)
+                                        : shallowest < 5'(TX_LOW_MARK) && deepest < 5'(TX_READY_MARK);
+    assign gap           = !(forward[1 - h] || from_codec[h]) && group_ready[h];
+
+    // A lane that comes back from its own reset is deeper than the other
+    // three. Those then get idle words alone, up to the start mark, until
+    // they meet it; otherwise all four lanes get the same.
+    for (genvar k = 0; k < 4; k++) begin : g_lane
+      assign insert[4 * h + k] = gap && (uneven ? !restarted[k] && level[k] < 5'(TX_START_MARK)
+                                                  && level[k] + 5'(UNEVEN_SPREAD - 1) <= deepest
+                                                : fill);
+    end
   end
 
-  // The response takes the place of an idle word from lane 4 to lane 0. The
-  // take goes to cfg_decoder from a register, so the decoder still shows the
-  // response for one cycle after it, and that cycle is skipped.
-  assign substitute = forward[1] && rx_idle[4] && cfg_response_valid && !cfg_response_taken;
+  // The response takes the place of an idle word to lane 0, from lane 4 or
+  // inserted. The take goes to cfg_decoder from a register, so the decoder
+  // still shows the response for one cycle after it, and that cycle is
+  // skipped.
+  assign substitute = !applied_path && cfg_response_valid && !cfg_response_taken
+                      && ((forward[1] && rx_idle[4]) || insert[0]);
 
   // --------------------------------------------------------------------------
   // Transmit words
@@ -206,7 +302,7 @@ module relay_path
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      next_valid[l] = forward[1 - l / 4] || from_codec[l / 4] || insert[l / 4];
+      next_valid[l] = forward[1 - l / 4] || from_codec[l / 4] || insert[l];
       if (from_codec[l / 4])
         next_data[l] = fec_word_data[1 - l / 4][WORD_BITS * (l % 4) +: WORD_BITS];
       else if (pass[l])

@@ -25,8 +25,10 @@ package relay_pkg;
   localparam int TX_LOW_MARK      = 11;
   localparam int TX_HIGH_MARK     = 14;
   localparam int TX_READY_MARK    = 13;
+  localparam int TX_START_MARK    = 16;
 
   localparam int FEC_OUT_ENTRIES  = 6;
+  localparam int CODEC_COUNT_BITS = 12;
 
   localparam int LOCK_COUNT       = 8;
   localparam int LOSS_COUNT       = 4;

@@ -272,9 +272,18 @@ package relay_model;
     localparam int RING     = 1024;
     localparam int AM_EVERY = 64;
 
+    // Words of one column leave the lanes of a settled transmit group
+    // within this many word times of each other
+    localparam real COLUMN_SKEW = 3.0;
+
+    // A lane back from its own transmit reset rejoins its group within this
+    // many cycles of the reset's start
+    localparam int  REJOIN_CYCLES = 400;
+
     // run state
     int           trace;
     int           fails;
+    int           shown;
     longint       cycle;
     longint       reset_cycle;
     bit           checking;
@@ -343,6 +352,14 @@ package relay_model;
     int                   slot_fails    [2];
     int                   spread_fails  [2];
     real                  spread_peak   [2];
+    bit                   column_watch  [2];
+    real                  column_peak   [2];
+    int                   column_fails  [2];
+    bit                   column_known  [2];
+    realtime              column_time   [LANES];
+    int                   realigns      [2];
+    longint               rejoin_until  [2];
+    int                   tx_idles      [LANES];
 
     // configuration
     logic [7:0]           next_tag;
@@ -370,18 +387,20 @@ package relay_model;
     logic [FEC_BITS-1:0]  codec_q       [2][$];
     longint               codec_due     [2][$];
     int                   codec_latency [2];
-    int                   burst_max     [2];
-    int                   gap_max       [2];
-    int                   burst_left    [2];
-    int                   gap_left      [2];
     int                   stall_pct     [2];
     int                   codec_hold    [2];
     bit                   codec_holdback[2];
     int                   codec_peak    [2];
+    int                   codec_index   [2][$];
+    int                   codec_returned[2];
+    int                   codec_upto    [2];
     int                   fec_latency;
+    bit                   load_watch;
+    int                   load_backlog  [2];
 
     function new();
       fails       = 0;
+      shown       = 0;
       trace       = 0;
       cycle       = 0;
       reset_cycle = 0;
@@ -432,11 +451,19 @@ package relay_model;
         slot_fails[g]    = 0;
         spread_fails[g]  = 0;
         spread_peak[g]   = 0.0;
+        column_watch[g]  = 0;
+        column_peak[g]   = 0.0;
+        column_fails[g]  = 0;
+        column_known[g]  = 0;
+        realigns[g]      = 0;
+        rejoin_until[g]  = 0;
         fec_from[g]      = NEVER;
         fec_until[g]     = NEVER;
         fec_closing[g]   = 0;
         codec_holdback[g] = 0;
         codec_peak[g]    = 0;
+        codec_returned[g] = -1;
+        codec_upto[g]     = -1;
         fec_pos[g]       = -1;
         fec_mode[g]      = RESYNC;
         fec_first[g]     = 1;
@@ -448,10 +475,6 @@ package relay_model;
         fec_words[g]     = 0;
         fec_deadline[g]  = 0;
         codec_latency[g] = 12;
-        burst_max[g]     = 1;
-        gap_max[g]       = 0;
-        burst_left[g]    = 0;
-        gap_left[g]      = 0;
         stall_pct[g]     = 0;
         codec_hold[g]    = 0;
       end
@@ -462,6 +485,11 @@ package relay_model;
       next_tag = 8'h00;
       req_sent    = -1;
       fec_latency = 0;
+      load_watch  = 0;
+      for (int n = 0; n < LANES; n++) begin
+        tx_idles[n]    = 0;
+        column_time[n] = 0.0;
+      end
       for (int r = 0; r < RING; r++)
         sent_cycle[r] = -1;
       for (int t = 0; t < 256; t++)
@@ -478,13 +506,18 @@ package relay_model;
         if (spread_fails[g] > 3)
           note($sformatf("transmit group %0d: %0d lane spread failures in all", g, spread_fails[g]));
         note($sformatf("transmit group %0d: words left the four lanes at most %0.2f words apart", g, spread_peak[g]));
+        if (realigns[g] > 0)
+          note($sformatf("transmit group %0d: %0d realignments of single lanes", g, realigns[g]));
       end
     endfunction
 
+    // Failures counted without a message do not use up the messages
     function void fail(input string text);
       fails++;
-      if (fails <= 40)
+      if (shown < 40) begin
+        shown++;
         $display("BENCH FAIL at %0.3f ns, cycle %0d: %s", $realtime, cycle, text);
+      end
     endfunction
 
     function void note(input string text);
@@ -714,11 +747,12 @@ package relay_model;
       return j;
     endfunction
 
-    // Idle words may only be added or dropped on all four lanes of a group,
-    // so a word index leaves every lane of the group at the same slot
-    // distance from a common reference word
+    // Idle words are added or dropped on all four lanes of a group, so a
+    // word index leaves every lane of the group at the same slot distance
+    // from a common reference word. The one exception is a realignment.
     function void slot_restart(input int g);
-      slot_ref_ok[g] = 0;
+      slot_ref_ok[g]  = 0;
+      column_known[g] = 0;
     endfunction
 
     function void slot_report(input int m, input int j, input longint slot);
@@ -737,15 +771,17 @@ package relay_model;
           return;
       spread_check(g, j);
       if (!slot_ref_ok[g]) begin
-        for (int k = 0; k < 4; k++)
-          slot_ref[4 * g + k] = ring_slot[4 * g + k][r];
-        slot_ref_ok[g]   = 1;
-        slot_ref_word[g] = j;
+        slot_reference(g, r, j);
         return;
       end
       distance = ring_slot[4 * g][r] - slot_ref[4 * g];
       for (int k = 1; k < 4; k++)
         if (ring_slot[4 * g + k][r] - slot_ref[4 * g + k] != distance) begin
+          if (realigned(g, r)) begin
+            realigns[g]++;
+            slot_reference(g, r, j);
+            return;
+          end
           slot_fails[g]++;
           if (slot_fails[g] <= 3)
             fail($sformatf("transmit group %0d: word %0d left lane %0d %0d slots after word %0d, lane %0d %0d slots",
@@ -755,12 +791,56 @@ package relay_model;
           slot_ref_ok[g] = 0;
           return;
         end
+      for (int k = 0; k < 4; k++)
+        column_time[4 * g + k] = ring_time[4 * g + k][r];
+      column_known[g] = 1;
+    endfunction
+
+    function void slot_reference(input int g, input int r, input int j);
+      for (int k = 0; k < 4; k++) begin
+        slot_ref[4 * g + k]    = ring_slot[4 * g + k][r];
+        column_time[4 * g + k] = ring_time[4 * g + k][r];
+      end
+      slot_ref_ok[g]   = 1;
+      slot_ref_word[g] = j;
+      column_known[g]  = 1;
+    endfunction
+
+    // A realignment writes idle words only to lanes whose fill is at least
+    // two words below the group's deepest lane. Each such lane then takes up
+    // to a few more slots than the others between two columns. Once every
+    // lane is reading, the lane with the lower fill is the one that sends
+    // each column earlier, a word or more ahead of the latest lane. While a
+    // lane refills after its own reset its fill says nothing of its timing,
+    // so only the slot count is judged until rejoin_until.
+    function bit realigned(input int g, input int r);
+      longint  gained [4];
+      longint  least;
+      realtime latest;
+      if (!column_known[g])
+        return 0;
+      least  = 0;
+      latest = column_time[4 * g];
+      for (int k = 0; k < 4; k++) begin
+        gained[k] = ring_slot[4 * g + k][r] - slot_ref[4 * g + k];
+        if (k == 0 || gained[k] < least)
+          least = gained[k];
+        if (column_time[4 * g + k] > latest)
+          latest = column_time[4 * g + k];
+      end
+      for (int k = 0; k < 4; k++)
+        if (gained[k] != least && (gained[k] - least > 3
+                                   || (cycle > rejoin_until[g] && latest - column_time[4 * g + k] < word_ns)))
+          return 0;
+      return 1;
     endfunction
 
     // The four lanes of a group are written on the same cycles and each
     // starts from the prefill, so their fills differ by at most the span
     // from the low to the high mark plus about 1.5 words of clock crossing
-    // each. A lane that skips its prefill sends about 8 words early.
+    // each. A lane that skips its prefill sends about 8 words early. While a
+    // column watch is open the group must also be settled, its columns
+    // within COLUMN_SKEW word times.
     function void spread_check(input int g, input int j);
       int      r;
       realtime earliest;
@@ -783,6 +863,18 @@ package relay_model;
         if (spread_fails[g] <= 3)
           fail($sformatf("transmit group %0d: word %0d left its four lanes %0.2f words apart, more than %0d",
                          g, j, spread, TX_HIGH_MARK - TX_LOW_MARK + 3));
+        else
+          fails++;
+      end
+      if (!column_watch[g])
+        return;
+      if (spread > column_peak[g])
+        column_peak[g] = spread;
+      if (spread > COLUMN_SKEW) begin
+        column_fails[g]++;
+        if (column_fails[g] <= 3)
+          fail($sformatf("transmit group %0d: word %0d left its four lanes %0.2f words apart in a settled group, more than %0.1f",
+                         g, j, spread, COLUMN_SKEW));
         else
           fails++;
       end
@@ -810,16 +902,18 @@ package relay_model;
 
     // Words of lane n lost between words last and first at a change to the
     // transparent path. Every word that went to the codec counts, idle or
-    // not. Behind it only the other words count, because idle words after
-    // the apply edge may be deleted and a request on lane 0 becomes an idle
-    // word there.
+    // not, except idle words that the codec had returned by the change: they
+    // were sent, unseen among the idle words. Behind it only the other words
+    // count, because idle words after the apply edge may be deleted and a
+    // request on lane 0 becomes an idle word there.
     function int codec_loss(input int n, input int last, input int first);
       int g;
       int lost;
       g    = n / 4;
       lost = 0;
       for (int j = last + 1; j < first; j++)
-        if ((in_fec(g, j) && j <= fec_pos[g]) || (src[n][j] != IDLE_WORD && !(n == 0 && is_cfg(src[n][j]))))
+        if ((in_fec(g, j) && j <= fec_pos[g] && !(j <= codec_upto[g] && src[n][j] == IDLE_WORD))
+            || (src[n][j] != IDLE_WORD && !(n == 0 && is_cfg(src[n][j]))))
           lost++;
       return lost;
     endfunction
@@ -983,8 +1077,10 @@ package relay_model;
       window_now[m] = window_left[m] > 0;
       if (window_now[m])
         window_left[m]--;
-      if (word == IDLE_WORD)
+      if (word == IDLE_WORD) begin
+        tx_idles[m]++;
         return;
+      end
       if (m == 0 && is_cfg(word)) begin
         take_response(word);
         return;
@@ -1012,13 +1108,15 @@ package relay_model;
       end
     endfunction
 
-    // Transmit side of lane m disturbed: words may be lost, no marker needed
+    // Transmit side of lane m disturbed: words may be lost, no marker needed,
+    // and the group realigns
     function void tx_skip(input int m);
-      tx_mode[m]     = RESYNC;
-      tx_marker[m]   = 0;
-      tx_garbage[m]  = 0;
-      tx_jump_due[m] = 0;
-      tx_deadline[m] = 0;
+      tx_mode[m]          = RESYNC;
+      tx_marker[m]        = 0;
+      tx_garbage[m]       = 0;
+      tx_jump_due[m]      = 0;
+      tx_deadline[m]      = 0;
+      rejoin_until[m / 4] = cycle + REJOIN_CYCLES;
       clear_held(m);
       slot_restart(m / 4);
     endfunction
@@ -1038,12 +1136,13 @@ package relay_model;
         logs[n].core_reset();
       regs.core_reset();
       for (int m = 0; m < LANES; m++) begin
-        tx_mode[m]     = RESYNC;
-        tx_marker[m]   = 1;
-        tx_garbage[m]  = 0;
-        tx_lenient[m]  = 0;
-        tx_jump_due[m] = 1;
-        tx_deadline[m] = cycle + 30;
+        tx_mode[m]       = RESYNC;
+        tx_marker[m]     = 1;
+        tx_garbage[m]    = 0;
+        tx_lenient[m]    = 0;
+        tx_jump_due[m]   = 1;
+        tx_codec_jump[m] = 0;
+        tx_deadline[m]   = cycle + 30;
         clear_held(m);
       end
       for (int g = 0; g < 2; g++) begin
@@ -1109,6 +1208,7 @@ package relay_model;
         fec_closing[g] = 1;
         slot_on[g]     = 0;
         codec_peak[g]  = codec_q[g].size();
+        codec_upto[g]  = codec_returned[g];
       end
     endfunction
 
@@ -1264,11 +1364,9 @@ package relay_model;
     // ------------------------------------------------------------------------
     // Codec stand-in: every word returns after a latency, in bursts and gaps
     // ------------------------------------------------------------------------
-    function void codec_setup(input int latency, input int burst, input int gap, input int stall);
+    function void codec_setup(input int latency, input int stall);
       for (int d = 0; d < 2; d++) begin
         codec_latency[d] = latency;
-        burst_max[d]     = burst;
-        gap_max[d]       = gap;
         stall_pct[d]     = stall;
       end
     endfunction
@@ -1276,10 +1374,19 @@ package relay_model;
     function void codec_flush(input int d);
       codec_q[d].delete();
       codec_due[d].delete();
+      codec_index[d].delete();
     endfunction
 
+    // The first word taken after load_watch is set shows what the codec held
+    // when the change to FEC was loaded
     function void codec_take(input int d, input logic [FEC_BITS-1:0] word);
+      if (load_watch) begin
+        load_backlog[0] = codec_q[0].size();
+        load_backlog[1] = codec_q[1].size();
+        load_watch      = 0;
+      end
       fec_word(d, word);
+      codec_index[d].push_back(fec_mode[d] == TRACK ? fec_pos[d] : -1);
       codec_q[d].push_back(word);
       codec_due[d].push_back(cycle + codec_latency[d]);
       if (codec_q[d].size() > codec_peak[d])
@@ -1294,6 +1401,9 @@ package relay_model;
       if (taken) begin
         void'(codec_q[d].pop_front());
         void'(codec_due[d].pop_front());
+        if (codec_index[d].size() > 0 && codec_index[d][0] > codec_returned[d])
+          codec_returned[d] = codec_index[d][0];
+        void'(codec_index[d].pop_front());
       end
       if (valid && !taken) begin
         word = codec_q[d][0];
@@ -1301,21 +1411,11 @@ package relay_model;
       end
       if (codec_holdback[d])
         return 0;
-      if (gap_left[d] > 0) begin
-        gap_left[d]--;
-        return 0;
-      end
+      // Each word is offered a fixed latency after it was taken, as the
+      // integration notes require of the codec
       if (codec_q[d].size() == 0 || codec_due[d][0] > cycle)
         return 0;
       word = codec_q[d][0];
-      // Gaps are skipped while the codec is behind, so that its output keeps
-      // the rate of its input on average, as a real codec's does
-      if (burst_left[d] > 0)
-        burst_left[d]--;
-      else begin
-        burst_left[d] = $urandom_range(burst_max[d], 1);
-        gap_left[d]   = codec_q[d].size() > 24 ? 0 : $urandom_range(gap_max[d], 0);
-      end
       return 1;
     endfunction
 

@@ -23,6 +23,18 @@ module relay_tb;
   localparam int  SCAN_STEPS  = 8;
   localparam int  SCAN_MOVES  = 4;
 
+  // Codec ready-low that the largest stated skew absorbs
+  localparam int  STALL_ABSORBED = 11;
+
+  // Periodic codec stalls, and the tx_clk phase wander tested beside them
+  localparam int  STALL_EVERY    = 250;
+  localparam int  STALL_CYCLES   = 8;
+  localparam int  STALL_ROUNDS   = 10;
+  localparam int  BACKLOG_SLACK  = 2;
+  localparam int  WANDER_LANE    = 6;
+  localparam int  WANDER_WORDS   = 2;
+  localparam real WANDER_STEP_NS = 0.004;
+
   // A core reset can end between two lanes' markers; the earlier lane then
   // holds too many words once before the group aligns, so deskew error and
   // group fault bits may be set
@@ -142,6 +154,7 @@ module relay_tb;
   bit  rx_stop [LANES];
   bit  tx_stop [LANES];
   bit  tx_fast [LANES];
+  real tx_drift [LANES];
 
   // Periods are rounded to whole picoseconds so that rx and tx clocks match
   function automatic real high_part(input real period);
@@ -209,7 +222,7 @@ module relay_tb;
           tx_clk[n] = 1'b1;
         #(tx_fast[n] ? 0.25 : lane_high);
         tx_clk[n] = 1'b0;
-        #(tx_fast[n] ? 0.25 : lane_low);
+        #(tx_fast[n] ? 0.25 : lane_low + tx_drift[n]);
       end
     end
   end
@@ -431,6 +444,7 @@ module relay_tb;
     logic [7:0] tag;
     int         waited;
     sb.fec_start();
+    sb.load_watch = 1'b1;
     void'(sb.regs.write(REG_SWITCH, {30'd0, value}));
     tag    = sb.issue(OP_WRITE, REG_SWITCH, {30'd0, value}, 8'h0, 8'h0, 1'b1);
     waited = 0;
@@ -440,6 +454,8 @@ module relay_tb;
     end
     if (sb.fec_first[0] || sb.fec_first[1])
       sb.fail($sformatf("the FEC path did not start within %0d cycles of the SWITCH write", waited));
+    else
+      check_load();
     cycles(120);
     sb.got_q.delete();
     sb.take_tagged(tag);
@@ -456,9 +472,6 @@ module relay_tb;
   task automatic back_to_transparent(input logic [1:0] value);
     logic [7:0] tag;
     int         waited;
-    sb.codec_holdback[0] = 1'b1;
-    sb.codec_holdback[1] = 1'b1;
-    cycles(30);
     sb.fec_return();
     void'(sb.regs.write(REG_SWITCH, {30'd0, value}));
     sb.req_sent = -1;
@@ -467,7 +480,9 @@ module relay_tb;
     // Ready low from a few cycles before the request reaches fec_h2c_out, so
     // that a word waits in each output register at the apply edge. Ready
     // rises only after the response, which leaves after the apply edge, and
-    // no word may be presented from then on.
+    // no word may be presented from then on. The codec stops offering words
+    // a few cycles after the apply edge, as it may in the transparent path,
+    // so that words stay inside it.
     waited = 0;
     while (sb.req_sent < 0 && waited < 4000) begin
       cycles(1);
@@ -479,6 +494,9 @@ module relay_tb;
       cycles(1);
     sb.codec_hold[0] = READY_LOW;
     sb.codec_hold[1] = READY_LOW;
+    cycles(2 * READY_LEAD);
+    sb.codec_holdback[0] = 1'b1;
+    sb.codec_holdback[1] = 1'b1;
     collect(tag, 1, 4000);
     if (sb.got_q.size() > 0 && sb.got_q[0] != cfg_response(OP_WRITE | OP_RESPONSE, REG_SWITCH, tag, {30'd0, value}))
       sb.fail($sformatf("SWITCH write to the transparent path: response %h", sb.got_q[0]));
@@ -487,7 +505,7 @@ module relay_tb;
     sb.codec_hold[1] = 0;
     wait_flow(ALL, 4000);
     sb.note($sformatf("codec holds %0d h2c and %0d c2h words", sb.codec_q[0].size(), sb.codec_q[1].size()));
-    sb.expect_read(REG_CODEC_WORDS, {16'd0, 8'(sb.codec_q[1].size()), 8'(sb.codec_q[0].size())}, '1, "CODEC_WORDS");
+    sb.expect_read(REG_CODEC_WORDS, codec_words(), '1, "CODEC_WORDS");
     drain();
   endtask
 
@@ -502,6 +520,7 @@ module relay_tb;
       sb.fail($sformatf("SWITCH write back to the FEC path: response %h", sb.got_q[0]));
     cycles(200);
     sb.fec_start();
+    sb.load_watch        = 1'b1;
     sb.codec_holdback[0] = 1'b0;
     sb.codec_holdback[1] = 1'b0;
     waited = 0;
@@ -511,12 +530,57 @@ module relay_tb;
     end
     if (sb.fec_first[0] || sb.fec_first[1])
       sb.fail("the FEC path did not return once the codec was empty");
+    else
+      check_load();
+  endtask
+
+  // No word of an earlier FEC period may be inside the codec when a change
+  // to FEC is loaded
+  task automatic check_load();
+    if (sb.load_backlog[0] != 0 || sb.load_backlog[1] != 0)
+      sb.fail($sformatf("the change to FEC was loaded with %0d h2c and %0d c2h words still inside the codec",
+                        sb.load_backlog[0], sb.load_backlog[1]));
+  endtask
+
+  // CODEC_WORDS as the codec stand-in counts: h2c in bits 11:0, c2h in 27:16
+  function automatic logic [31:0] codec_words();
+    return {4'd0, 12'(sb.codec_q[1].size()), 4'd0, 12'(sb.codec_q[0].size())};
+  endfunction
+
+  // Back to the transparent path with the codec running on, so that the
+  // transmit FIFOs see no gap; answered tells whether the write was carried
+  // out
+  task automatic leave_fec(input string what, output bit answered);
+    logic [7:0] tag;
+    sb.fec_return();
+    void'(sb.regs.write(REG_SWITCH, 32'h1));
+    tag = sb.issue(OP_WRITE, REG_SWITCH, 32'h1, 8'h0, 8'h0, 1'b1);
+    collect(tag, 1, 3000, 1'b0);
+    answered = sb.got_q.size() > 0;
+    if (!answered) begin
+      sb.fail($sformatf("SWITCH write of 0x1 %s: no response within 3000 cycles, the relay stays in the FEC path", what));
+      return;
+    end
+    if (sb.got_q[0] != cfg_response(OP_WRITE | OP_RESPONSE, REG_SWITCH, tag, 32'h1))
+      sb.fail($sformatf("SWITCH write of 0x1 %s: response %h", what, sb.got_q[0]));
+    sb.fec_close();
+    wait_flow(ALL, 4000);
+  endtask
+
+  // Only a core reset frees a configuration path that no request reaches
+  task automatic recover();
+    sb.note("core_rst_n pulse to free the configuration path");
+    sb.codec_holdback[0] = 1'b0;
+    sb.codec_holdback[1] = 1'b0;
+    core_reset_pulse();
+    wait_flow(ALL, 6000);
+    sb.lock_all();
+    activate(1);
   endtask
 
   // Codec input ready must be 0 while a lane of the group is in its
-  // transmit reset. The lane then refills from empty, and insertion by the
-  // smallest fill can push the other lanes of the group past full, so they
-  // may lose words too.
+  // transmit reset. The lane then refills from empty while the other lanes
+  // run on, so the group may lose words until it has realigned.
   task automatic fec_tx_reset(input int m);
     int d;
     bit reported;
@@ -576,9 +640,10 @@ module relay_tb;
   // ==========================================================================
   // Sustained traffic after a training exchange, transparent or FEC
   task automatic run_workload(input bit fec);
+    bit answered;
     sb.traffic(0, 1, 0, 0);
     sb.traffic(1, 1, 0, 0);
-    sb.codec_setup(14, 8, 4, 1);
+    sb.codec_setup(14, 1);
     bring_up();
     for (int n = 0; n < LANES; n++)
       sb.train(n, 8'h0F, 8'h07, 8'h20 + 8'(n), 8, 8);
@@ -590,18 +655,26 @@ module relay_tb;
       sb.traffic(1, 1, 0, 0);
     end
     cycles(300);
-    measure(2400, fec ? "fec_lane_gbps" : "lane_gbps", fec ? 0.0 : 106.25);
+    measure(2400, fec ? "fec_lane_gbps" : "lane_gbps", 106.25);
     if (fec) begin
-      // requests ride the FEC stream to lane 4 unchanged; the first is carried
-      // out and its response held, the second is dropped while it waits
+      // requests ride the FEC stream to lane 4 unchanged; neither returns to
+      // the transparent path, so both are dropped and counted
       void'(sb.issue(OP_WRITE, REG_SUP_SPEED, 32'h1, 8'h0, 8'h0, 1'b0));
-      void'(sb.regs.write(REG_SUP_SPEED, 32'h1));
+      sb.regs.count_drop();
       void'(sb.issue(OP_READ, REG_ID, 32'h0, 8'h0, 8'h0, 1'b0));
       sb.regs.count_drop();
       sb.train(2, 8'h0F, 8'h07, 8'h31, 4, 4);
       sb.train(6, 8'h0F, 8'h07, 8'h32, 4, 4);
       wait_sent(ALL);
       cycles(300);
+      codec_stalls();
+      leave_fec("after requests in the FEC path", answered);
+      if (answered) begin
+        sb.expect_read(REG_CFG_DROPS, sb.regs.read_static(REG_CFG_DROPS), '1, "CFG_DROPS after requests in the FEC path");
+        sb.expect_read(REG_SUP_SPEED, sb.regs.read_static(REG_SUP_SPEED), '1, "SUP_SPEED after a write in the FEC path");
+        drain();
+      end else
+        recover();
     end else begin
       sb.traffic(1, 1, 60, 0);
       cycles(100);
@@ -609,6 +682,92 @@ module relay_tb;
       sb.traffic(1, 1, 0, 0);
     end
     final_flow();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Codec stalls in the FEC path
+  // --------------------------------------------------------------------------
+  // Both ready low for STALL_CYCLES, then the rest of STALL_EVERY cycles;
+  // backlog_high keeps the most words seen inside each codec at the end of
+  // a round
+  int backlog_high [2];
+
+  task automatic stall_round();
+    sb.codec_hold[0] = STALL_CYCLES;
+    sb.codec_hold[1] = STALL_CYCLES;
+    cycles(STALL_EVERY);
+    for (int d = 0; d < 2; d++)
+      if (sb.codec_q[d].size() > backlog_high[d])
+        backlog_high[d] = sb.codec_q[d].size();
+  endtask
+
+  function automatic void check_backlog(input int start_words [2], input int slack, input string what);
+    for (int d = 0; d < 2; d++) begin
+      sb.note($sformatf("fec_%s codec %s: %0d words inside before, at most %0d after a round", sb.fec_name(d), what,
+                        start_words[d], backlog_high[d]));
+      if (backlog_high[d] > start_words[d] + slack)
+        sb.fail($sformatf("fec_%s codec %s: %0d words inside before the first round, %0d after a later one, more than %0d over",
+                          sb.fec_name(d), what, start_words[d], backlog_high[d], slack));
+    end
+  endfunction
+
+  // The codec returns each word 8 cycles after it takes it. After each
+  // stall it must hold as many words as before the first one, and no idle
+  // word may enter a transmit stream, inserted or from an underrun. Then
+  // one cable lane's tx_clk phase wanders WANDER_WORDS words either way
+  // about its partner's rx_clk while the stalls go on.
+  task automatic codec_stalls();
+    int start_words [2];
+    int idles  [LANES];
+    int leg;
+    bit wandering;
+    sb.note($sformatf("codec latency 8 cycles, ready low for %0d cycles every %0d cycles", STALL_CYCLES, STALL_EVERY));
+    sb.codec_setup(8, 0);
+    cycles(400);
+    for (int d = 0; d < 2; d++) begin
+      start_words[d]       = sb.codec_q[d].size();
+      backlog_high[d] = start_words[d];
+    end
+    for (int m = 0; m < LANES; m++)
+      idles[m] = sb.tx_idles[m];
+    repeat (STALL_ROUNDS)
+      stall_round();
+    check_backlog(start_words, BACKLOG_SLACK, "stalls");
+    for (int m = 0; m < LANES; m++)
+      if (sb.tx_idles[m] != idles[m])
+        sb.fail($sformatf("lane %0d transmit: %0d idle words in the FEC stream during the codec stalls",
+                          m, sb.tx_idles[m] - idles[m]));
+
+    // Phase wander: late, early, and back, in steps of WANDER_STEP_NS a cycle
+    sb.note($sformatf("tx_clk%0d phase wanders by up to %0d words during the stalls", WANDER_LANE, WANDER_WORDS));
+    leg = $rtoi(WANDER_WORDS * lane_ns / WANDER_STEP_NS + 0.5);
+    for (int d = 0; d < 2; d++)
+      backlog_high[d] = start_words[d];
+    wandering = 1'b1;
+    fork
+      while (wandering)
+        stall_round();
+      begin
+        tx_drift[WANDER_LANE] = WANDER_STEP_NS;
+        repeat (leg) @(posedge tx_clk[WANDER_LANE]);
+        tx_drift[WANDER_LANE] = -WANDER_STEP_NS;
+        repeat (2 * leg) @(posedge tx_clk[WANDER_LANE]);
+        tx_drift[WANDER_LANE] = WANDER_STEP_NS;
+        repeat (leg) @(posedge tx_clk[WANDER_LANE]);
+        tx_drift[WANDER_LANE] = 0.0;
+        wandering = 1'b0;
+      end
+    join
+    $display("FIGURE tx_phase_wander_words %0d", WANDER_WORDS);
+    check_backlog(start_words, WANDER_WORDS + BACKLOG_SLACK, "stalls with phase wander");
+
+    // and once the phase is back, the stalls leave no words behind
+    for (int d = 0; d < 2; d++)
+      backlog_high[d] = start_words[d];
+    repeat (3)
+      stall_round();
+    check_backlog(start_words, BACKLOG_SLACK, "stalls after the phase wander");
+    sb.codec_setup(14, 1);
   endtask
 
   // TS1 and TS2 exchange: capability rewrite, check field, log
@@ -747,7 +906,7 @@ module relay_tb;
   task automatic run_switch(input bit hdr);
     sb.traffic(0, 1, 0, 5);
     sb.traffic(1, 1, 20, 5);
-    sb.codec_setup(12, 6, 6, 2);
+    sb.codec_setup(12, 2);
     bring_up();
     activate(ALL);
     sb.expect_read(REG_SWITCH, 32'h1, '1, "SWITCH");
@@ -788,6 +947,13 @@ module relay_tb;
     cycles(600);
 
     if (!hdr) begin
+      request_in_fec();
+      read_with_change_held();
+      deep_codec();
+      sb.codec_setup(12, 2);
+    end
+
+    if (!hdr) begin
       // core reset returns to the transparent path
       sb.note("core_rst_n pulse in the FEC path");
       core_reset_pulse();
@@ -801,6 +967,209 @@ module relay_tb;
       cycles(600);
     end
     final_flow();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration around the FEC path
+  // --------------------------------------------------------------------------
+  // In the FEC path a read is dropped and counted, and a SWITCH write then
+  // returns the relay to the transparent path and is answered
+  task automatic request_in_fec();
+    bit answered;
+    sb.note("read of ERRORS in the FEC path, then a SWITCH write to the transparent path");
+    cycles(500);
+    void'(sb.issue(OP_READ, REG_ERRORS, 32'h0, 8'h0, 8'h0, 1'b0));
+    sb.regs.count_drop();
+    cycles(300);
+    leave_fec("after a read in the FEC path", answered);
+    if (!answered) begin
+      recover();
+      return;
+    end
+    sb.expect_read(REG_CFG_DROPS, sb.regs.read_static(REG_CFG_DROPS), '1, "CFG_DROPS after a read in the FEC path");
+    sb.expect_read(REG_SWITCH, 32'h1, '1, "SWITCH after a read in the FEC path");
+    drain();
+  endtask
+
+  // A change to FEC waits while the codec drains. A read that arrives then,
+  // its response held back for want of idle words on lane 4, must be
+  // answered before the change is loaded.
+  task automatic read_with_change_held();
+    logic [7:0]  tag;
+    logic [31:0] words;
+    int          waited;
+    bit          answered;
+    sb.note("codec latency 150 cycles: change to FEC held while a read of CODEC_WORDS waits");
+    sb.codec_setup(150, 0);
+    switch_to_fec(2'b11);
+    cycles(200);
+    back_to_transparent(2'b01);
+    void'(sb.regs.write(REG_SWITCH, 32'h3));
+    tag = sb.issue(OP_WRITE, REG_SWITCH, 32'h3, 8'h0, 8'h0, 1'b1);
+    collect(tag, 1, 2000);
+    if (sb.got_q.size() > 0 && sb.got_q[0] != cfg_response(OP_WRITE | OP_RESPONSE, REG_SWITCH, tag, 32'h3))
+      sb.fail($sformatf("SWITCH write of 0x3 with words inside the codec: response %h", sb.got_q[0]));
+
+    // no idle word on lane 4 until the codec has drained
+    sb.traffic(1, 1, 0, 0);
+    cycles(40);
+    words       = codec_words();
+    sb.req_sent = -1;
+    tag         = sb.issue(OP_READ, REG_CODEC_WORDS, 32'h0, 8'h0, 8'h0, 1'b1);
+    waited      = 0;
+    while (sb.req_sent < 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(80);
+    sb.fec_start();
+    sb.load_watch        = 1'b1;
+    sb.codec_holdback[0] = 1'b0;
+    sb.codec_holdback[1] = 1'b0;
+    cycles(300);
+    sb.traffic(1, 1, 30, 0);
+    collect(tag, 1, 1500, 1'b0);
+    if (sb.got_q.size() == 0) begin
+      sb.fail("CODEC_WORDS read while a change to FEC was held: no response, the change was loaded ahead of it");
+      recover();
+      return;
+    end
+    if (sb.got_q[0] != cfg_response(OP_READ | OP_RESPONSE, REG_CODEC_WORDS, tag, words))
+      sb.fail($sformatf("CODEC_WORDS read while a change to FEC was held: response %h, expected %h", sb.got_q[0],
+                        cfg_response(OP_READ | OP_RESPONSE, REG_CODEC_WORDS, tag, words)));
+    waited = 0;
+    while ((sb.fec_first[0] || sb.fec_first[1]) && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (sb.fec_first[0] || sb.fec_first[1])
+      sb.fail("the held change to FEC was not loaded once the CODEC_WORDS read was answered");
+    else
+      check_load();
+    cycles(300);
+    leave_fec("after the held change to FEC", answered);
+    if (!answered)
+      recover();
+  endtask
+
+  // A codec of 400 cycles latency holds about 296 words each way.
+  // CODEC_WORDS must read every one, and the change back to FEC must wait
+  // until none is left inside.
+  task automatic deep_codec();
+    sb.note("codec latency 400 cycles: CODEC_WORDS past 255 words, then back to FEC");
+    sb.codec_setup(400, 0);
+    switch_to_fec(2'b11);
+    cycles(600);
+    back_to_transparent(2'b01);
+    return_to_fec(2'b11);
+    cycles(200);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lane resets beside configuration and path changes
+  // --------------------------------------------------------------------------
+  // Read of LANE_STATUS on lane 0 while the receive side of lane n is held
+  // in reset; the response must leave while lane n is down
+  task automatic status_with_lane_down(input int n);
+    logic [7:0]  tag;
+    logic [31:0] status;
+    int          g;
+    g      = n / 4;
+    status = 32'h3_FFFF & ~(32'h1 << n) & ~(32'h1 << (16 + g));
+    sb.note($sformatf("rx_rst_n%0d held, LANE_STATUS read on lane 0", n));
+
+    // Lane 0 words ahead of its next marker are discarded with the group's
+    // release, so the reset starts 24 words ahead of a marker and the
+    // request, 50 ns later, follows it
+    do
+      @(posedge rx_free[0]);
+    while (sb.lane_index[0] % AM_EVERY != AM_EVERY - 24);
+    sb.logs[n].set_state(TRAIN_DOWN, -1);
+    sb.restart_group(g, -1, 80);
+    rx_rst_n[n] = 1'b0;
+    #(50.0);
+    tag = sb.issue(OP_READ, REG_LANE_STATUS, 32'h0, 8'h0, 8'h0, 1'b1);
+    collect(tag, 1, 1500, 1'b0);
+    if (sb.got_q.size() == 0)
+      sb.fail($sformatf("LANE_STATUS read on lane 0 with rx_rst_n%0d held: no response within 1500 cycles", n));
+    else if (sb.got_q[0] != cfg_response(OP_READ | OP_RESPONSE, REG_LANE_STATUS, tag, status))
+      sb.fail($sformatf("LANE_STATUS read on lane 0 with rx_rst_n%0d held: response %h, expected %h", n, sb.got_q[0],
+                        cfg_response(OP_READ | OP_RESPONSE, REG_LANE_STATUS, tag, status)));
+    rx_rst_n[n] = 1'b1;
+    wait_flow(g == 0 ? CABLE : HOST, 4000);
+    sb.logs[n].set_state(TRAIN_LOCKED, -1);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0, g == 0 ? 32'h0100_0F00 : 32'h0200_F000, $sformatf("after rx_rst_n%0d", n));
+    sb.expect_read(REG_CFG_DROPS, sb.regs.read_static(REG_CFG_DROPS), '1, "CFG_DROPS");
+    drain();
+    sb.traffic(1, 1, 30, 0);
+  endtask
+
+  // Transmit reset of lane m; once the lane is back and the group has had
+  // time to realign, its columns are watched
+  task automatic transmit_pulse(input int m, input real width_ns);
+    sb.note($sformatf("tx_rst_n%0d pulse of %0.0f ns", m, width_ns));
+    sb.column_watch[m / 4] = 1'b0;
+    sb.tx_skip(m);
+    tx_rst_n[m] = 1'b0;
+    #(width_ns);
+    tx_rst_n[m] = 1'b1;
+    wait_flow(1 << m, 3000);
+    cycles(200);
+    sb.column_watch[m / 4] = 1'b1;
+  endtask
+
+  task automatic fec_round_trip(input int dwell);
+    bit answered;
+    switch_to_fec(2'b11);
+    cycles(dwell);
+    leave_fec("after a FEC period", answered);
+    if (!answered)
+      recover();
+  endtask
+
+  // Single transmit resets between path changes. Each lane comes back from
+  // its reset deeper than the rest of its group, which must even out, so
+  // that its columns stay within COLUMN_SKEW word times and a later change
+  // to FEC underruns no lane.
+  task automatic uneven_transmit_rounds();
+    real widest;
+    bit  answered;
+    transmit_pulse(6, 18.0);
+    cycles(400);
+    fec_round_trip(400);
+    cycles(400);
+
+    sb.note("tx_rst_n0 pulse in the FEC path");
+    switch_to_fec(2'b11);
+    sb.column_watch[0] = 1'b0;
+    fec_tx_reset(0);
+    sb.column_watch[0] = 1'b1;
+    leave_fec("after tx_rst_n0 in the FEC path", answered);
+    if (!answered)
+      recover();
+    cycles(400);
+    fec_round_trip(400);
+
+    transmit_pulse(7, 39.0);
+    cycles(400);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0, 32'h00FF_0000, "after the transmit resets");
+    sb.expect_read(REG_ERRORS, 32'h0, '1, "ERRORS before the change to FEC");
+    drain();
+    sb.traffic(1, 1, 30, 0);
+    fec_round_trip(400);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0, 32'h0, "after the change to FEC of a group with lane resets");
+    sb.traffic(1, 1, 30, 0);
+
+    widest = 0.0;
+    for (int g = 0; g < 2; g++) begin
+      sb.column_watch[g] = 1'b0;
+      if (sb.column_peak[g] > widest)
+        widest = sb.column_peak[g];
+    end
+    $display("FIGURE tx_column_skew_words %0.2f", widest);
   endtask
 
   // Each reset alone in mid-traffic
@@ -882,6 +1251,10 @@ module relay_tb;
     sb.expect_read(REG_LANE_BASE + 8'd1, sb.logs[1].lane_register(), '1, "LANE_1");
     drain();
     check_log(1, (sb.logs[1].pointer + 254) % 256, 1);
+
+    status_with_lane_down(3);
+    status_with_lane_down(5);
+    uneven_transmit_rounds();
 
     // core reset during a log read, a request right behind it
     sb.note("core_rst_n pulse during a log read");
@@ -1166,7 +1539,7 @@ module relay_tb;
     bit lost;
     sb.traffic(0, 1, 0, 0);
     sb.traffic(1, 1, 30, 0);
-    sb.codec_setup(10, 1, 0, 0);
+    sb.codec_setup(10, 0);
     bring_up();
     activate(1);
     switch_to_fec(2'b11);
@@ -1180,23 +1553,23 @@ module relay_tb;
       cycles(150);
       sb.codec_hold[d] = 6;
       cycles(150);
-      sb.codec_hold[d] = 12;
+      sb.codec_hold[d] = STALL_ABSORBED;
       cycles(250);
     end
 
-    // long run with codec output bursts, long gaps and short ready drops
-    sb.codec_setup(10, 12, 40, 2);
+    // long run with short ready drops
+    sb.codec_setup(10, 2);
     cycles(6000);
-    sb.codec_setup(10, 1, 0, 0);
+    sb.codec_setup(10, 0);
     cycles(200);
 
     // longest ready-low absorbed on h2c: the first length that loses words
     sb.fec_lenient[0] = 1'b1;
     sb.lenient_group(1, 1'b1);
-    // the sweep starts at the stated 12 cycles when those were absorbed
+    // the sweep starts at the stated figure when that was absorbed
     longest   = 0;
     failed_at = 0;
-    for (int length = sb.fails == fails_before ? 12 : 2; length <= 40 && failed_at == 0; length++) begin
+    for (int length = sb.fails == fails_before ? STALL_ABSORBED : 2; length <= 40 && failed_at == 0; length++) begin
       lost = 1'b0;
       for (int trial = 0; trial < 4 && !lost; trial++) begin
         cycles(100 + 13 * trial);
@@ -1214,8 +1587,9 @@ module relay_tb;
     end
     sb.note($sformatf("codec ready-low: %0d cycles absorbed, %0d cycles lose words", longest, failed_at));
     $display("FIGURE codec_stall_cycles %0d", longest);
-    if (longest < 12)
-      sb.fail($sformatf("a codec ready-low of %0d cycles loses words; 12 cycles are stated as absorbed", longest + 1));
+    if (longest < STALL_ABSORBED)
+      sb.fail($sformatf("a codec ready-low of %0d cycles loses words; %0d cycles are stated as absorbed", longest + 1,
+                        STALL_ABSORBED));
 
     // far longer: overflow, and a restart at the next marker
     restarts         = sb.fec_restarts[0];
@@ -1355,6 +1729,7 @@ module relay_tb;
       rx_stop[n]  = 1'b0;
       tx_stop[n]  = 1'b0;
       tx_fast[n]  = 1'b0;
+      tx_drift[n] = 0.0;
     end
     for (int d = 0; d < 2; d++) begin
       fec_in_valid[d]  = 1'b0;
