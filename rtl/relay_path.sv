@@ -193,12 +193,14 @@ module relay_path
     logic [3:0][WRITE_LAG-1:0] recent;
     logic [3:0][4:0]           level;
     logic [3:0]                room;
+    logic [3:0]                low;
+    logic [3:0]                below_start;
+    logic [3:0]                behind;
+    logic                      spread;
     logic [3:0]                ready_last;
     logic [3:0]                restarted;
     logic [REJOIN_BITS-1:0]    rejoin_count;
     logic                      rejoin;
-    logic [4:0]                deepest;
-    logic [4:0]                shallowest;
     logic                      uneven;
     logic [4:0]                start_count;
     logic                      started;
@@ -214,20 +216,27 @@ module relay_path
       end
     end
 
+    // The lanes are compared pairwise rather than through a maximum and a
+    // minimum, which kept the insertion decision too deep for one cycle
     always_comb begin
-      deepest    = '0;
-      shallowest = '1;
       for (int k = 0; k < 4; k++) begin
         level[k] = tx_level[4 * h + k];
         for (int i = 0; i < WRITE_LAG; i++)
           level[k] = level[k] + 5'(recent[k][i]);
-        room[k] = level[k] < 5'(TX_READY_MARK);
-        if (level[k] > deepest)
-          deepest = level[k];
-        if (level[k] < shallowest)
-          shallowest = level[k];
+        room[k]        = level[k] < 5'(TX_READY_MARK);
+        low[k]         = level[k] < 5'(TX_LOW_MARK);
+        below_start[k] = level[k] < 5'(TX_START_MARK);
       end
-      uneven = rejoin && (deepest - shallowest >= 5'(UNEVEN_SPREAD));
+      spread = 1'b0;
+      behind = '0;
+      for (int k = 0; k < 4; k++)
+        for (int j = 0; j < 4; j++) begin
+          if (level[j] >= level[k] + 5'(UNEVEN_SPREAD - 1))
+            behind[k] = 1'b1;
+          if (level[j] >= level[k] + 5'(UNEVEN_SPREAD))
+            spread = 1'b1;
+        end
+      uneven = rejoin && spread;
     end
 
     // Rejoin window, opened when a lane's transmit side comes up or its FIFO
@@ -270,17 +279,14 @@ module relay_path
     assign started       = start_count == 5'(CODEC_HOLD);
     assign fec_accept[h] = started && (&room);
     assign from_codec[h] = applied_path && fec_word_valid[1 - h];
-    assign fill          = applied_path ? !started && deepest < 5'(TX_START_MARK)
-                                        : shallowest < 5'(TX_LOW_MARK) && deepest < 5'(TX_READY_MARK);
+    assign fill          = applied_path ? !started && (&below_start) : (|low) && (&room);
     assign gap           = !(forward[1 - h] || from_codec[h]) && group_ready[h];
 
     // A lane that comes back from its own reset is deeper than the other
     // three. Those then get idle words alone, up to the start mark, until
     // they meet it; otherwise all four lanes get the same.
     for (genvar k = 0; k < 4; k++) begin : g_lane
-      assign insert[4 * h + k] = gap && (uneven ? !restarted[k] && level[k] < 5'(TX_START_MARK)
-                                                  && level[k] + 5'(UNEVEN_SPREAD - 1) <= deepest
-                                                : fill);
+      assign insert[4 * h + k] = gap && (uneven ? !restarted[k] && below_start[k] && behind[k] : fill);
     end
   end
 
