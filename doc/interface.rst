@@ -29,7 +29,8 @@ scan_clk    ``scan_clk`` / ``scan_clk``  10000        shift only
 
 At HDR the lane clocks run at half rate (2409.4 ps). tx_clkN has the
 frequency of its partner's rx_clk and an unrelated phase, and its phase
-wanders by at most 2 words.
+wanders by at most 2 words, and by at most 2 words against each other
+tx_clk of its group.
 
 2. Top-level ports
 ==================

@@ -218,3 +218,51 @@ each read again against the documents:
   transmit reset; the underrun toggle is masked by the alive flag).
 
 Not run: the new phase on a netlist (gate-level simulation).
+
+B8 (the commit that adds this entry, on the RTL of commit ee07717). The
+function check (``signoff run signoff/relay.toml --only
+lock,design,bench,coverage,mutants -j 4``) on ee07717 with the bench of
+that commit left survivor 107: ``rejoin`` stuck at 1 in ``relay_path``,
+so that a transmit group is realigned whenever its levels differ by 3
+words, not only in the window after a lane's restart. The bench's slot
+check accepted a realignment at any time when the lanes that gained slots
+were ahead in time, and no test spread the levels of a settled group by
+3 words. Three changes:
+
+* The slot check accepts a realignment only until ``rejoin_until`` of a
+  transmit restart, and never one that gives slots to the lane that
+  restarted (design specification, section 5).
+* The phase wander is run in four rounds, in ``workload`` (transparent
+  path) and ``workload_fec`` (FEC path, beside the codec stalls): one
+  cable lane 2 words either way, two cable lanes 1 word each in opposite
+  directions, the whole cable group 2 words together, and host lane 0 2
+  words either way. The FEC path may take no idle word during the whole
+  wander, as during the stalls before it.
+* ``resets`` watches the host group's columns once lane 0 is back from
+  its transmit reset.
+
+Seen to fail: with the restarted lane marked as every lane of its group,
+``resets`` fails at its first realignment (seed 1). With two cable lanes
+wandering 2 words each in opposite directions in the FEC path (4 words
+apart, beyond the interface specification, section 1), the slot check,
+the spread check, the backlog check and the idle-word check all fail on
+the RTL at seeds 1 to 3: the shallow lanes underrun during codec stalls.
+That probe is not in the bench, since the input lies outside the stated
+wander; it is listed as a weakness in the README.
+
+================================ ============
+Figure                           B8
+================================ ============
+``lane_gbps`` (transparent)      106.25
+``fec_lane_gbps``                106.25
+Codec stall absorbed (cycles)    12
+Column skew, settled (words)     2.13
+Lines covered                    99.48%
+Branches covered                 99.30%
+Mutants caught, all              28 of 30
+Mutants caught, control          16 of 20
+================================ ============
+
+Mutant 107 is now caught by ``workload``. The survivors are 7, 12, 95,
+97, 98 and 105, those of B7, each read there against the documents. The
+30 runs take 43 s of simulation in all.

@@ -359,6 +359,7 @@ package relay_model;
     realtime              column_time   [LANES];
     int                   realigns      [2];
     longint               rejoin_until  [2];
+    bit [3:0]             rejoin_lanes  [2];
     int                   tx_idles      [LANES];
 
     // configuration
@@ -457,6 +458,7 @@ package relay_model;
         column_known[g]  = 0;
         realigns[g]      = 0;
         rejoin_until[g]  = 0;
+        rejoin_lanes[g]  = '0;
         fec_from[g]      = NEVER;
         fec_until[g]     = NEVER;
         fec_closing[g]   = 0;
@@ -807,30 +809,27 @@ package relay_model;
     endfunction
 
     // A realignment writes idle words only to lanes whose fill is at least
-    // two words below the group's deepest lane. Each such lane then takes up
-    // to a few more slots than the others between two columns. Once every
-    // lane is reading, the lane with the lower fill is the one that sends
-    // each column earlier, a word or more ahead of the latest lane. While a
-    // lane refills after its own reset its fill says nothing of its timing,
-    // so only the slot count is judged until rejoin_until.
+    // two words below the group's deepest lane, and never to a lane that
+    // restarted. Each such lane then takes up to a few more slots than the
+    // others between two columns. It happens only after a lane's transmit
+    // restart, until rejoin_until.
     function bit realigned(input int g, input int r);
       longint  gained [4];
       longint  least;
-      realtime latest;
       if (!column_known[g])
         return 0;
-      least  = 0;
-      latest = column_time[4 * g];
+      // Only a lane's restart opens a realignment; in steady operation a
+      // passing spread of the fills moves no lane out of step
+      if (cycle > rejoin_until[g])
+        return 0;
+      least = 0;
       for (int k = 0; k < 4; k++) begin
         gained[k] = ring_slot[4 * g + k][r] - slot_ref[4 * g + k];
         if (k == 0 || gained[k] < least)
           least = gained[k];
-        if (column_time[4 * g + k] > latest)
-          latest = column_time[4 * g + k];
       end
       for (int k = 0; k < 4; k++)
-        if (gained[k] != least && (gained[k] - least > 3
-                                   || (cycle > rejoin_until[g] && latest - column_time[4 * g + k] < word_ns)))
+        if (gained[k] != least && (rejoin_lanes[g][k] || gained[k] - least > 3))
           return 0;
       return 1;
     endfunction
@@ -1116,6 +1115,9 @@ package relay_model;
       tx_garbage[m]       = 0;
       tx_jump_due[m]      = 0;
       tx_deadline[m]      = 0;
+      if (cycle > rejoin_until[m / 4])
+        rejoin_lanes[m / 4] = '0;
+      rejoin_lanes[m / 4][m % 4] = 1'b1;
       rejoin_until[m / 4] = cycle + REJOIN_CYCLES;
       clear_held(m);
       slot_restart(m / 4);

@@ -676,6 +676,7 @@ module relay_tb;
       end else
         recover();
     end else begin
+      phase_wander(1'b0, '{0, 0});
       sb.traffic(1, 1, 60, 0);
       cycles(100);
       check_registers(32'h3_FFFF, '1);
@@ -711,16 +712,70 @@ module relay_tb;
     end
   endfunction
 
+  // Lanes in late wander WORDS words late, then as far early, and back,
+  // lanes in early the other way, in steps of WANDER_STEP_NS a cycle. In
+  // the FEC path the codec stalls go on, and the codec may hold WORDS more
+  // words meanwhile, and none once the phases are back.
+  task automatic wander_round(input bit fec, input int start_words [2], input logic [7:0] late,
+                              input logic [7:0] early, input int words);
+    int leg;
+    bit wandering;
+    sb.note($sformatf("tx_clk phases of lanes %b late and %b early by up to %0d words%s",
+                      late, early, words, fec ? ", during the codec stalls" : ""));
+    leg = $rtoi(words * lane_ns / WANDER_STEP_NS + 0.5);
+    for (int d = 0; d < 2; d++)
+      backlog_high[d] = start_words[d];
+    wandering = 1'b1;
+    fork
+      while (wandering)
+        if (fec)
+          stall_round();
+        else
+          cycles(16);
+      begin
+        set_drift(late, early, WANDER_STEP_NS);
+        repeat (leg) @(posedge tx_clk[WANDER_LANE]);
+        set_drift(late, early, -WANDER_STEP_NS);
+        repeat (2 * leg) @(posedge tx_clk[WANDER_LANE]);
+        set_drift(late, early, WANDER_STEP_NS);
+        repeat (leg) @(posedge tx_clk[WANDER_LANE]);
+        set_drift(late, early, 0.0);
+        wandering = 1'b0;
+      end
+    join
+    if (!fec)
+      return;
+    check_backlog(start_words, words + BACKLOG_SLACK, "stalls with phase wander");
+
+    // and once the phases are back, the stalls leave no words behind
+    for (int d = 0; d < 2; d++)
+      backlog_high[d] = start_words[d];
+    repeat (3)
+      stall_round();
+    check_backlog(start_words, BACKLOG_SLACK, "stalls after the phase wander");
+  endtask
+
+  // One lane alone, two lanes in opposite directions, and a whole group
+  task automatic phase_wander(input bit fec, input int start_words [2]);
+    wander_round(fec, start_words, 8'b0100_0000, 8'b0000_0000, WANDER_WORDS);
+    wander_round(fec, start_words, 8'b0100_0000, 8'b0010_0000, WANDER_WORDS / 2);
+    wander_round(fec, start_words, 8'b1111_0000, 8'b0000_0000, WANDER_WORDS);
+    wander_round(fec, start_words, 8'b0000_0001, 8'b0000_0000, WANDER_WORDS);
+  endtask
+
+  function automatic void set_drift(input logic [7:0] late, input logic [7:0] early, input real step);
+    for (int m = 0; m < LANES; m++)
+      tx_drift[m] = late[m] ? step : early[m] ? -step : 0.0;
+  endfunction
+
   // The codec returns each word 8 cycles after it takes it. After each
   // stall it must hold as many words as before the first one, and no idle
   // word may enter a transmit stream, inserted or from an underrun. Then
-  // one cable lane's tx_clk phase wanders WANDER_WORDS words either way
-  // about its partner's rx_clk while the stalls go on.
+  // cable lanes' tx_clk phases wander about their partners' rx_clk while
+  // the stalls go on, with still no idle word.
   task automatic codec_stalls();
     int start_words [2];
     int idles  [LANES];
-    int leg;
-    bit wandering;
     sb.note($sformatf("codec latency 8 cycles, ready low for %0d cycles every %0d cycles", STALL_CYCLES, STALL_EVERY));
     sb.codec_setup(8, 0);
     cycles(400);
@@ -738,35 +793,15 @@ module relay_tb;
         sb.fail($sformatf("lane %0d transmit: %0d idle words in the FEC stream during the codec stalls",
                           m, sb.tx_idles[m] - idles[m]));
 
-    // Phase wander: late, early, and back, in steps of WANDER_STEP_NS a cycle
-    sb.note($sformatf("tx_clk%0d phase wanders by up to %0d words during the stalls", WANDER_LANE, WANDER_WORDS));
-    leg = $rtoi(WANDER_WORDS * lane_ns / WANDER_STEP_NS + 0.5);
-    for (int d = 0; d < 2; d++)
-      backlog_high[d] = start_words[d];
-    wandering = 1'b1;
-    fork
-      while (wandering)
-        stall_round();
-      begin
-        tx_drift[WANDER_LANE] = WANDER_STEP_NS;
-        repeat (leg) @(posedge tx_clk[WANDER_LANE]);
-        tx_drift[WANDER_LANE] = -WANDER_STEP_NS;
-        repeat (2 * leg) @(posedge tx_clk[WANDER_LANE]);
-        tx_drift[WANDER_LANE] = WANDER_STEP_NS;
-        repeat (leg) @(posedge tx_clk[WANDER_LANE]);
-        tx_drift[WANDER_LANE] = 0.0;
-        wandering = 1'b0;
-      end
-    join
+    // Phase wander of one lane, of two lanes in opposite directions, and
+    // of the whole group together; each lane's phase and each pair's
+    // difference stay within WANDER_WORDS words
+    phase_wander(1'b1, start_words);
     $display("FIGURE tx_phase_wander_words %0d", WANDER_WORDS);
-    check_backlog(start_words, WANDER_WORDS + BACKLOG_SLACK, "stalls with phase wander");
-
-    // and once the phase is back, the stalls leave no words behind
-    for (int d = 0; d < 2; d++)
-      backlog_high[d] = start_words[d];
-    repeat (3)
-      stall_round();
-    check_backlog(start_words, BACKLOG_SLACK, "stalls after the phase wander");
+    for (int m = 0; m < LANES; m++)
+      if (sb.tx_idles[m] != idles[m])
+        sb.fail($sformatf("lane %0d transmit: %0d idle words in the FEC stream during the phase wander",
+                          m, sb.tx_idles[m] - idles[m]));
     sb.codec_setup(14, 1);
   endtask
 
@@ -1196,10 +1231,13 @@ module relay_tb;
     #(37.3);
     tx_rst_n[0] = 1'b1;
     wait_flow(1, 3000);
+    cycles(200);
+    sb.column_watch[0] = 1'b1;
     sb.traffic(1, 1, 60, 0);
     check_errors(32'h0, 32'h0, "after tx_rst_n0");
     sb.expect_read(REG_LANE_STATUS, 32'h3_FFFF, '1, "LANE_STATUS");
     drain();
+    sb.column_watch[0] = 1'b0;
     sb.traffic(1, 1, 30, 0);
 
     // status while lane 5's transmit side is held in reset
