@@ -119,10 +119,10 @@ core edge and holds the buffers of the PHY and lane scan ports, so that
 no top-level port meets a lane pin directly. The north band holds the
 h2c codec port and the south band the c2h port. The SRAMs stand back to
 back on the vertical centre line, each beside the middle of its lane,
-host SRAMs in R0 and cable SRAMs mirrored (MY). These figures are those
-of run R4, whose die is 327.618 x 358.290 um.
+host SRAMs in R0 and cable SRAMs mirrored (MY). The die is 327.618 x
+358.290 um.
 
-The lane's pins in run L6 are placed as listed below, in the lane's own
+The lane's pins are placed as listed below, in the lane's own
 orientation. The abstract view gives every pin's position and is the
 reference for the top.
 
@@ -140,8 +140,8 @@ south       M5      ``scan_out`` (25 to 75%)
 
 The lane routes on M1 to M5, and its abstract blocks those layers over its
 whole area. The top routes signals on M2 to M7, over the lanes on M6 and
-M7 only, and carries its power mesh on M8 and M9. The top's pins in run R4
-are placed as listed below.
+M7 only, and carries its power mesh on M8 and M9. The top's pins are
+placed as listed below.
 
 =========== ======= ================================================================
 Edge        Layer   Pins
@@ -163,9 +163,11 @@ The static IR-drop limit of 2% a rail is shared as 1.6% in the top and
 straps are its supply pins. The mesh drops through stacked vias onto the
 lanes' M5 straps, which are the lane's supply pins, wherever an M8 strap
 crosses them, and onto M5 straps over each SRAM, which pick up the SRAM's
-M4 rails. In run R4 the M8 and M9 straps were 1.6 um wide at a pitch of
-21.6 um, and the M5 straps over the top's rows, like those inside the lane
-of run L6, stood 5.4 um apart.
+M4 rails. The M8 straps are 1.6 um wide, in pairs of VSS and VDD 1 um
+apart at a pitch of 13.5 um, with a pair along the centre row of each
+lane row; the M9 straps are 1.6 um wide at a pitch of 21.6 um. The M5
+straps stand 5.4 um apart over the top's rows and 7.68 um apart inside
+the lane.
 
 The chip feeds both rails at its bumps. Up to run R13 the top's IR
 analysis gave each rail a bump on every second M9 strap of that rail,
@@ -185,8 +187,8 @@ The drops at sign-off are listed below.
 =========== ============ ============ ==================================================
 Level       Limit        Drop         Note
 =========== ============ ============ ==================================================
-lane        0.4%         0.300%       0.300% on VDD, 0.271% on VSS, 10.89 mW (run L16,
-                                      record S8)
+lane        0.4%         0.310%       0.310% on VDD, 0.278% on VSS, 11.09 mW (run L18,
+                                      record S13)
 top         1.6%         1.402%       1.400% on VDD, 1.402% on VSS, 135.4 mW (run R18,
                                       record S12)
 =========== ============ ============ ==================================================
@@ -229,7 +231,7 @@ tx_clk at the lane flops    77.5 to 86.2       45.9 to 51.1       8.6
 core_clk counts from the top's port, and rx_clk and tx_clk from the
 driver ahead of the lane pin. Their skew is that within one lane. The
 lane's own mean insertion from its pins at SS is 302.6 ps for core_clk,
-193.6 ps for rx_clk and 85.2 ps for tx_clk (run L17, record S12).
+193.6 ps for rx_clk and 85.2 ps for tx_clk (run L18, record S13).
 
 5. Resets
 =========
@@ -297,9 +299,9 @@ and holds the pin low otherwise. A lane placed without the top must hold
 its ``scan_clk`` pin low in func mode too, since the lane's power figures
 assume it.
 
-The chains of run L6 hold 161 to 590 flops in each lane (11 on core_clk,
-4 on rx_clk, 1 on tx_clk), and those of run R4 hold 434 flops each in the
-top, 416 in the last. Shift was simulated through all 152 chains in
+The chains of run L18 hold 161 to 590 flops in each lane (11 on core_clk,
+4 on rx_clk, 1 on tx_clk), and the 24 of run R19 hold 437 flops each in
+the top, 430 in the last. Shift was simulated through all 152 chains in
 record S12. Flat shift hold in run R18 misses by 8.6 ps at SS and 17.7 ps
 at FF (record S12, open).
 

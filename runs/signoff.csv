@@ -1,8 +1,10 @@
 name,figure,value
 lane,bench_codec_stall_cycles,12
 lane,bench_deskew_skew_words,15
-lane,bench_fec_lane_gbps,103.904
+lane,bench_fec_lane_gbps,106.251
 lane,bench_lane_gbps,106.251
+lane,bench_tx_column_skew_words,2.13
+lane,bench_tx_phase_wander_words,2
 lane,cell_area_um2,5216.24
 lane,core_area_um2,7752.36
 lane,die_area_um2,8151.74
@@ -11,7 +13,7 @@ lane,exceptions,19
 lane,hold_slack_ns,0.011713
 lane,max_delays_ns,0.5
 lane,period_ns,0.8888
-lane,power_mw,10.8937
+lane,power_mw,11.0899
 lane,setup_slack_ns,0.005937
 lane,synth_cells,22163
 lane,timed_endpoints,43442

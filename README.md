@@ -9,25 +9,25 @@ implemented on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). Synthesis runs
 through OpenROAD-flow-scripts; every later stage is this repository's own
 Tcl.
 
-![top level after detailed routing and its ECO, run R18](runs/images/R18_relay_routed.png)
+![top level after detailed routing and its ECO, run R18, on the RTL before the mends of record S13](runs/images/R18_relay_routed.png)
 
-The design is **not signed off**: the lane is, the top is open on two
-items. Record S12 (`runs/S12_relay_eco_views.rst`) ran the top's ECO
-stage again on R15's detailed route (commit 23f6ec9's layout), with
-shift mode timed on lane views that carry the lane's scan_clk arcs and
-a port skew step. Its sign-off on R18 said **SIGNOFF OPEN relay**: 27
-passed; open: constrained (40 lane chain outputs that the lanes'
-func-mode views leave unclocked in shift mode) and lvs (the n-well tool
-row), both on the pending list. Clocks (port skew at SS 38.5 ps against
-44.44 ps), slack (func setup +15.6 ps at SS, worst hold +4.4 ps), slew
-and capacitance, IR drop (1.40% and 1.40%), DRC, routing and power
-pass. The lane L17 says **SIGNOFF PASS lane** (record S11). Unless a row
-says otherwise, the figures below come from runs L17 (record S11), R18
-and S12. R18 ran the top's ECO stage of commit 680873f; commits 512144f
-and 924c992 then folded two repeated pieces of it into procedures, and
-were not run again (record S12). The port skew passes because the ECO
-stage raises the registers' mean arrival; the late registers' long
-leaves, which the clock tree stage leaves, are unchanged.
+The design is **not signed off**: the lane is, the top is open. Record
+S13 (`runs/S13_port_faults.rst`) mends five faults that the top-level
+ports showed (the FEC path's backlog, a configuration lock in the FEC
+path, requests lost while a host lane is down, a wrapping
+`CODEC_WORDS`, uneven transmit FIFOs after a one-lane reset), with the
+bench (record B8), and lays both levels out again from synthesis at
+commit 7191c69. The lane L18 says **SIGNOFF PASS lane** (27 passed, run
+S13a). The top R19 on the mended RTL reached detailed routing with no
+violation (global routing: func setup +15.7 ps at SS, no overflow); its
+ECO stage, final stage and sign-off did not finish in record S13, so
+the top on the current RTL has no layout to GDS and no sign-off. The
+top's rows below therefore give run R18 and sign-off S12 (record S12),
+a layout of the RTL before the mends (R15's route of commit 23f6ec9
+with the ECO stage of commit 680873f), whose
+sign-off said SIGNOFF OPEN relay (27 passed; open: constrained and the
+LVS tool row). The lane's rows give runs L18 and S13a, and the function
+rows the bench of commit 7191c69 (record B8).
 
 ## Targets and results
 
@@ -36,21 +36,21 @@ Each figure names its run; each run's commit is in the runs table
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 103.90 Gb/s FEC | S12 |
-| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 28,228 placed | L16, S8 (L17 the same at synthesis) |
-| Top cells of its own (estimate) | about 16,000 | 28,533 at synthesis, with 31,785 hold buffers placed after the trees, 22,075 of them on the top's chain hops; 82,298 cells placed | R18, S12 |
-| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L17, S11 |
+| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 106.25 Gb/s FEC (codec stalls of 8 cycles every 250, and 2-word phase wander, beside it) | B8, S13a |
+| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 28,228 placed | L18, S13a |
+| Top cells of its own (estimate) | about 16,000 | 29,717 at synthesis (R19); R18, before the mends: 28,533 at synthesis, with 31,785 hold buffers placed after the trees, 22,075 of them on the top's chain hops; 82,298 cells placed | R19, R18, S12 |
+| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L18, S13a |
 | Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R18, S12 |
-| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +5.9 ps at SS; func hold +13.0 ps at FF; shift hold +28.9 ps at SS, +11.7 ps at FF | L17, S11 |
+| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +5.9 ps at SS; func hold +13.0 ps at FF; shift hold +29.0 ps at SS, +11.7 ps at FF | L18, S13a |
 | Top setup and hold, extracted | met in func and shift | met: func setup +15.6 ps at SS; worst hold +4.4 ps, shift mode at FF; 40 lane chain outputs unconstrained in shift mode (open) | R18, S12 |
 | Flat timing across both levels | met | setup -69.7 ps (core_rst_n into the lanes' reset synchronizers, 8 endpoints); func hold +4.4 ps at FF; shift hold -8.6 ps at SS, -17.7 ps at FF (top to lanes -16.2 ps) (open) | S12 |
-| Lane routing | no violation | 0 | L17, S11 |
+| Lane routing | no violation | 0 | L18, S13a |
 | Top routing | no violation | 0, 1,082,148 um of wire | R18, S12 |
-| DRC | no class beyond a stock block's | lane: pass on the 36 of 84 windows drawn; top: pass, 100,095 markers in the rules that stock blocks break too (S12) | S11, S12 |
+| DRC | no class beyond a stock block's | lane: pass on the 36 of 84 windows drawn; top: pass, 100,095 markers in the rules that stock blocks break too (S12) | S13a, S12 |
 | LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 to S12) | S12 |
 | Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S6 |
 | Slew and capacitance | library limits | met at both levels, lane inputs against their views included | S11, S12 |
-| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.300% (S8); top 1.400% VDD, 1.402% VSS at the bump rows | S12 |
+| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.310% VDD, 0.278% VSS (S13a); top 1.400% VDD, 1.402% VSS at the bump rows (R18) | S13a, S12 |
 | Lane views against flat timing | within a few ps | up to 318.0 ps apart (open): resets, `tx_word_data`, and the scan ports, whose bound counts the lane's clock insertion in the view only | S12 |
 | core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 597.4 ps insertion (open), 95.0 ps skew flat: the top's registers 502.4 to 581.4 ps, the lanes' flops 523.0 to 597.4 ps; port skew at SS 38.5 ps against 44.44 ps | S12 |
 | rx_clk and tx_clk | 250 ps, 80 ps skew | 209.6 ps, 51.2 ps with the capture branch | S12 |
@@ -61,11 +61,11 @@ Each figure names its run; each run's commit is in the runs table
 | Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S12 |
 | Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S12 |
 | Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S12 |
-| Power | (no limit) | lane 10.89 mW on its workload; top 135.4 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S12 |
-| Bench runs | all pass | 30 of 30 | S12 |
-| Coverage | 90% lines and branches | 99.44% lines, 99.25% branches | S12 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B7, S12 |
-| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L17, S11); top **SIGNOFF OPEN** (R18): open constrained and the LVS n-wells, both listed | S11, S12 |
+| Power | (no limit) | lane 11.09 mW on its workload (S13a); top 135.4 mW (R18), with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S12 |
+| Bench runs | all pass | 30 of 30 | B8, S13a |
+| Coverage | 90% lines and branches | 99.48% lines, 99.30% branches | B8, S13a |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B8, S13a |
+| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L18, S13a); top: not run on the mended RTL; on R18, before the mends, **SIGNOFF OPEN**: open constrained and the LVS n-wells, both listed | S13a, S12 |
 
 ## Closed and open
 
@@ -74,20 +74,25 @@ protocol models (`make model`), the RTL of both levels at full size, the
 bench and its reference model, the constraints of both levels in both
 modes, the whole flow of both levels to GDS with an ECO stage on each
 routed database (`make lane-eco`, `make relay-eco`), and the hand-off
-views (`make handoff`). The lane is closed at SIGNOFF PASS (run L17,
-record S11): timing in both modes at every corner, slew, routing, DRC,
-LVS, grid, clock trees, power and IR drop. At the top, slack in both
-modes at every corner, clocks (the port skew window at every corner),
-slew and capacitance, port buffers, IR drop, power, DRC, routing, grid,
-crossings and levels pass at sign-off (S12). The project's own checks
-pass on the routed files for the Gray buses, SLVT share, region fill,
-scan shift, four-state reset, the switchover trace, n-well taps, the
-lane floorplan and the merged lane views' cases, and each check is seen
-to fail on its bad case under `tests/cases/` (S12).
+views (`make handoff`). The lane is closed at SIGNOFF PASS (run L18,
+record S13): timing in both modes at every corner, slew, routing, DRC,
+LVS, grid, clock trees, power and IR drop. The FEC path carries 106.25
+Gb/s a lane, as the transparent path does (bench, record B8). At the top, on R18 before the mends (S12), slack in both modes at
+every corner, clocks, slew and capacitance, port buffers, IR drop,
+power, DRC, routing, grid, crossings and levels pass at sign-off. The
+project's own checks passed on R18's routed files (S12) for the Gray
+buses, SLVT share, region fill, scan shift, four-state reset, the
+switchover trace, n-well taps, the lane floorplan and the merged lane
+views' cases, and each check is seen to fail on its bad case under
+`tests/cases/`; they were not run on L18 or R19.
 
-Open, each with its figure in `signoff/pending` (runs L17 and R18, sign-off
-run S12; record S12):
+Open, each sign-off item with its figure in `signoff/pending` (runs R18
+and S12, record S12, unless it says otherwise):
 
+* The top on the mended RTL: R19 (commit 7191c69) stopped in its ECO
+  stage's route, after a restart on DRT-1231; its ECO, final stage,
+  views and sign-off, and the own checks, are to be run (record S13).
+  The items below are those of R18 and S12, before the mends.
 * Top shift constraints: 40 lane chain outputs (chains 0, 1, 2, 4 and 5
   of each lane end on the lane's rx or tx flops) are unconstrained in
   shift mode, because the lanes' views are of func mode and shift mode
@@ -111,13 +116,36 @@ run S12; record S12):
   (records S3 to S12).
 * The FEC path cannot answer a configuration request at once, because the
   codec offers no substitution point (specification, section 9).
-* Idle words can be inserted between codec words in the FEC path; whether
+* After a lane's transmit restart in the FEC path, the realignment writes
+  idle words into the codec's stream on the group's other lanes; whether
   the codec's far end accepts them is open (specification, section 5).
 * A core reset with core_clk stopped throughout leaves the lanes not ready
   until a reset with the clock running (specification, section 10).
 * The lane is 21% under its planned 28,000 cells, and the top's own logic
-  78% over its 16,000, mostly in the two FEC ports' 6-word output buffers
-  and `relay_path`.
+  86% over its 16,000 (29,717 at synthesis), mostly in the two FEC ports'
+  6-word output buffers and `relay_path`.
+
+Weaknesses known and not mended (bench probes and reading, record S13):
+
+* The FEC path's start leaves about 12 words in the codec beyond its
+  latency, about 14 ns more receive-to-transmit latency than the codec's
+  own.
+* Requests that arrive in the roughly 64 words between a release cancel
+  and lane 0's lone release are lost without a count in `CFG_DROPS`.
+* The bench's lane-down test asserts the receive reset at one point of
+  the marker cycle only.
+* A codec ready-low that spans the apply edge of a change to the
+  transparent path can overfill transmit FIFOs; the bench holds the
+  codec back only after the apply edge.
+* A realignment that ends with the rejoin window can leave a restarted
+  lane more than 2 words above the others when it came back above
+  `TX_START_MARK`.
+* Two transmit clocks of a group wandering 2 words each in opposite
+  directions (4 words apart, beyond the interface specification, section
+  1) underrun the shallow lanes in the FEC path under codec stalls
+  (record B8).
+* Six mutants survive (7, 12, 95, 97, 98 and 105), each read against the
+  documents in record B7.
 
 ## Release 1.0
 
