@@ -228,7 +228,7 @@ Icarus. Rumur (Debian package `rumur`) runs the protocol models.
 | `openroad -exit scripts/hold_breakdown.tcl` | the top's hold buffers by endpoint group |
 | `make check-merge-views-cases` | the merge of the lane's func and shift views on a good pair of small views and a bad one |
 | `make check-nwell`, `make check-nwell-cases` | every lane n-well strip of the top's GDS touches a tap, and the check rejects a copy with one lane's taps removed |
-| `make model` | the Murphi models of the training exchange and the switchover pipeline |
+| `make model` | the Murphi models of the training and configuration exchange (the FEC path's configuration rules among them) and of the switchover pipeline |
 
 `LANE_ROUTE_PASSES` caps the lane's detailed routing for a trial (by
 default the router runs to its own limit of 64 passes), and `LANE` moves
@@ -246,7 +246,11 @@ detailed routing, 29 its ECO stage), the lane's sign-off 35 minutes at
 -j 4 and the top's 47 minutes at -j 12. In record S12 the top's ECO
 stage with its slew step after the route took 52 minutes at 8 threads
 (two routes of about 19 and 21 minutes), and the top's sign-off 42
-minutes at -j 12 beside the own checks.
+minutes at -j 12 beside the own checks. In record S13 the lane took 2 h
+35 min from synthesis to its views at 6 threads beside other runs (56
+minutes detailed routing, about an hour its ECO stage's route), its
+sign-off 64 minutes at -j 3, and the top 27 minutes of global routing
+and 49 of detailed routing at 10 threads.
 
 ## Layout
 
