@@ -121,16 +121,30 @@ routing 2,967 s.
 * ECO stage, its table before repair on the routed database: func SS
   setup +1.8 ps, func FF hold +4.2 ps, shift SS hold -76.0 ps (106
   endpoints), shift FF hold -52.9 ps (229 endpoints), 22 slew pins, on
-  the lanes' merged views (R15 before its ECO: -84.0 ps and -53.0 ps in
-  shift mode on the same views, record S12). The func repair resized 3
+  the lanes' merged views (R15's final database on the same views:
+  -84.0 ps and -53.0 ps, record S12). The func repair resized 3
   cells; the shift repair freed 496 lane input nets with hold slack under
   4 ps and added 896 hold buffers; 2,128 nets changed, 435 unrouted.
   The route stopped on DRT-1231 (no access point at
   ``u_relay_path/tx_word_data[908]``'s scan input) in its third pass
-  with 42 violations left, and the stage destroyed that net's wires and
-  started the route again, as it is written to (record S10). The
-  session stopped during that second route, so R19 has no ECO table
-  after repair, no final stage, no GDS and no views.
+  with 42 violations left; the stage destroyed that net's wires and
+  routed again, as it is written to (record S10), and reached 0
+  violations after one restart (4,754 s in all). The slew step after
+  the route found no pin to mend. In all 945 buffers were added (900
+  BUFx2 R, 45 BUFx2 L) and 11 cells resized. The stage's table:
+
+================= ====================== ======================
+Mode, corner      Before (R19 routed)    After (R19)
+================= ====================== ======================
+func SS setup     +1.8 ps                +15.8 ps
+func FF hold      +4.2 ps                +4.2 ps
+shift SS hold     -76.0 ps, 106 endp.    +14.6 ps
+shift FF hold     -52.9 ps, 229 endp.    +1.5 ps
+slew              22 pins                0 pins
+================= ====================== ======================
+
+  The session stopped in R19's final stage, so R19 has no GDS and no
+  views yet.
 
 The top is therefore not signed off on the mended RTL, and the project's
 own checks were not run on it. The pending list and the integration
@@ -141,8 +155,9 @@ Sign-off
 
 S13a above is the only sign-off of this record. The top's sign-off
 (``signoff run signoff/relay.toml -j 12 --record``) and ``make -k -j 2
-own-checks`` are the next runs, on R19 once its ECO and final stages
-have run from its detailed route (``make relay-all`` resumes there).
+own-checks`` are the next runs, on R19 once its final stage has run
+(``make relay-all`` resumes from the ECO stage's database, if the build
+folder survives, or rebuilds R19 from synthesis).
 
 Noticed and left alone: the message model's Makefile fragment breaks
 with an absolute ``MODEL_OUT``; the design specification's cell counts
