@@ -755,6 +755,14 @@ module relay_tb;
     check_backlog(start_words, BACKLOG_SLACK, "stalls after the phase wander");
   endtask
 
+  // No transmit lane has sent an idle word since the counts in idles
+  function automatic void check_no_idles(input int idles [LANES], input string what);
+    for (int m = 0; m < LANES; m++)
+      if (sb.tx_idles[m] != idles[m])
+        sb.fail($sformatf("lane %0d transmit: %0d idle words in the FEC stream during %s",
+                          m, sb.tx_idles[m] - idles[m], what));
+  endfunction
+
   // One lane alone, two lanes in opposite directions, and a whole group
   task automatic phase_wander(input bit fec, input int start_words [2]);
     wander_round(fec, start_words, 8'b0100_0000, 8'b0000_0000, WANDER_WORDS);
@@ -788,20 +796,14 @@ module relay_tb;
     repeat (STALL_ROUNDS)
       stall_round();
     check_backlog(start_words, BACKLOG_SLACK, "stalls");
-    for (int m = 0; m < LANES; m++)
-      if (sb.tx_idles[m] != idles[m])
-        sb.fail($sformatf("lane %0d transmit: %0d idle words in the FEC stream during the codec stalls",
-                          m, sb.tx_idles[m] - idles[m]));
+    check_no_idles(idles, "the codec stalls");
 
     // Phase wander of one lane, of two lanes in opposite directions, and
     // of the whole group together; each lane's phase and each pair's
     // difference stay within WANDER_WORDS words
     phase_wander(1'b1, start_words);
     $display("FIGURE tx_phase_wander_words %0d", WANDER_WORDS);
-    for (int m = 0; m < LANES; m++)
-      if (sb.tx_idles[m] != idles[m])
-        sb.fail($sformatf("lane %0d transmit: %0d idle words in the FEC stream during the phase wander",
-                          m, sb.tx_idles[m] - idles[m]));
+    check_no_idles(idles, "the phase wander");
     sb.codec_setup(14, 1);
   endtask
 
