@@ -143,21 +143,26 @@ shift FF hold     -52.9 ps, 229 endp.    +1.5 ps
 slew              22 pins                0 pins
 ================= ====================== ======================
 
-  The session stopped in R19's final stage, so R19 has no GDS and no
-  views yet.
+* Final stage, GDS and views: func setup +15.8 ps at SS and hold +4.2
+  ps at FF in the final stage's own report; the GDS, the abstract, SDC
+  and the Liberty views at SS, TT and FF were written
+  (``runs/images/R19_relay_routed.png``; excerpts
+  ``runs/reports/S13_relay_grt.txt`` and ``S13_relay_eco.txt``). The
+  whole build took 3 h 31 min.
 
-The top is therefore not signed off on the mended RTL, and the project's
-own checks were not run on it. The pending list and the integration
-notes keep the top's figures of R18 and S12.
+The top's sign-off and the project's own checks were not run on R19
+before this record closed, so the top is not signed off on the mended
+RTL. The pending list and the integration notes keep the top's figures
+of R18 and S12.
 
 Sign-off
 ========
 
 S13a above is the only sign-off of this record. The top's sign-off
 (``signoff run signoff/relay.toml -j 12 --record``) and ``make -k -j 2
-own-checks`` are the next runs, on R19 once its final stage has run
-(``make relay-all`` resumes from the ECO stage's database, if the build
-folder survives, or rebuilds R19 from synthesis).
+own-checks`` are the next runs, on R19's final files if the build
+folder survives, or after ``make relay-all relay-views`` rebuilds R19
+from synthesis.
 
 Noticed and left alone: the message model's Makefile fragment breaks
 with an absolute ``MODEL_OUT``; the design specification's cell counts

@@ -73,7 +73,7 @@ S12   512144f   sign-off of R18           relay         see record   \-         
 B8    7191c69   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
 L18   7191c69   GDS, rebuilt              lane          +5.9         0          +13.0        0          0      7,752     ``S13_port_faults.rst``
 S13a  7191c69   sign-off of L18           lane          +5.9         0          +11.7        \-         0      \-        ``S13_port_faults.rst``
-R19   7191c69   ECO stage, final cut off  relay         +15.8        0          +1.5         0          0      115,905   ``S13_port_faults.rst``
+R19   7191c69   GDS, ECO stage            relay         +15.8        0          +1.5         0          0      115,905   ``S13_port_faults.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
@@ -112,5 +112,5 @@ L17's only in package parameters that the lane does not use; its ECO
 stage's table equals L17's. R19 is the first
 top of the RTL mends (record S13); its timing is the ECO stage's own
 table after its route, hold the worst of shift mode at FF on the lanes'
-merged views; its final stage was cut off. S13a's hold is the lane's worst at sign-off (shift mode at
+merged views. S13a's hold is the lane's worst at sign-off (shift mode at
 FF).

@@ -9,7 +9,7 @@ implemented on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). Synthesis runs
 through OpenROAD-flow-scripts; every later stage is this repository's own
 Tcl.
 
-![top level after detailed routing and its ECO, run R18, on the RTL before the mends of record S13](runs/images/R18_relay_routed.png)
+![top level after detailed routing and its ECO, run R19, on the mended RTL](runs/images/R19_relay_routed.png)
 
 The design is **not signed off**: the lane is, the top is open. Record
 S13 (`runs/S13_port_faults.rst`) mends five faults that the top-level
@@ -18,11 +18,11 @@ path, requests lost while a host lane is down, a wrapping
 `CODEC_WORDS`, uneven transmit FIFOs after a one-lane reset), with the
 bench (record B8), and lays both levels out again from synthesis at
 commit 7191c69. The lane L18 says **SIGNOFF PASS lane** (27 passed, run
-S13a). The top R19 on the mended RTL routed with no violation, and its
-ECO stage's own table reads func setup +15.8 ps at SS, func hold +4.2
-ps and shift hold +1.5 ps at FF, no slew pin; its final stage and
-sign-off did not finish in record S13, so the top on the current RTL
-has no GDS and no sign-off. The
+S13a). The top R19 on the mended RTL was built to GDS and views with no
+router violation, and its ECO stage's own table reads func setup +15.8
+ps at SS, func hold +4.2 ps and shift hold +1.5 ps at FF, no slew pin;
+the top's sign-off and the own checks were not run on it in record S13,
+so the top is not signed off on the current RTL. The
 top's rows below therefore give run R18 and sign-off S12 (record S12),
 a layout of the RTL before the mends (R15's route of commit 23f6ec9
 with the ECO stage of commit 680873f), whose
@@ -90,9 +90,8 @@ views' cases, and each check is seen to fail on its bad case under
 Open, each sign-off item with its figure in `signoff/pending` (runs R18
 and S12, record S12, unless it says otherwise):
 
-* The top on the mended RTL: R19 (commit 7191c69) stopped in its final
-  stage, after its ECO stage; its GDS, views and sign-off, and the own
-  checks, are to be run (record S13).
+* The top on the mended RTL: R19 (commit 7191c69) is built to GDS and
+  views; its sign-off and the own checks are to be run (record S13).
   The items below are those of R18 and S12, before the mends.
 * Top shift constraints: 40 lane chain outputs (chains 0, 1, 2, 4 and 5
   of each lane end on the lane's rx or tx flops) are unconstrained in
