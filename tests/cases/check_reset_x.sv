@@ -12,7 +12,8 @@ module switch_seq
   input  logic            write_valid,
   input  logic [1:0]      write_value,
   input  logic            response_sent,
-  input  logic [1:0][7:0] codec_words,
+  input  logic            decoder_idle,
+  input  logic [1:0][CODEC_COUNT_BITS-1:0] codec_words,
 
   // Broadcast to the lanes and relay_path, no register on the way
   output logic            speed,
@@ -54,11 +55,12 @@ module switch_seq
   // A change to FEC is held until its response has left, because no response
   // can be sent in the FEC path, until the codec is empty in both directions,
   // so that no word of an earlier FEC period comes back, and until the last
-  // change has reached the apply registers. Any other write is loaded at once
-  // and replaces a held one.
+  // change has reached the apply registers. It also waits for the decoder to
+  // be idle, because a response still to be sent would be held in the FEC
+  // path. Any other write is loaded at once and replaces a held one.
   assign codec_empty = (codec_words[0] == '0) && (codec_words[1] == '0);
   assign to_fec      = write_value[1] && !path;
-  assign load_held   = held_valid && held_answered && codec_empty && settled;
+  assign load_held   = held_valid && held_answered && codec_empty && settled && decoder_idle;
 
   // The reset of setting is left out, so the broadcast and every apply
   // register stay unknown until the first write of SWITCH.
