@@ -82,7 +82,13 @@ add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows
 # The SRAM's rails run east-west on M4. M5 straps across them pick up every
 # rail and rise to the mesh. The straps are 0.312 um wide, so that each
 # stack holds four columns of cuts and M7 stays 0.272 um wide (M7.W.2).
-define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo {2 2 2 2}
+# The halo cuts the core grid's M5 straps. Above and below an SRAM it is
+# 0.5 um less than the rows' 2 um cut (macros.tcl), so that the straps
+# reach the rails of the first row beyond the cut: with both at 2 um, the
+# first row above two SRAMs started 4 nm past the straps' end, and its
+# VSS rail had no via for the 40 um of the SRAM pair (run R20, record S14).
+# The pins are on the west edge, where the halo stays 2 um.
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo {2 1.5 2 1.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
