@@ -187,10 +187,11 @@ The drops at sign-off are listed below.
 =========== ============ ============ ==================================================
 Level       Limit        Drop         Note
 =========== ============ ============ ==================================================
-lane        0.4%         0.310%       0.310% on VDD, 0.278% on VSS, 11.09 mW (run L18,
-                                      record S13)
-top         1.6%         1.402%       1.400% on VDD, 1.402% on VSS, 135.4 mW (run R18,
-                                      record S12)
+lane        0.4%         0.310%       0.310% on VDD, 0.278% on VSS, 11.09 mW (run L19,
+                                      record S14)
+top         1.6%         1.756%       1.410% on VDD, 1.756% on VSS, 137.6 mW (run R20,
+                                      record S14): a miss, on one row above
+                                      an SRAM pair
 =========== ============ ============ ==================================================
 
 The top's analysis takes the SRAMs' power from their Liberty model, which
@@ -214,24 +215,24 @@ the clock muxes of test mode, in the design specification, section
 The top's timing takes every clock ideal at its port, driven by a
 ``BUFx2_ASAP7_75t_R``. The PHY data budgets count from the lane clock's
 edge at the port, and the codec budgets from the mean core_clk arrival at
-the top's registers (543.0 ps at SS in run R18, record S12). The clock
-arrivals in flat timing of both levels in run R18 (record S12) are listed
+the top's registers (493.3 ps at SS in run R20, record S14). The clock
+arrivals in flat timing of both levels in run R20 (record S14) are listed
 below, each the mean of the early and late arrival.
 
 =========================== ================== ================== ============
 Sinks                       SS (ps)            FF (ps)            Skew SS (ps)
 =========================== ================== ================== ============
-core_clk at the lane flops  523.0 to 597.4     324.5 to 385.4     74.4
-core_clk at top registers   502.4 to 581.4     312.4 to 384.9     79.0
-core_clk at all registers   502.4 to 597.4     312.4 to 385.4     95.0
+core_clk at the lane flops  481.2 to 560.8     293.8 to 358.7     79.6
+core_clk at top registers   458.4 to 525.7     282.7 to 338.9     67.3
+core_clk at all registers   458.4 to 560.8     282.7 to 358.7     102.4
 rx_clk at the lane flops    155.1 to 206.3     87.3 to 121.4      51.2
-tx_clk at the lane flops    77.5 to 86.2       45.9 to 51.1       8.6
+tx_clk at the lane flops    77.5 to 86.1       45.9 to 51.1       8.6
 =========================== ================== ================== ============
 
 core_clk counts from the top's port, and rx_clk and tx_clk from the
 driver ahead of the lane pin. Their skew is that within one lane. The
 lane's own mean insertion from its pins at SS is 302.6 ps for core_clk,
-193.6 ps for rx_clk and 85.2 ps for tx_clk (run L18, record S13).
+193.6 ps for rx_clk and 85.2 ps for tx_clk (run L19, record S14).
 
 5. Resets
 =========
@@ -299,11 +300,11 @@ and holds the pin low otherwise. A lane placed without the top must hold
 its ``scan_clk`` pin low in func mode too, since the lane's power figures
 assume it.
 
-The chains of run L18 hold 161 to 590 flops in each lane (11 on core_clk,
-4 on rx_clk, 1 on tx_clk), and the 24 of run R19 hold 437 flops each in
+The chains of run L19 hold 161 to 590 flops in each lane (11 on core_clk,
+4 on rx_clk, 1 on tx_clk), and the 24 of run R20 hold 437 flops each in
 the top, 430 in the last. Shift was simulated through all 152 chains in
-record S12. Flat shift hold in run R18 misses by 8.6 ps at SS and 17.7 ps
-at FF (record S12, open).
+record S14. Flat shift hold in run R20 misses by 22.8 ps at SS and 23.7
+ps at FF (record S14, open).
 
 7. FEC codec
 ============

@@ -74,6 +74,10 @@ B8    7191c69   bench, coverage, mutants  relay         \-           \-         
 L18   7191c69   GDS, rebuilt              lane          +5.9         0          +13.0        0          0      7,752     ``S13_port_faults.rst``
 S13a  7191c69   sign-off of L18           lane          +5.9         0          +11.7        \-         0      \-        ``S13_port_faults.rst``
 R19   7191c69   GDS, ECO stage            relay         +15.8        0          +1.5         0          0      115,905   ``S13_port_faults.rst``
+L19   3db26a7   GDS, rebuilt              lane          +5.9         0          +13.0        0          0      7,752     ``S14_rebuild_signoff.rst``
+S14a  3db26a7   sign-off of L19           lane          +5.9         0          +11.7        \-         0      \-        ``S14_rebuild_signoff.rst``
+R20   3db26a7   GDS, ECO stage            relay         +23.5        0          +3.4         0          0      115,905   ``S14_rebuild_signoff.rst``
+S14b  3db26a7   sign-off of R20           relay         see record   \-         +4.3         \-         0      \-        ``S14_rebuild_signoff.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
@@ -114,3 +118,9 @@ top of the RTL mends (record S13); its timing is the ECO stage's own
 table after its route, hold the worst of shift mode at FF on the lanes'
 merged views. S13a's hold is the lane's worst at sign-off (shift mode at
 FF).
+L19 and R20 are the same commit's levels built again from an empty build
+folder on a new machine (record S14): L19's ECO stage's table equals
+L18's; R20's timing is the ECO stage's own table after its route, hold
+the worst of shift mode at FF on the lanes' merged views. S14a's hold is
+the lane's worst at sign-off (shift mode at FF), S14b's the top's worst
+at sign-off (func and shift mode at FF).

@@ -20,18 +20,20 @@ lane,timed_endpoints,43442
 lane,wire_length_um,256604
 relay,bench_codec_stall_cycles,12
 relay,bench_deskew_skew_words,15
-relay,bench_fec_lane_gbps,103.904
+relay,bench_fec_lane_gbps,106.251
 relay,bench_lane_gbps,106.251
-relay,cell_area_um2,9062.62
+relay,bench_tx_column_skew_words,2.13
+relay,bench_tx_phase_wander_words,2
+relay,cell_area_um2,9176.19
 relay,core_area_um2,115905
 relay,die_area_um2,117382
 relay,excepted_endpoints,456
 relay,exceptions,12
-relay,hold_slack_ns,0.004422
+relay,hold_slack_ns,0.00427
 relay,max_delays_ns,0.5
 relay,period_ns,0.8888
-relay,power_mw,135.415
-relay,setup_slack_ns,0.015607
-relay,synth_cells,28533
-relay,timed_endpoints,60393
-relay,wire_length_um,1.08215e+06
+relay,power_mw,137.64
+relay,setup_slack_ns,0.02348
+relay,synth_cells,29701
+relay,timed_endpoints,60798
+relay,wire_length_um,1.07084e+06

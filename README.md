@@ -9,26 +9,25 @@ implemented on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). Synthesis runs
 through OpenROAD-flow-scripts; every later stage is this repository's own
 Tcl.
 
-![top level after detailed routing and its ECO, run R19, on the mended RTL](runs/images/R19_relay_routed.png)
+![top level after detailed routing and its ECO, run R20, on the mended RTL](runs/images/R20_relay_routed.png)
 
-The design is **not signed off**: the lane is, the top is open. Record
+The design is **not signed off**: the lane is, the top is not. Record
 S13 (`runs/S13_port_faults.rst`) mends five faults that the top-level
 ports showed (the FEC path's backlog, a configuration lock in the FEC
 path, requests lost while a host lane is down, a wrapping
 `CODEC_WORDS`, uneven transmit FIFOs after a one-lane reset), with the
-bench (record B8), and lays both levels out again from synthesis at
-commit 7191c69. The lane L18 says **SIGNOFF PASS lane** (27 passed, run
-S13a). The top R19 on the mended RTL was built to GDS and views with no
-router violation, and its ECO stage's own table reads func setup +15.8
-ps at SS, func hold +4.2 ps and shift hold +1.5 ps at FF, no slew pin;
-the top's sign-off and the own checks were not run on it in record S13,
-so the top is not signed off on the current RTL. The
-top's rows below therefore give run R18 and sign-off S12 (record S12),
-a layout of the RTL before the mends (R15's route of commit 23f6ec9
-with the ECO stage of commit 680873f), whose
-sign-off said SIGNOFF OPEN relay (27 passed; open: constrained and the
-LVS tool row). The lane's rows give runs L18 and S13a, and the function
-rows the bench of commit 7191c69 (record B8).
+bench (record B8). Record S14 (`runs/S14_rebuild_signoff.rst`) lays
+both levels of the mended RTL out again from an empty build folder at
+commit 3db26a7 and signs them off. The lane L19 says **SIGNOFF PASS
+lane** (27 passed, run S14a). The top R20 says **SIGNOFF FAIL relay**
+(26 passed; failed: ir; open: lvs, constrained; run S14b): the VSS drop
+is 1.756% against 1.6%, on the rail of the first row above one SRAM
+pair, which had no via to the M5 straps over the 40 um of the pair.
+`flow/relay/pdn.tcl` now narrows the SRAM grid's halo above and below
+each SRAM so that the straps reach that rail; that change is not yet
+laid out. The rows below give runs L19, R20, S14a and S14b and the own
+checks of record S14, and the function rows the bench of commit 7191c69
+(record B8), which S14a and S14b ran again with the same results.
 
 ## Targets and results
 
@@ -37,36 +36,36 @@ Each figure names its run; each run's commit is in the runs table
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 106.25 Gb/s FEC (codec stalls of 8 cycles every 250, and 2-word phase wander, beside it) | B8, S13a |
-| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 28,228 placed | L18, S13a |
-| Top cells of its own (estimate) | about 16,000 | 29,717 at synthesis (R19); R18, before the mends: 28,533 at synthesis, with 31,785 hold buffers placed after the trees, 22,075 of them on the top's chain hops; 82,298 cells placed | R19, R18, S12 |
-| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L18, S13a |
-| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R18, S12 |
-| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +5.9 ps at SS; func hold +13.0 ps at FF; shift hold +29.0 ps at SS, +11.7 ps at FF | L18, S13a |
-| Top setup and hold, extracted | met in func and shift | met: func setup +15.6 ps at SS; worst hold +4.4 ps, shift mode at FF; 40 lane chain outputs unconstrained in shift mode (open) | R18, S12 |
-| Flat timing across both levels | met | setup -69.7 ps (core_rst_n into the lanes' reset synchronizers, 8 endpoints); func hold +4.4 ps at FF; shift hold -8.6 ps at SS, -17.7 ps at FF (top to lanes -16.2 ps) (open) | S12 |
-| Lane routing | no violation | 0 | L18, S13a |
-| Top routing | no violation | 0, 1,082,148 um of wire | R18, S12 |
-| DRC | no class beyond a stock block's | lane: pass on the 36 of 84 windows drawn; top: pass, 100,095 markers in the rules that stock blocks break too (S12) | S13a, S12 |
-| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 to S12) | S12 |
+| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 106.25 Gb/s FEC (codec stalls of 8 cycles every 250, and 2-word phase wander, beside it) | B8, S14a |
+| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 28,228 placed | L19, S14a |
+| Top cells of its own (estimate) | about 16,000 | 29,717 at synthesis, 27,041 by sign-off's count (buffers and ties aside); 31,306 hold buffers placed after the trees, 22,267 of them on the top's chain hops | R20, S14b |
+| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L19, S14a |
+| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R20, S14b |
+| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +5.9 ps at SS; func hold +13.0 ps at FF; shift hold +29.0 ps at SS, +11.7 ps at FF | L19, S14a |
+| Top setup and hold, extracted | met in func and shift | met: func setup +23.5 ps at SS; worst hold +4.3 ps at FF in both modes; 40 lane chain outputs unconstrained in shift mode (open) | R20, S14b |
+| Flat timing across both levels | met | setup -45.6 ps (core_rst_n into the lanes' reset synchronizers, 8 endpoints); func hold +4.3 ps at FF; shift hold -22.8 ps at SS, -23.7 ps at FF (top to lanes -16.4 ps) (open) | S14 own checks on R20 |
+| Lane routing | no violation | 0 | L19, S14a |
+| Top routing | no violation | 0, 1,070,840 um of wire | R20, S14b |
+| DRC | no class beyond a stock block's | lane: pass on the 36 of 84 windows drawn; top: pass, 99,101 markers in the 20 rules that stock blocks break too | S14a, S14b |
+| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 to S14) | S14a, S14b |
 | Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S6 |
-| Slew and capacitance | library limits | met at both levels, lane inputs against their views included | S11, S12 |
-| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.310% VDD, 0.278% VSS (S13a); top 1.400% VDD, 1.402% VSS at the bump rows (R18) | S13a, S12 |
-| Lane views against flat timing | within a few ps | up to 318.0 ps apart (open): resets, `tx_word_data`, and the scan ports, whose bound counts the lane's clock insertion in the view only | S12 |
-| core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 597.4 ps insertion (open), 95.0 ps skew flat: the top's registers 502.4 to 581.4 ps, the lanes' flops 523.0 to 597.4 ps; port skew at SS 38.5 ps against 44.44 ps | S12 |
-| rx_clk and tx_clk | 250 ps, 80 ps skew | 209.6 ps, 51.2 ps with the capture branch | S12 |
-| scan_clk, flat | one window | 209.4 ps spread (reported, no limit) | S12 |
-| Gray pointer buses | 500 ps, 150 ps spread | 256.3 ps, 77.4 ps spread | S12 |
-| SLVT share | at most 25% a level | lane 20.1%, top 6.4% | S12 |
-| Lane regions | at most 85% | 66.1 to 71.1% | S12 |
-| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S12 |
-| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S12 |
-| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S12 |
-| Power | (no limit) | lane 11.09 mW on its workload (S13a); top 135.4 mW (R18), with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S12 |
-| Bench runs | all pass | 30 of 30 | B8, S13a |
-| Coverage | 90% lines and branches | 99.48% lines, 99.30% branches | B8, S13a |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B8, S13a |
-| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L18, S13a); top: not run on the mended RTL; on R18, before the mends, **SIGNOFF OPEN**: open constrained and the LVS n-wells, both listed | S13a, S12 |
+| Slew and capacitance | library limits | met at both levels, lane inputs against their views included | S14a, S14b |
+| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.310% VDD, 0.278% VSS (S14a); top 1.410% VDD, **1.756% VSS** (fails; one row above an SRAM pair, record S14) | S14a, S14b |
+| Lane views against flat timing | within a few ps | up to 313.7 ps apart (open): resets, and the scan ports, whose bound counts the lane's clock insertion in the view only | S14 own checks on R20 |
+| core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 560.8 ps insertion; 102.4 ps skew flat (open): the top's registers 458.4 to 525.7 ps, the lanes' flops 481.2 to 560.8 ps; port skew at SS 30.4 ps against 44.44 ps | S14 own checks on R20, S14b |
+| rx_clk and tx_clk | 250 ps, 80 ps skew | 209.6 ps, 51.2 ps with the capture branch | S14 own checks on R20 |
+| scan_clk, flat | one window | 216.9 ps spread (reported, no limit) | S14 own checks on R20 |
+| Gray pointer buses | 500 ps, 150 ps spread | 256.3 ps, 77.4 ps spread | S14 own checks on R20 |
+| SLVT share | at most 25% a level | lane 20.1%, top 5.4% | S14 own checks on R20 |
+| Lane regions | at most 85% | 66.1 to 71.1% | S14 own checks on L19 |
+| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S14 own checks on R20 |
+| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S14 own checks on R20 |
+| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S14 own checks on R20 |
+| Power | (no limit) | lane 11.09 mW on its workload (S14a); top 137.6 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S14a, S14b |
+| Bench runs | all pass | 30 of 30 | B8, S14b |
+| Coverage | 90% lines and branches | 99.48% lines, 99.30% branches | B8, S14b |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B8, S14b |
+| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L19, S14a); top **SIGNOFF FAIL** (R20, S14b): failed ir; open constrained and the LVS n-wells, both listed | S14a, S14b |
 
 ## Closed and open
 
@@ -75,24 +74,27 @@ protocol models (`make model`), the RTL of both levels at full size, the
 bench and its reference model, the constraints of both levels in both
 modes, the whole flow of both levels to GDS with an ECO stage on each
 routed database (`make lane-eco`, `make relay-eco`), and the hand-off
-views (`make handoff`). The lane is closed at SIGNOFF PASS (run L18,
-record S13): timing in both modes at every corner, slew, routing, DRC,
+views (`make handoff`). The lane is closed at SIGNOFF PASS (run L19,
+record S14): timing in both modes at every corner, slew, routing, DRC,
 LVS, grid, clock trees, power and IR drop. The FEC path carries 106.25
-Gb/s a lane, as the transparent path does (bench, record B8). At the top, on R18 before the mends (S12), slack in both modes at
-every corner, clocks, slew and capacitance, port buffers, IR drop,
-power, DRC, routing, grid, crossings and levels pass at sign-off. The
-project's own checks passed on R18's routed files (S12) for the Gray
-buses, SLVT share, region fill, scan shift, four-state reset, the
-switchover trace, n-well taps, the lane floorplan and the merged lane
-views' cases, and each check is seen to fail on its bad case under
-`tests/cases/`; they were not run on L18 or R19.
+Gb/s a lane, as the transparent path does (bench, record B8). At the
+top, on R20 (S14b), slack in both modes at every corner, clocks, slew
+and capacitance, port buffers, power, DRC, routing, grid, crossings and
+levels pass at sign-off. The project's own checks passed on L19 and R20
+(record S14) for the Gray buses, SLVT share, region fill, scan shift,
+four-state reset, the switchover trace, n-well taps, the lane floorplan
+and the merged lane views' cases, and each check is seen to fail on its
+bad case under `tests/cases/`.
 
-Open, each sign-off item with its figure in `signoff/pending` (runs R18
-and S12, record S12, unless it says otherwise):
+Open, each sign-off item with its figure in `signoff/pending` (runs L19
+and R20, record S14, unless it says otherwise):
 
-* The top on the mended RTL: R19 (commit 7191c69) is built to GDS and
-  views; its sign-off and the own checks are to be run (record S13).
-  The items below are those of R18 and S12, before the mends.
+* Top IR drop: VSS 1.756% against 1.6% on R20, on the first row above
+  the SRAMs `g_log[2]` and `g_log[6]`, whose rail had no via to the M5
+  straps between x = 144.1 and 187.3 um (the SRAM grid's halo and the
+  rows' cut were both 2 um). `flow/relay/pdn.tcl` now cuts the straps
+  1.5 um above and below each SRAM; this is not yet laid out and signed
+  off. It is not on the pending list, so the top's verdict is FAIL.
 * Top shift constraints: 40 lane chain outputs (chains 0, 1, 2, 4 and 5
   of each lane end on the lane's rx or tx flops) are unconstrained in
   shift mode, because the lanes' views are of func mode and shift mode
@@ -101,19 +103,19 @@ and S12, record S12, unless it says otherwise):
   unconstrained, so that view serves only the top's ECO stage (record
   S12). Feeding the lanes' rx and tx clock pins from the top's muxed
   clock in test mode is the next step, an RTL change not begun.
-* core_clk flat insertion 597.4 ps against 595 ps at a lane's tx_fifo;
-  the lanes' pins arrive up to 8.9 ps apart once routed; flat skew 95.0
-  ps passes 100 ps.
+* core_clk flat skew 102.4 ps against 100 ps: the top's registers 458.4
+  to 525.7 ps, the lanes' flops 481.2 to 560.8 ps; the insertion, 560.8
+  ps, passes 595 ps.
 * Flat timing: the core_rst_n bound into the lanes' reset synchronizers
-  (-69.7 ps), and shift hold at FF (-17.7 ps; from the top to the lanes
-  -16.2 ps, against -43.5 ps on R15).
-* The lane's views differ from flat timing by up to 318 ps.
-* The top holds 31,785 hold buffers, 22,075 on its chain hops: the 25 ps
+  (-45.6 ps), and shift hold (-22.8 ps at SS, -23.7 ps at FF; from the
+  top to the lanes -16.4 ps at FF).
+* The lane's views differ from flat timing by up to 313.7 ps.
+* The top holds 31,306 hold buffers, 22,267 on its chain hops: the 25 ps
   hold margin also applies to every hop, since the top's chains are
   stitched before the trees.
 * The top's LVS n-well finding on the full top only, where the project's
   own check (`make check-nwell`) finds every lane n-well strip tapped
-  (records S3 to S12).
+  (records S3 to S14).
 * The FEC path cannot answer a configuration request at once, because the
   codec offers no substitution point (specification, section 9).
 * After a lane's transmit restart in the FEC path, the realignment writes
@@ -250,7 +252,13 @@ minutes at -j 12 beside the own checks. In record S13 the lane took 2 h
 35 min from synthesis to its views at 6 threads beside other runs (56
 minutes detailed routing, about an hour its ECO stage's route), its
 sign-off 64 minutes at -j 3, and the top 27 minutes of global routing
-and 49 of detailed routing at 10 threads.
+and 49 of detailed routing at 10 threads. In record S14, from an empty
+build folder, the lane took 58 minutes to its views at 14 threads (12
+minutes detailed routing, 25 its ECO stage), the lane's sign-off 38
+minutes at -j 3 beside the top, the top 1 h 41 min from its
+floorplan to its views at 12 threads (18 minutes of global routing, 19
+of detailed routing, 40 its ECO stage), and the top's sign-off 39
+minutes at -j 12 beside the own checks.
 
 ## Layout
 
