@@ -91,7 +91,7 @@ P1   The word bus to the transmit buffer ran from the core-side pins       high 
                                                                                     the M5 strap pitch taken from the lane's IR share
 P2   scan_clk was buffered like a data net and reached the top's registers high     scan_clk built as a clock in both levels and balanced at the   flat shift hold at SS and FF and the scan shift
      about 1 ns after its port, later than the lanes' flops, so shift hold          registers across both; shift hold repaired against the shift   simulation, record S14: all chains shift; flat
-     failed from the lanes to the top                                               constraints; no lock-up latch is placed, since every chain     shift hold -22.8 ps at SS, -23.7 ps at FF, open
+     failed from the lanes to the top                                               constraints; no lock-up latch is placed, since every chain     shift hold -21.0 ps at SS, -23.7 ps at FF, open
                                                                                     stays in one clock domain of one level (design specification,
                                                                                     section 11)
 P3   The core_clk skew limit was judged over the lanes alone, so the top's medium   Skew judged flat over the top's registers and every lane's     flat clock report, record S5: 122.4 ps, open

@@ -189,9 +189,8 @@ Level       Limit        Drop         Note
 =========== ============ ============ ==================================================
 lane        0.4%         0.310%       0.310% on VDD, 0.278% on VSS, 11.09 mW (run L19,
                                       record S14)
-top         1.6%         1.756%       1.410% on VDD, 1.756% on VSS, 137.6 mW (run R20,
-                                      record S14): a miss, on one row above
-                                      an SRAM pair
+top         1.6%         1.427%       1.410% on VDD, 1.427% on VSS, 137.7 mW (run R21,
+                                      record S14)
 =========== ============ ============ ==================================================
 
 The top's analysis takes the SRAMs' power from their Liberty model, which
@@ -215,18 +214,18 @@ the clock muxes of test mode, in the design specification, section
 The top's timing takes every clock ideal at its port, driven by a
 ``BUFx2_ASAP7_75t_R``. The PHY data budgets count from the lane clock's
 edge at the port, and the codec budgets from the mean core_clk arrival at
-the top's registers (493.3 ps at SS in run R20, record S14). The clock
-arrivals in flat timing of both levels in run R20 (record S14) are listed
+the top's registers (497.7 ps at SS in run R21, record S14). The clock
+arrivals in flat timing of both levels in run R21 (record S14) are listed
 below, each the mean of the early and late arrival.
 
 =========================== ================== ================== ============
 Sinks                       SS (ps)            FF (ps)            Skew SS (ps)
 =========================== ================== ================== ============
-core_clk at the lane flops  481.2 to 560.8     293.8 to 358.7     79.6
-core_clk at top registers   458.4 to 525.7     282.7 to 338.9     67.3
-core_clk at all registers   458.4 to 560.8     282.7 to 358.7     102.4
+core_clk at the lane flops  489.3 to 560.1     300.7 to 357.9     70.8
+core_clk at top registers   465.0 to 538.4     285.3 to 341.9     73.4
+core_clk at all registers   465.0 to 560.1     285.3 to 357.9     95.1
 rx_clk at the lane flops    155.1 to 206.3     87.3 to 121.4      51.2
-tx_clk at the lane flops    77.5 to 86.1       45.9 to 51.1       8.6
+tx_clk at the lane flops    77.5 to 86.1       45.9 to 51.1       8.5
 =========================== ================== ================== ============
 
 core_clk counts from the top's port, and rx_clk and tx_clk from the
@@ -301,9 +300,9 @@ its ``scan_clk`` pin low in func mode too, since the lane's power figures
 assume it.
 
 The chains of run L19 hold 161 to 590 flops in each lane (11 on core_clk,
-4 on rx_clk, 1 on tx_clk), and the 24 of run R20 hold 437 flops each in
+4 on rx_clk, 1 on tx_clk), and the 24 of run R21 hold 437 flops each in
 the top, 430 in the last. Shift was simulated through all 152 chains in
-record S14. Flat shift hold in run R20 misses by 22.8 ps at SS and 23.7
+record S14. Flat shift hold in run R21 misses by 21.0 ps at SS and 23.7
 ps at FF (record S14, open).
 
 7. FEC codec

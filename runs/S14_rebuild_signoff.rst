@@ -1,5 +1,5 @@
 ==========================================================================
-S14: both levels of the mended RTL rebuilt and signed off, L19 and R20
+S14: both levels of the mended RTL rebuilt and signed off, L19 to R21
 ==========================================================================
 
 Record S14 follows record S13, whose top R19 was built to GDS and views
@@ -163,27 +163,121 @@ The project's own checks on L19 and R20
   then rejects it (60 of 92 control ports unknown), and the scan shift
   and switchover cases are rejected too.
 
-Excerpts: ``runs/reports/S14_*.txt`` (R20's global route and ECO stage) and
-``S14b_*.txt`` (make report-excerpts RECORD=S14b).
+Excerpts: ``runs/reports/S14_relay_grt.txt`` and ``S14_relay_eco.txt`` (R20's
+global route and ECO stage) and ``S14b_*.txt`` (make report-excerpts
+RECORD=S14b).
+
+The top R21: the grid mended
+============================
+
+Commit ce48561 cuts the core grid's M5 straps 1.5 um above and below
+each SRAM, 0.5 um less than the rows' cut, and keeps 2 um on the west
+and east sides, where the SRAM pins are. Its grid stage on R20's
+floorplan puts M2-to-M5 vias on the rail at 161.46 um each 5.4 um from
+x = 149.58 to 181.98 um, where R20 had none. R21 is the top from that
+grid stage on (``make -j 2 relay-all relay-views RELAY_THREADS=12``, 1 h
+34 min; synthesis, floorplan, macros and pins as R20's):
+
+* Detailed placement: func setup +23.4 ps at SS, 66.1% utilization.
+* Global routing: no overflow, 1,175,736 um; func setup +16.9 ps at SS
+  and hold +17.0 ps at FF (``runs/reports/S14_relay_grt_R21.txt``); the
+  top's registers at SS 519.0 to 597.5 ps, the lanes' flops 503.0 to
+  587.6 ps.
+* Detailed routing: 0 violations (1,046 s).
+* ECO stage (``runs/reports/S14_relay_eco_R21.txt``), before repair:
+  func SS setup +15.4 ps, func FF hold +12.9 ps, shift SS hold -75.4 ps
+  (111 endpoints), shift FF hold -51.9 ps (242 endpoints), 19 slew pins.
+  The func repair buffered 36 nets against the slew margin (43 buffers,
+  8 cells resized); the shift repair freed 339 lane input nets with hold
+  slack under 4 ps and added 758 hold buffers for 342 endpoints; 1,744
+  nets changed, 332 unrouted; the route reached 0 violations with no
+  restart. The slew step after the route resized three drivers (a hold
+  buffer and two scan output port buffers, BUFx2 to BUFx4f). 801 buffers
+  added (761 BUFx2 R, 40 BUFx2 L), 10 cells resized:
+
+================= ====================== ======================
+Mode, corner      Before (R21 routed)    After (R21)
+================= ====================== ======================
+func SS setup     +15.4 ps               +15.9 ps
+func FF hold      +12.9 ps               +9.9 ps
+shift SS hold     -75.4 ps, 111 endp.    +21.6 ps
+shift FF hold     -51.9 ps, 242 endp.    +3.1 ps
+slew              19 pins                0 pins
+================= ====================== ======================
+
+* Final stage, GDS and views (``runs/images/R21_relay_routed.png``).
+* ``scripts/hold_breakdown.tcl``: 31,493 hold buffers: scan inputs of
+  the top's flops 22,500 (71.4%), logic 5,051, codec port flops 2,696,
+  SRAM pins 644, other top flops 449, lane scan pins 134, lane data
+  pins 19.
+
+Sign-off of R21 (S14)
+=====================
+
+``signoff run signoff/relay.toml -j 12 --record`` on R21 (37 minutes),
+beside the own checks:
+
+**SIGNOFF OPEN relay** (not signed off): 27 passed; open: lvs,
+constrained; not applicable: frozen, antenna, rebuilt, faults, record.
+Every item that did not pass is on the pending list. It rewrote the
+top's figures in ``runs/signoff.csv``.
+
+* ir PASS: VDD 1.4097% at ``u_lane4``, VSS 1.4266% at ``u_lane1``
+  (63.876, 219.552) against 1.6% (R20: 1.7563% on the row above the
+  SRAMs); power 137.7 mW on the workload at TT.
+* slack PASS (42 items): func setup +15.9 ps at SS
+  (``u_relay_path/g_destination[1].recent[13]`` into
+  ``u_fec_north/in_ready``); func hold +9.9 ps at FF; the worst hold
+  +3.9 ps, shift mode at FF (``fec_c2h_in_data[38]`` into
+  ``u_fec_south/word_data[38]``); shift hold at SS +20.5 ps.
+* clocks PASS (10 items): port skew at SS 38.4 ps against 44.44 ps
+  (``u_fec_north/word_data[335]`` at 536.1 ps, mean 497.7 ps), TT 31.7
+  ps, FF 28.1 ps; clock pin slew 47.3 ps at TT.
+* electrical, drc (258 rules; 99,105 markers in the 20 rules that
+  stock blocks break too), routing (0 violations), grid, placement,
+  macros, corners, parasitics, crossings, sdc, exceptions, gatesim (20
+  of 20), power and levels (S14a's PASS) PASS; bench 30 of 30,
+  coverage and mutants as in S14b, survivors 7, 12, 95, 97, 98 and 105.
+* constrained OPEN: the same 40 chain outputs in shift mode, under their
+  pending row.
+* lvs OPEN: the same 992 n-well findings on x 263.808 um, under the tool
+  row, tried again on R21.
+
+The project's own checks on L19 and R21
+=======================================
+
+``make -k -j 2 own-checks`` beside the sign-off:
+
+* flat timing FAIL: func setup -65.7 ps at SS (TNS -472.5 ps, 8
+  endpoints), ``core_rst_n`` into ``u_lane7``'s reset synchronizers
+  against its 500 ps bound; func hold +9.9 ps at FF; shift hold -21.0
+  ps at SS (60 endpoints) and -23.7 ps at FF (465); top to lanes -17.7
+  ps at FF (280 endpoints), lanes to top +22.5 ps.
+* clocks PASS: core_clk flat insertion 560.1 ps against 595 ps and skew
+  95.1 ps against 100 ps: the top's registers 465.0 to 538.4 ps, the
+  lanes' flops 489.3 to 560.1 ps; rx and tx 209.6 ps and 51.2 ps; shift
+  spread 209.8 ps.
+* lane views FAIL: up to 313.7 ps apart against 5 ps.
+* Gray buses (256.3 ps, 77.4 ps spread), SLVT (lane 20.1%, top 5.4%),
+  regions (66.1 to 71.1%), scan shift (16 of 16 and 152 of 152),
+  four-state reset (0 of 11 and 0 of 92 ports unknown), switchover (2
+  stages), n-well taps (992 strips, all tapped, 18,510 taps), the lane
+  floorplan and the merged views' cases PASS, and every bad case was
+  rejected, the four-state reset case of commit 9b900b0 among them.
+
+Excerpts: ``runs/reports/S14_*.txt`` (``make report-excerpts
+RECORD=S14``, with R21's global route and ECO stage).
 
 Where things stand
 ==================
 
-The lane is at SIGNOFF PASS (L19, S14a). The top R20 is at SIGNOFF
-FAIL on the VSS drop of the first row above an SRAM pair, and SIGNOFF
-OPEN on the two listed items (the lanes' chains on the rx and tx clocks
-in shift mode, and the n-well tool row). ``flow/relay/pdn.tcl`` now cuts
-the core grid's M5 straps 1.5 um above and below each SRAM, 0.5 um less
-than the rows' cut, and keeps 2 um on the west and east sides, where the
-SRAM pins are. Its grid stage on R20's floorplan puts M2-to-M5 vias on
-the rail at 161.46 um each 5.4 um from x = 149.58 to 181.98 um, where R20
-had none. The top from its grid stage on, with that change, and its
-sign-off are the next runs.
-
-The own checks still miss the flat reset bound (-45.6 ps), flat shift
-hold (-22.8 ps at SS, -23.7 ps at FF), the flat core_clk skew (102.4 ps
-against 100 ps; R18 passed it at 95.0 ps but missed the insertion, which
-R20 passes) and the lane views' agreement (313.7 ps).
+The lane is at SIGNOFF PASS (L19, S14a) and the top R21 at SIGNOFF OPEN
+(S14): the two items left are the constrained row (the lanes' chains on
+the rx and tx clocks, which the top cannot time through func views in
+shift mode) and the n-well tool row. The design is not signed off. The
+own checks still miss the flat reset bound (-65.7 ps), flat shift hold
+(-21.0 ps at SS, -23.7 ps at FF) and the lane views' agreement (313.7
+ps); the flat clock check passes on R21.
 
 Noticed and left alone: the design specification's title overline is
 shorter than its title, which docutils reports as a warning.

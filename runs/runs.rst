@@ -78,6 +78,8 @@ L19   3db26a7   GDS, rebuilt              lane          +5.9         0          
 S14a  3db26a7   sign-off of L19           lane          +5.9         0          +11.7        \-         0      \-        ``S14_rebuild_signoff.rst``
 R20   3db26a7   GDS, ECO stage            relay         +23.5        0          +3.4         0          0      115,905   ``S14_rebuild_signoff.rst``
 S14b  3db26a7   sign-off of R20           relay         see record   \-         +4.3         \-         0      \-        ``S14_rebuild_signoff.rst``
+R21   ce48561   GDS, ECO stage            relay         +15.9        0          +3.1         0          0      115,905   ``S14_rebuild_signoff.rst``
+S14   8f67fec   sign-off of R21           relay         see record   \-         +3.9         \-         0      \-        ``S14_rebuild_signoff.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
@@ -119,8 +121,10 @@ table after its route, hold the worst of shift mode at FF on the lanes'
 merged views. S13a's hold is the lane's worst at sign-off (shift mode at
 FF).
 L19 and R20 are the same commit's levels built again from an empty build
-folder on a new machine (record S14): L19's ECO stage's table equals
+folder on a new machine, and R21 is R20 from its grid stage on with the
+mended grid (record S14): L19's ECO stage's table equals
 L18's; R20's timing is the ECO stage's own table after its route, hold
 the worst of shift mode at FF on the lanes' merged views. S14a's hold is
 the lane's worst at sign-off (shift mode at FF), S14b's the top's worst
-at sign-off (func and shift mode at FF).
+at sign-off (func and shift mode at FF) and S14's the top's worst at
+sign-off (shift mode at FF); R21's timing is its ECO stage's own table.

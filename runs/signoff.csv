@@ -24,16 +24,16 @@ relay,bench_fec_lane_gbps,106.251
 relay,bench_lane_gbps,106.251
 relay,bench_tx_column_skew_words,2.13
 relay,bench_tx_phase_wander_words,2
-relay,cell_area_um2,9176.19
+relay,cell_area_um2,9189.32
 relay,core_area_um2,115905
 relay,die_area_um2,117382
 relay,excepted_endpoints,456
 relay,exceptions,12
-relay,hold_slack_ns,0.00427
+relay,hold_slack_ns,0.003854
 relay,max_delays_ns,0.5
 relay,period_ns,0.8888
-relay,power_mw,137.64
-relay,setup_slack_ns,0.02348
+relay,power_mw,137.652
+relay,setup_slack_ns,0.01594
 relay,synth_cells,29701
 relay,timed_endpoints,60798
-relay,wire_length_um,1.07084e+06
+relay,wire_length_um,1.07162e+06

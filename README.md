@@ -9,25 +9,24 @@ implemented on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). Synthesis runs
 through OpenROAD-flow-scripts; every later stage is this repository's own
 Tcl.
 
-![top level after detailed routing and its ECO, run R20, on the mended RTL](runs/images/R20_relay_routed.png)
+![top level after detailed routing and its ECO, run R21, on the mended RTL](runs/images/R21_relay_routed.png)
 
-The design is **not signed off**: the lane is, the top is not. Record
-S13 (`runs/S13_port_faults.rst`) mends five faults that the top-level
-ports showed (the FEC path's backlog, a configuration lock in the FEC
-path, requests lost while a host lane is down, a wrapping
-`CODEC_WORDS`, uneven transmit FIFOs after a one-lane reset), with the
-bench (record B8). Record S14 (`runs/S14_rebuild_signoff.rst`) lays
-both levels of the mended RTL out again from an empty build folder at
-commit 3db26a7 and signs them off. The lane L19 says **SIGNOFF PASS
-lane** (27 passed, run S14a). The top R20 says **SIGNOFF FAIL relay**
-(26 passed; failed: ir; open: lvs, constrained; run S14b): the VSS drop
-is 1.756% against 1.6%, on the rail of the first row above one SRAM
-pair, which had no via to the M5 straps over the 40 um of the pair.
-`flow/relay/pdn.tcl` now narrows the SRAM grid's halo above and below
-each SRAM so that the straps reach that rail; that change is not yet
-laid out. The rows below give runs L19, R20, S14a and S14b and the own
-checks of record S14, and the function rows the bench of commit 7191c69
-(record B8), which S14a and S14b ran again with the same results.
+The design is **not signed off**: the lane is, and the top is open on two
+listed items. Record S13 (`runs/S13_port_faults.rst`) mends five faults
+that the top-level ports showed (the FEC path's backlog, a configuration
+lock in the FEC path, requests lost while a host lane is down, a
+wrapping `CODEC_WORDS`, uneven transmit FIFOs after a one-lane reset),
+with the bench (record B8). Record S14 (`runs/S14_rebuild_signoff.rst`)
+lays both levels of the mended RTL out again from an empty build folder
+and signs them off. The lane L19 (commit 3db26a7) says **SIGNOFF PASS
+lane** (27 passed, run S14a). The top R20 (3db26a7) failed the VSS drop
+on the first row above one SRAM pair (1.756%, run S14b); commit ce48561
+mends the top's grid there, and the top R21 built on it says **SIGNOFF
+OPEN relay** (27 passed; open: lvs, constrained, both on the pending
+list; run S14). The rows below give runs L19, R21, S14a and S14 and the
+own checks of record S14 on L19 and R21, and the function rows the bench
+of commit 7191c69 (record B8), which S14a and S14 ran again with the same
+results.
 
 ## Targets and results
 
@@ -38,34 +37,34 @@ Each figure names its run; each run's commit is in the runs table
 |---|---|---|---|
 | Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 106.25 Gb/s FEC (codec stalls of 8 cycles every 250, and 2-word phase wander, beside it) | B8, S14a |
 | Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 28,228 placed | L19, S14a |
-| Top cells of its own (estimate) | about 16,000 | 29,717 at synthesis, 27,041 by sign-off's count (buffers and ties aside); 31,306 hold buffers placed after the trees, 22,267 of them on the top's chain hops | R20, S14b |
+| Top cells of its own (estimate) | about 16,000 | 29,717 at synthesis, 27,041 by sign-off's count (buffers and ties aside); 31,493 hold buffers placed after the trees, 22,500 of them on the top's chain hops | R21, S14 |
 | Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L19, S14a |
-| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R20, S14b |
+| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R21, S14 |
 | Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +5.9 ps at SS; func hold +13.0 ps at FF; shift hold +29.0 ps at SS, +11.7 ps at FF | L19, S14a |
-| Top setup and hold, extracted | met in func and shift | met: func setup +23.5 ps at SS; worst hold +4.3 ps at FF in both modes; 40 lane chain outputs unconstrained in shift mode (open) | R20, S14b |
-| Flat timing across both levels | met | setup -45.6 ps (core_rst_n into the lanes' reset synchronizers, 8 endpoints); func hold +4.3 ps at FF; shift hold -22.8 ps at SS, -23.7 ps at FF (top to lanes -16.4 ps) (open) | S14 own checks on R20 |
+| Top setup and hold, extracted | met in func and shift | met: func setup +15.9 ps at SS; func hold +9.9 ps at FF; worst hold +3.9 ps, shift mode at FF; 40 lane chain outputs unconstrained in shift mode (open) | R21, S14 |
+| Flat timing across both levels | met | setup -65.7 ps (core_rst_n into the lanes' reset synchronizers, 8 endpoints); func hold +9.9 ps at FF; shift hold -21.0 ps at SS, -23.7 ps at FF (top to lanes -17.7 ps) (open) | S14 own checks on R21 |
 | Lane routing | no violation | 0 | L19, S14a |
-| Top routing | no violation | 0, 1,070,840 um of wire | R20, S14b |
-| DRC | no class beyond a stock block's | lane: pass on the 36 of 84 windows drawn; top: pass, 99,101 markers in the 20 rules that stock blocks break too | S14a, S14b |
-| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 to S14) | S14a, S14b |
+| Top routing | no violation | 0, 1,071,620 um of wire | R21, S14 |
+| DRC | no class beyond a stock block's | lane: pass on the 36 of 84 windows drawn; top: pass on 238 of 1,188 windows, 99,105 markers in the 20 rules that stock blocks break too | S14a, S14 |
+| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 to S14) | S14a, S14 |
 | Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S6 |
-| Slew and capacitance | library limits | met at both levels, lane inputs against their views included | S14a, S14b |
-| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.310% VDD, 0.278% VSS (S14a); top 1.410% VDD, **1.756% VSS** (fails; one row above an SRAM pair, record S14) | S14a, S14b |
-| Lane views against flat timing | within a few ps | up to 313.7 ps apart (open): resets, and the scan ports, whose bound counts the lane's clock insertion in the view only | S14 own checks on R20 |
-| core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 560.8 ps insertion; 102.4 ps skew flat (open): the top's registers 458.4 to 525.7 ps, the lanes' flops 481.2 to 560.8 ps; port skew at SS 30.4 ps against 44.44 ps | S14 own checks on R20, S14b |
-| rx_clk and tx_clk | 250 ps, 80 ps skew | 209.6 ps, 51.2 ps with the capture branch | S14 own checks on R20 |
-| scan_clk, flat | one window | 216.9 ps spread (reported, no limit) | S14 own checks on R20 |
-| Gray pointer buses | 500 ps, 150 ps spread | 256.3 ps, 77.4 ps spread | S14 own checks on R20 |
-| SLVT share | at most 25% a level | lane 20.1%, top 5.4% | S14 own checks on R20 |
+| Slew and capacitance | library limits | met at both levels, lane inputs against their views included | S14a, S14 |
+| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.310% VDD, 0.278% VSS (S14a); top 1.410% VDD, 1.427% VSS (R21; R20 missed with 1.756% VSS on one row above an SRAM pair, record S14) | S14a, S14 |
+| Lane views against flat timing | within a few ps | up to 313.7 ps apart (open): resets, and the scan ports, whose bound counts the lane's clock insertion in the view only | S14 own checks on R21 |
+| core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 560.1 ps insertion, 95.1 ps skew flat: the top's registers 465.0 to 538.4 ps, the lanes' flops 489.3 to 560.1 ps; port skew at SS 38.4 ps against 44.44 ps | S14 own checks on R21, S14 |
+| rx_clk and tx_clk | 250 ps, 80 ps skew | 209.6 ps, 51.2 ps with the capture branch | S14 own checks on R21 |
+| scan_clk, flat | one window | 209.8 ps spread (reported, no limit) | S14 own checks on R21 |
+| Gray pointer buses | 500 ps, 150 ps spread | 256.3 ps, 77.4 ps spread | S14 own checks on R21 |
+| SLVT share | at most 25% a level | lane 20.1%, top 5.4% | S14 own checks on R21 |
 | Lane regions | at most 85% | 66.1 to 71.1% | S14 own checks on L19 |
-| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S14 own checks on R20 |
-| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S14 own checks on R20 |
-| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S14 own checks on R20 |
-| Power | (no limit) | lane 11.09 mW on its workload (S14a); top 137.6 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S14a, S14b |
-| Bench runs | all pass | 30 of 30 | B8, S14b |
-| Coverage | 90% lines and branches | 99.48% lines, 99.30% branches | B8, S14b |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B8, S14b |
-| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L19, S14a); top **SIGNOFF FAIL** (R20, S14b): failed ir; open constrained and the LVS n-wells, both listed | S14a, S14b |
+| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S14 own checks on R21 |
+| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S14 own checks on R21 |
+| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S14 own checks on R21 |
+| Power | (no limit) | lane 11.09 mW on its workload (S14a); top 137.7 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S14a, S14 |
+| Bench runs | all pass | 30 of 30 | B8, S14 |
+| Coverage | 90% lines and branches | 99.48% lines, 99.30% branches | B8, S14 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B8, S14 |
+| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L19, S14a); top **SIGNOFF OPEN** (R21, S14): open constrained and the LVS n-wells, both listed | S14a, S14 |
 
 ## Closed and open
 
@@ -78,23 +77,18 @@ views (`make handoff`). The lane is closed at SIGNOFF PASS (run L19,
 record S14): timing in both modes at every corner, slew, routing, DRC,
 LVS, grid, clock trees, power and IR drop. The FEC path carries 106.25
 Gb/s a lane, as the transparent path does (bench, record B8). At the
-top, on R20 (S14b), slack in both modes at every corner, clocks, slew
-and capacitance, port buffers, power, DRC, routing, grid, crossings and
-levels pass at sign-off. The project's own checks passed on L19 and R20
-(record S14) for the Gray buses, SLVT share, region fill, scan shift,
-four-state reset, the switchover trace, n-well taps, the lane floorplan
-and the merged lane views' cases, and each check is seen to fail on its
-bad case under `tests/cases/`.
+top, on R21 (S14), slack in both modes at every corner, clocks, slew
+and capacitance, port buffers, IR drop, power, DRC, routing, grid,
+crossings and levels pass at sign-off. The project's own checks passed
+on L19 and R21 (record S14) for the flat clock insertion and skew, the
+Gray buses, SLVT share, region fill, scan shift, four-state reset, the
+switchover trace, n-well taps, the lane floorplan and the merged lane
+views' cases, and each check is seen to fail on its bad case under
+`tests/cases/`.
 
 Open, each sign-off item with its figure in `signoff/pending` (runs L19
-and R20, record S14, unless it says otherwise):
+and R21, record S14, unless it says otherwise):
 
-* Top IR drop: VSS 1.756% against 1.6% on R20, on the first row above
-  the SRAMs `g_log[2]` and `g_log[6]`, whose rail had no via to the M5
-  straps between x = 144.1 and 187.3 um (the SRAM grid's halo and the
-  rows' cut were both 2 um). `flow/relay/pdn.tcl` now cuts the straps
-  1.5 um above and below each SRAM; this is not yet laid out and signed
-  off. It is not on the pending list, so the top's verdict is FAIL.
 * Top shift constraints: 40 lane chain outputs (chains 0, 1, 2, 4 and 5
   of each lane end on the lane's rx or tx flops) are unconstrained in
   shift mode, because the lanes' views are of func mode and shift mode
@@ -103,14 +97,11 @@ and R20, record S14, unless it says otherwise):
   unconstrained, so that view serves only the top's ECO stage (record
   S12). Feeding the lanes' rx and tx clock pins from the top's muxed
   clock in test mode is the next step, an RTL change not begun.
-* core_clk flat skew 102.4 ps against 100 ps: the top's registers 458.4
-  to 525.7 ps, the lanes' flops 481.2 to 560.8 ps; the insertion, 560.8
-  ps, passes 595 ps.
 * Flat timing: the core_rst_n bound into the lanes' reset synchronizers
-  (-45.6 ps), and shift hold (-22.8 ps at SS, -23.7 ps at FF; from the
-  top to the lanes -16.4 ps at FF).
+  (-65.7 ps), and shift hold (-21.0 ps at SS, -23.7 ps at FF; from the
+  top to the lanes -17.7 ps at FF).
 * The lane's views differ from flat timing by up to 313.7 ps.
-* The top holds 31,306 hold buffers, 22,267 on its chain hops: the 25 ps
+* The top holds 31,493 hold buffers, 22,500 on its chain hops: the 25 ps
   hold margin also applies to every hop, since the top's chains are
   stitched before the trees.
 * The top's LVS n-well finding on the full top only, where the project's
@@ -258,7 +249,8 @@ minutes detailed routing, 25 its ECO stage), the lane's sign-off 38
 minutes at -j 3 beside the top, the top 1 h 41 min from its
 floorplan to its views at 12 threads (18 minutes of global routing, 19
 of detailed routing, 40 its ECO stage), and the top's sign-off 39
-minutes at -j 12 beside the own checks.
+minutes at -j 12 beside the own checks; R21, from its grid stage on,
+took 1 h 34 min and its sign-off 37 minutes.
 
 ## Layout
 
