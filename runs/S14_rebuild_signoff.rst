@@ -161,7 +161,11 @@ The project's own checks on L19 and R20
   with it ("the check did not run"). Commit 9b900b0 makes the case the
   current ``switch_seq`` without the switch register's reset; the check
   then rejects it (60 of 92 control ports unknown), and the scan shift
-  and switchover cases are rejected too.
+  and switchover cases are rejected too. The case is now
+  ``tests/cases/check_reset_x.patch``, which ``make check-netsim-cases``
+  applies to ``rtl/switch_seq.sv`` before the check, so that it follows
+  the unit and stops the target when it no longer applies (rejected on
+  L19 and R21 the same way).
 
 Excerpts: ``runs/reports/S14_relay_grt.txt`` and ``S14_relay_eco.txt`` (R20's
 global route and ECO stage) and ``S14b_*.txt`` (make report-excerpts
@@ -263,7 +267,7 @@ The project's own checks on L19 and R21
   four-state reset (0 of 11 and 0 of 92 ports unknown), switchover (2
   stages), n-well taps (992 strips, all tapped, 18,510 taps), the lane
   floorplan and the merged views' cases PASS, and every bad case was
-  rejected, the four-state reset case of commit 9b900b0 among them.
+  rejected, the four-state reset case among them.
 
 Excerpts: ``runs/reports/S14_*.txt`` (``make report-excerpts
 RECORD=S14``, with R21's global route and ECO stage).

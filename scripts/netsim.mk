@@ -71,7 +71,8 @@ check-netsim-cases: $(NETSIM_CELLS)/cells.v $(NETSIM_FILES)
 	$(call netsim_case,tests/cases/check_scan_shift.txt,scan_shift,chains shift wrongly,\
 	  python3 scripts/check_scan_shift.py $(NETSIM_INPUTS) --level lane \
 	  --lane-chains $(NETSIM_LANE_CHAINS) --work $(NETSIM)/cases/scan_shift)
-	$(call netsim_case,tests/cases/check_reset_x.sv,reset_x,control ports unknown after reset,\
+	patch --quiet -o - rtl/switch_seq.sv tests/cases/check_reset_x.patch > $(NETSIM)/cases/switch_seq.sv
+	$(call netsim_case,$(NETSIM)/cases/switch_seq.sv,reset_x,control ports unknown after reset,\
 	  python3 scripts/check_reset_x.py $(NETSIM_INPUTS) --source rtl --level relay \
 	  --work $(NETSIM)/cases/reset_x)
 	$(call netsim_case,tests/cases/check_switchover.txt,switchover,at unequal stages,\
