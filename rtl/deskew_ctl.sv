@@ -22,6 +22,12 @@ module deskew_ctl
   // Free entries of the FEC port output buffers, h2c then c2h
   input  logic [1:0][FREE_BITS-1:0]   free_entries,
 
+  // Transmit levels with the writes in flight, one edge old, and the path
+  // from relay_path's switch input register
+  input  logic [LANES-1:0][4:0]       tx_depth,
+  input  logic                        path_fec,
+  input  logic                        speed_ndr,
+
   // Broadcast to the lanes, no register on the way
   output logic [1:0]                  group_release,
   output logic [1:0]                  group_advance,
@@ -31,7 +37,10 @@ module deskew_ctl
   output logic                        lone_advance,
 
   // Skew beyond DESKEW_DEPTH words while the group gathers its markers
-  output logic [1:0]                  skew_error
+  output logic [1:0]                  skew_error,
+
+  // A released group holds a backlog of words
+  output logic [1:0]                  backlog
 );
 
   // Advances issued and not yet counted downstream, from the edge at which an
@@ -41,14 +50,32 @@ module deskew_ctl
   //               status register
   //   WRITE_LAG : lane ctl_ input register, FIFO read register, rx_word_
   //               register, relay_path entry register, FEC buffer write
+  //   DEPTH_LAG : WRITE_LAG, transmit register, tx_depth register
   localparam int HELD_LAG  = 4;
   localparam int WRITE_LAG = 5;
+  localparam int DEPTH_LAG = 6;
   localparam int HOLD_OFF  = 8;
 
+  // Words beyond the next advance in every lane of a group that mark a
+  // backlog, as left by a codec ready-low at a change to transparent
+  localparam int BACKLOG_MARK = 3;
+
+  // Words that a transmit FIFO reads at least between the levels in
+  // tx_depth and the write of an advance issued now, one word short
+  localparam int READS_NDR = 6;
+  localparam int READS_HDR = 2;
+
+  logic [5:0] tx_limit;
+
+  assign tx_limit = 6'(TX_FIFO_ENTRIES) + (speed_ndr ? 6'(READS_NDR) : 6'(READS_HDR));
+
+  logic [1:0][HELD_LAG-1:0] group_recent;
+
   for (genvar g = 0; g < 2; g++) begin : g_group
-    logic [WRITE_LAG-1:0]  recent;
+    logic [DEPTH_LAG-1:0]  recent;
     logic [2:0]            since_held;
     logic [2:0]            since_write;
+    logic [2:0]            since_depth;
     logic [3:0]            hold_count;
     logic                  trouble;
     logic                  all_marked;
@@ -58,17 +85,24 @@ module deskew_ctl
     logic [4:0]            least_held;
     logic                  held_enough;
     logic                  credit;
+    logic                  deep;
+    logic                  tx_room;
     logic                  advance_next;
 
     // recent[0] is the advance on the ports now, recent[i] the one i edges ago
     always_comb begin
       since_held  = '0;
       since_write = '0;
+      since_depth = '0;
       for (int i = 0; i < HELD_LAG; i++)
         since_held = since_held + 3'(recent[i]);
       for (int i = 0; i < WRITE_LAG; i++)
         since_write = since_write + 3'(recent[i]);
+      for (int i = 0; i < DEPTH_LAG; i++)
+        since_depth = since_depth + 3'(recent[i]);
     end
+
+    assign group_recent[g] = recent[HELD_LAG-1:0];
 
     // ------------------------------------------------------------------------
     // Release
@@ -134,18 +168,39 @@ module deskew_ctl
     // word is chosen when it reaches relay_path.
     always_comb begin
       held_enough = 1'b1;
-      for (int k = 0; k < 4; k++)
+      deep        = 1'b1;
+      for (int k = 0; k < 4; k++) begin
         held_enough = held_enough && (held[4 * g + k] >= 5'(since_held) + 5'(ADVANCE_THRESHOLD));
+        deep        = deep && (held[4 * g + k] >= 5'(since_held) + 5'(ADVANCE_THRESHOLD + BACKLOG_MARK));
+      end
+    end
+
+    // A backlog in the transparent path would reach the partner group's
+    // transmit FIFOs faster than they drain. While the group holds one, it
+    // advances only into the room that the partner's levels, the advances in
+    // flight and the reads meanwhile leave. The partner's levels then stay
+    // above TX_HIGH_MARK, so relay_path deletes the backlog's idle words.
+    always_comb begin
+      tx_room = 1'b1;
+      for (int k = 0; k < 4; k++)
+        tx_room = tx_room && (6'(tx_depth[4 * (1 - g) + k]) + 6'(since_depth) < tx_limit);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        backlog[g] <= 1'b0;
+      else
+        backlog[g] <= group_release[g] && !path_fec && deep;
     end
 
     assign credit       = free_entries[g] > FREE_BITS'(since_write);
-    assign advance_next = group_release[g] && !trouble && held_enough && credit;
+    assign advance_next = group_release[g] && !trouble && held_enough && credit && (tx_room || !backlog[g]);
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         recent <= '0;
       else
-        recent <= {recent[WRITE_LAG-2:0], advance_next};
+        recent <= {recent[DEPTH_LAG-2:0], advance_next};
     end
 
     assign group_advance[g] = recent[0];
@@ -157,26 +212,33 @@ module deskew_ctl
   // A host lane that is not ready keeps the group from gathering, and with
   // it the configuration requests on lane 0. Lane 0 is then released and
   // advanced alone, with the group's hold-off, and relay_path takes only
-  // requests from its words. The lone release falls once every host lane is
+  // requests from its words. When the group's release falls because another
+  // host lane is not ready, lane 0 is taken over on the same edge, so that
+  // its FIFO keeps its words. The lone release falls once every host lane is
   // ready, so that lane 0 flushes and gathers with the others.
   logic [HELD_LAG-1:0] lone_recent;
   logic [2:0]          lone_since;
   logic [3:0]          lone_hold;
   logic                lone_trouble;
+  logic                lone_handover;
   logic                lone_next;
 
   always_comb begin
     lone_since = '0;
     for (int i = 0; i < HELD_LAG; i++)
-      lone_since = lone_since + 3'(lone_recent[i]);
+      lone_since = lone_since + 3'(lone_recent[i] || group_recent[0][i]);
   end
 
-  assign lone_trouble = (&rx_ready[3:0]) || !rx_ready[0] || (|lane_errors[0]) || group_release[0];
-  assign lone_next    = lone_release && !lone_trouble && (held[0] >= 5'(lone_since) + 5'(ADVANCE_THRESHOLD));
+  assign lone_trouble  = (&rx_ready[3:0]) || !rx_ready[0] || (|lane_errors[0]) || group_release[0];
+  assign lone_handover = group_release[0] && !(&rx_ready[3:0]) && rx_ready[0] && !(|lane_errors[0]);
+  assign lone_next     = lone_release && !lone_trouble && (held[0] >= 5'(lone_since) + 5'(ADVANCE_THRESHOLD));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lone_release <= 1'b0;
+      lone_hold    <= '0;
+    end else if (lone_handover) begin
+      lone_release <= 1'b1;
       lone_hold    <= '0;
     end else if (lone_trouble) begin
       lone_release <= 1'b0;

@@ -116,6 +116,8 @@ module relay
   logic [1:0]                          group_advance;
   logic                                lone_release;
   logic                                lone_advance;
+  logic [1:0]                          backlog;
+  logic [LANES-1:0][4:0]               tx_depth;
   logic                                decoder_idle;
   logic [7:0]                          sup_speed;
   logic [7:0]                          sup_width;
@@ -239,11 +241,15 @@ module relay
     .held          (held_q),
     .misaligned    (misaligned),
     .free_entries  (fec_free),
+    .tx_depth      (tx_depth),
+    .path_fec      (next_path),
+    .speed_ndr     (applied_speed),
     .group_release (group_release),
     .group_advance (group_advance),
     .lone_release  (lone_release),
     .lone_advance  (lone_advance),
-    .skew_error    (skew_error)
+    .skew_error    (skew_error),
+    .backlog       (backlog)
   );
 
   assign group_fault = misaligned | skew_error;
@@ -268,6 +274,7 @@ module relay
     .tx_level           (tx_level_q),
     .tx_ready           (tx_ready_q),
     .tx_errors          (tx_errors),
+    .tx_depth           (tx_depth),
     .fec_write_valid    (fec_write_valid),
     .fec_write_data     (fec_write_data),
     .fec_word_valid     (fec_word_valid),

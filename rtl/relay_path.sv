@@ -29,6 +29,7 @@ module relay_path
   input  logic [LANES-1:0][4:0]               tx_level,
   input  logic [LANES-1:0]                    tx_ready,
   input  logic [LANES-1:0]                    tx_errors,
+  output logic [LANES-1:0][4:0]               tx_depth,
 
   // FEC ports, index 0 h2c and 1 c2h
   output logic [1:0]                          fec_write_valid,
@@ -64,6 +65,10 @@ module relay_path
   // start of the FEC path, while insertion keeps the FIFOs full. The codec
   // then holds about 12 words at NDR beyond its latency.
   localparam int CODEC_HOLD = 16;
+
+  // A level this low in the FEC path means a gap in the codec's stream
+  // beyond the words held back
+  localparam int DRY_MARK = TX_PREFILL;
 
   logic [1:0]                         switch_in;
   logic [1:0]                         applied;
@@ -195,6 +200,7 @@ module relay_path
     logic [3:0]                room;
     logic [3:0]                low;
     logic [3:0]                below_start;
+    logic [3:0]                below_dry;
     logic [3:0]                behind;
     logic                      spread;
     logic [3:0]                ready_last;
@@ -204,6 +210,7 @@ module relay_path
     logic                      uneven;
     logic [4:0]                start_count;
     logic                      started;
+    logic                      dry;
     logic                      fill;
     logic                      gap;
 
@@ -226,6 +233,7 @@ module relay_path
         room[k]        = level[k] < 5'(TX_READY_MARK);
         low[k]         = level[k] < 5'(TX_LOW_MARK);
         below_start[k] = level[k] < 5'(TX_START_MARK);
+        below_dry[k]   = level[k] < 5'(DRY_MARK);
       end
       spread = 1'b0;
       behind = '0;
@@ -268,9 +276,13 @@ module relay_path
     // CODEC_HOLD cycles after the codec first offers a word, and the codec's
     // words wait in the codec until then. The words held in both absorb a
     // codec ready-low. A word inserted later would stay in the stream and
-    // hold one more word back in the codec for good.
+    // hold one more word back in the codec for good, so insertion stops
+    // there. A gap in the codec's stream that outlasts the words held, after
+    // the source group has lost words, starts the group over in the same way.
+    assign dry = started && group_ready[h] && (|below_dry);
+
     always_ff @(posedge clk) begin
-      if (!rst_n || !applied_path)
+      if (!rst_n || !applied_path || dry)
         start_count <= '0;
       else if (!started && (start_count != '0 || fec_word_offered[1 - h]))
         start_count <= start_count + 5'd1;
@@ -281,6 +293,12 @@ module relay_path
     assign from_codec[h] = applied_path && fec_word_valid[1 - h];
     assign fill          = applied_path ? !started && (&below_start) : (|low) && (&room);
     assign gap           = !(forward[1 - h] || from_codec[h]) && group_ready[h];
+
+    // Levels for the source group's advance while it holds a backlog
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 4; k++)
+        tx_depth[4 * h + k] <= level[k];
+    end
 
     // A lane that comes back from its own reset is deeper than the other
     // three. Those then get idle words alone, up to the start mark, until
