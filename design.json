@@ -223,7 +223,9 @@
       "+test=resets",
       "+test=errors",
       "+test=skew_fec",
-      "+test=skew_transparent"
+      "+test=skew_transparent",
+      "+test=fec_realign",
+      "+test=leave_fec_backlog"
     ]
   },
   "spec": "doc/specification.rst",

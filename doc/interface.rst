@@ -318,9 +318,9 @@ Pending response when a held change to FEC is due                The change wait
 Request while a host lane is not ready                           Lane 0 is released alone, and the request is carried out and answered (specification, section 4)
 Core reset during a log read                                     The read and its remaining responses are abandoned
 Reset of a lane during a transfer on ``tx_word_*``               The lane ignores ``tx_word_*`` from the first edge at which its transmit side is in reset; words are dropped, not queued
-Reset of a lane of a released group                              The group's release is cancelled; the other lanes flush and all four wait for the next marker
+Reset of a lane of a released group                              The group's release is cancelled; the other lanes flush and all four wait for the next marker, except host lane 0 while another host lane is in reset, which is released alone from the same edge (specification, section 4)
 Codec ready low at the release                                   The release stands; advances stop when the FEC port's credit runs out and resume with it
-Codec ready low longer than the credit covers                    The deskew FIFOs fill; on overflow the group's release is cancelled and restarts at the next marker
+Codec ready low longer than the credit covers                    The deskew FIFOs fill; on overflow the group's release is cancelled and restarts at the next marker. The other group's transmit FIFOs get idle words, alike in all four lanes, until the codec's stream resumes (specification, section 5)
 Codec output ready falls in a cycle with a word presented        The word is taken at the edge that ends the cycle; no word is presented in the next cycle
 Codec output ready rises                                         A word held in the output buffer is presented from the next cycle on
 Change to transparent while an output word is presented          The word presented in the cycle before the apply edge is taken and counted in ``CODEC_WORDS``; from the apply edge valid is 0, the output buffer is empty and ready is ignored until the path is FEC again

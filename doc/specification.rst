@@ -176,20 +176,39 @@ when every lane of the group reports at least ``ADVANCE_THRESHOLD`` word
 beyond the advances that it has issued and the lanes have not yet counted,
 and when the downstream has credit. An advance counts as not yet seen for
 exactly the length of its status loop (4 cycles, the lane's registers and the
-top's status register); one cycle fewer reads an empty FIFO. In the FEC path the downstream is the
-group's ``fec_port`` output buffer. In the transparent path it is the partner
-group's transmit FIFOs, which never stop the advance, because the PHY is
-never stalled. The four FIFOs of a group are read only together, so the
+top's status register); one cycle fewer reads an empty FIFO. The credit is
+that of the group's ``fec_port`` output buffer, in either path (section 6).
+The four FIFOs of a group are read only together, so the
 group leaves aligned although each lane's words reach the core clock on
 different cycles.
 
+In the transparent path the words go to the partner group's transmit
+FIFOs, which drain at the line rate. In steady operation the advances keep
+pace with the arrivals and nothing else limits them. A backlog, which a
+codec ready-low leaves in the deskew FIFOs at a change to transparent, would
+reach the transmit FIFOs faster than they drain. A released group starts a
+backlog when every lane holds at least 4 words beyond the advances not yet
+seen, and ends it when a lane holds at most one word beyond them. During a backlog in the
+transparent path the group advances only while every partner lane's level
+(section 5), one cycle old, plus the group's advances of the last 6 cycles
+is below 20 at NDR and 17 at HDR, and its idle words are deleted (section
+5), so the backlog drains. Between that level and the write of a new
+advance the level loses at least 5 reads at NDR and 2 at HDR, and the
+limits leave one word of margin on those counts below the FIFO's 16
+entries.
+
 While a host lane is not ready the host group cannot gather its markers,
 and configuration requests on lane 0 would wait with it. ``deskew_ctl``
-then releases and advances lane 0 alone, on lane 0's own marker and with
-the same hold-off after an error, whenever it holds a word. ``relay_path``
-takes configuration requests from those words and sends none of them on.
-The lone release falls once every host lane is ready, so that lane 0
-flushes and gathers with the others.
+then releases and advances lane 0 alone, whenever it holds a word.
+``relay_path`` takes configuration requests from those words and sends
+none of them on. When the host group's release falls because a host lane
+is not ready, while lane 0 is ready and reports no error, lane 0 is
+released alone on the same edge, so its deskew FIFO keeps its words and
+none is lost. Otherwise lane 0 is released alone on its own marker, after
+the group's hold-off. The lone release falls once every host lane is
+ready, so that lane 0 flushes and gathers with the others. A request that
+arrives from then until the host group is released again is lost
+uncounted, as at any realignment.
 
 Every lane has the same register count from its deskew FIFO to the FEC port
 and to its partner lane.
@@ -221,11 +240,19 @@ does not show yet (section 13.3).
   no codec word, while every lane's level is below ``TX_START_MARK`` (16)
   and every lane reports ``sts_tx_ready``, ``IDLE_WORD`` is written to all
   four lanes. The codec's input ready stays 0 until then, so the codec
-  holds its first words. No idle word is inserted after that, so the
-  codec's stream reaches the transmitters with nothing added.
+  holds its first words. After that no idle word is inserted, so the
+  codec's stream reaches the transmitters with nothing added. While the
+  codec holds words it offers one in every cycle, so a cycle without an
+  offer shows a gap in its stream that outlasts the words held, as after
+  the source group loses words in a realignment. In such a cycle, while
+  every lane of the group reports ``sts_tx_ready``, the group starts over:
+  idle words are inserted as above, and the codec's input ready stays 0,
+  until 16 cycles after the codec next offers a word.
 * Deletion: in the transparent path, when all four words of one advance are
   idle words and the largest level of the receiving group is above
-  ``TX_HIGH_MARK`` (14), the four words are dropped together.
+  ``TX_HIGH_MARK`` (14), the four words are dropped together. During a
+  backlog of the source group (section 4) they are dropped while no level
+  of the receiving group is below ``TX_LOW_MARK``.
 * Realignment, both paths: a lane that restarts after its own reset, or
   after a FIFO error, prefills alone and comes back a few words deeper than
   the other three. For 127 cycles after a lane of the group raises
@@ -274,9 +301,11 @@ takes effect but does not lengthen the loop, so ``FEC_OUT_ENTRIES`` stays
 at 6.
 
 Each input side registers ``fec_*_in_*``. Its ready is a register: in the
-FEC path it is 1 while every lane of the receiving group reports
-``sts_tx_ready`` and the group's largest ``sts_tx_level`` is below
-``TX_READY_MARK`` (13); while any lane of the group is in reset it is 0.
+FEC path it is 1 from 16 cycles after the codec first offers a word, or
+next offers one after the group starts over (section 5), while every lane
+of the receiving group reports ``sts_tx_ready`` and every lane's level
+(section 13.3) is below ``TX_READY_MARK`` (13); while any lane of the
+group is in reset it is 0.
 
 7. Switchover
 =============
@@ -305,7 +334,9 @@ output buffer or on their way to the buffer at the apply edge, no more than
 ``CODEC_WORDS`` + ``FEC_OUT_ENTRIES``, because the credit holds the buffer's
 words and the advances in flight to ``FEC_OUT_ENTRIES``. Idle words that
 reach ``relay_path`` after the apply edge take the transparent path, where
-they can be deleted (section 5), and are not counted as lost. A return to FEC is held until both counts
+they can be deleted (section 5), and are not counted as lost. Words that
+a codec ready-low left in the deskew FIFOs take the transparent path as
+well, paced against the transmit FIFOs (section 4). A return to FEC is held until both counts
 are 0 and every apply register holds the switch register's value.
 
 The response to a write of ``SWITCH`` leaves only once the new value is in
@@ -603,7 +634,8 @@ falls.
 The start mark is the highest that cannot overflow a FIFO, since the core
 side reads 2 to 3 words above the transmit side. In the FEC path the codec
 input ready also counts every write, inserted idle words included, and is
-held at 0 for 16 cycles after the codec first offers a word. The codec
+held at 0 for 16 cycles after the codec first offers a word, or next
+offers one after the group starts over (section 5). The codec
 then keeps about 12 words at NDR beyond its latency, and the FIFOs are
 full. A codec ready-low of 11 cycles stops 8.1 words at 0.74 words a
 cycle, which the words held in the codec cover before the FIFOs draw on

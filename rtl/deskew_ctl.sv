@@ -57,13 +57,15 @@ module deskew_ctl
   localparam int HOLD_OFF  = 8;
 
   // Words beyond the next advance in every lane of a group that mark a
-  // backlog, as left by a codec ready-low at a change to transparent
+  // backlog, as left by a codec ready-low at a change to transparent. The
+  // backlog ends once a lane holds no word beyond the next advance.
   localparam int BACKLOG_MARK = 3;
 
-  // Words that a transmit FIFO reads at least between the levels in
-  // tx_depth and the write of an advance issued now, one word short
-  localparam int READS_NDR = 6;
-  localparam int READS_HDR = 2;
+  // Words that relay_path's level loses to reads, at least, between the
+  // level in tx_depth and the write of an advance issued now, less a margin
+  // of 1: 7 cycles at 0.74 and 0.37 words a cycle
+  localparam int READS_NDR = 4;
+  localparam int READS_HDR = 1;
 
   logic [5:0] tx_limit;
 
@@ -86,6 +88,7 @@ module deskew_ctl
     logic                  held_enough;
     logic                  credit;
     logic                  deep;
+    logic                  shallow;
     logic                  tx_room;
     logic                  advance_next;
 
@@ -169,17 +172,19 @@ module deskew_ctl
     always_comb begin
       held_enough = 1'b1;
       deep        = 1'b1;
+      shallow     = 1'b0;
       for (int k = 0; k < 4; k++) begin
         held_enough = held_enough && (held[4 * g + k] >= 5'(since_held) + 5'(ADVANCE_THRESHOLD));
         deep        = deep && (held[4 * g + k] >= 5'(since_held) + 5'(ADVANCE_THRESHOLD + BACKLOG_MARK));
+        shallow     = shallow || (held[4 * g + k] < 5'(since_held) + 5'(ADVANCE_THRESHOLD + 1));
       end
     end
 
     // A backlog in the transparent path would reach the partner group's
     // transmit FIFOs faster than they drain. While the group holds one, it
     // advances only into the room that the partner's levels, the advances in
-    // flight and the reads meanwhile leave. The partner's levels then stay
-    // above TX_HIGH_MARK, so relay_path deletes the backlog's idle words.
+    // flight and the reads meanwhile leave, and relay_path deletes the
+    // backlog's idle words.
     always_comb begin
       tx_room = 1'b1;
       for (int k = 0; k < 4; k++)
@@ -190,7 +195,7 @@ module deskew_ctl
       if (!rst_n)
         backlog[g] <= 1'b0;
       else
-        backlog[g] <= group_release[g] && !path_fec && deep;
+        backlog[g] <= group_release[g] && !path_fec && (deep || (backlog[g] && !shallow));
     end
 
     assign credit       = free_entries[g] > FREE_BITS'(since_write);

@@ -269,6 +269,7 @@ module relay
     .rx_word_type       (rx_word_type),
     .rx_word_valid      (rx_word_valid),
     .lone_advance       (lone_advance),
+    .backlog            (backlog),
     .tx_word_data       (tx_word_data),
     .tx_word_valid      (tx_word_valid),
     .tx_level           (tx_level_q),

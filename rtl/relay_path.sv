@@ -20,6 +20,7 @@ module relay_path
   input  logic [LANES-1:0][1:0]               rx_word_type,
   input  logic [LANES-1:0]                    rx_word_valid,
   input  logic                                lone_advance,
+  input  logic [1:0]                          backlog,
 
   // Words to the transmitters
   output logic [LANES-1:0][WORD_BITS-1:0]     tx_word_data,
@@ -66,10 +67,6 @@ module relay_path
   // then holds about 12 words at NDR beyond its latency.
   localparam int CODEC_HOLD = 16;
 
-  // A level this low in the FEC path means a gap in the codec's stream
-  // beyond the words held back
-  localparam int DRY_MARK = TX_PREFILL;
-
   logic [1:0]                         switch_in;
   logic [1:0]                         applied;
   logic [LANES-1:0][WORD_BITS-1:0]    rx_data;
@@ -81,6 +78,7 @@ module relay_path
   logic                               lone_word;
   logic [LANES-1:0]                   deletable;
   logic [1:0]                         group_high;
+  logic [1:0]                         group_low;
   logic [1:0]                         group_ready;
   logic [1:0]                         forward;
   logic [1:0]                         from_codec;
@@ -179,7 +177,8 @@ module relay_path
     logic delete;
 
     assign source_valid = |rx_valid[4 * g +: 4] && !(g == 0 && lone_word);
-    assign delete       = !applied_path && (&deletable[4 * g +: 4]) && group_high[1 - g];
+    assign delete       = !applied_path && (&deletable[4 * g +: 4])
+                          && (group_high[1 - g] || (backlog[g] && !group_low[1 - g]));
     assign forward[g]   = !applied_path && source_valid && !delete;
 
     assign fec_write_valid[g] = applied_path && source_valid;
@@ -200,7 +199,6 @@ module relay_path
     logic [3:0]                room;
     logic [3:0]                low;
     logic [3:0]                below_start;
-    logic [3:0]                below_dry;
     logic [3:0]                behind;
     logic                      spread;
     logic [3:0]                ready_last;
@@ -233,7 +231,6 @@ module relay_path
         room[k]        = level[k] < 5'(TX_READY_MARK);
         low[k]         = level[k] < 5'(TX_LOW_MARK);
         below_start[k] = level[k] < 5'(TX_START_MARK);
-        below_dry[k]   = level[k] < 5'(DRY_MARK);
       end
       spread = 1'b0;
       behind = '0;
@@ -277,9 +274,11 @@ module relay_path
     // words wait in the codec until then. The words held in both absorb a
     // codec ready-low. A word inserted later would stay in the stream and
     // hold one more word back in the codec for good, so insertion stops
-    // there. A gap in the codec's stream that outlasts the words held, after
-    // the source group has lost words, starts the group over in the same way.
-    assign dry = started && group_ready[h] && (|below_dry);
+    // there. While the codec holds words it offers one in every cycle, so a
+    // cycle without an offer means that its stream has a gap beyond the words
+    // held, as after the source group loses words. The group then starts
+    // over in the same way, long before its FIFOs run empty.
+    assign dry = started && group_ready[h] && !fec_word_offered[1 - h];
 
     always_ff @(posedge clk) begin
       if (!rst_n || !applied_path || dry)
@@ -293,6 +292,7 @@ module relay_path
     assign from_codec[h] = applied_path && fec_word_valid[1 - h];
     assign fill          = applied_path ? !started && (&below_start) : (|low) && (&room);
     assign gap           = !(forward[1 - h] || from_codec[h]) && group_ready[h];
+    assign group_low[h]  = |low;
 
     // Levels for the source group's advance while it holds a backlog
     always_ff @(posedge clk) begin

@@ -35,6 +35,18 @@ module relay_tb;
   localparam int  WANDER_WORDS   = 2;
   localparam real WANDER_STEP_NS = 0.004;
 
+  // Receive reset held beside a request, codec ready-low past the deskew
+  // margin, codec latency of the FEC cases and words judged after a change
+  // to the transparent path
+  localparam int LANE_DOWN_CYCLES = 3000;
+  localparam int MARKER_MARGIN    = 10;
+  localparam int REALIGN_STALL    = 92;
+  localparam int REALIGN_ROUNDS   = 3;
+  localparam int CODEC_DELAY      = 8;
+  localparam int KEPT_WORDS       = 40;
+  localparam int STALL_LEAD       = 16;
+  localparam int STALL_CLOSE      = 14;
+
   // A core reset can end between two lanes' markers; the earlier lane then
   // holds too many words once before the group aligns, so deskew error and
   // group fault bits may be set
@@ -280,6 +292,16 @@ module relay_tb;
       end
       ready_before = fec_out_ready[d];
     end
+  end
+
+  // Last cycle with a word on each codec output. At a change to the
+  // transparent path the apply edge ends the cycle after the last one.
+  longint out_valid_cycle [2];
+
+  for (genvar d = 0; d < 2; d++) begin : g_codec_watch
+    always @(posedge core_clk)
+      if (fec_out_valid[d] === 1'b1)
+        out_valid_cycle[d] = sb.cycle;
   end
 
   // ==========================================================================
@@ -1294,6 +1316,8 @@ module relay_tb;
 
     status_with_lane_down(3);
     status_with_lane_down(5);
+    for (int n = 1; n < 4; n++)
+      request_behind_reset(n);
     uneven_transmit_rounds();
 
     // core reset during a log read, a request right behind it
@@ -1753,6 +1777,397 @@ module relay_tb;
   endtask
 
   // ==========================================================================
+  // Directed cases from the outcomes in the interface specification
+  // ==========================================================================
+  // --------------------------------------------------------------------------
+  // Request while a host lane is not ready
+  // --------------------------------------------------------------------------
+  // Request index in lane 0's stream
+  function automatic int request_index(input logic [7:0] tag);
+    for (int j = sb.src[0].size() - 1; j >= 0 && j >= sb.src[0].size() - 4 * AM_EVERY; j--)
+      if (is_cfg(sb.src[0][j]) && sb.src[0][j][31:24] == tag)
+        return j;
+    return -1;
+  endfunction
+
+  // Read of LANE_STATUS on lane 0 sent 2 ns after rx_rst_nN falls, about 35
+  // ns behind one of lane 0's markers, so that it reaches the relay well
+  // before the next one. The read must be answered on lane 0 while lane N is
+  // held, and not counted as dropped.
+  task automatic request_behind_reset(input int n);
+    logic [7:0]  tag;
+    logic [31:0] status;
+    longint      held_from;
+    int          index;
+    int          waited;
+    status = 32'h3_FFFF & ~(32'h1 << n) & ~(32'h1 << 16);
+    sb.note($sformatf("rx_rst_n%0d held %0d cycles, LANE_STATUS read on lane 0 right behind it", n, LANE_DOWN_CYCLES));
+
+    // reset 35 ns behind a marker of lane 0
+    do
+      @(posedge rx_free[0]);
+    while (sb.lane_index[0] % AM_EVERY != 1);
+    #(35.0);
+    sb.logs[n].set_state(TRAIN_DOWN, -1);
+    sb.restart_group(0, -1, 80);
+    rx_rst_n[n] = 1'b0;
+    held_from   = sb.cycle;
+
+    // read 2 ns later
+    #(2.0);
+    sb.req_sent = -1;
+    tag         = sb.issue(OP_READ, REG_LANE_STATUS, 32'h0, 8'h0, 8'h0, 1'b1);
+    waited      = 0;
+    while (sb.req_sent < 0 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    index = request_index(tag);
+    if (sb.req_sent < 0 || index < 0)
+      sb.fail($sformatf("LANE_STATUS read with rx_rst_n%0d held: the request did not leave the host PHY", n));
+    else if (AM_EVERY - index % AM_EVERY <= MARKER_MARGIN)
+      sb.fail($sformatf("LANE_STATUS read with rx_rst_n%0d held: word %0d is only %0d words ahead of lane 0's next marker",
+                        n, index, AM_EVERY - index % AM_EVERY));
+    else
+      sb.note($sformatf("request is word %0d of lane 0, %0d words ahead of its next marker", index,
+                        AM_EVERY - index % AM_EVERY));
+
+    // answer while lane n is down
+    collect(tag, 1, int'(held_from + LANE_DOWN_CYCLES - 100 - sb.cycle), 1'b0);
+    if (sb.got_q.size() == 0)
+      sb.fail($sformatf("LANE_STATUS read on lane 0 with rx_rst_n%0d held: no response while the lane was down", n));
+    else if (sb.got_q[0] != cfg_response(OP_READ | OP_RESPONSE, REG_LANE_STATUS, tag, status))
+      sb.fail($sformatf("LANE_STATUS read on lane 0 with rx_rst_n%0d held: response %h, expected %h", n, sb.got_q[0],
+                        cfg_response(OP_READ | OP_RESPONSE, REG_LANE_STATUS, tag, status)));
+    while (sb.cycle < held_from + LANE_DOWN_CYCLES)
+      cycles(1);
+
+    // recovery and retraining of the host group
+    rx_rst_n[n] = 1'b1;
+    wait_flow(CABLE, 4000);
+    sb.logs[n].set_state(TRAIN_LOCKED, -1);
+    activate(HOST);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0, 32'h0100_0F00, $sformatf("after rx_rst_n%0d with a request behind it", n));
+    sb.expect_read(REG_CFG_DROPS, sb.regs.read_static(REG_CFG_DROPS), '1, "CFG_DROPS after the request");
+    sb.expect_read(REG_LANE_STATUS, 32'h3_FFFF, '1, "LANE_STATUS after the recovery");
+    sb.expect_read(REG_LANE_BASE + 8'(n), sb.logs[n].lane_register(), '1, $sformatf("LANE_%0d", n));
+    drain();
+    sb.traffic(1, 1, 30, 0);
+    wait_flow(ALL, 4000);
+  endtask
+
+
+  // --------------------------------------------------------------------------
+  // Codec ready-low past the deskew margin
+  // --------------------------------------------------------------------------
+  // Latest marker sent on all four lanes
+  function automatic int common_marker(input int g);
+    int  lowest;
+    bit  everywhere;
+    lowest = sb.tx_pos[4 * g];
+    for (int k = 1; k < 4; k++)
+      if (sb.tx_pos[4 * g + k] < lowest)
+        lowest = sb.tx_pos[4 * g + k];
+    for (int j = lowest - lowest % AM_EVERY; j >= 0 && j > lowest - 8 * AM_EVERY; j -= AM_EVERY) begin
+      everywhere = 1'b1;
+      for (int k = 0; k < 4; k++)
+        if (sb.ring_index[4 * g + k][j % scoreboard::RING] != j)
+          everywhere = 1'b0;
+      if (everywhere)
+        return j;
+    end
+    return -1;
+  endfunction
+
+  // The far end deskews on markers sent at the same word index on every lane
+  // of a group, so the four lanes must take the same number of slots from
+  // one marker to a later one
+  function automatic void check_in_step(input int g, input int first, input int last, input string what);
+    longint distance [4];
+    int     differ;
+    if (first < 0 || last <= first) begin
+      sb.fail($sformatf("transmit group %0d %s: no pair of markers sent on all four lanes (%0d, %0d)", g, what, first,
+                        last));
+      return;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (sb.ring_index[4 * g + k][first % scoreboard::RING] != first
+          || sb.ring_index[4 * g + k][last % scoreboard::RING] != last) begin
+        sb.fail($sformatf("transmit group %0d %s: markers %0d and %0d are no longer on record for lane %0d", g, what,
+                          first, last, 4 * g + k));
+        return;
+      end
+      distance[k] = sb.ring_slot[4 * g + k][last % scoreboard::RING] - sb.ring_slot[4 * g + k][first % scoreboard::RING];
+    end
+    differ = 0;
+    for (int k = 1; k < 4; k++)
+      if (distance[k] != distance[0])
+        differ++;
+    if (differ > 0)
+      sb.fail($sformatf("transmit group %0d %s: markers %0d and %0d are %0d, %0d, %0d and %0d slots apart on lanes %0d to %0d",
+                        g, what, first, last, distance[0], distance[1], distance[2], distance[3], 4 * g, 4 * g + 3));
+  endfunction
+
+  // Source word in every tx_clk cycle
+  task automatic check_full_rate(input int length, input string what);
+    int waited;
+    bit open;
+    for (int m = 0; m < LANES; m++) begin
+      sb.window_words[m] = 0;
+      sb.window_left[m]  = length;
+    end
+    waited = 0;
+    do begin
+      cycles(16);
+      waited += 16;
+      open = 1'b0;
+      for (int m = 0; m < LANES; m++)
+        if (sb.window_left[m] > 0)
+          open = 1'b1;
+    end while (open && waited < 4 * length);
+    for (int m = 0; m < LANES; m++)
+      if (sb.window_left[m] > 0 || sb.window_words[m] < length)
+        sb.fail($sformatf("lane %0d transmit %s: %0d source words in a window of %0d tx_clk cycles%s", m, what,
+                          sb.window_words[m], length, sb.window_left[m] > 0 ? string'(" that did not close") : string'("")));
+  endtask
+
+  // Ready-low on codec output d. Past the deskew margin the source group
+  // realigns at the next marker and loses its words; the transmit group that
+  // direction d feeds must stay in step through the gap in the codec's stream.
+  task automatic realign_round(input int d, input int length, input bit overflow);
+    int    g;
+    int    first;
+    int    restarts;
+    string what;
+    g    = 1 - d;
+    what = $sformatf("across a fec_%s_out ready-low of %0d cycles", sb.fec_name(d), length);
+
+    first    = common_marker(g);
+    restarts = sb.fec_restarts[d];
+    sb.restart_group(d, -1, 0);
+    sb.codec_hold[d] = length;
+    cycles(length + 400);
+
+    // An absorbed ready-low moves no stream, so the checks held back for a
+    // restart apply again
+    if (sb.fec_restarts[d] == restarts) begin
+      if (overflow)
+        sb.fail($sformatf("fec_%s_out: a ready-low of %0d cycles lost no word; the group should realign at the next marker",
+                          sb.fec_name(d), length));
+      sb.fec_jump_due[d] = 1'b0;
+      for (int k = 0; k < 4; k++)
+        sb.tx_jump_due[4 * g + k] = 1'b0;
+      sb.slot_restart(g);
+      sb.slot_on[g] = 1'b1;
+    end else
+      sb.note($sformatf("fec_%s_out: realigned after a ready-low of %0d cycles", sb.fec_name(d), length));
+    check_in_step(g, first, common_marker(g), what);
+  endtask
+
+  // Either group is a source in turn, so deskew errors and group faults are
+  // allowed on both, and transmit FIFO errors on neither
+  task automatic realign_period(input int length, input bit overflow, input int rounds);
+    bit    answered;
+    string what;
+    what = $sformatf("after codec ready-lows of %0d cycles", length);
+    sb.note($sformatf("codec latency %0d cycles, ready-lows of %0d cycles in alternating directions", CODEC_DELAY,
+                      length));
+    sb.traffic(1, 1, 30, 0);
+    switch_to_fec(2'b11);
+    sb.traffic(1, 1, 0, 0);
+    cycles(400);
+    for (int round = 0; round < rounds; round++)
+      for (int d = 0; d < 2; d++)
+        realign_round(d, length, overflow);
+    check_full_rate(1200, what);
+    leave_fec(what, answered);
+    if (!answered) begin
+      recover();
+      return;
+    end
+    check_errors(32'h0, 32'h0300_FF00, what);
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 0, 0);
+  endtask
+
+  task automatic run_fec_realign();
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 0, 0);
+    sb.codec_setup(CODEC_DELAY, 0);
+    bring_up();
+    activate(1);
+    check_errors(32'h0, 32'h0300_FF00, "after start-up");
+    realign_period(REALIGN_STALL, 1'b1, REALIGN_ROUNDS);
+
+    // one cycle beyond the absorbed ready-low, at the largest stated skew
+    realign_period(STALL_ABSORBED + 1, 1'b0, 2 * REALIGN_ROUNDS);
+    final_flow();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Change to the transparent path after a short codec ready-low
+  // --------------------------------------------------------------------------
+  // Words advanced from the apply edge on take the transparent path. The
+  // credit holds the words in the output buffer and on their way to it to
+  // FEC_OUT_ENTRIES, so every word more than that past the last one the codec
+  // took must be sent. A word lost in the buffer is lost on all four lanes of
+  // its group.
+  function automatic void check_kept(input string what);
+    int  last;
+    int  m;
+    int  n;
+    bit  counted [4];
+    bit  sent    [4];
+    bit  some;
+    for (int g = 0; g < 2; g++) begin
+      last = sb.fec_until[g] - 1;
+      for (int k = 0; k < 4; k++)
+        if (sb.tx_pos[scoreboard::partner(4 * g + k)] <= last + FEC_OUT_ENTRIES + KEPT_WORDS) begin
+          sb.fail($sformatf("lane %0d transmit %s: word %0d of lane %0d not reached, the words kept cannot be judged",
+                            scoreboard::partner(4 * g + k), what, last + FEC_OUT_ENTRIES + KEPT_WORDS, 4 * g + k));
+          return;
+        end
+
+      // idle words, and requests on lane 0, may leave no trace
+      for (int j = last + 1; j <= last + FEC_OUT_ENTRIES + KEPT_WORDS; j++) begin
+        some = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          n          = 4 * g + k;
+          m          = scoreboard::partner(n);
+          counted[k] = sb.expect_word(n, j) != IDLE_WORD;
+          sent[k]    = sb.ring_index[m][j % scoreboard::RING] == j;
+          some       = some || (counted[k] && sent[k]);
+        end
+        for (int k = 0; k < 4; k++)
+          if (counted[k] && !sent[k] && (j > last + FEC_OUT_ENTRIES || some))
+            sb.fail($sformatf("lane %0d transmit %s: word %0d of lane %0d (%0d past the last word to fec_%s_out) is lost%s",
+                              scoreboard::partner(4 * g + k), what, j, 4 * g + k, j - last, sb.fec_name(g),
+                              j <= last + FEC_OUT_ENTRIES ? string'(" while other lanes of the group sent it") : string'("")));
+      end
+    end
+  endfunction
+
+  // SWITCH write of 0x1 in the FEC path. With stall set, both codec outputs
+  // hold ready low for STALL_ABSORBED cycles from lead cycles after the
+  // request would reach fec_h2c_out at the latency just measured. Gap is how
+  // many cycles before the apply edge ready rose again.
+  task automatic leave_after_stall(input bit stall, input int lead, input string what, output int gap,
+                                   output bit spanned);
+    logic [7:0] tag;
+    longint     stall_from;
+    longint     rise;
+    longint     last_valid;
+    int         waited;
+    gap     = -1;
+    spanned = 1'b0;
+    sb.note($sformatf("SWITCH write of 0x1 %s", what));
+    sb.traffic(1, 1, 30, 0);
+    switch_to_fec(2'b11);
+    sb.traffic(1, 1, 0, 0);
+    cycles(400);
+
+    sb.fec_return();
+    void'(sb.regs.write(REG_SWITCH, 32'h1));
+    sb.req_sent = -1;
+    tag         = sb.issue(OP_WRITE, REG_SWITCH, 32'h1, 8'h0, 8'h0, 1'b1);
+    waited      = 0;
+    while (sb.req_sent < 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (sb.req_sent < 0 || sb.fec_latency <= 0) begin
+      sb.fail($sformatf("SWITCH write of 0x1 %s: request not sent, or no h2c latency measured (%0d cycles)", what,
+                        sb.fec_latency));
+      return;
+    end
+
+    // ready-low against the request's place in the h2c stream
+    stall_from = -1;
+    if (stall) begin
+      if (sb.cycle > sb.req_sent + sb.fec_latency + lead)
+        sb.fail($sformatf("SWITCH write of 0x1 %s: the ready-low could not start in time", what));
+      while (sb.cycle < sb.req_sent + sb.fec_latency + lead)
+        cycles(1);
+      sb.codec_hold[0] = STALL_ABSORBED;
+      sb.codec_hold[1] = STALL_ABSORBED;
+      stall_from       = sb.cycle + 1;
+    end
+
+    // Both sources stay at line rate past the apply edge, so that no idle
+    // word can be deleted there; the response then takes an idle word
+    while (sb.cycle < sb.req_sent + sb.fec_latency + 120)
+      cycles(1);
+    collect(tag, 1, 3000, 1'b0);
+    if (sb.got_q.size() == 0) begin
+      sb.fail($sformatf("SWITCH write of 0x1 %s: no response within 3000 cycles", what));
+      recover();
+      return;
+    end
+    if (sb.got_q[0] != cfg_response(OP_WRITE | OP_RESPONSE, REG_SWITCH, tag, 32'h1))
+      sb.fail($sformatf("SWITCH write of 0x1 %s: response %h", what, sb.got_q[0]));
+
+    // The buffer is full after the ready-low, so a word follows ready's rise
+    // unless the path is transparent by then
+    last_valid = out_valid_cycle[0] > out_valid_cycle[1] ? out_valid_cycle[0] : out_valid_cycle[1];
+    if (stall) begin
+      rise = stall_from + STALL_ABSORBED;
+      if (last_valid > rise) begin
+        gap = int'(last_valid + 1 - rise);
+        sb.note($sformatf("ready-low of cycles %0d to %0d ended %0d cycles before the apply edge", stall_from, rise - 1,
+                          gap));
+      end else if (last_valid >= stall_from - 1) begin
+        spanned = 1'b1;
+        sb.note($sformatf("ready-low of cycles %0d to %0d spans the apply edge, which follows cycle %0d", stall_from,
+                          rise - 1, last_valid));
+      end else
+        sb.note($sformatf("ready-low of cycles %0d to %0d follows the apply edge", stall_from, rise - 1));
+    end
+    sb.fec_close();
+    wait_flow(ALL, 4000);
+    cycles(100);
+    check_kept(what);
+    check_errors(32'h0, 32'h0, what);
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 0, 0);
+  endtask
+
+  // The ready-low stops the advances, and with them the request, unless it
+  // starts once the request has left its deskew FIFO. It therefore moves one
+  // cycle later in each round until it has spanned the apply edge twice; the
+  // rounds before end 15 to 12 cycles ahead of the apply edge.
+  task automatic run_leave_fec_backlog();
+    int gap;
+    int closest;
+    int spans;
+    bit spanned;
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 0, 0);
+    sb.codec_setup(CODEC_DELAY, 0);
+    bring_up();
+    activate(1);
+    check_errors(32'h0, 32'h0300_FF00, "after start-up");
+    leave_after_stall(1'b0, 0, "with codec ready high", gap, spanned);
+
+    closest = -1;
+    spans   = 0;
+    for (int lead = -STALL_LEAD; lead < 0 && spans < 2; lead++) begin
+      leave_after_stall(1'b1, lead, $sformatf("with codec ready low from %0d cycles ahead of the request at fec_h2c_out",
+                                              -lead), gap, spanned);
+      if (gap > 0 && (closest < 0 || gap < closest))
+        closest = gap;
+      if (spanned)
+        spans++;
+    end
+    if (closest < 0 || closest > STALL_CLOSE)
+      sb.fail($sformatf("no codec ready-low ended within %0d cycles before the apply edge (closest %0d)", STALL_CLOSE,
+                        closest));
+    if (spans == 0)
+      sb.fail("no codec ready-low spanned the apply edge");
+    final_flow();
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
   initial begin : main
@@ -1795,22 +2210,24 @@ module relay_tb;
     // together lock the aligners at many bit offsets
     repeat (7 * test.len() + test.getc(0))
       void'($urandom);
-    sb.setup_lanes(test == "skew_fec" || test == "skew_transparent", lane_ns);
+    sb.setup_lanes(test == "skew_fec" || test == "skew_transparent" || test == "fec_realign", lane_ns);
     #(0.05);
     -> clocks_go;
 
     case (test)
-      "workload":         run_workload(1'b0);
-      "workload_fec":     run_workload(1'b1);
-      "training":         run_training();
-      "config":           run_config();
-      "switch_ndr":       run_switch(1'b0);
-      "switch_hdr":       run_switch(1'b1);
-      "resets":           run_resets();
-      "errors":           run_errors();
-      "skew_fec":         run_skew_fec();
-      "skew_transparent": run_skew_transparent();
-      default:            sb.fail($sformatf("unknown test %s", test));
+      "workload":          run_workload(1'b0);
+      "workload_fec":      run_workload(1'b1);
+      "training":          run_training();
+      "config":            run_config();
+      "switch_ndr":        run_switch(1'b0);
+      "switch_hdr":        run_switch(1'b1);
+      "resets":            run_resets();
+      "errors":            run_errors();
+      "skew_fec":          run_skew_fec();
+      "skew_transparent":  run_skew_transparent();
+      "fec_realign":       run_fec_realign();
+      "leave_fec_backlog": run_leave_fec_backlog();
+      default:             sb.fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end
