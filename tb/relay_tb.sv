@@ -47,6 +47,10 @@ module relay_tb;
   localparam int STALL_LEAD       = 16;
   localparam int STALL_CLOSE      = 14;
 
+  // Request times on lane 0, in words from a recovering lane's marker
+  localparam int RECOVERY_STEPS                 = 5;
+  localparam int RECOVERY_SWEEP [RECOVERY_STEPS] = '{-3, -2, -1, 0, 2};
+
   // A core reset can end between two lanes' markers; the earlier lane then
   // holds too many words once before the group aligns, so deskew error and
   // group fault bits may be set
@@ -1318,6 +1322,7 @@ module relay_tb;
     status_with_lane_down(5);
     for (int n = 1; n < 4; n++)
       request_behind_reset(n);
+    requests_across_recovery();
     uneven_transmit_rounds();
 
     // core reset during a log read, a request right behind it
@@ -1852,6 +1857,93 @@ module relay_tb;
     sb.expect_read(REG_CFG_DROPS, sb.regs.read_static(REG_CFG_DROPS), '1, "CFG_DROPS after the request");
     sb.expect_read(REG_LANE_STATUS, 32'h3_FFFF, '1, "LANE_STATUS after the recovery");
     sb.expect_read(REG_LANE_BASE + 8'(n), sb.logs[n].lane_register(), '1, $sformatf("LANE_%0d", n));
+    drain();
+    sb.traffic(1, 1, 30, 0);
+    wait_flow(ALL, 4000);
+  endtask
+
+  // Read of LANE_STATUS on lane 0 about "offset" words from the first marker
+  // of lane n after a short receive reset, as both reach the pins (interface
+  // specification, section 8; design specification, section 4). Lane n
+  // cannot lock before LOCK_COUNT words from that marker (design
+  // specification, section 3.1), and the lone release falls only after its
+  // ready has passed the lane's sts register, the top's status register and
+  // deskew_ctl's register. A request no later than the marker, within half a
+  // word for the lanes' clock phases, so leads the fall by LOCK_COUNT word
+  // times, about 11 cycles, and those 3 registers. That covers its longer
+  // way through the aligner's shift, the elastic buffer and the parser into
+  // the deskew FIFO, and one 4-cycle status loop of the lone advance, so it
+  // must be answered. A later request may be answered or lost.
+  task automatic request_at_recovery(input int n, input int offset, inout int required);
+    logic [7:0]  tag;
+    logic [31:0] status;
+    realtime     marker_time;
+    realtime     request_time;
+    real         words;
+    status = 32'h3_FFFF & ~(32'h1 << 16);
+
+    // short receive reset, released 20 words ahead of lane n's marker
+    do
+      @(negedge rx_free[n]);
+    while (sb.lane_index[n] % AM_EVERY != AM_EVERY - 40);
+    sb.logs[n].set_state(TRAIN_DOWN, -1);
+    sb.restart_group(0, -1, 80);
+    rx_rst_n[n] = 1'b0;
+    do
+      @(negedge rx_free[n]);
+    while (sb.lane_index[n] % AM_EVERY != AM_EVERY - 20);
+    rx_rst_n[n] = 1'b1;
+    marker_time = $realtime + lane_low + (AM_EVERY - sb.lane_index[n] % AM_EVERY) * lane_ns;
+
+    // request on the lane 0 word nearest the target, never on its marker
+    do
+      @(negedge rx_free[0]);
+    while ($realtime + lane_low < marker_time + (offset - 0.5) * lane_ns);
+    if (sb.lane_index[0] % AM_EVERY == 0)
+      @(negedge rx_free[0]);
+    request_time = $realtime + lane_low;
+    words        = (request_time - marker_time) / lane_ns;
+    tag          = sb.next_tag;
+    sb.outstanding[tag] = 1'b1;
+    sb.request_now(OP_READ, REG_LANE_STATUS);
+
+    // answered, or lost only past the marker
+    collect(tag, 1, 300, 1'b0);
+    if (sb.got_q.size() > 0 && ((sb.got_q[0] ^ cfg_response(OP_READ | OP_RESPONSE, REG_LANE_STATUS, tag, status)) &
+                                ~(128'h1 << (32 + n))) != '0)
+      sb.fail($sformatf("LANE_STATUS read on lane 0 %0.2f words from lane %0d's marker: response %h, expected %h", words,
+                        n, sb.got_q[0], cfg_response(OP_READ | OP_RESPONSE, REG_LANE_STATUS, tag, status)));
+    if (words <= 0.5) begin
+      required++;
+      if (sb.got_q.size() == 0)
+        sb.fail($sformatf("LANE_STATUS read on lane 0 %0.2f words from lane %0d's first marker after rx_rst_n%0d: no response",
+                          words, n, n));
+    end
+    if (sb.got_q.size() > 0)
+      sb.note($sformatf("request %0.2f words from lane %0d's marker: answered", words, n));
+    else
+      sb.note($sformatf("request %0.2f words from lane %0d's marker: lost", words, n));
+
+    wait_flow(CABLE, 4000);
+    sb.logs[n].set_state(TRAIN_LOCKED, -1);
+  endtask
+
+  task automatic requests_across_recovery();
+    int required;
+    sb.note("LANE_STATUS reads on lane 0 across the recovery of a host lane");
+    required = 0;
+    for (int i = 0; i < RECOVERY_STEPS; i++)
+      request_at_recovery(1 + i % 3, RECOVERY_SWEEP[i], required);
+    if (required < 3)
+      sb.fail($sformatf("LANE_STATUS reads across a host lane's recovery: %0d no later than the marker, expected 3 or more",
+                        required));
+    activate(HOST);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0, 32'h0100_0F00, "after the reads across a host lane's recovery");
+    sb.expect_read(REG_CFG_DROPS, sb.regs.read_static(REG_CFG_DROPS), '1, "CFG_DROPS after the reads across a recovery");
+    sb.expect_read(REG_LANE_STATUS, 32'h3_FFFF, '1, "LANE_STATUS after the reads across a recovery");
+    for (int n = 1; n < 4; n++)
+      sb.expect_read(REG_LANE_BASE + 8'(n), sb.logs[n].lane_register(), '1, $sformatf("LANE_%0d", n));
     drain();
     sb.traffic(1, 1, 30, 0);
     wait_flow(ALL, 4000);
