@@ -28,6 +28,8 @@ set session [expr {[info exists ::env(RELAY_ECO_SESSION)] ? $::env(RELAY_ECO_SES
 #   extract DATABASE SPEF
 #   timing MODE DATABASE SPEF ROWS        slack rows of one mode
 #   repair MODE DATABASE SPEF OUTPUT      repair in one mode
+#   patch MODE DATABASE SPEF OUTPUT CHANGES TAG
+#                                         hold buffers for the patch stage
 proc run_session {name args} {
   global eco_script build_dir
   run_eco_session $eco_script RELAY_ECO_SESSION $::env(RELAY_THREADS) \
@@ -378,6 +380,47 @@ switch [lindex $session 0] {
     unroute $changed
     check_guides $changed
     write_lines $::eco_dir/slew_changes.txt [concat [list [llength $changed]] $log]
+    write_db $output
+    exit
+  }
+  patch {
+    # Endpoints of one mode still under 0 ps of hold on the routed and
+    # extracted database get a buffer at the pin. The new nets have no
+    # parasitics in this session, so the patch stage times the result once
+    # it is routed and extracted.
+    lassign $session kind mode database spef output changes_file tag
+    load_extracted $database $spef $mode
+    set original [cell_signatures]
+    set pins {}
+    foreach corner {ss ff} {
+      foreach path_end [find_timing_paths -path_delay min -corner $corner \
+                          -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        dict set pins [get_full_name [$path_end pin]] 1
+      }
+    }
+    load_guides
+    global_route -start_incremental
+    set log {}
+    set index 0
+    foreach pin_name [dict keys $pins] {
+      set pin [sta::find_pin $pin_name]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+        lappend log "$pin_name: not a standard cell's pin, left as it is"
+        continue
+      }
+      insert_buffer -buffer_cell $::env(RELAY_ECO_PATCH_BUFFER) -load_pins [list $pin] \
+        -buffer_name patch_${tag}_$index -net_name patch_${tag}_net_$index
+      lappend log "$pin_name: $::env(RELAY_ECO_PATCH_BUFFER) patch_${tag}_$index"
+      incr index
+    }
+    legalize_changed $original
+    global_route -end_incremental -congestion_report_file $build_dir/reports/15_patch_congestion_$tag.rpt
+    global_connect
+    set changed [changed_nets $original]
+    unroute $changed
+    check_guides $changed
+    write_lines $changes_file [concat [list [llength $changed]] $log]
     write_db $output
     exit
   }

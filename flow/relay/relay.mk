@@ -96,6 +96,7 @@ RELAY_FILL_CELLS           ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILL
 # off the limits.
 RELAY_ECO_HOLD_MARGIN      ?= 4
 RELAY_ECO_SLEW_MARGIN      ?= 10
+RELAY_ECO_PATCH_BUFFER     ?= BUFx2_ASAP7_75t_R
 # The codec port registers are brought within the sign-off's port skew
 # window less this margin (ps), and shift mode is timed and repaired on the
 # lanes' merged views.
@@ -132,6 +133,7 @@ RELAY_ENV = PLATFORM_DIR=$(RELAY_PLATFORM_DIR) RELAY_BUILD=$(RELAY_BUILD) \
   RELAY_FILL_CELLS="$(RELAY_FILL_CELLS)" RELAY_BUMP_PAD=$(RELAY_BUMP_PAD) RELAY_SHIFT_SDC=$(RELAY_SHIFT_SDC) \
   RELAY_ECO_HOLD_MARGIN=$(RELAY_ECO_HOLD_MARGIN) RELAY_ECO_SLEW_MARGIN=$(RELAY_ECO_SLEW_MARGIN) \
   RELAY_ECO_SKEW_MARGIN=$(RELAY_ECO_SKEW_MARGIN) RELAY_ECO_LANE_VIEWS=$(RELAY_ECO_LANE_VIEWS) \
+  RELAY_ECO_PATCH_BUFFER=$(RELAY_ECO_PATCH_BUFFER) \
   RELAY_LANE_SCAN_LATENCY_SS=$(RELAY_LANE_SCAN_LATENCY_SS) \
   RELAY_LANE_SCAN_LATENCY_FF=$(RELAY_LANE_SCAN_LATENCY_FF) \
   RELAY_SIGNAL_LAYERS=$(RELAY_SIGNAL_LAYERS) RELAY_CLOCK_LAYERS=$(RELAY_CLOCK_LAYERS) \
@@ -207,12 +209,19 @@ $(RELAY_BUILD)/14_eco.odb: flow/relay/eco.tcl flow/common/eco.tcl $(RELAY_BUILD)
     $(RELAY_SDC) $(RELAY_SHIFT_SDC) $(RELAY_ECO_LANE_VIEWS)/lane_ss.lib $(RELAY_ECO_LANE_VIEWS)/lane_ff.lib
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_eco.log $<
 
+# The ECO stage's slew step after its route can leave a hold miss (R22);
+# the patch stage buffers such endpoints and routes them, or passes the
+# database on.
+$(RELAY_BUILD)/15_patch.odb: flow/relay/patch.tcl flow/relay/eco.tcl flow/common/eco.tcl \
+    $(RELAY_BUILD)/14_eco.odb
+	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/15_patch.log $<
+
 $(RELAY_BUILD)/14_scan_clock.odb: flow/relay/scan_clock.tcl $(RELAY_BUILD)/13_detail_route.odb \
     $(RELAY_SHIFT_SDC)
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_scan_clock.log $<
 
 # The final stage writes the database, DEF, netlist and SPEF together.
-$(RELAY_BUILD)/final/relay.odb: flow/relay/final.tcl flow/relay/bumps.tcl $(RELAY_BUILD)/14_eco.odb
+$(RELAY_BUILD)/final/relay.odb: flow/relay/final.tcl flow/relay/bumps.tcl $(RELAY_BUILD)/15_patch.odb
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_final.log $<
 
 # The empty recipe makes make look at their dates again once the database
@@ -276,7 +285,7 @@ $(RELAY_BUILD)/reports/relay_routed.png: flow/relay/image.tcl $(RELAY_BUILD)/fin
 
 .PHONY: relay-floorplan relay-macros relay-pins relay-pdn relay-taps relay-gpl \
   relay-repair relay-place relay-scan relay-cts relay-cts-repair relay-shift-hold relay-grt relay-route \
-  relay-eco relay-scan-clock relay-final relay-gds relay-views relay-image relay-image-routed relay-all \
+  relay-eco relay-patch relay-scan-clock relay-final relay-gds relay-views relay-image relay-image-routed relay-all \
   relay-check-floorplan relay-check-floorplan-bad relay-clean
 
 relay-floorplan:    $(RELAY_BUILD)/1_floorplan.odb
@@ -294,6 +303,7 @@ relay-shift-hold:   $(RELAY_BUILD)/11_shift_hold.odb
 relay-grt:          $(RELAY_BUILD)/12_global_route.odb
 relay-route:        $(RELAY_BUILD)/13_detail_route.odb
 relay-eco:          $(RELAY_BUILD)/14_eco.odb
+relay-patch:        $(RELAY_BUILD)/15_patch.odb
 relay-scan-clock:   $(RELAY_BUILD)/14_scan_clock.odb
 relay-final:        $(RELAY_BUILD)/final/relay.odb
 relay-gds:          $(RELAY_BUILD)/final/relay.gds

@@ -1,0 +1,94 @@
+# ============================================================================
+# patch.tcl : hold buffers for the last misses of the routed top
+# ============================================================================
+# The ECO stage's slew step after its route grows drivers, hold buffers
+# among them, and nothing times hold after it (R22: shift hold -7.2 ps at
+# FF on one codec input register). Each endpoint still under 0 ps gets a
+# buffer at its pin, the new nets are routed, and both modes are timed on
+# a new extraction, for at most two rounds. With no miss the stage passes
+# the ECO stage's database on.
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common eco.tcl]
+
+set eco_script [file normalize [file join [file dirname [info script]] eco.tcl]]
+set eco_dir    $build_dir/eco
+set patch_dir  $build_dir/patch
+file delete -force $patch_dir
+file mkdir $patch_dir
+
+proc run_session {name args} {
+  global eco_script build_dir
+  run_eco_session $eco_script RELAY_ECO_SESSION $::env(RELAY_THREADS) \
+    $build_dir/logs/15_patch_$name.log {*}$args
+}
+
+# Modes whose rows give a hold miss at either corner
+proc hold_misses {rows} {
+  set modes {}
+  foreach row $rows {
+    lassign $row mode corner check wns
+    if {$check eq "hold" && $wns < 0 && $mode ni $modes} {
+      lappend modes $mode
+    }
+  }
+  return $modes
+}
+
+begin_stage patch
+set database $build_dir/14_eco.odb
+set spef     $eco_dir/after.spef
+set rows     [concat [read_lines $eco_dir/after_func.txt] [read_lines $eco_dir/after_shift.txt]]
+set before   $rows
+set log      {}
+set violations 0
+
+for {set round 1} {$round <= 2} {incr round} {
+  set modes [hold_misses $rows]
+  if {[llength $modes] == 0} break
+
+  # Buffers, one mode a session
+  foreach mode $modes {
+    set output $patch_dir/patched_${round}_$mode.odb
+    set changes $patch_dir/changes_${round}_$mode.txt
+    run_session patch_${round}_$mode patch $mode $database $spef $output $changes $round$mode
+    if {![file exists $changes]} {
+      error "patch: the $mode session of round $round wrote no $changes"
+    }
+    foreach line [lrange [read_lines $changes] 1 end] {
+      lappend log "round $round, $mode: $line"
+    }
+    set database $output
+  }
+
+  # Route, extraction and timing
+  set routed $patch_dir/routed_$round.odb
+  set drc_report $build_dir/reports/15_patch_route_drc_$round.rpt
+  run_session route_$round route $database $routed $drc_report
+  if {![file exists $routed]} {
+    error "patch: the route session of round $round wrote no $routed"
+  }
+  set violations [router_violations $drc_report]
+  lappend log "round $round: routed, $violations violations"
+  set database $routed
+  set spef $patch_dir/routed_$round.spef
+  run_session extract_$round extract $database $spef
+  set rows {}
+  foreach mode {func shift} {
+    set rows_file $patch_dir/after_${round}_$mode.txt
+    run_session timing_${round}_$mode timing $mode $database $spef $rows_file
+    lappend rows {*}[read_lines $rows_file]
+  }
+}
+
+file copy -force $database $build_dir/15_patch.odb
+
+# Report: the ECO stage's rows after its route, then this stage's
+set lines [list [format "%-20s | %s" "ECO stage, after" "patch stage, after"]]
+foreach old $before new $rows {
+  lappend lines [format "%-48s | %s" $old [lrange $new 3 end]]
+}
+lappend lines "" {*}$log "router violations: $violations"
+write_lines $build_dir/reports/15_patch.txt $lines
+puts [join $lines "\n"]
+log_stage_time
