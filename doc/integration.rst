@@ -347,5 +347,9 @@ The relay relies on the following from the PHYs and link partners:
 * in the FEC path the codec offers each word a fixed latency after it took
   it, later only while ``fec_*_in_ready`` is 0, and it holds at most 4,095
   words in each direction;
+* while the codec holds a word for the relay it keeps ``fec_*_in_valid``
+  at 1, ready or not, because the relay takes a cycle without valid in
+  the FEC path as a gap in the codec's stream and starts the receiving
+  group over (design specification, section 5);
 * the FEC codec is reset with ``core_rst_n`` and returns no word taken
   before it.

@@ -266,3 +266,58 @@ Mutants caught, control          16 of 20
 Mutant 107 is now caught by ``workload``. The survivors are 7, 12, 95,
 97, 98 and 105, those of B7, each read there against the documents. The
 30 runs take 43 s of simulation in all.
+
+B9 (commits ee0942e and 31b7961, on the RTL of ee0942e). Three faults
+seen at the top-level ports get a check each, on the RTL before the
+mends (commit e8b7f38) and after them:
+
+* ``resets`` reads ``LANE_STATUS`` on lane 0 2 ns after ``rx_rst_n1``,
+  ``rx_rst_n2`` and ``rx_rst_n3`` fall, 35 ns behind one of lane 0's
+  markers, and requires the response while the lane is down, with
+  ``CFG_DROPS`` unchanged (interface specification, section 8). It then
+  releases each host lane 20 words ahead of its marker and sends reads
+  from 3 words before that marker to 2 after; a read no later than the
+  marker, within half a word, must be answered.
+* ``fec_realign`` holds one codec output's ready low for 92 cycles at the
+  largest skew, six times in alternating directions, and twelve times
+  for 12 cycles. The source group realigns, and the receiving group must
+  take the same number of transmit slots on its four lanes between two
+  markers, send a source word in every slot of a 1,200-cycle window
+  afterwards, and set no transmit FIFO error bit.
+* ``leave_fec_backlog`` writes ``SWITCH`` = 0x1 in the FEC path with an
+  11-cycle ready-low of both codec outputs, moved one cycle a round from
+  15 cycles before the apply edge to across it. Every word more than 6
+  past the last word that the codec took must reach its partner lane,
+  a word within those 6 on all four lanes of its group or on none, and
+  ``ERRORS`` must read 0.
+
+Seen to fail: on e8b7f38 all three fail at seeds 1 to 7 (no response
+while the lane is down; marker columns 1 slot apart and ``ERRORS``
+03ffff00 after the 92-cycle ready-lows; words lost and ``ERRORS``
+00f00000 or 00ff0000 after the ready-low ahead of the apply edge). The
+12-cycle ready-lows and the rounds across the apply edge passed on
+e8b7f38 too. On ee0942e all three pass at seeds 1 to 7. A copy of
+ee0942e whose lone advance waits for 5 held words (the surviving mutant
+on ``lone_since`` of that commit's first mutant run) fails the reads
+across the recovery at seeds 1 to 5, and ee0942e passes them at seeds 1
+to 17.
+
+================================ ============
+Figure                           B9
+================================ ============
+``lane_gbps`` (transparent)      106.25
+``fec_lane_gbps``                106.25
+Codec stall absorbed (cycles)    12
+Column skew, settled (words)     2.13
+Lines covered                    99.49%
+Branches covered                 99.31%
+Mutants caught, all              28 of 30
+Mutants caught, control          16 of 20
+================================ ============
+
+The tool allows 12 runs, so ``fec_realign`` and ``leave_fec_backlog`` are
+runs of their own and the lane-down reads join ``resets``. The first
+mutant run on ee0942e (with the bench of that commit) left survivor 28,
+``lone_since[2]`` inverted in ``deskew_ctl``, which the reads across the
+recovery catch. The survivors on 31b7961 are 7, 12, 95, 97, 98 and 105,
+those of B8.
