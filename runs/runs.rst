@@ -80,6 +80,10 @@ R20   3db26a7   GDS, ECO stage            relay         +23.5        0          
 S14b  3db26a7   sign-off of R20           relay         see record   \-         +4.3         \-         0      \-        ``S14_rebuild_signoff.rst``
 R21   ce48561   GDS, ECO stage            relay         +15.9        0          +3.1         0          0      115,905   ``S14_rebuild_signoff.rst``
 S14   8f67fec   sign-off of R21           relay         see record   \-         +3.9         \-         0      \-        ``S14_rebuild_signoff.rst``
+B9    31b7961   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
+S15a  31b7961   sign-off of L19           lane          +5.9         0          +11.7        \-         0      \-        ``S15_port_faults.rst``
+R22   1df35c0   GDS, patch stage          relay         +19.8        0          +1.4         0          0      115,905   ``S15_port_faults.rst``
+S15   9859321   sign-off of R22           relay         see record   \-         +3.8         \-         0      \-        ``S15_port_faults.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
@@ -128,3 +132,9 @@ the worst of shift mode at FF on the lanes' merged views. S14a's hold is
 the lane's worst at sign-off (shift mode at FF), S14b's the top's worst
 at sign-off (func and shift mode at FF) and S14's the top's worst at
 sign-off (shift mode at FF); R21's timing is its ECO stage's own table.
+R22 is the top of the RTL of commit ee0942e built from synthesis, with
+the patch stage of commit 1df35c0 after its ECO stage (record S15); its
+timing is the patch stage's own table, hold the worst of shift mode at
+FF on the lanes' merged views. S15a is L19's sign-off again with the
+bench of 31b7961; its hold is the lane's worst at sign-off (shift mode
+at FF), and S15's the top's worst at sign-off (shift mode at FF).
