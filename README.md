@@ -137,9 +137,11 @@ Weaknesses known and not mended (bench probes and reading, records S13 and S15):
 * A request that arrives once every host lane is ready again, before the
   host group is released again (up to a marker period and the hold-off),
   is lost without a count in `CFG_DROPS` (specification, section 4).
-* A backlog's pacing at HDR (section 4 of the specification) has no
-  directed test; the bench drives a backlog into the transparent path at
-  NDR only.
+* A backlog's pacing at HDR (specification, section 4) has no directed
+  test; the bench drives a backlog into the transparent path at NDR only,
+  and never at the largest skew, where an 11-cycle ready-low leaves the
+  earliest lane's deskew FIFO 3 entries from full while the backlog
+  drains.
 * The bench's lane-down tests assert the receive reset at two points of
   the marker cycle only (24 words ahead of a marker and 35 ns behind
   one).
