@@ -221,4 +221,7 @@ What stays open
   every cycle while its level is that high. The bench drives a backlog
   into the transparent path at NDR only (largest level 15 in
   ``leave_fec_backlog`` at seed 1); no directed test exercises the HDR
-  limit.
+  limit. A probe outside the bench, a copy of the bench that gives
+  ``leave_fec_backlog`` the largest skew (14 words on lanes 3 and 7),
+  passed at seeds 1 to 6 on the RTL of ee0942e, with ``ERRORS`` 0 after
+  every round; it is not in the bench.

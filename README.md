@@ -139,9 +139,11 @@ Weaknesses known and not mended (bench probes and reading, records S13 and S15):
   is lost without a count in `CFG_DROPS` (specification, section 4).
 * A backlog's pacing at HDR (specification, section 4) has no directed
   test; the bench drives a backlog into the transparent path at NDR only,
-  and never at the largest skew, where an 11-cycle ready-low leaves the
+  and not at the largest skew, where an 11-cycle ready-low leaves the
   earliest lane's deskew FIFO 3 entries from full while the backlog
-  drains.
+  drains. A probe outside the bench ran `leave_fec_backlog` at the
+  largest skew on commit 76cdfb1's RTL and passed at seeds 1 to 6
+  (`ERRORS` 0 in every round; record S15).
 * The bench's lane-down tests assert the receive reset at two points of
   the marker cycle only (24 words ahead of a marker and 35 ns behind
   one).
