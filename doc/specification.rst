@@ -182,20 +182,20 @@ The four FIFOs of a group are read only together, so the
 group leaves aligned although each lane's words reach the core clock on
 different cycles.
 
-In the transparent path the words go to the partner group's transmit
-FIFOs, which drain at the line rate. In steady operation the advances keep
-pace with the arrivals and nothing else limits them. A backlog, which a
-codec ready-low leaves in the deskew FIFOs at a change to transparent, would
+In the transparent path the words go to the partner group's transmit FIFOs,
+which drain at the line rate. In steady operation the advances keep pace
+with the arrivals and nothing else limits them. A backlog, which a codec
+ready-low leaves in the deskew FIFOs at a change to transparent, would
 reach the transmit FIFOs faster than they drain. A released group starts a
 backlog when every lane holds at least 4 words beyond the advances not yet
-seen, and ends it when a lane holds at most one word beyond them. During a backlog in the
-transparent path the group advances only while every partner lane's level
-(section 5), one cycle old, plus the group's advances of the last 6 cycles
-is below 20 at NDR and 17 at HDR, and its idle words are deleted (section
-5), so the backlog drains. Between that level and the write of a new
-advance the level loses at least 5 reads at NDR and 2 at HDR, and the
-limits leave one word of margin on those counts below the FIFO's 16
-entries.
+seen, and ends it when a lane holds at most one word beyond them. During a
+backlog in the transparent path the group advances only while every partner
+lane's level (section 5), one cycle old, plus the group's advances of the
+last 6 cycles is below 20 at NDR and 17 at HDR, and its idle words are
+deleted (section 5), so the backlog drains. Between that level and the
+write of a new advance the level loses at least 5 reads at NDR and 2 at
+HDR, and the limits leave one word of margin on those counts below the
+FIFO's 16 entries.
 
 While a host lane is not ready the host group cannot gather its markers,
 and configuration requests on lane 0 would wait with it. ``deskew_ctl``
