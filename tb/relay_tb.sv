@@ -341,6 +341,12 @@ module relay_tb;
     while (sb.sending(mask));
   endtask
 
+  // Until the host PHY has sent the last request issued, at most timeout cycles
+  task automatic wait_request_sent(input int timeout);
+    for (int waited = 0; sb.req_sent < 0 && waited < timeout; waited++)
+      cycles(1);
+  endtask
+
   task automatic collect(input logic [7:0] tag, input int count, input int timeout, input bit must = 1'b1);
     int waited;
     sb.cfg_quiet(1'b1);
@@ -497,7 +503,6 @@ module relay_tb;
   // codec; CODEC_WORDS then reads what the codec holds
   task automatic back_to_transparent(input logic [1:0] value);
     logic [7:0] tag;
-    int         waited;
     sb.fec_return();
     void'(sb.regs.write(REG_SWITCH, {30'd0, value}));
     sb.req_sent = -1;
@@ -509,11 +514,7 @@ module relay_tb;
     // no word may be presented from then on. The codec stops offering words
     // a few cycles after the apply edge, as it may in the transparent path,
     // so that words stay inside it.
-    waited = 0;
-    while (sb.req_sent < 0 && waited < 4000) begin
-      cycles(1);
-      waited++;
-    end
+    wait_request_sent(4000);
     if (sb.req_sent < 0 || sb.fec_latency <= 0)
       sb.fail($sformatf("SWITCH request: not sent, or no h2c latency measured (%0d cycles)", sb.fec_latency));
     while (sb.cycle < sb.req_sent + sb.fec_latency - READY_LEAD)
@@ -629,12 +630,11 @@ module relay_tb;
     sb.lenient_group(m / 4, 1'b0);
   endtask
 
-  // Lowest lane's source words per tx_clk cycle over a steady window
-  task automatic measure(input int length, input string name, input real floor);
-    real lowest;
-    real rate;
-    int  waited;
-    bit  open;
+  // Source words of every lane over a window of tx_clk cycles, until each
+  // lane's window closes or four window lengths pass
+  task automatic watch_window(input int length);
+    int waited;
+    bit open;
     for (int m = 0; m < LANES; m++) begin
       sb.window_words[m] = 0;
       sb.window_left[m]  = length;
@@ -648,6 +648,13 @@ module relay_tb;
         if (sb.window_left[m] > 0)
           open = 1'b1;
     end while (open && waited < 4 * length);
+  endtask
+
+  // Lowest lane's source words per tx_clk cycle over a steady window
+  task automatic measure(input int length, input string name, input real floor);
+    real lowest;
+    real rate;
+    watch_window(length);
     lowest = 1.0e9;
     for (int m = 0; m < LANES; m++) begin
       rate = sb.window_words[m] * 128.0 / (length * lane_ns);
@@ -1079,11 +1086,7 @@ module relay_tb;
     words       = codec_words();
     sb.req_sent = -1;
     tag         = sb.issue(OP_READ, REG_CODEC_WORDS, 32'h0, 8'h0, 8'h0, 1'b1);
-    waited      = 0;
-    while (sb.req_sent < 0 && waited < 2000) begin
-      cycles(1);
-      waited++;
-    end
+    wait_request_sent(2000);
     cycles(80);
     sb.fec_start();
     sb.load_watch        = 1'b1;
@@ -1804,7 +1807,6 @@ module relay_tb;
     logic [31:0] status;
     longint      held_from;
     int          index;
-    int          waited;
     status = 32'h3_FFFF & ~(32'h1 << n) & ~(32'h1 << 16);
     sb.note($sformatf("rx_rst_n%0d held %0d cycles, LANE_STATUS read on lane 0 right behind it", n, LANE_DOWN_CYCLES));
 
@@ -1822,11 +1824,7 @@ module relay_tb;
     #(2.0);
     sb.req_sent = -1;
     tag         = sb.issue(OP_READ, REG_LANE_STATUS, 32'h0, 8'h0, 8'h0, 1'b1);
-    waited      = 0;
-    while (sb.req_sent < 0 && waited < 200) begin
-      cycles(1);
-      waited++;
-    end
+    wait_request_sent(200);
     index = request_index(tag);
     if (sb.req_sent < 0 || index < 0)
       sb.fail($sformatf("LANE_STATUS read with rx_rst_n%0d held: the request did not leave the host PHY", n));
@@ -2003,21 +2001,7 @@ module relay_tb;
 
   // Source word in every tx_clk cycle
   task automatic check_full_rate(input int length, input string what);
-    int waited;
-    bit open;
-    for (int m = 0; m < LANES; m++) begin
-      sb.window_words[m] = 0;
-      sb.window_left[m]  = length;
-    end
-    waited = 0;
-    do begin
-      cycles(16);
-      waited += 16;
-      open = 1'b0;
-      for (int m = 0; m < LANES; m++)
-        if (sb.window_left[m] > 0)
-          open = 1'b1;
-    end while (open && waited < 4 * length);
+    watch_window(length);
     for (int m = 0; m < LANES; m++)
       if (sb.window_left[m] > 0 || sb.window_words[m] < length)
         sb.fail($sformatf("lane %0d transmit %s: %0d source words in a window of %0d tx_clk cycles%s", m, what,
@@ -2083,13 +2067,18 @@ module relay_tb;
     sb.traffic(1, 1, 0, 0);
   endtask
 
-  task automatic run_fec_realign();
+  // Both links up and idle, the codec at its fixed latency
+  task automatic codec_fault_start();
     sb.traffic(0, 1, 0, 0);
     sb.traffic(1, 1, 0, 0);
     sb.codec_setup(CODEC_DELAY, 0);
     bring_up();
     activate(1);
     check_errors(32'h0, 32'h0300_FF00, "after start-up");
+  endtask
+
+  task automatic run_fec_realign();
+    codec_fault_start();
     realign_period(REALIGN_STALL, 1'b1, REALIGN_ROUNDS);
 
     // one cycle beyond the absorbed ready-low, at the largest stated skew
@@ -2150,7 +2139,6 @@ module relay_tb;
     longint     stall_from;
     longint     rise;
     longint     last_valid;
-    int         waited;
     gap     = -1;
     spanned = 1'b0;
     sb.note($sformatf("SWITCH write of 0x1 %s", what));
@@ -2163,11 +2151,7 @@ module relay_tb;
     void'(sb.regs.write(REG_SWITCH, 32'h1));
     sb.req_sent = -1;
     tag         = sb.issue(OP_WRITE, REG_SWITCH, 32'h1, 8'h0, 8'h0, 1'b1);
-    waited      = 0;
-    while (sb.req_sent < 0 && waited < 2000) begin
-      cycles(1);
-      waited++;
-    end
+    wait_request_sent(2000);
     if (sb.req_sent < 0 || sb.fec_latency <= 0) begin
       sb.fail($sformatf("SWITCH write of 0x1 %s: request not sent, or no h2c latency measured (%0d cycles)", what,
                         sb.fec_latency));
@@ -2233,12 +2217,7 @@ module relay_tb;
     int closest;
     int spans;
     bit spanned;
-    sb.traffic(0, 1, 0, 0);
-    sb.traffic(1, 1, 0, 0);
-    sb.codec_setup(CODEC_DELAY, 0);
-    bring_up();
-    activate(1);
-    check_errors(32'h0, 32'h0300_FF00, "after start-up");
+    codec_fault_start();
     leave_after_stall(1'b0, 0, "with codec ready high", gap, spanned);
 
     closest = -1;
