@@ -321,3 +321,9 @@ mutant run on ee0942e (with the bench of that commit) left survivor 28,
 ``lone_since[2]`` inverted in ``deskew_ctl``, which the reads across the
 recovery catch. The survivors on 31b7961 are 7, 12, 95, 97, 98 and 105,
 those of B8.
+
+Commit a3595be moves repeated steps of the new checks into shared tasks
+(the window of ``measure`` and ``check_full_rate``, the wait for a request
+to leave the host PHY, the start-up of the two new runs) and changes no
+check. The CI run on a3595be gave 32 of 32 bench items and the same six
+survivors.

@@ -27,7 +27,9 @@ its sign-off on commit 9859321 says **SIGNOFF OPEN relay** (27 passed;
 open: lvs, constrained, both on the pending list; run S15). The rows
 below give runs L19, R22, S15a and S15, the own checks of record S15 on
 L19 and R22, and the function rows the bench of commit 31b7961 (record
-B9), which S15a and S15 ran again with the same results. Figures named
+B9), which S15a and S15 ran again with the same results; commit a3595be
+shares repeated steps of that bench between checks without changing one,
+with the same results. Figures named
 S14a or L19 come from record S14, whose lane files are those of L19.
 
 ## Targets and results
