@@ -315,10 +315,10 @@ Change to FEC while words are inside the codec                   Held until ``CO
 Request while a response is pending                              The request is dropped, replaced by an idle word as usual, and counted in ``CFG_DROPS``
 Request while the switch register selects FEC                    A write of ``SWITCH`` with bit 1 at 0 is carried out and answered once the path is transparent; any other request is dropped and counted in ``CFG_DROPS``. In the FEC path the request word goes to the codec unchanged (specification, section 9)
 Pending response when a held change to FEC is due                The change waits until the response has left and no request is in progress
-Request while a host lane is not ready                           Lane 0 is released alone, and the request is carried out and answered (specification, section 4)
+Request while the host group is not released                     Lane 0 is released alone, and the request is carried out and answered, also while lane 0 rejoins the group (specification, section 4)
 Core reset during a log read                                     The read and its remaining responses are abandoned
 Reset of a lane during a transfer on ``tx_word_*``               The lane ignores ``tx_word_*`` from the first edge at which its transmit side is in reset; words are dropped, not queued
-Reset of a lane of a released group                              The group's release is cancelled; the other lanes flush and all four wait for the next marker, except host lane 0 while another host lane is in reset, which is released alone from the same edge (specification, section 4)
+Reset of a lane of a released group                              The group's release is cancelled, and the other lanes flush and wait for the next marker. Host lane 0, while it is ready and reports no error, is released alone from the same edge and rejoins without a flush (specification, section 4)
 Codec ready low at the release                                   The release stands; advances stop when the FEC port's credit runs out and resume with it
 Codec ready low longer than the credit covers                    The deskew FIFOs fill; on overflow the group's release is cancelled and restarts at the next marker. The other group's transmit FIFOs get idle words, alike in all four lanes, until the codec's stream resumes (specification, section 5)
 Codec output ready falls in a cycle with a word presented        The word is taken at the edge that ends the cycle; no word is presented in the next cycle

@@ -197,18 +197,31 @@ write of a new advance the level loses at least 5 reads at NDR and 2 at
 HDR, and the limits leave one word of margin on those counts below the
 FIFO's 16 entries.
 
-While a host lane is not ready the host group cannot gather its markers,
-and configuration requests on lane 0 would wait with it. ``deskew_ctl``
-then releases and advances lane 0 alone, whenever it holds a word.
-``relay_path`` takes configuration requests from those words and sends
-none of them on. When the host group's release falls because a host lane
-is not ready, while lane 0 is ready and reports no error, lane 0 is
-released alone on the same edge, so its deskew FIFO keeps its words and
-none is lost. Otherwise lane 0 is released alone on its own marker, after
-the group's hold-off. The lone release falls once every host lane is
-ready, so that lane 0 flushes and gathers with the others. A request that
-arrives from then until the host group is released again is lost
-uncounted, as at any realignment.
+Configuration requests arrive on lane 0 whenever it is active, so lane 0
+is not flushed while it is ready and reports no error. Whenever the host
+group is not released, ``deskew_ctl`` releases lane 0 alone and advances
+it whenever it holds a word. ``relay_path`` takes configuration requests
+from those words and sends none of them on. When the host group's release
+falls while lane 0 is ready and reports no error, lane 0 is released alone
+on the same edge, so its deskew FIFO keeps its words. After an error or
+reset of lane 0 itself, it is released alone on its own marker, after the
+group's hold-off.
+
+Lane 0 rejoins the host group without a flush. Once every host lane is
+ready, it stops at the first marker that ``relay_path`` sees among its
+words. The lone advances then in flight read up to 4 more words, and
+``relay_path`` keeps the marker and those words. The group gathers with
+lane 0 counted from that marker, as the words kept plus the words it
+holds beyond its reads in flight. The group's first advances
+after the release skip lane 0's FIFO, and ``relay_path`` puts the kept
+words in lane 0's place, oldest first, so the marker column and the
+words behind it leave whole. A request among the kept words was served
+when it arrived alone and is not served again. In the transparent path it
+is still taken out of the stream. A lane 0 more than ``DESKEW_DEPTH`` + 1
+words ahead of the least of the other three has stopped at a marker that
+they missed, and it goes on to the next marker. So does lane 0 when a host
+lane loses its ready before the release. While lane 0 is advanced alone
+and has not stopped, the skew check leaves it out.
 
 Every lane has the same register count from its deskew FIFO to the FEC port
 and to its partner lane.
@@ -593,6 +606,12 @@ codec pause                                        3        section 13.2
 total ``DESKEW_ENTRIES``                           26
 ================================================== ======== ==========================
 
+For lane 0's rejoin (section 4) ``relay_path`` keeps 5 words of 130 bits:
+the marker, and one word for each of the 4 lone advances that can be in
+flight while the marker passes from the FIFO to ``relay_path``'s entry
+register. Lane 0 then holds those words fewer in its FIFO than the other
+host lanes hold in theirs, so the kept words take no FIFO entry.
+
 13.2 Codec ready-low
 --------------------
 
@@ -837,11 +856,13 @@ No.  Change                          Reason                                     
                                      write of ``SWITCH`` that was to return the relay was dropped.  selected; ``switch_seq``: a held change to FEC
                                      A held change to FEC could also be loaded while another        waits for an idle decoder
                                      response waited. Only ``core_rst_n`` recovered.
-8    Lane 0 released alone while a   With a host lane in reset, requests on lane 0 were discarded   ``deskew_ctl``: lone release and advance of
-     host lane is not ready          in its deskew FIFO and neither answered nor counted. With a    lane 0; ``relay_path``: requests from its
-                                     cable lane in reset, a response waited for the cable group's   words, and responses also in idle words
-                                     release, because it could only replace an idle word forwarded  inserted to lane 0
-                                     from lane 4.
+8    Lane 0 released alone while the With a host lane in reset, requests on lane 0 were discarded   ``deskew_ctl``: lone release and advance of
+     host group is not released      in its deskew FIFO and neither answered nor counted. Once      lane 0, which rejoins at a marker without a
+                                     every host lane was ready again, lane 0 flushed to gather with flush; ``relay_path``: requests from its
+                                     the others, and a request that arrived before the group's      words, the marker and the words behind it
+                                     release was lost. With a cable lane in reset, a response       replayed at the rejoin, and responses also in
+                                     waited for the cable group's release, because it could only    idle words inserted to lane 0
+                                     replace an idle word forwarded from lane 4.
 9    ``CODEC_WORDS`` counts up to    The 8-bit counts wrapped at 256 words. With a codec of 400     ``fec_port``, ``cfg_decoder``, ``switch_seq``:
      4,095 words                     cycles latency (296 words inside each way) the h2c count       12-bit counts, ``CODEC_WORDS`` bits 11:0 and
                                      reached 0 with 225 words still inside, a held change to FEC    27:16

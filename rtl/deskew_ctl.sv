@@ -19,6 +19,10 @@ module deskew_ctl
   // AM in some but not all words of one advance
   input  logic [1:0]                  misaligned,
 
+  // Lane 0's marker among its words from lone advances, at relay_path's
+  // entry register
+  input  logic                        lone_marker,
+
   // Free entries of the FEC port output buffers, h2c then c2h
   input  logic [1:0][FREE_BITS-1:0]   free_entries,
 
@@ -32,9 +36,11 @@ module deskew_ctl
   output logic [1:0]                  group_release,
   output logic [1:0]                  group_advance,
 
-  // Lane 0 alone, while another host lane is not ready
+  // Lane 0 alone while the host group is not released, and host advances
+  // that skip lane 0 because relay_path replays its word
   output logic                        lone_release,
   output logic                        lone_advance,
+  output logic                        replay_advance,
 
   // Skew beyond DESKEW_DEPTH words while the group gathers its markers
   output logic [1:0]                  skew_error,
@@ -72,6 +78,30 @@ module deskew_ctl
   assign tx_limit = 6'(TX_FIFO_ENTRIES) + (speed_ndr ? 6'(READS_NDR) : 6'(READS_HDR));
 
   logic [1:0][HELD_LAG-1:0] group_recent;
+  logic [1:0]               group_trouble;
+
+  // Lane 0 alone, declared here because the host group counts it
+  logic [HELD_LAG-1:0] lone_recent;
+  logic [HELD_LAG-1:0] skip_recent;
+  logic [2:0]          lone_since;
+  logic [2:0]          replay_left;
+  logic [5:0]          lone_avail;
+  logic [5:0]          lone_level;
+  logic                lone_found;
+  logic                lone_hit;
+  logic                lone_ahead;
+  logic                replay_next;
+
+  // Lane 0's reads in flight, and its words for the host group with those
+  // that relay_path replays
+  always_comb begin
+    lone_since = '0;
+    for (int i = 0; i < HELD_LAG; i++)
+      lone_since = lone_since + 3'(lone_recent[i] || (group_recent[0][i] && !skip_recent[i]));
+  end
+
+  assign lone_avail = 6'(held[0]) + 6'(replay_left);
+  assign lone_level = lone_avail - 6'(lone_since);
 
   for (genvar g = 0; g < 2; g++) begin : g_group
     logic [DEPTH_LAG-1:0]  recent;
@@ -79,18 +109,25 @@ module deskew_ctl
     logic [2:0]            since_write;
     logic [2:0]            since_depth;
     logic [3:0]            hold_count;
+    logic                  cancel;
     logic                  trouble;
     logic                  all_marked;
     logic                  some_marked;
     logic                  too_skewed;
-    logic [4:0]            most_held;
-    logic [4:0]            least_held;
+    logic [5:0]            most_held;
+    logic [5:0]            least_held;
     logic                  held_enough;
     logic                  credit;
     logic                  deep;
     logic                  shallow;
     logic                  tx_room;
     logic                  advance_next;
+    logic [3:0][5:0]       avail;
+    logic [3:0][2:0]       since;
+    logic [3:0][5:0]       level;
+    logic [3:0]            marked;
+    logic [3:0]            counted;
+    logic [3:0]            skipped;
 
     // recent[0] is the advance on the ports now, recent[i] the one i edges ago
     always_comb begin
@@ -106,6 +143,30 @@ module deskew_ctl
     end
 
     assign group_recent[g] = recent[HELD_LAG-1:0];
+
+    // Lane status as the group counts it. Lane 0 of the host group, while
+    // released alone, counts from the marker that relay_path has seen among
+    // its words, and until then not at all.
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        avail[k]   = 6'(held[4 * g + k]);
+        since[k]   = since_held;
+        level[k]   = 6'(held[4 * g + k]);
+        marked[k]  = marker[4 * g + k];
+        counted[k] = 1'b1;
+        skipped[k] = 1'b0;
+      end
+      if (g == 0) begin
+        avail[0]   = lone_avail;
+        since[0]   = lone_since;
+        skipped[0] = replay_left != '0;
+        if (lone_release) begin
+          level[0]   = lone_level;
+          marked[0]  = lone_found;
+          counted[0] = lone_found;
+        end
+      end
+    end
 
     // ------------------------------------------------------------------------
     // Release
@@ -125,21 +186,26 @@ module deskew_ctl
       most_held   = '0;
       least_held  = '1;
       for (int k = 0; k < 4; k++) begin
-        all_marked  = all_marked && marker[4 * g + k] && rx_ready[4 * g + k];
-        some_marked = some_marked || marker[4 * g + k];
-        if (held[4 * g + k] > most_held)
-          most_held = held[4 * g + k];
-        if (held[4 * g + k] < least_held)
-          least_held = held[4 * g + k];
+        all_marked  = all_marked && marked[k] && rx_ready[4 * g + k];
+        some_marked = some_marked || marked[k];
+        if (counted[k] && level[k] > most_held)
+          most_held = level[k];
+        if (counted[k] && level[k] < least_held)
+          least_held = level[k];
       end
-      too_skewed = some_marked && !group_release[g] && (most_held - least_held > 5'(DESKEW_DEPTH + 1));
+      too_skewed = some_marked && !group_release[g] && most_held > least_held + 6'(DESKEW_DEPTH + 1);
     end
 
+    // The skew counts only before the release, so the advance needs only the
+    // rest, and its path stays short
     always_comb begin
-      trouble = misaligned[g] || too_skewed;
+      cancel = misaligned[g];
       for (int k = 0; k < 4; k++)
-        trouble = trouble || (|lane_errors[4 * g + k]) || !rx_ready[4 * g + k];
+        cancel = cancel || (|lane_errors[4 * g + k]) || !rx_ready[4 * g + k];
+      trouble = cancel || too_skewed;
     end
+
+    assign group_trouble[g] = trouble;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -174,9 +240,9 @@ module deskew_ctl
       deep        = 1'b1;
       shallow     = 1'b0;
       for (int k = 0; k < 4; k++) begin
-        held_enough = held_enough && (held[4 * g + k] >= 5'(since_held) + 5'(ADVANCE_THRESHOLD));
-        deep        = deep && (held[4 * g + k] >= 5'(since_held) + 5'(ADVANCE_THRESHOLD + BACKLOG_MARK));
-        shallow     = shallow || (held[4 * g + k] < 5'(since_held) + 5'(ADVANCE_THRESHOLD + 1));
+        held_enough = held_enough && (skipped[k] || held[4 * g + k] >= 5'(since[k]) + 5'(ADVANCE_THRESHOLD));
+        deep        = deep && (avail[k] >= 6'(since[k]) + 6'(ADVANCE_THRESHOLD + BACKLOG_MARK));
+        shallow     = shallow || (avail[k] < 6'(since[k]) + 6'(ADVANCE_THRESHOLD + 1));
       end
     end
 
@@ -199,7 +265,7 @@ module deskew_ctl
     end
 
     assign credit       = free_entries[g] > FREE_BITS'(since_write);
-    assign advance_next = group_release[g] && !trouble && held_enough && credit && (tx_room || !backlog[g]);
+    assign advance_next = group_release[g] && !cancel && held_enough && credit && (tx_room || !backlog[g]);
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -209,34 +275,57 @@ module deskew_ctl
     end
 
     assign group_advance[g] = recent[0];
+
+    if (g == 0) begin : g_replay
+      assign replay_next = advance_next && replay_left != '0;
+    end
   end
 
   // --------------------------------------------------------------------------
   // Lane 0 alone
   // --------------------------------------------------------------------------
-  // A host lane that is not ready keeps the group from gathering, and with
-  // it the configuration requests on lane 0. Lane 0 is then released and
-  // advanced alone, with the group's hold-off, and relay_path takes only
-  // requests from its words. When the group's release falls because another
-  // host lane is not ready, lane 0 is taken over on the same edge, so that
-  // its FIFO keeps its words. The lone release falls once every host lane is
-  // ready, so that lane 0 flushes and gathers with the others.
-  logic [HELD_LAG-1:0] lone_recent;
-  logic [2:0]          lone_since;
-  logic [3:0]          lone_hold;
-  logic                lone_trouble;
-  logic                lone_handover;
-  logic                lone_next;
+  // Configuration requests arrive on lane 0 whenever it is active, so lane 0
+  // is never left to flush while it is ready and reports no error. Whenever
+  // the host group is not released, lane 0 is released and advanced alone,
+  // whenever it holds a word, and relay_path takes only requests from those
+  // words. When the group's release falls, lane 0 is taken over on the same
+  // edge, so its FIFO keeps its words. Otherwise it is released alone on its
+  // own marker, after the group's hold-off.
+  //
+  // To rejoin, lane 0 stops at the first marker that relay_path sees among
+  // its words once every host lane is ready. The advances then in flight
+  // read up to four more words, which relay_path keeps with the marker. The
+  // group gathers with lane 0 counted from that marker, and its first
+  // advances skip lane 0 while relay_path replays the words kept. A lane 0
+  // more than the stated skew ahead of the other three has stopped at the
+  // wrong marker and goes on to the next.
+  logic [3:0] lone_hold;
+  logic       lone_trouble;
+  logic       lone_handover;
+  logic       lone_drop;
+  logic       lone_next;
+  logic       host_ready;
+  logic [4:0] least_other;
+  logic [2:0] in_flight;
 
   always_comb begin
-    lone_since = '0;
+    least_other = held[1];
+    for (int k = 2; k < 4; k++)
+      if (held[k] < least_other)
+        least_other = held[k];
+    in_flight = '0;
     for (int i = 0; i < HELD_LAG; i++)
-      lone_since = lone_since + 3'(lone_recent[i] || group_recent[0][i]);
+      in_flight = in_flight + 3'(lone_recent[i]);
   end
 
-  assign lone_trouble  = (&rx_ready[3:0]) || !rx_ready[0] || (|lane_errors[0]) || group_release[0];
-  assign lone_handover = group_release[0] && !(&rx_ready[3:0]) && rx_ready[0] && !(|lane_errors[0]);
-  assign lone_next     = lone_release && !lone_trouble && (held[0] >= 5'(lone_since) + 5'(ADVANCE_THRESHOLD));
+  assign host_ready    = &rx_ready[3:0];
+  assign lone_trouble  = !rx_ready[0] || (|lane_errors[0]) || group_release[0];
+  assign lone_handover = group_release[0] && group_trouble[0] && rx_ready[0] && !(|lane_errors[0]);
+  assign lone_hit      = lone_release && !lone_found && !group_release[0] && host_ready && lone_marker;
+  assign lone_ahead    = lone_found && lone_level > 6'(least_other) + 6'(DESKEW_DEPTH + 1);
+  assign lone_drop     = lone_found && !group_release[0] && (lone_ahead || !host_ready || (|lane_errors[0]));
+  assign lone_next     = lone_release && !lone_trouble && !lone_found && !lone_hit
+                         && (held[0] >= 5'(lone_since) + 5'(ADVANCE_THRESHOLD));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,11 +346,36 @@ module deskew_ctl
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      lone_recent <= '0;
-    else
-      lone_recent <= {lone_recent[HELD_LAG-2:0], lone_next};
+      lone_found <= 1'b0;
+    else if (lone_hit)
+      lone_found <= 1'b1;
+    else if (lone_drop || lone_trouble || !lone_release)
+      lone_found <= 1'b0;
   end
 
-  assign lone_advance = lone_recent[0];
+  // Words kept in relay_path: the marker and the reads in flight behind it
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      replay_left <= '0;
+    else if (lone_hit)
+      replay_left <= 3'd1 + in_flight;
+    else if (lone_drop || (group_release[0] && group_trouble[0]))
+      replay_left <= '0;
+    else if (replay_next)
+      replay_left <= replay_left - 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lone_recent <= '0;
+      skip_recent <= '0;
+    end else begin
+      lone_recent <= {lone_recent[HELD_LAG-2:0], lone_next};
+      skip_recent <= {skip_recent[HELD_LAG-2:0], replay_next};
+    end
+  end
+
+  assign lone_advance   = lone_recent[0];
+  assign replay_advance = skip_recent[0];
 
 endmodule

@@ -116,6 +116,8 @@ module relay
   logic [1:0]                          group_advance;
   logic                                lone_release;
   logic                                lone_advance;
+  logic                                lone_marker;
+  logic                                replay_advance;
   logic [1:0]                          backlog;
   logic [LANES-1:0][4:0]               tx_depth;
   logic                                decoder_idle;
@@ -233,23 +235,25 @@ module relay
   );
 
   deskew_ctl u_deskew_ctl (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .marker        (marker_q),
-    .rx_ready      (rx_ready_q),
-    .lane_errors   (deskew_errors),
-    .held          (held_q),
-    .misaligned    (misaligned),
-    .free_entries  (fec_free),
-    .tx_depth      (tx_depth),
-    .path_fec      (next_path),
-    .speed_ndr     (applied_speed),
-    .group_release (group_release),
-    .group_advance (group_advance),
-    .lone_release  (lone_release),
-    .lone_advance  (lone_advance),
-    .skew_error    (skew_error),
-    .backlog       (backlog)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .marker         (marker_q),
+    .rx_ready       (rx_ready_q),
+    .lane_errors    (deskew_errors),
+    .held           (held_q),
+    .misaligned     (misaligned),
+    .lone_marker    (lone_marker),
+    .free_entries   (fec_free),
+    .tx_depth       (tx_depth),
+    .path_fec       (next_path),
+    .speed_ndr      (applied_speed),
+    .group_release  (group_release),
+    .group_advance  (group_advance),
+    .lone_release   (lone_release),
+    .lone_advance   (lone_advance),
+    .replay_advance (replay_advance),
+    .skew_error     (skew_error),
+    .backlog        (backlog)
   );
 
   assign group_fault = misaligned | skew_error;
@@ -269,6 +273,8 @@ module relay
     .rx_word_type       (rx_word_type),
     .rx_word_valid      (rx_word_valid),
     .lone_advance       (lone_advance),
+    .replay_advance     (replay_advance),
+    .lone_marker        (lone_marker),
     .backlog            (backlog),
     .tx_word_data       (tx_word_data),
     .tx_word_valid      (tx_word_valid),
@@ -432,7 +438,7 @@ module relay
     .ctl_speed     (switch_speed),
     .ctl_path      (switch_path),
     .ctl_release   (group_release[0] || lone_release),
-    .ctl_advance   (group_advance[0] || lone_advance),
+    .ctl_advance   ((group_advance[0] && !replay_advance) || lone_advance),
     .ctl_sup_speed (sup_speed),
     .ctl_sup_width (sup_width),
     .ctl_lane_id   (3'd0),

@@ -20,6 +20,8 @@ module relay_path
   input  logic [LANES-1:0][1:0]               rx_word_type,
   input  logic [LANES-1:0]                    rx_word_valid,
   input  logic                                lone_advance,
+  input  logic                                replay_advance,
+  output logic                                lone_marker,
   input  logic [1:0]                          backlog,
 
   // Words to the transmitters
@@ -67,6 +69,10 @@ module relay_path
   // then holds about 12 words at NDR beyond its latency.
   localparam int CODEC_HOLD = 16;
 
+  // Lane 0's words from lone advances kept for a replay: its marker and the
+  // reads in flight behind it
+  localparam int LONE_KEPT = 5;
+
   logic [1:0]                         switch_in;
   logic [1:0]                         applied;
   logic [LANES-1:0][WORD_BITS-1:0]    rx_data;
@@ -76,6 +82,11 @@ module relay_path
   logic [LANES-1:0]                   rx_marker;
   logic [3:0]                         lone_delay;
   logic                               lone_word;
+  logic [LONE_KEPT-1:0][WORD_BITS+1:0] lone_kept;
+  logic [2:0]                         marker_place;
+  logic [2:0]                         replay_delay;
+  logic                               replay_word;
+  logic                               request_word;
   logic [LANES-1:0]                   deletable;
   logic [1:0]                         group_high;
   logic [1:0]                         group_low;
@@ -112,26 +123,54 @@ module relay_path
   // --------------------------------------------------------------------------
   // Entry registers
   // --------------------------------------------------------------------------
+  // A host advance that skips lane 0 takes lane 0's word from the words kept,
+  // oldest first, in the cycle in which the other three arrive
   always_ff @(posedge clk) begin
     rx_data <= rx_word_data;
     rx_type <= rx_word_type;
-    if (!rst_n)
-      rx_valid <= '0;
-    else
-      rx_valid <= rx_word_valid;
+    if (replay_delay[2])
+      {rx_type[0], rx_data[0]} <= lone_kept[marker_place - 3'd1];
+    if (!rst_n) begin
+      rx_valid    <= '0;
+      replay_word <= 1'b0;
+    end else begin
+      rx_valid    <= rx_word_valid;
+      rx_valid[0] <= rx_word_valid[0] || replay_delay[2];
+      replay_word <= replay_delay[2];
+    end
   end
 
   // Lane 0's words from a lone advance reach the entry register four edges
   // after it: lane ctl_ input register, FIFO read register, rx_word_
   // register, entry register. They carry only configuration requests.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      lone_delay <= '0;
-    else
-      lone_delay <= {lone_delay[2:0], lone_advance};
+    if (!rst_n) begin
+      lone_delay   <= '0;
+      replay_delay <= '0;
+    end else begin
+      lone_delay   <= {lone_delay[2:0], lone_advance};
+      replay_delay <= {replay_delay[1:0], replay_advance};
+    end
   end
 
-  assign lone_word = lone_delay[3];
+  assign lone_word   = lone_delay[3];
+  assign lone_marker = lone_word && rx_marker[0];
+
+  // Last lone words, newest first, and the place of the newest marker among
+  // them (0 for none)
+  always_ff @(posedge clk) begin
+    if (lone_word)
+      lone_kept <= {lone_kept[LONE_KEPT-2:0], {rx_type[0], rx_data[0]}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      marker_place <= '0;
+    else if (lone_word)
+      marker_place <= rx_marker[0] ? 3'd1 : (marker_place == '0 || marker_place == 3'(LONE_KEPT)) ? '0 : marker_place + 3'd1;
+    else if (replay_delay[2])
+      marker_place <= marker_place - 3'd1;
+  end
 
   // --------------------------------------------------------------------------
   // Word classes and group status
@@ -145,9 +184,11 @@ module relay_path
 
   // Requests on lane 0 are served in both paths and while lane 0 is advanced
   // alone. Only the transparent path takes them out of the stream, because
-  // the codec's stream must reach it unaltered.
-  assign cfg_request_valid = rx_valid[0] && (rx_type[0] == TYPE_CFG);
-  assign cfg_request_taken = !applied_path && cfg_request_valid;
+  // the codec's stream must reach it unaltered. A replayed word was served
+  // as a lone word already.
+  assign request_word      = rx_valid[0] && (rx_type[0] == TYPE_CFG);
+  assign cfg_request_valid = request_word && !replay_word;
+  assign cfg_request_taken = !applied_path && request_word;
   assign cfg_request_data  = rx_data[0][79:8];
 
   always_comb begin
