@@ -51,6 +51,19 @@ module relay_tb;
   localparam int RECOVERY_STEPS                 = 5;
   localparam int RECOVERY_SWEEP [RECOVERY_STEPS] = '{-3, -2, -1, 0, 2};
 
+  // Reads on lane 0 through a host lane's rejoin. The receive resets last
+  // 2.15 to 4.85 marker periods from just behind a marker (166 to 374 ns at
+  // NDR), so that the reads meet the rejoin at several points of the marker
+  // cycle. A read takes about 50 cycles, so the first read of each round
+  // waits a different number of cycles, and together the rounds send a read
+  // about every 8 cycles of the rejoin window.
+  localparam int  REJOIN_ROUNDS                  = 6;
+  localparam real REJOIN_PERIODS [REJOIN_ROUNDS] = '{2.15, 3.5, 4.85, 2.6, 3.95, 4.4};
+  localparam int  REJOIN_DELAYS [REJOIN_ROUNDS]  = '{0, 8, 17, 25, 33, 42};
+  localparam int  REJOIN_WAIT                    = 400;
+  localparam int  REJOIN_AFTER                   = 3;
+  localparam int  REJOIN_CYCLES                  = 3000;
+
   // A core reset can end between two lanes' markers; the earlier lane then
   // holds too many words once before the group aligns, so deskew error and
   // group fault bits may be set
@@ -1326,6 +1339,7 @@ module relay_tb;
     for (int n = 1; n < 4; n++)
       request_behind_reset(n);
     requests_across_recovery();
+    reads_across_rejoin();
     uneven_transmit_rounds();
 
     // core reset during a log read, a request right behind it
@@ -1940,6 +1954,112 @@ module relay_tb;
     check_errors(32'h0, 32'h0100_0F00, "after the reads across a host lane's recovery");
     sb.expect_read(REG_CFG_DROPS, sb.regs.read_static(REG_CFG_DROPS), '1, "CFG_DROPS after the reads across a recovery");
     sb.expect_read(REG_LANE_STATUS, 32'h3_FFFF, '1, "LANE_STATUS after the reads across a recovery");
+    for (int n = 1; n < 4; n++)
+      sb.expect_read(REG_LANE_BASE + 8'(n), sb.logs[n].lane_register(), '1, $sformatf("LANE_%0d", n));
+    drain();
+    sb.traffic(1, 1, 30, 0);
+    wait_flow(ALL, 4000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reads through a host lane's rejoin
+  // --------------------------------------------------------------------------
+  // Reads of LANE_STATUS on lane 0, one at a time, from the release of
+  // rx_rst_nN until REJOIN_AFTER reads past the first that shows the host
+  // group released. Each read leaves once the one before is answered, or
+  // REJOIN_WAIT cycles after that one left if it is not. Every read must be
+  // answered: before the group's release lane 0 is released alone, and at
+  // the rejoin it must keep its requests.
+  task automatic reads_after_reset(input int n, input real width_ns, input int delay);
+    logic [7:0]  tag;
+    logic [31:0] status;
+    logic [31:0] value;
+    longint      rise_cycle;
+    longint      sent;
+    real         after_ns;
+    int          reads;
+    int          lost;
+    int          release_read;
+    bit          released;
+    sb.note($sformatf("rx_rst_n%0d held %0.0f ns, then LANE_STATUS reads on lane 0 one at a time from %0d cycles on", n,
+                      width_ns, delay));
+
+    // reset from just behind one of lane n's markers
+    do
+      @(negedge rx_free[n]);
+    while (sb.lane_index[n] % AM_EVERY != 1);
+    sb.logs[n].set_state(TRAIN_DOWN, -1);
+    sb.restart_group(0, -1, 80);
+    rx_rst_n[n] = 1'b0;
+    #(width_ns);
+    rx_rst_n[n] = 1'b1;
+    rise_cycle  = sb.cycle;
+    cycles(delay);
+
+    // reads until REJOIN_AFTER past the group's release
+    reads        = 0;
+    lost         = 0;
+    release_read = 0;
+    released     = 1'b0;
+    while ((!released || reads < release_read + REJOIN_AFTER) && sb.cycle < rise_cycle + REJOIN_CYCLES) begin
+      reads++;
+      sb.req_sent = -1;
+      tag         = sb.issue(OP_READ, REG_LANE_STATUS, 32'h0, 8'h0, 8'h0, 1'b1);
+      wait_request_sent(200);
+      if (sb.req_sent < 0) begin
+        sb.fail($sformatf("lane %0d: LANE_STATUS read %0d after rx_rst_n%0d did not leave the host PHY", n, reads, n));
+        break;
+      end
+      sent     = sb.req_sent;
+      after_ns = (sent - rise_cycle) * core_ns;
+      collect(tag, 1, int'(sent + REJOIN_WAIT - sb.cycle), 1'b0);
+      if (sb.got_q.size() == 0) begin
+        lost++;
+        sb.fail($sformatf("lane %0d: LANE_STATUS read %0d on lane 0, sent %0.1f ns after rx_rst_n%0d rose, has no response within %0d cycles",
+                          n, reads, after_ns, n, REJOIN_WAIT));
+        continue;
+      end
+
+      // status as served, lane n's bit free until the release
+      value = sb.got_q[0][63:32];
+      if (!released && value[16]) begin
+        released     = 1'b1;
+        release_read = reads;
+      end
+      status = 32'h3_FFFF;
+      if (!released) begin
+        status[16] = 1'b0;
+        status[n]  = value[n];
+      end
+      if (sb.got_q[0] != cfg_response(OP_READ | OP_RESPONSE, REG_LANE_STATUS, tag, status))
+        sb.fail($sformatf("lane %0d: LANE_STATUS read %0d on lane 0, sent %0.1f ns after rx_rst_n%0d rose: response %h, expected %h",
+                          n, reads, after_ns, n, sb.got_q[0],
+                          cfg_response(OP_READ | OP_RESPONSE, REG_LANE_STATUS, tag, status)));
+    end
+    if (!released)
+      sb.fail($sformatf("lane %0d: no LANE_STATUS read showed the host group released within %0d cycles of rx_rst_n%0d rising",
+                        n, REJOIN_CYCLES, n));
+    sb.note($sformatf("rx_rst_n%0d: %0d reads, %0d lost, the host group released by read %0d", n, reads, lost,
+                      release_read));
+
+    // recovery, nothing dropped
+    wait_flow(CABLE, 4000);
+    sb.logs[n].set_state(TRAIN_LOCKED, -1);
+    sb.expect_read(REG_CFG_DROPS, sb.regs.read_static(REG_CFG_DROPS), '1,
+                   $sformatf("CFG_DROPS after the reads behind rx_rst_n%0d", n));
+    drain();
+  endtask
+
+  task automatic reads_across_rejoin();
+    sb.note("LANE_STATUS reads on lane 0 through the rejoin of each host lane");
+    sb.traffic(0, 1, 20, 0);
+    for (int r = 0; r < REJOIN_ROUNDS; r++)
+      reads_after_reset(1 + r % 3, REJOIN_PERIODS[r] * AM_EVERY * lane_ns, REJOIN_DELAYS[r]);
+    sb.traffic(0, 1, 0, 0);
+    activate(HOST);
+    sb.traffic(1, 1, 60, 0);
+    check_errors(32'h0, 32'h0100_0F00, "after the reads through a host lane's rejoin");
+    sb.expect_read(REG_LANE_STATUS, 32'h3_FFFF, '1, "LANE_STATUS after the reads through a rejoin");
     for (int n = 1; n < 4; n++)
       sb.expect_read(REG_LANE_BASE + 8'(n), sb.logs[n].lane_register(), '1, $sformatf("LANE_%0d", n));
     drain();
