@@ -1876,16 +1876,11 @@ module relay_tb;
 
   // Read of LANE_STATUS on lane 0 about "offset" words from the first marker
   // of lane n after a short receive reset, as both reach the pins (interface
-  // specification, section 8; design specification, section 4). Lane n
-  // cannot lock before LOCK_COUNT words from that marker (design
-  // specification, section 3.1), and the lone release falls only after its
-  // ready has passed the lane's sts register, the top's status register and
-  // deskew_ctl's register. A request no later than the marker, within half a
-  // word for the lanes' clock phases, so leads the fall by LOCK_COUNT word
-  // times, about 11 cycles, and those 3 registers. That covers its longer
-  // way through the aligner's shift, the elastic buffer and the parser into
-  // the deskew FIFO, and one 4-cycle status loop of the lone advance, so it
-  // must be answered. A later request may be answered or lost.
+  // specification, section 8; design specification, section 4). The reads
+  // land on both sides of the point at which every host lane is ready again
+  // and lane 0 starts to look for the marker at which it rejoins, and each
+  // must be answered. At least 3 of the sweep's reads must come no later
+  // than the marker, within half a word for the lanes' clock phases.
   task automatic request_at_recovery(input int n, input int offset, inout int required);
     logic [7:0]  tag;
     logic [31:0] status;
@@ -1919,18 +1914,17 @@ module relay_tb;
     sb.outstanding[tag] = 1'b1;
     sb.request_now(OP_READ, REG_LANE_STATUS);
 
-    // answered, or lost only past the marker
+    // answered
     collect(tag, 1, 300, 1'b0);
     if (sb.got_q.size() > 0 && ((sb.got_q[0] ^ cfg_response(OP_READ | OP_RESPONSE, REG_LANE_STATUS, tag, status)) &
                                 ~(128'h1 << (32 + n))) != '0)
       sb.fail($sformatf("LANE_STATUS read on lane 0 %0.2f words from lane %0d's marker: response %h, expected %h", words,
                         n, sb.got_q[0], cfg_response(OP_READ | OP_RESPONSE, REG_LANE_STATUS, tag, status)));
-    if (words <= 0.5) begin
+    if (words <= 0.5)
       required++;
-      if (sb.got_q.size() == 0)
-        sb.fail($sformatf("LANE_STATUS read on lane 0 %0.2f words from lane %0d's first marker after rx_rst_n%0d: no response",
-                          words, n, n));
-    end
+    if (sb.got_q.size() == 0)
+      sb.fail($sformatf("LANE_STATUS read on lane 0 %0.2f words from lane %0d's first marker after rx_rst_n%0d: no response",
+                        words, n, n));
     if (sb.got_q.size() > 0)
       sb.note($sformatf("request %0.2f words from lane %0d's marker: answered", words, n));
     else
