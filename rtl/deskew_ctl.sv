@@ -114,8 +114,6 @@ module deskew_ctl
     logic                  all_marked;
     logic                  some_marked;
     logic                  too_skewed;
-    logic [5:0]            most_held;
-    logic [5:0]            least_held;
     logic                  held_enough;
     logic                  credit;
     logic                  deep;
@@ -179,21 +177,20 @@ module deskew_ctl
     // clock crossings: a lane's words reach core_clk up to one cycle apart
     // from its neighbour's, so one word beyond the skew may pass. The check
     // also holds once every marker is in, because a cancel before the release
-    // does not empty the FIFOs.
+    // does not empty the FIFOs. The lanes are compared pairwise, which keeps
+    // the check short enough for the release's cycle.
     always_comb begin
       all_marked  = 1'b1;
       some_marked = 1'b0;
-      most_held   = '0;
-      least_held  = '1;
+      too_skewed  = 1'b0;
       for (int k = 0; k < 4; k++) begin
         all_marked  = all_marked && marked[k] && rx_ready[4 * g + k];
         some_marked = some_marked || marked[k];
-        if (counted[k] && level[k] > most_held)
-          most_held = level[k];
-        if (counted[k] && level[k] < least_held)
-          least_held = level[k];
+        for (int j = 0; j < 4; j++)
+          if (counted[j] && counted[k] && level[j] > level[k] + 6'(DESKEW_DEPTH + 1))
+            too_skewed = 1'b1;
       end
-      too_skewed = some_marked && !group_release[g] && most_held > least_held + 6'(DESKEW_DEPTH + 1);
+      too_skewed = too_skewed && some_marked && !group_release[g];
     end
 
     // The skew counts only before the release, so the advance needs only the
@@ -305,14 +302,13 @@ module deskew_ctl
   logic       lone_drop;
   logic       lone_next;
   logic       host_ready;
-  logic [4:0] least_other;
   logic [2:0] in_flight;
 
   always_comb begin
-    least_other = held[1];
-    for (int k = 2; k < 4; k++)
-      if (held[k] < least_other)
-        least_other = held[k];
+    lone_ahead = 1'b0;
+    for (int k = 1; k < 4; k++)
+      if (lone_level > 6'(held[k]) + 6'(DESKEW_DEPTH + 1))
+        lone_ahead = lone_found;
     in_flight = '0;
     for (int i = 0; i < HELD_LAG; i++)
       in_flight = in_flight + 3'(lone_recent[i]);
@@ -322,7 +318,6 @@ module deskew_ctl
   assign lone_trouble  = !rx_ready[0] || (|lane_errors[0]) || group_release[0];
   assign lone_handover = group_release[0] && group_trouble[0] && rx_ready[0] && !(|lane_errors[0]);
   assign lone_hit      = lone_release && !lone_found && !group_release[0] && host_ready && lone_marker;
-  assign lone_ahead    = lone_found && lone_level > 6'(least_other) + 6'(DESKEW_DEPTH + 1);
   assign lone_drop     = lone_found && !group_release[0] && (lone_ahead || !host_ready || (|lane_errors[0]));
   assign lone_next     = lone_release && !lone_trouble && !lone_found && !lone_hit
                          && (held[0] >= 5'(lone_since) + 5'(ADVANCE_THRESHOLD));
