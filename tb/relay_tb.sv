@@ -47,6 +47,12 @@ module relay_tb;
   localparam int STALL_LEAD       = 16;
   localparam int STALL_CLOSE      = 14;
 
+  // Idle columns that end the backlogs after the last change to the
+  // transparent path, and the window in which none may be deleted
+  localparam int DRAIN_IDLE_PCT   = 30;
+  localparam int DRAIN_CYCLES     = 150;
+  localparam int SETTLED_CYCLES   = 300;
+
   // Request times on lane 0, in words from a recovering lane's marker
   localparam int RECOVERY_STEPS                 = 5;
   localparam int RECOVERY_SWEEP [RECOVERY_STEPS] = '{-3, -2, -1, 0, 2};
@@ -2243,6 +2249,73 @@ module relay_tb;
     end
   endfunction
 
+  // Idle words that lane m sent between its words placed after from and up
+  // to upto, fewer than its source lane sent between the same words
+  function automatic int idles_dropped(input int m, input int from, input int upto);
+    int n;
+    int j;
+    int next;
+    int dropped;
+    n       = scoreboard::partner(m);
+    dropped = 0;
+    j       = from;
+    while (j < upto) begin
+      next = sb.next_expected(n, j);
+      if (next > upto)
+        break;
+      if (sb.ring_index[m][j % scoreboard::RING] == j && sb.ring_index[m][next % scoreboard::RING] == next
+          && sb.ring_slot[m][next % scoreboard::RING] - sb.ring_slot[m][j % scoreboard::RING] < next - j)
+        dropped += int'(next - j - (sb.ring_slot[m][next % scoreboard::RING] - sb.ring_slot[m][j % scoreboard::RING]));
+      j = next;
+    end
+    return dropped;
+  endfunction
+
+  // Both sources send idle columns, which ends each group's backlog and
+  // deletes down to TX_HIGH_MARK. The transmit phases of all lanes then move
+  // WANDER_WORDS early and back with no idle column, so insertion leaves
+  // every group's levels between TX_LOW_MARK and TX_READY_MARK, and the
+  // return raises them by WANDER_WORDS at most. Idle columns that follow may
+  // then not be deleted, so every lane sends as many idle words between two
+  // words as its source.
+  task automatic settled_idles();
+    int leg;
+    int from    [LANES];
+    int dropped;
+    sb.traffic(0, 1, DRAIN_IDLE_PCT, 0);
+    sb.traffic(1, 1, DRAIN_IDLE_PCT, 0);
+    cycles(DRAIN_CYCLES);
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 0, 0);
+
+    // early and back
+    leg = $rtoi(WANDER_WORDS * lane_ns / WANDER_STEP_NS + 0.5);
+    set_drift(8'h00, 8'hFF, WANDER_STEP_NS);
+    repeat (leg) @(posedge tx_clk[WANDER_LANE]);
+    set_drift(8'h00, 8'hFF, -WANDER_STEP_NS);
+    repeat (leg) @(posedge tx_clk[WANDER_LANE]);
+    set_drift(8'h00, 8'h00, 0.0);
+    cycles(100);
+
+    // idle columns at settled levels
+    sb.traffic(0, 1, DRAIN_IDLE_PCT, 0);
+    sb.traffic(1, 1, DRAIN_IDLE_PCT, 0);
+    for (int m = 0; m < LANES; m++)
+      from[m] = sb.tx_pos[m];
+    cycles(SETTLED_CYCLES);
+    for (int m = 0; m < LANES; m++) begin
+      dropped = idles_dropped(m, from[m], sb.tx_pos[m]);
+      if (sb.tx_pos[m] <= from[m])
+        sb.fail($sformatf("lane %0d transmit: no word placed in %0d cycles after the backlogs ended", m,
+                          SETTLED_CYCLES));
+      else if (dropped > 0)
+        sb.fail($sformatf("lane %0d transmit: %0d idle words of lane %0d deleted between words %0d and %0d, after the backlogs ended",
+                          m, dropped, scoreboard::partner(m), from[m], sb.tx_pos[m]));
+    end
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 0, 0);
+  endtask
+
   // SWITCH write of 0x1 in the FEC path. With stall set, both codec outputs
   // hold ready low for STALL_ABSORBED cycles from lead cycles after the
   // request would reach fec_h2c_out at the latency just measured. Gap is how
@@ -2349,6 +2422,7 @@ module relay_tb;
                         closest));
     if (spans == 0)
       sb.fail("no codec ready-low spanned the apply edge");
+    settled_idles();
     final_flow();
   endtask
 
