@@ -30,6 +30,8 @@ set session [expr {[info exists ::env(RELAY_ECO_SESSION)] ? $::env(RELAY_ECO_SES
 #   repair MODE DATABASE SPEF OUTPUT      repair in one mode
 #   patch MODE DATABASE SPEF OUTPUT CHANGES TAG
 #                                         hold buffers for the patch stage
+#   clock DATABASE SPEF OUTPUT CHANGES LIMIT BUFFER
+#                                         clock pin slew for the patch stage
 proc run_session {name args} {
   global eco_script build_dir
   run_eco_session $eco_script RELAY_ECO_SESSION $::env(RELAY_THREADS) \
@@ -416,6 +418,48 @@ switch [lindex $session 0] {
     }
     legalize_changed $original
     global_route -end_incremental -congestion_report_file $build_dir/reports/15_patch_congestion_$tag.rpt
+    global_connect
+    set changed [changed_nets $original]
+    unroute $changed
+    check_guides $changed
+    write_lines $changes_file [concat [list [llength $changed]] $log]
+    write_db $output
+    exit
+  }
+  clock {
+    # A register clock pin over LIMIT ps of slew at SS gets a buffer of its
+    # own beside it. The tree's clustering left one top register 55 um from
+    # the rest of its leaf net on R24, whose pin read 93.8 ps at TT at
+    # sign-off against 60 ps, and no earlier step repairs a clock net.
+    lassign $session kind database spef output changes_file limit buffer
+    load_extracted $database $spef func
+    set original [cell_signatures]
+    set pins {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit} {
+        lappend pins [list [get_full_name $pin] $slew]
+      }
+    }
+    load_guides
+    global_route -start_incremental
+    set log {}
+    set index 0
+    foreach entry $pins {
+      lassign $entry pin_name slew
+      set pin [sta::find_pin $pin_name]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+        lappend log "$pin_name: not a standard cell's pin, left as it is"
+        continue
+      }
+      insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+        -buffer_name patch_clock_$index -net_name patch_clock_net_$index
+      lappend log [format "%s: %.1f ps at SS, %s patch_clock_%d" $pin_name $slew $buffer $index]
+      incr index
+    }
+    legalize_changed $original
+    global_route -end_incremental -congestion_report_file $build_dir/reports/15_patch_congestion_clock.rpt
     global_connect
     set changed [changed_nets $original]
     unroute $changed

@@ -6,7 +6,9 @@
 # FF on one codec input register). Each endpoint still under 0 ps gets a
 # buffer at its pin, the new nets are routed, and both modes are timed on
 # a new extraction, for at most two rounds. With no miss the stage passes
-# the ECO stage's database on.
+# the ECO stage's database on. Ahead of those rounds, a register clock pin
+# over the slew limit gets a buffer of its own, so that the hold rounds
+# see the clock that it gives.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common eco.tcl]
@@ -43,6 +45,46 @@ set before   $rows
 set log      {}
 set violations 0
 
+# Route, extraction and timing of a patched database
+proc settle {name label database} {
+  global patch_dir build_dir log violations spef rows
+  set routed $patch_dir/routed_$name.odb
+  set drc_report $build_dir/reports/15_patch_route_drc_$name.rpt
+  run_session route_$name route $database $routed $drc_report
+  if {![file exists $routed]} {
+    error "patch: the route session of $name wrote no $routed"
+  }
+  set violations [router_violations $drc_report]
+  lappend log "$label: routed, $violations violations"
+  set spef $patch_dir/routed_$name.spef
+  run_session extract_$name extract $routed $spef
+  set rows {}
+  foreach mode {func shift} {
+    set rows_file $patch_dir/after_${name}_$mode.txt
+    run_session timing_${name}_$mode timing $mode $routed $spef $rows_file
+    lappend rows {*}[read_lines $rows_file]
+  }
+  return $routed
+}
+
+# Clock pins, against the sign-off's 60 ps at TT: on R24 the pins next in
+# line read 61 ps at SS and passed
+set clock_slew_limit 75
+set clock_buffer     BUFx4f_ASAP7_75t_L
+set output  $patch_dir/patched_clock.odb
+set changes $patch_dir/changes_clock.txt
+run_session patch_clock clock $database $spef $output $changes $clock_slew_limit $clock_buffer
+if {![file exists $changes]} {
+  error "patch: the clock session wrote no $changes"
+}
+set clock_log [lrange [read_lines $changes] 1 end]
+if {[llength $clock_log] > 0} {
+  foreach line $clock_log {
+    lappend log "clock: $line"
+  }
+  set database [settle clock clock $output]
+}
+
 for {set round 1} {$round <= 2} {incr round} {
   set modes [hold_misses $rows]
   if {[llength $modes] == 0} break
@@ -61,24 +103,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set database $output
   }
 
-  # Route, extraction and timing
-  set routed $patch_dir/routed_$round.odb
-  set drc_report $build_dir/reports/15_patch_route_drc_$round.rpt
-  run_session route_$round route $database $routed $drc_report
-  if {![file exists $routed]} {
-    error "patch: the route session of round $round wrote no $routed"
-  }
-  set violations [router_violations $drc_report]
-  lappend log "round $round: routed, $violations violations"
-  set database $routed
-  set spef $patch_dir/routed_$round.spef
-  run_session extract_$round extract $database $spef
-  set rows {}
-  foreach mode {func shift} {
-    set rows_file $patch_dir/after_${round}_$mode.txt
-    run_session timing_${round}_$mode timing $mode $database $spef $rows_file
-    lappend rows {*}[read_lines $rows_file]
-  }
+  set database [settle $round "round $round" $database]
 }
 
 file copy -force $database $build_dir/15_patch.odb
