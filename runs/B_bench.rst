@@ -327,3 +327,73 @@ Commit a3595be moves repeated steps of the new checks into shared tasks
 to leave the host PHY, the start-up of the two new runs) and changes no
 check. The CI run on a3595be gave 32 of 32 bench items and the same six
 survivors.
+
+B10 (commits 7b4d7ea to 631e3c3, on the RTL of a8e0c74 and a3bfff4).
+Lane 0 now rejoins the host group without a flush (record S16), and the
+bench gets a check for it:
+
+* ``resets`` runs six rounds of a receive reset of host lane 1, 2 or 3
+  for 2.15 to 4.85 marker periods, from just behind one of its markers,
+  then reads ``LANE_STATUS`` on lane 0 one at a time, each after the
+  previous answer or 400 cycles, from the reset's release until three
+  reads past the host group's release. The first read of each round
+  waits 0 to 42 cycles, so that the rounds put a read about every 8
+  cycles of the rejoin window. Every read must be answered, with the
+  reset lane's bit free until the release, and ``CFG_DROPS`` must not
+  change (interface specification, section 8).
+* The recovery sweep of ``resets`` requires every read to be answered,
+  not only those no later than the recovering lane's marker.
+* ``leave_fec_backlog`` ends with a settled window. Both sources send
+  idle columns for 150 cycles, which ends every backlog. The transmit
+  phases of all lanes then move 2 words early and back with no idle
+  column. For the next 300 cycles of idle columns, every transmit lane
+  must send as many idle words between two of its source's words as the
+  source did, because outside a backlog idle words are deleted only above
+  ``TX_HIGH_MARK`` (design specification, sections 4 and 5).
+
+Seen to fail: on commit 034d36a the rejoin reads lose one read in every
+round at seeds 1 to 7 (six per run, none counted in ``CFG_DROPS``), and
+the sweep loses the read 3.05 words after lane 2's marker at seed 1. On
+a8e0c74 both pass at seeds 1 to 7. The settled window fails with a
+backlog that never ends (``deskew_ctl``'s ``!shallow`` stuck at 1) at
+seeds 1 to 4 and passes on the design at seeds 1 to 5.
+
+================================ ============
+Figure                           B10
+================================ ============
+``lane_gbps`` (transparent)      106.25
+``fec_lane_gbps``                106.25
+Codec stall absorbed (cycles)    12
+Column skew, settled (words)     2.13
+Lines covered                    99.53%
+Branches covered                 99.37%
+Mutants caught, all              28 of 30
+Mutants caught, control          15 of 20
+================================ ============
+
+``make bench coverage mutants`` on 631e3c3 gives the figures above, with
+32 of 32 bench items. The changed RTL moved the draw in ``deskew_ctl``.
+A first mutant run on a3bfff4 left survivor 29, ``!shallow`` stuck at 1
+in the backlog register, which the settled window of
+``leave_fec_backlog`` now catches. The survivors on 631e3c3 are 6, 12,
+95, 97, 98, 99 and 107. Mutants 6, 12 and 97 are the receive FIFO's
+full term and read pointer (B7's 7, 12 and 97), 95 and 107 the transmit
+reset and the masked underrun toggle (B7's 95 and 105), and 99 the lost
+reset of the cable group's advance history (B7's 98), each as read in
+B7. Survivor 98 is new: the host group's backlog loses its hysteresis
+and ends once a lane holds fewer than 4 words beyond the advances in
+flight, rather than at most one. The last words of the backlog then go out unpaced, and
+idle columns at its tail are deleted only above ``TX_HIGH_MARK``. In a
+bench copy with a monitor the levels peaked at 15 at seed 1 with no
+transmit error and no word lost, and the documents fix neither the
+latency nor the levels that differ, so no check that they support tells
+it apart. A codec ready-low at a change to transparent at HDR, where the
+pacing limit leaves less margin, is not in the bench and was not tried.
+
+The 12 runs take 42.6 s of simulation in all on a3bfff4 (``resets``
+8.7 s), over the 40 s that the command suggests for all runs together;
+the settled window adds about 0.4 s. The ``errors`` run fails at
+Verilator seed 5 on the RTL before and after the mend alike (after the
+transmit FIFO overflow on lane 0, word 1855 left lane 0 18 slots after
+word 1837 and lane 1 19 slots after it), and passes at seeds 1 to 4 and
+6 to 12. A probe found it; its cause was not traced.

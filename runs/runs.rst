@@ -84,6 +84,12 @@ B9    31b7961   bench, coverage, mutants  relay         \-           \-         
 S15a  31b7961   sign-off of L19           lane          +5.9         0          +11.7        \-         0      \-        ``S15_port_faults.rst``
 R22   1df35c0   GDS, patch stage          relay         +19.8        0          +1.4         0          0      115,905   ``S15_port_faults.rst``
 S15   9859321   sign-off of R22           relay         see record   \-         +3.8         \-         0      \-        ``S15_port_faults.rst``
+R23   a8e0c74   global routing, stopped   relay         -2.1         -5.5       \-           \-         \-     115,905   ``S16_rejoin.rst``
+B10   631e3c3   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
+S16a  a3bfff4   sign-off of L19           lane          +5.9         0          +11.7        \-         0      \-        ``S16_rejoin.rst``
+S16b  631e3c3   sign-off of L19           lane          +5.9         0          +11.7        \-         0      \-        ``S16_rejoin.rst``
+R24   826b4c2   GDS, patch stage          relay         +16.6        0          +2.6         0          0      115,905   ``S16_rejoin.rst``
+S16   826b4c2   sign-off of R24           relay         see record   \-         +3.0         \-         0      \-        ``S16_rejoin.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
@@ -138,3 +144,11 @@ timing is the patch stage's own table, hold the worst of shift mode at
 FF on the lanes' merged views. S15a is L19's sign-off again with the
 bench of 31b7961; its hold is the lane's worst at sign-off (shift mode
 at FF), and S15's the top's worst at sign-off (shift mode at FF).
+R23 is the top of commit a8e0c74, stopped in its global routing stage
+once setup repair ended at -2.1 ps (record S16); its timing is that
+repair's own figure. R24 is the top of the RTL of commit a3bfff4 built
+from synthesis, with the patch stage of commit 826b4c2; its timing is
+the patch stage's own table, hold the worst of shift mode at FF on the
+lanes' merged views. S16a and S16b are L19's sign-off again with the
+benches of a3bfff4 and 631e3c3; their hold is the lane's worst at
+sign-off (shift mode at FF), and S16's the top's worst at sign-off.

@@ -24,16 +24,16 @@ relay,bench_fec_lane_gbps,106.251
 relay,bench_lane_gbps,106.251
 relay,bench_tx_column_skew_words,2.13
 relay,bench_tx_phase_wander_words,2
-relay,cell_area_um2,9254.58
+relay,cell_area_um2,9790.66
 relay,core_area_um2,115905
 relay,die_area_um2,117382
 relay,excepted_endpoints,456
 relay,exceptions,12
-relay,hold_slack_ns,0.003828
+relay,hold_slack_ns,0.002953
 relay,max_delays_ns,0.5
 relay,period_ns,0.8888
-relay,power_mw,137.913
-relay,setup_slack_ns,0.019785
-relay,synth_cells,30348
-relay,timed_endpoints,61018
-relay,wire_length_um,1.0651e+06
+relay,power_mw,139.89
+relay,setup_slack_ns,0.016623
+relay,synth_cells,34026
+relay,timed_endpoints,64343
+relay,wire_length_um,1.09548e+06

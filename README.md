@@ -9,28 +9,22 @@ implemented on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). Synthesis runs
 through OpenROAD-flow-scripts; every later stage is this repository's own
 Tcl.
 
-![top level after detailed routing, its ECO and patch stages, run R22](runs/images/R22_relay_routed.png)
+![top level after detailed routing, its ECO and patch stages, run R24](runs/images/R24_relay_routed.png)
 
 The design is **not signed off**: the lane is, and the top is open on two
-listed items. Record S15 (`runs/S15_port_faults.rst`) mends three faults
-that the top-level ports showed on layouts L19 and R21: a request on lane
-0 lost as another host lane went down, a FEC transmit group running empty
-one lane at a time after its source group realigned, and transmit FIFOs
-overflowing at a change to the transparent path after a codec ready-low.
-The mends are in the top's RTL (commit ee0942e), with a check for each in
-the bench (record B9, commit 31b7961). The lane's files did not change,
-so the lane stays L19 (commit 3db26a7), and its sign-off on 31b7961 says
-**SIGNOFF PASS lane** (27 passed, run S15a). The top was laid out again
-from synthesis (R22), with a patch stage after its ECO stage (commit
-1df35c0) for a shift hold miss that the ECO stage's slew step left, and
-its sign-off on commit 9859321 says **SIGNOFF OPEN relay** (27 passed;
-open: lvs, constrained, both on the pending list; run S15). The rows
-below give runs L19, R22, S15a and S15, the own checks of record S15 on
-L19 and R22, and the function rows the bench of commit 31b7961 (record
-B9), which S15a and S15 ran again with the same results; commit a3595be
-shares repeated steps of that bench between checks without changing one,
-with the same results. Figures named
-S14a or L19 come from record S14, whose lane files are those of L19.
+listed items. Lane 0 of the host group is released alone whenever its
+group is not, and rejoins the group at a marker without a flush, so a
+configuration request on it is answered through every realignment
+(design specification, section 4). The lane is layout L19 (commit
+3db26a7), whose files have not changed since; its sign-off on commit
+a3bfff4 says **SIGNOFF PASS lane** (27 passed, run S16a). The top is
+layout R24, built from synthesis on commit a3bfff4, and its sign-off on
+commit 826b4c2 says **SIGNOFF OPEN relay** (27 passed; open: lvs,
+constrained, both on the pending list; run S16). The figures below come
+from record S16 (`runs/S16_rejoin.rst`), its own checks on L19 and R24,
+and bench record B10 (commit a3bfff4), unless a row names another run.
+Figures named S14a or L19 come from record S14, whose lane files are
+those of L19.
 
 ## Targets and results
 
@@ -39,36 +33,36 @@ Each figure names its run; each run's commit is in the runs table
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 106.25 Gb/s FEC (codec stalls of 8 cycles every 250, and 2-word phase wander, beside it) | B9, S15a |
-| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 28,228 placed | L19, S15a |
-| Top cells of its own (estimate) | about 16,000 | 30,364 at synthesis (30,348 by sign-off's count of the netlist), 27,627 by sign-off's count (buffers and ties aside); 31,463 hold buffers placed after the trees, 22,019 of them on the top's chain hops | R22, S15 |
-| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L19, S15a |
-| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R22, S15 |
-| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +5.9 ps at SS; func hold +13.0 ps at FF; shift hold +29.0 ps at SS, +11.7 ps at FF | L19, S14a, S15a |
-| Top setup and hold, extracted | met in func and shift | met: func setup +19.8 ps at SS; func hold +12.4 ps at FF; worst hold +3.8 ps, shift mode at FF; 40 lane chain outputs unconstrained in shift mode (open) | R22, S15 |
-| Flat timing across both levels | met | setup -58.7 ps (core_rst_n into the lanes' reset synchronizers, 8 endpoints); func hold +11.2 ps at FF; shift hold -7.2 ps at SS, -15.3 ps at FF (top to lanes -15.3 ps) (open) | S15 own checks on R22 |
-| Lane routing | no violation | 0 | L19, S15a |
-| Top routing | no violation | 0, 1,065,104 um of wire | R22, S15 |
-| DRC | no class beyond a stock block's | lane: pass on the 36 of 84 windows drawn; top: pass on 238 of 1,188 windows, 99,435 markers in the 19 rules that stock blocks break too | S15a, S15 |
-| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 to S15) | S15a, S15 |
+| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 106.25 Gb/s FEC (codec stalls of 8 cycles every 250, and 2-word phase wander, beside it) | B10, S16b |
+| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 28,228 placed | L19, S16b |
+| Top cells of its own (estimate) | about 16,000 | 34,042 at synthesis (34,026 by sign-off's count of the netlist), 30,991 by sign-off's count (buffers and ties aside); 31,463 hold buffers placed after the trees, 22,482 of them on the top's chain hops | R24, S16 |
+| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L19, S16b |
+| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R24, S16 |
+| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +5.9 ps at SS; func hold +13.0 ps at FF; shift hold +29.0 ps at SS, +11.7 ps at FF | L19, S14a, S16b |
+| Top setup and hold, extracted | met in func and shift | met: func setup +16.6 ps at SS; func hold +4.0 ps at FF; worst hold +3.0 ps, shift mode at FF; 40 lane chain outputs unconstrained in shift mode (open) | R24, S16 |
+| Flat timing across both levels | met | setup -33.9 ps (core_rst_n into the lanes' reset synchronizers, 8 endpoints); func hold -1.2 ps at FF (one lane log entry into its SRAM's entry register); shift hold -4.8 ps at SS, -18.6 ps at FF (top to lanes -18.6 ps) (open) | S16 own checks on R24 |
+| Lane routing | no violation | 0 | L19, S16b |
+| Top routing | no violation | 0, 1,095,476 um of wire | R24, S16 |
+| DRC | no class beyond a stock block's | lane: pass on the 36 of 84 windows drawn; top: pass on 238 of 1,188 windows, 98,055 markers in the 20 rules that stock blocks break too | S16b, S16 |
+| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 to S16) | S16b, S16 |
 | Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S6 |
-| Slew and capacitance | library limits | met at both levels, lane inputs against their views included | S15a, S15 |
-| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.310% VDD, 0.278% VSS (S15a); top 1.474% VDD, 1.475% VSS (R22) | S15a, S15 |
-| Lane views against flat timing | within a few ps | up to 314.2 ps apart (open): resets, and the scan ports, whose bound counts the lane's clock insertion in the view only | S15 own checks on R22 |
-| core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 560.7 ps insertion, 81.0 ps skew flat: the top's registers 479.7 to 539.1 ps, the lanes' flops 488.5 to 560.7 ps; port skew at SS 30.6 ps against 44.44 ps | S15 own checks on R22, S15 |
-| rx_clk and tx_clk | 250 ps, 80 ps skew | 209.6 ps, 51.2 ps with the capture branch | S15 own checks on R22 |
-| scan_clk, flat | one window | 195.5 ps spread (reported, no limit) | S15 own checks on R22 |
-| Gray pointer buses | 500 ps, 150 ps spread | 256.3 ps, 77.4 ps spread | S15 own checks on R22 |
-| SLVT share | at most 25% a level | lane 20.1%, top 5.7% | S15 own checks on R22 |
-| Lane regions | at most 85% | 66.1 to 71.1% | S15 own checks on L19 |
-| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S15 own checks on R22 |
-| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S15 own checks on R22 |
-| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S15 own checks on R22 |
-| Power | (no limit) | lane 11.09 mW on its workload (S15a); top 137.9 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S15a, S15 |
-| Bench runs | all pass | 32 of 32 (12 runs) | B9, S15 |
-| Coverage | 90% lines and branches | 99.49% lines, 99.31% branches | B9, S15 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 80% of 20 in control; 6 survivors, each read against the documents in record B7 | B9, S15 |
-| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L19, S15a); top **SIGNOFF OPEN** (R22, S15): open constrained and the LVS n-wells, both listed | S15a, S15 |
+| Slew and capacitance | library limits | met at both levels, lane inputs against their views included | S16b, S16 |
+| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.310% VDD, 0.278% VSS (S16b); top 1.452% VDD, 1.428% VSS (R24) | S16b, S16 |
+| Lane views against flat timing | within a few ps | up to 313.4 ps apart (open): resets, and the scan ports, whose bound counts the lane's clock insertion in the view only | S16 own checks on R24 |
+| core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 606.1 ps insertion (open), 90.4 ps skew flat: the top's registers 515.7 to 578.3 ps, the lanes' flops 528.2 to 606.1 ps; port skew at SS 29.0 ps against 44.44 ps; clock pin slew 42.8 ps at TT | S16 own checks on R24, S16 |
+| rx_clk and tx_clk | 250 ps, 80 ps skew | 209.6 ps, 51.2 ps with the capture branch | S16 own checks on R24 |
+| scan_clk, flat | one window | 205.7 ps spread (reported, no limit) | S16 own checks on R24 |
+| Gray pointer buses | 500 ps, 150 ps spread | 256.3 ps, 77.4 ps spread | S16 own checks on R24 |
+| SLVT share | at most 25% a level | lane 20.1%, top 6.1% | S16 own checks on R24 |
+| Lane regions | at most 85% | 66.1 to 71.1% | S16 own checks on L19 |
+| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S16 own checks on R24 |
+| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S16 own checks on R24 |
+| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S16 own checks on R24 |
+| Power | (no limit) | lane 11.09 mW on its workload (S16b); top 139.9 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S16b, S16 |
+| Bench runs | all pass | 32 of 32 (12 runs) | B10, S16 |
+| Coverage | 90% lines and branches | 99.53% lines, 99.37% branches | B10, S16 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 75% of 20 in control; 7 survivors, read against the documents in records B7 and B10 | B10, S16 |
+| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L19, S16a, S16b); top **SIGNOFF OPEN** (R24, S16): open constrained and the LVS n-wells, both listed | S16b, S16 |
 
 ## Closed and open
 
@@ -78,23 +72,23 @@ bench and its reference model, the constraints of both levels in both
 modes, the whole flow of both levels to GDS with an ECO stage on each
 routed database (`make lane-eco`, `make relay-eco`) and the top's patch
 stage after it (`make relay-patch`), and the hand-off views (`make
-handoff`). The lane is closed at SIGNOFF PASS (run L19, records S14 and
-S15): timing in both modes at every corner, slew, routing, DRC, LVS,
+handoff`). The lane is closed at SIGNOFF PASS (run L19, records S14 to
+S16): timing in both modes at every corner, slew, routing, DRC, LVS,
 grid, clock trees, power and IR drop. The FEC path carries 106.25 Gb/s a
-lane, as the transparent path does (bench, record B9). The three port
-faults of record S15 are mended, each with a bench check that fails on
-the RTL before the mends. At the top, on R22 (S15), slack in both modes
-at every corner, clocks, slew and capacitance, port buffers, IR drop,
-power, DRC, routing, grid, crossings and levels pass at sign-off. The
-project's own checks passed on L19 and R22 (record S15) for the flat
-clock insertion and skew, the
+lane, as the transparent path does (bench, record B10). Configuration
+requests on lane 0 are answered through a host lane's recovery and the
+group's realignment, with a bench check that fails on the RTL before
+the rejoin mend (record B10). At the top, on R24 (S16), slack in both
+modes at every corner, clocks, slew and capacitance, port buffers, IR
+drop, power, DRC, routing, grid, crossings and levels pass at sign-off.
+The project's own checks passed on L19 and R24 (record S16) for the
 Gray buses, SLVT share, region fill, scan shift, four-state reset, the
 switchover trace, n-well taps, the lane floorplan and the merged lane
 views' cases, and each check is seen to fail on its bad case under
 `tests/cases/`.
 
 Open, each sign-off item with its figure in `signoff/pending` (runs L19
-and R22, record S15, unless it says otherwise):
+and R24, record S16, unless it says otherwise):
 
 * Top shift constraints: 40 lane chain outputs (chains 0, 1, 2, 4 and 5
   of each lane end on the lane's rx or tx flops) are unconstrained in
@@ -105,15 +99,19 @@ and R22, record S15, unless it says otherwise):
   S12). Feeding the lanes' rx and tx clock pins from the top's muxed
   clock in test mode is the next step, an RTL change not begun.
 * Flat timing: the core_rst_n bound into the lanes' reset synchronizers
-  (-58.7 ps), and shift hold (-7.2 ps at SS, -15.3 ps at FF; from the
-  top to the lanes -15.3 ps at FF).
-* The lane's views differ from flat timing by up to 314.2 ps.
-* The top holds 31,463 hold buffers, 22,019 on its chain hops: the 25 ps
+  (-33.9 ps), func hold from one lane log entry into its SRAM's entry
+  register (-1.2 ps at FF), and shift hold (-4.8 ps at SS, -18.6 ps at
+  FF; from the top to the lanes -18.6 ps at FF).
+* The flat core_clk insertion, 606.1 ps against 595 ps: the top's tree
+  reaches its registers about 36 ps later than on R22, for a cause not
+  traced.
+* The lane's views differ from flat timing by up to 313.4 ps.
+* The top holds 31,463 hold buffers, 22,482 on its chain hops: the 25 ps
   hold margin also applies to every hop, since the top's chains are
   stitched before the trees.
 * The top's LVS n-well finding on the full top only, where the project's
   own check (`make check-nwell`) finds every lane n-well strip tapped
-  (records S3 to S15).
+  (records S3 to S16).
 * The FEC path cannot answer a configuration request at once, because the
   codec offers no substitution point (specification, section 9).
 * After a lane's transmit restart in the FEC path, the realignment writes
@@ -124,10 +122,11 @@ and R22, record S15, unless it says otherwise):
 * A core reset with core_clk stopped throughout leaves the lanes not ready
   until a reset with the clock running (specification, section 10).
 * The lane is 21% under its planned 28,000 cells, and the top's own logic
-  90% over its 16,000 (30,364 at synthesis), mostly in the two FEC ports'
-  6-word output buffers and `relay_path`.
+  113% over its 16,000 (34,042 at synthesis), mostly in the two FEC
+  ports' 6-word output buffers and `relay_path`, which holds lane 0's 5
+  kept words for the rejoin.
 
-Weaknesses known and not mended (bench probes and reading, records S13 and S15):
+Weaknesses known and not mended (bench probes and reading, records S13, S15 and S16, and B10):
 
 * The FEC path's start, and each start-over after a gap in the codec's
   stream, leaves about 12 words in the codec beyond its latency, about 14
@@ -136,9 +135,14 @@ Weaknesses known and not mended (bench probes and reading, records S13 and S15):
   it holds a word (integration notes, section 8). A codec that drops
   valid while it holds words would start the group over again and again,
   and each start-over would hold about 12 more words in it.
-* A request that arrives once every host lane is ready again, before the
-  host group is released again (up to a marker period and the hold-off),
-  is lost without a count in `CFG_DROPS` (specification, section 4).
+* When lane 0 stops at a marker that reached it before the recovering
+  host lane was ready, it goes on to the next marker, and the host group
+  is released a marker period later than a flush would have allowed. In
+  `resets` at seed 1 this happened at 16 of lane 0's 32 stops (record
+  S16).
+* The reads through the rejoin run at NDR only, with the host sending
+  idle columns a fifth of the time; six rounds put a read about every 8
+  cycles of the window, at six reset lengths (record B10).
 * A backlog's pacing at HDR (specification, section 4) has no directed
   test; the bench drives a backlog into the transparent path at NDR only,
   and not at the largest skew, where an 11-cycle ready-low leaves the
@@ -156,8 +160,18 @@ Weaknesses known and not mended (bench probes and reading, records S13 and S15):
   directions (4 words apart, beyond the interface specification, section
   1) underrun the shallow lanes in the FEC path under codec stalls
   (record B8; not probed again on the RTL of record S15).
-* Six mutants survive (7, 12, 95, 97, 98 and 105), each read against the
-  documents in record B7.
+* The `errors` run fails at Verilator seed 5 (`+verilator+seed+5`), on
+  the RTL of commit 034d36a as on a3bfff4: after the transmit FIFO
+  overflow on lane 0, word 1855 left lane 0 18 slots after word 1837 and
+  lane 1 19 slots after it. Seeds 1 to 4 and 6 to 12 pass, as does the
+  bench's own run. A probe found it; its cause was not traced (record
+  B10).
+* Seven mutants survive (6, 12, 95, 97, 98, 99 and 107). Six are read
+  against the documents in record B7 under their earlier numbers. Mutant
+  98, the host group's backlog without its hysteresis, changes nothing
+  that the documents fix (record B10).
+* The 12 bench runs take about 43 s of simulation together, over the 40
+  s that the sign-off command suggests for all runs.
 
 ## Release 1.0
 
@@ -231,7 +245,7 @@ Icarus. Rumur (Debian package `rumur`) runs the protocol models.
 | `make lane-views` | the lane's abstract and timing views for the top, one corner a session |
 | `make relay-place`, `make relay-gds`, `make relay-views` | the top through detailed placement, to GDS, or its abstract, SDC and Liberty views |
 | `make relay-eco` | the top's ECO stage on the routed database, in the chain before the final stage: slew and setup repair by sizing and buffering, then hold in both modes, and a route of the changed nets in a session of its own that restarts after DRT-1231 (record S10) |
-| `make relay-patch` | a buffer at each endpoint that still misses hold after the ECO stage, routed and timed on a new extraction, at most two rounds; with no miss it passes the ECO stage's database on to the final stage (record S15) |
+| `make relay-patch` | first a buffer beside each register clock pin over 75 ps of slew at SS, then a buffer at each endpoint that still misses hold after the ECO stage, each routed and timed on a new extraction, at most two hold rounds; with nothing to mend it passes the ECO stage's database on to the final stage (records S15 and S16) |
 | `make handoff` | the hand-off views of both levels under `build/handoff/`, with a manifest of corners, modes and estimates |
 | `make -k signoff` | both levels to GDS with their views, `signoff` on each, and the project's own checks; `SIGNOFF_FLAGS=--record` (or `signoff run signoff/NAME.toml --record`) writes `runs/signoff.csv` |
 | `make check-own-cases CHECK_INPUTS=placed` | each timing and layout check on its bad inputs, which it must reject, on the placed databases |
@@ -275,7 +289,14 @@ took 1 h 34 min and its sign-off 37 minutes. In record S15 the top took
 beside the lane's sign-off and the bench runs (28 minutes of global
 routing, 23 of detailed routing, 50 its ECO stage), the patch stage 19
 minutes, the top's sign-off 47 minutes at -j 12 beside the own checks,
-and the lane's sign-off 57 minutes at -j 3 beside the top's build.
+and the lane's sign-off 57 minutes at -j 3 beside the top's build. In
+record S16 the top took 1 h 43 min from synthesis to its views at 12
+threads beside the lane's sign-off and the bench runs (17 minutes of
+global routing, 19 of detailed routing, 25 its ECO stage, 18 its patch
+stage), the patch stage with its clock session, the final stage and the
+views 39 minutes, the top's sign-off 45 minutes at -j 11 beside the own
+checks, and the lane's sign-off 42 minutes at -j 3 beside the top's
+build.
 
 ## Layout
 
