@@ -292,6 +292,37 @@ proc load_guides {} {
   }
 }
 
+# A buffer at each pin of a dict from pin name to a note for the log, for
+# the patch stage: only the new cells move, their nets are routed later
+proc buffer_pins {pins buffer tag output changes_file} {
+  global build_dir
+  set original [cell_signatures]
+  load_guides
+  global_route -start_incremental
+  set log {}
+  set index 0
+  dict for {pin_name note} $pins {
+    set pin [sta::find_pin $pin_name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      lappend log "$pin_name: not a standard cell's pin, left as it is"
+      continue
+    }
+    insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+      -buffer_name patch_${tag}_$index -net_name patch_${tag}_net_$index
+    lappend log "$pin_name: $note$buffer patch_${tag}_$index"
+    incr index
+  }
+  legalize_changed $original
+  global_route -end_incremental -congestion_report_file $build_dir/reports/15_patch_congestion_$tag.rpt
+  global_connect
+  set changed [changed_nets $original]
+  unroute $changed
+  check_guides $changed
+  write_lines $changes_file [concat [list [llength $changed]] $log]
+  write_db $output
+}
+
 switch [lindex $session 0] {
   extract {
     lassign $session kind database spef
@@ -392,38 +423,14 @@ switch [lindex $session 0] {
     # it is routed and extracted.
     lassign $session kind mode database spef output changes_file tag
     load_extracted $database $spef $mode
-    set original [cell_signatures]
     set pins {}
     foreach corner {ss ff} {
       foreach path_end [find_timing_paths -path_delay min -corner $corner \
                           -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-        dict set pins [get_full_name [$path_end pin]] 1
+        dict set pins [get_full_name [$path_end pin]] ""
       }
     }
-    load_guides
-    global_route -start_incremental
-    set log {}
-    set index 0
-    foreach pin_name [dict keys $pins] {
-      set pin [sta::find_pin $pin_name]
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-        lappend log "$pin_name: not a standard cell's pin, left as it is"
-        continue
-      }
-      insert_buffer -buffer_cell $::env(RELAY_ECO_PATCH_BUFFER) -load_pins [list $pin] \
-        -buffer_name patch_${tag}_$index -net_name patch_${tag}_net_$index
-      lappend log "$pin_name: $::env(RELAY_ECO_PATCH_BUFFER) patch_${tag}_$index"
-      incr index
-    }
-    legalize_changed $original
-    global_route -end_incremental -congestion_report_file $build_dir/reports/15_patch_congestion_$tag.rpt
-    global_connect
-    set changed [changed_nets $original]
-    unroute $changed
-    check_guides $changed
-    write_lines $changes_file [concat [list [llength $changed]] $log]
-    write_db $output
+    buffer_pins $pins $::env(RELAY_ECO_PATCH_BUFFER) $tag $output $changes_file
     exit
   }
   clock {
@@ -433,39 +440,14 @@ switch [lindex $session 0] {
     # sign-off against 60 ps, and no earlier step repairs a clock net.
     lassign $session kind database spef output changes_file limit buffer
     load_extracted $database $spef func
-    set original [cell_signatures]
     set pins {}
     foreach pin [get_pins -hierarchical */CLK] {
       set slew [get_property $pin slew_max]
       if {$slew > $limit} {
-        lappend pins [list [get_full_name $pin] $slew]
+        dict set pins [get_full_name $pin] [format "%.1f ps at SS, " $slew]
       }
     }
-    load_guides
-    global_route -start_incremental
-    set log {}
-    set index 0
-    foreach entry $pins {
-      lassign $entry pin_name slew
-      set pin [sta::find_pin $pin_name]
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-        lappend log "$pin_name: not a standard cell's pin, left as it is"
-        continue
-      }
-      insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
-        -buffer_name patch_clock_$index -net_name patch_clock_net_$index
-      lappend log [format "%s: %.1f ps at SS, %s patch_clock_%d" $pin_name $slew $buffer $index]
-      incr index
-    }
-    legalize_changed $original
-    global_route -end_incremental -congestion_report_file $build_dir/reports/15_patch_congestion_clock.rpt
-    global_connect
-    set changed [changed_nets $original]
-    unroute $changed
-    check_guides $changed
-    write_lines $changes_file [concat [list [llength $changed]] $log]
-    write_db $output
+    buffer_pins $pins $buffer clock $output $changes_file
     exit
   }
   report {
