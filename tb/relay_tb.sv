@@ -1949,11 +1949,17 @@ module relay_tb;
     if (required < 3)
       sb.fail($sformatf("LANE_STATUS reads across a host lane's recovery: %0d no later than the marker, expected 3 or more",
                         required));
+    host_lanes_back("the reads across a host lane's recovery");
+  endtask
+
+  // Host group retrained after reads on lane 0: no error beyond those of a
+  // realignment, nothing dropped, every host lane ready with its own status
+  task automatic host_lanes_back(input string what);
     activate(HOST);
     sb.traffic(1, 1, 60, 0);
-    check_errors(32'h0, 32'h0100_0F00, "after the reads across a host lane's recovery");
-    sb.expect_read(REG_CFG_DROPS, sb.regs.read_static(REG_CFG_DROPS), '1, "CFG_DROPS after the reads across a recovery");
-    sb.expect_read(REG_LANE_STATUS, 32'h3_FFFF, '1, "LANE_STATUS after the reads across a recovery");
+    check_errors(32'h0, 32'h0100_0F00, {"after ", what});
+    sb.expect_read(REG_CFG_DROPS, sb.regs.read_static(REG_CFG_DROPS), '1, {"CFG_DROPS after ", what});
+    sb.expect_read(REG_LANE_STATUS, 32'h3_FFFF, '1, {"LANE_STATUS after ", what});
     for (int n = 1; n < 4; n++)
       sb.expect_read(REG_LANE_BASE + 8'(n), sb.logs[n].lane_register(), '1, $sformatf("LANE_%0d", n));
     drain();
@@ -2056,15 +2062,7 @@ module relay_tb;
     for (int r = 0; r < REJOIN_ROUNDS; r++)
       reads_after_reset(1 + r % 3, REJOIN_PERIODS[r] * AM_EVERY * lane_ns, REJOIN_DELAYS[r]);
     sb.traffic(0, 1, 0, 0);
-    activate(HOST);
-    sb.traffic(1, 1, 60, 0);
-    check_errors(32'h0, 32'h0100_0F00, "after the reads through a host lane's rejoin");
-    sb.expect_read(REG_LANE_STATUS, 32'h3_FFFF, '1, "LANE_STATUS after the reads through a rejoin");
-    for (int n = 1; n < 4; n++)
-      sb.expect_read(REG_LANE_BASE + 8'(n), sb.logs[n].lane_register(), '1, $sformatf("LANE_%0d", n));
-    drain();
-    sb.traffic(1, 1, 30, 0);
-    wait_flow(ALL, 4000);
+    host_lanes_back("the reads through a host lane's rejoin");
   endtask
 
 
