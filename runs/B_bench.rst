@@ -397,3 +397,9 @@ Verilator seed 5 on the RTL before and after the mend alike (after the
 transmit FIFO overflow on lane 0, word 1855 left lane 0 18 slots after
 word 1837 and lane 1 19 slots after it), and passes at seeds 1 to 4 and
 6 to 12. A probe found it; its cause was not traced.
+
+Commit 80eca19 moves the host group's return after the lane-0 reads into one
+task, which the recovery sweep and the rejoin reads share. No assertion
+was dropped, the rejoin reads gain a final ``CFG_DROPS`` read, and
+``make bench`` gives 32 of 32 items. Coverage and mutants were not run
+again on it.

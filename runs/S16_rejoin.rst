@@ -201,9 +201,15 @@ The project's own checks on L19 and R24
   (71.5%), logic 5,241, codec port flops 2,770, SRAM pins 633, other top
   flops 188, lane scan pins 121, lane data pins 28.
 
-A CI dry run (``.ci/run`` on a clean clone of 631e3c3 with an empty
-HOME) passed in about 19 minutes beside the patch stage; the later
-commits change the patch stage and documents, which CI does not run.
+A CI dry run (``.ci/run`` on a clean clone with an empty HOME) passed
+on 631e3c3 in about 19 minutes beside the patch stage, and on 14f3fe8 in
+676 s.
+
+Commit 6a33bc3 gives the patch stage's two buffer sessions one procedure in
+``eco.tcl``. Run as single sessions on R24's databases, the clock
+session and the shift hold session give the same change lists as R24's
+patch stage, line for line; the stage was not run again, and the build
+folder was redated so that make takes R24's stages as current.
 
 What stays open
 ===============

@@ -23,6 +23,8 @@ commit 826b4c2 says **SIGNOFF OPEN relay** (27 passed; open: lvs,
 constrained, both on the pending list; run S16). The figures below come
 from record S16 (`runs/S16_rejoin.rst`), its own checks on L19 and R24,
 and bench record B10 (commit a3bfff4), unless a row names another run.
+Commits 6a33bc3 and 80eca19 share repeated steps of the patch stage
+and of the bench without changing a result (records S16 and B10).
 Figures named S14a or L19 come from record S14, whose lane files are
 those of L19.
 
