@@ -104,6 +104,19 @@ module os_aligner
   logic                      lock_done;
   logic                      lock_lost;
 
+  // The search registers have no reset, so hit holds a window of words
+  // captured before the reset ended until the second edge after it. The hunt
+  // takes a hit only once fresh is set, one edge after the reset ends, when
+  // hit holds only words that reached the port after the release.
+  logic                      fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fresh <= 1'b0;
+    else
+      fresh <= 1'b1;
+  end
+
   assign {any_hit, first_offset} = lowest_hit(hit);
   assign word_ok                 = known[offset];
   assign lock_done               = valid_count == 3'(LOCK_COUNT - 1);
@@ -113,7 +126,7 @@ module os_aligner
     state_next = state;
     case (state)
       HUNT:
-        if (any_hit)
+        if (any_hit && fresh)
           state_next = CHECK;
       CHECK:
         if (!word_ok)
