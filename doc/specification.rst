@@ -74,7 +74,9 @@ and the current word's bits 126 to 0 above it. A hit at offset O is the
 aligner has three states:
 
 * Hunt. On a cycle with one or more hits the lowest offset is taken and the
-  aligner moves to check.
+  aligner moves to check. After the aligner's reset the hunt takes no hit
+  until both words of its window were captured after the reset ended, since
+  ``rx_capture`` and the search registers have no reset.
 * Check. The word at the taken offset is examined in each following cycle.
   After ``LOCK_COUNT`` (8) valid words in a row it moves to locked; an
   invalid word sends it back to hunt.
@@ -191,11 +193,20 @@ backlog when every lane holds at least 4 words beyond the advances not yet
 seen, and ends it when a lane holds at most one word beyond them. During a
 backlog in the transparent path the group advances only while every partner
 lane's level (section 5), one cycle old, plus the group's advances of the
-last 6 cycles is below 20 at NDR and 17 at HDR, and its idle words are
-deleted (section 5), so the backlog drains. Between that level and the
-write of a new advance the level loses at least 5 reads at NDR and 2 at
-HDR, and the limits leave one word of margin on those counts below the
-FIFO's 16 entries.
+last 6 cycles is below 20 while the partner's lanes are read at the NDR
+rate and below 17 otherwise, and its idle words are deleted (section 5), so
+the backlog drains. Between that level and the write of a new advance the
+level loses at least 5 reads at the NDR rate and 2 at the HDR rate, and the
+limits leave one word of margin on those counts below the FIFO's 16
+entries. The limit follows the rate at which the partner's transmit FIFOs
+are read, not the applied speed, because a host applies a new speed before
+it retrains at it. ``relay_path`` counts each transmit lane's reads in
+blocks of 16 cycles, as the level at the block's start plus the writes in
+it less the level at its end. A group counts as read at the NDR rate for
+the next block when each of its lanes was read at least 9 times, and every
+lane reported ``sts_tx_ready`` and no error throughout. A block holds 11.8
+reads at the NDR rate and 5.9 at the HDR rate, and the level's clock
+crossing shifts a count by one at most.
 
 Configuration requests arrive on lane 0 whenever it is active, so lane 0
 is not flushed while it is ready and reports no error. Whenever the host
@@ -247,7 +258,10 @@ does not show yet (section 13.3).
   from its source, while the group's smallest level is below ``TX_LOW_MARK``
   (11), every lane's is below ``TX_READY_MARK`` (13) and every lane of the
   group reports ``sts_tx_ready``, ``IDLE_WORD`` is written to all four
-  lanes. This fills the FIFOs at start-up and after a lane reset.
+  lanes. This fills the FIFOs at start-up and after a lane reset. During a
+  backlog of the source group (section 4), whose pacing keys on the
+  deepest lane, the largest level must be below ``TX_LOW_MARK`` instead, so
+  that the idle words do not refill the gaps that the pacing leaves.
 * Insertion, FEC path: from the apply edge of a change to FEC until 16
   cycles after the codec first offers a word to the group, in a cycle with
   no codec word, while every lane's level is below ``TX_START_MARK`` (16)
@@ -264,8 +278,10 @@ does not show yet (section 13.3).
 * Deletion: in the transparent path, when all four words of one advance are
   idle words and the largest level of the receiving group is above
   ``TX_HIGH_MARK`` (14), the four words are dropped together. During a
-  backlog of the source group (section 4) they are dropped while no level
-  of the receiving group is below ``TX_LOW_MARK``.
+  backlog of the source group (section 4) they are dropped while the
+  largest level of the receiving group is at least ``TX_LOW_MARK``. Its
+  lanes may stay 2 words apart after a lane's own restart (below), so no
+  level of the group is then below 9.
 * Realignment, both paths: a lane that restarts after its own reset, or
   after a FIFO error, prefills alone and comes back a few words deeper than
   the other three. For 127 cycles after a lane of the group raises
@@ -425,9 +441,11 @@ core_rst_n     Every core-clock register of the top and the lanes returns to its
                halves of both elastic buffers of every lane are reset; the switch and
                configuration registers return to their reset values; log write pointers return to
                0, and the SRAM contents are kept.
-rx_rst_nN      Lane N's capture, aligner and ``rx_fifo`` (both halves) are reset; the lane drops
-               ``sts_rx_ready`` and ``rx_word_valid``; its group's release is cancelled. This holds
-               with rx_clk stopped.
+rx_rst_nN      Lane N's aligner and ``rx_fifo`` (both halves) are reset; ``rx_capture`` and the
+               aligner's search registers have none, but the aligner takes no hit until its
+               search window holds only words captured after the reset ended (section 3.1); the
+               lane drops ``sts_rx_ready`` and ``rx_word_valid``; its group's release is
+               cancelled. This holds with rx_clk stopped.
 tx_rst_nN      Lane N's ``tx_fifo`` (both halves) and ``tx_drive`` are reset and send
                ``IDLE_WORD``; the lane drops ``sts_tx_ready`` and ignores ``tx_word_*``; the top holds
                that group's ``fec_*_in_ready`` at 0.

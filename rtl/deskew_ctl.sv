@@ -26,11 +26,12 @@ module deskew_ctl
   // Free entries of the FEC port output buffers, h2c then c2h
   input  logic [1:0][FREE_BITS-1:0]   free_entries,
 
-  // Transmit levels with the writes in flight, one edge old, and the path
-  // from relay_path's switch input register
+  // Transmit levels with the writes in flight, one edge old, the groups
+  // read at the NDR lane rate, and the path from relay_path's switch input
+  // register
   input  logic [LANES-1:0][4:0]       tx_depth,
+  input  logic [1:0]                  tx_fast,
   input  logic                        path_fec,
-  input  logic                        speed_ndr,
 
   // Broadcast to the lanes, no register on the way
   output logic [1:0]                  group_release,
@@ -69,13 +70,11 @@ module deskew_ctl
 
   // Words that relay_path's level loses to reads, at least, between the
   // level in tx_depth and the write of an advance issued now, less a margin
-  // of 1: 7 cycles at 0.74 and 0.37 words a cycle
+  // of 1: 7 cycles at 0.74 and 0.37 words a cycle. The partner's read rate
+  // decides, not the applied speed, which a host applies before it
+  // retrains at it.
   localparam int READS_NDR = 4;
   localparam int READS_HDR = 1;
-
-  logic [5:0] tx_limit;
-
-  assign tx_limit = 6'(TX_FIFO_ENTRIES) + (speed_ndr ? 6'(READS_NDR) : 6'(READS_HDR));
 
   logic [1:0][HELD_LAG-1:0] group_recent;
   logic [1:0]               group_trouble;
@@ -119,6 +118,7 @@ module deskew_ctl
     logic                  deep;
     logic                  shallow;
     logic                  tx_room;
+    logic [5:0]            tx_limit;
     logic                  advance_next;
     logic [3:0][5:0]       avail;
     logic [3:0][2:0]       since;
@@ -248,6 +248,8 @@ module deskew_ctl
     // advances only into the room that the partner's levels, the advances in
     // flight and the reads meanwhile leave, and relay_path deletes the
     // backlog's idle words.
+    assign tx_limit = 6'(TX_FIFO_ENTRIES) + (tx_fast[1 - g] ? 6'(READS_NDR) : 6'(READS_HDR));
+
     always_comb begin
       tx_room = 1'b1;
       for (int k = 0; k < 4; k++)

@@ -120,6 +120,7 @@ module relay
   logic                                replay_advance;
   logic [1:0]                          backlog;
   logic [LANES-1:0][4:0]               tx_depth;
+  logic [1:0]                          tx_fast;
   logic                                decoder_idle;
   logic [7:0]                          sup_speed;
   logic [7:0]                          sup_width;
@@ -245,8 +246,8 @@ module relay
     .lone_marker    (lone_marker),
     .free_entries   (fec_free),
     .tx_depth       (tx_depth),
+    .tx_fast        (tx_fast),
     .path_fec       (next_path),
-    .speed_ndr      (applied_speed),
     .group_release  (group_release),
     .group_advance  (group_advance),
     .lone_release   (lone_release),
@@ -276,6 +277,7 @@ module relay
     .replay_advance     (replay_advance),
     .lone_marker        (lone_marker),
     .backlog            (backlog),
+    .tx_fast            (tx_fast),
     .tx_word_data       (tx_word_data),
     .tx_word_valid      (tx_word_valid),
     .tx_level           (tx_level_q),

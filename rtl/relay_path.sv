@@ -23,6 +23,7 @@ module relay_path
   input  logic                                replay_advance,
   output logic                                lone_marker,
   input  logic [1:0]                          backlog,
+  output logic [1:0]                          tx_fast,
 
   // Words to the transmitters
   output logic [LANES-1:0][WORD_BITS-1:0]     tx_word_data,
@@ -73,6 +74,12 @@ module relay_path
   // reads in flight behind it
   localparam int LONE_KEPT = 5;
 
+  // Reads of a transmit lane in one block of 16 cycles that show the NDR
+  // lane rate: 11.8 at NDR and 5.9 at HDR, each seen one read early or late
+  // through the level's clock crossing
+  localparam int BLOCK_BITS = 4;
+  localparam int FAST_READS = 9;
+
   logic [1:0]                         switch_in;
   logic [1:0]                         applied;
   logic [LANES-1:0][WORD_BITS-1:0]    rx_data;
@@ -89,7 +96,8 @@ module relay_path
   logic                               request_word;
   logic [LANES-1:0]                   deletable;
   logic [1:0]                         group_high;
-  logic [1:0]                         group_low;
+  logic [1:0]                         group_under;
+  logic [BLOCK_BITS-1:0]              block_count;
   logic [1:0]                         group_ready;
   logic [1:0]                         forward;
   logic [1:0]                         from_codec;
@@ -219,13 +227,20 @@ module relay_path
 
     assign source_valid = |rx_valid[4 * g +: 4] && !(g == 0 && lone_word);
     assign delete       = !applied_path && (&deletable[4 * g +: 4])
-                          && (group_high[1 - g] || (backlog[g] && !group_low[1 - g]));
+                          && (group_high[1 - g] || (backlog[g] && !group_under[1 - g]));
     assign forward[g]   = !applied_path && source_valid && !delete;
 
     assign fec_write_valid[g] = applied_path && source_valid;
     assign fec_write_data[g]  = rx_data[4 * g +: 4];
 
     assign misaligned_next[g] = source_valid && (|rx_marker[4 * g +: 4]) && !(&rx_marker[4 * g +: 4]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      block_count <= '0;
+    else
+      block_count <= block_count + 1'b1;
   end
 
   // Destination group h takes codec words from FEC port 1 - h, and gets idle
@@ -252,6 +267,10 @@ module relay_path
     logic                      dry;
     logic                      fill;
     logic                      gap;
+    logic [3:0][4:0]           block_level;
+    logic [3:0][4:0]           block_writes;
+    logic                      block_steady;
+    logic [3:0]                read_fast;
 
     always_ff @(posedge clk) begin
       for (int k = 0; k < 4; k++) begin
@@ -331,14 +350,50 @@ module relay_path
     assign started       = start_count == 5'(CODEC_HOLD);
     assign fec_accept[h] = started && (&room);
     assign from_codec[h] = applied_path && fec_word_valid[1 - h];
-    assign fill          = applied_path ? !started && (&below_start) : (|low) && (&room);
-    assign gap           = !(forward[1 - h] || from_codec[h]) && group_ready[h];
-    assign group_low[h]  = |low;
+    // While the source group holds a backlog, its pacing keys on the deepest
+    // lane, so insertion does too. Keyed on the shallowest, it would refill
+    // every gap that the pacing leaves in a group whose levels differ.
+    assign fill           = applied_path ? !started && (&below_start)
+                                         : (backlog[1 - h] ? (&low) : (|low)) && (&room);
+    assign gap            = !(forward[1 - h] || from_codec[h]) && group_ready[h];
+    assign group_under[h] = &low;
 
     // Levels for the source group's advance while it holds a backlog
     always_ff @(posedge clk) begin
       for (int k = 0; k < 4; k++)
         tx_depth[4 * h + k] <= level[k];
+    end
+
+    // Read rate of the group. A block's reads are its first level plus its
+    // writes less its last level. A block in which a lane was not ready or
+    // reported an error counts as slow, since a reset empties the level.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tx_fast[h]   <= 1'b0;
+        block_steady <= 1'b0;
+      end else if (block_count == '0) begin
+        tx_fast[h]   <= block_steady && group_ready[h] && (&read_fast);
+        block_steady <= group_ready[h] && !(|tx_errors[4 * h +: 4]);
+      end else begin
+        block_steady <= block_steady && group_ready[h] && !(|tx_errors[4 * h +: 4]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 4; k++) begin
+        if (block_count == '0) begin
+          block_level[k]  <= level[k];
+          block_writes[k] <= '0;
+        end else begin
+          block_writes[k] <= block_writes[k] + 5'(recent[k][0]);
+        end
+      end
+    end
+
+    always_comb begin
+      for (int k = 0; k < 4; k++)
+        read_fast[k] = 6'(block_level[k]) + 6'(block_writes[k]) + 6'(recent[k][0])
+                       >= 6'(level[k]) + 6'(FAST_READS);
     end
 
     // A lane that comes back from its own reset is deeper than the other
