@@ -340,11 +340,12 @@ group is in reset it is 0.
 =============
 
 A speed or path change leaves the switch register in ``switch_seq``. Its
-outputs go to every lane's ``ctl_speed`` and ``ctl_path`` and to
-``relay_path`` on routes with no register, so that every lane's ``ctl_``
+outputs go to every lane's ``ctl_speed`` and ``ctl_path``, and the path also
+to ``relay_path``, on routes with no register, so that every lane's ``ctl_``
 input register and the matching input register in ``relay_path`` take the
 value one edge after the switch register, and every apply register one edge
-after that. From that edge every word that any lane or ``relay_path``
+after that. ``relay_path`` uses no speed: its backlog pacing follows the
+transmit FIFOs' read rate (section 4). From that edge every word that any lane or ``relay_path``
 handles uses the new setting, whether or not it has a word in that cycle.
 The change therefore lands on one core edge in all eight lanes and
 ``relay_path``, two cycles after the switch register.

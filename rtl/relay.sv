@@ -126,7 +126,6 @@ module relay
   logic [7:0]                          sup_width;
 
   // Path and FEC ports
-  logic                                applied_speed;
   logic                                applied_path;
   logic                                next_path;
   logic [1:0]                          fec_write_valid;
@@ -265,9 +264,7 @@ module relay
   relay_path u_relay_path (
     .clk                (clk),
     .rst_n              (rst_n),
-    .switch_speed       (switch_speed),
     .switch_path        (switch_path),
-    .applied_speed      (applied_speed),
     .applied_path       (applied_path),
     .next_path          (next_path),
     .rx_word_data       (rx_word_data),
@@ -749,12 +746,12 @@ module relay
   logic       scanned;
   logic [1:0] switch_delayed1;
   logic [1:0] switch_delayed2;
-  logic [1:0] applied_delayed;
+  logic [1:0] switch_delayed3;
 
   always_ff @(posedge clk) begin
     switch_delayed1 <= {switch_path, switch_speed};
     switch_delayed2 <= switch_delayed1;
-    applied_delayed <= {applied_path, applied_speed};
+    switch_delayed3 <= switch_delayed2;
     if (!rst_n)
       settle_count <= '0;
     else if (settle_count != 4'hF)
@@ -773,8 +770,8 @@ module relay
   always @(posedge clk) begin
     if (settle_count == 4'hF && core_rst_n && !test_mode && !scanned) begin
       for (int n = 0; n < LANES; n++)
-        assert ({sts_path[n], sts_speed[n]} == applied_delayed);
-      assert ({applied_path, applied_speed} == switch_delayed2);
+        assert ({sts_path[n], sts_speed[n]} == switch_delayed3);
+      assert (applied_path == switch_delayed2[1]);
     end
   end
 

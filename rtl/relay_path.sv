@@ -9,9 +9,7 @@ module relay_path
   input  logic                                rst_n,
 
   // Switch register broadcast
-  input  logic                                switch_speed,
   input  logic                                switch_path,
-  output logic                                applied_speed,
   output logic                                applied_path,
   output logic                                next_path,
 
@@ -80,8 +78,7 @@ module relay_path
   localparam int BLOCK_BITS = 4;
   localparam int FAST_READS = 9;
 
-  logic [1:0]                         switch_in;
-  logic [1:0]                         applied;
+  logic                               switch_in;
   logic [LANES-1:0][WORD_BITS-1:0]    rx_data;
   logic [LANES-1:0][1:0]              rx_type;
   logic [LANES-1:0]                   rx_valid;
@@ -116,17 +113,15 @@ module relay_path
   // changes on the edge at which every lane applies the new setting.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      switch_in <= SWITCH_RESET;
-      applied   <= SWITCH_RESET;
+      switch_in    <= SWITCH_RESET[1];
+      applied_path <= SWITCH_RESET[1];
     end else begin
-      switch_in <= {switch_path, switch_speed};
-      applied   <= switch_in;
+      switch_in    <= switch_path;
+      applied_path <= switch_in;
     end
   end
 
-  assign applied_speed = applied[0];
-  assign applied_path  = applied[1];
-  assign next_path     = switch_in[1];
+  assign next_path = switch_in;
 
   // --------------------------------------------------------------------------
   // Entry registers

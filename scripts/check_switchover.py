@@ -17,12 +17,12 @@ LANES = 8
 DEPTH_LIMIT = 6
 
 # Registers by setting bit: the switch register, then the input and apply
-# registers of every lane and of relay_path.
+# registers of every lane and, for the path, of relay_path, which uses no
+# speed.
 SOURCE = {"speed": "u_switch_seq/setting[0]", "path": "u_switch_seq/setting[1]"}
 LANE_REGISTERS = {"speed": ("u_lane_ctl/speed_in", "u_lane_ctl/speed_ndr"),
                   "path": ("u_lane_ctl/path_in", "u_lane_ctl/path_fec")}
-PATH_REGISTERS = {"speed": ("u_relay_path/switch_in[0]", "u_relay_path/applied[0]"),
-                  "path": ("u_relay_path/switch_in[1]", "u_relay_path/applied[1]")}
+PATH_REGISTERS = {"path": ("u_relay_path/switch_in", "u_relay_path/applied_path")}
 
 
 def matches(name, register):
@@ -209,7 +209,7 @@ def main():
             for n in range(LANES):
                 for stage, name in zip(("input", "apply"), LANE_REGISTERS[setting]):
                     groups.append((f"u_lane{n}", stage, name))
-            for stage, name in zip(("input", "apply"), PATH_REGISTERS[setting]):
+            for stage, name in zip(("input", "apply"), PATH_REGISTERS.get(setting, ())):
                 groups.append(("", stage, name))
 
             found = {}
@@ -236,7 +236,7 @@ def main():
                 if len(lanes) != 1 or None in lanes:
                     problems.append(f"{setting}: lane {stage} registers at unequal stages "
                                     + " ".join(str(found.get((f'u_lane{n}', stage))) for n in range(LANES)))
-                elif path != next(iter(lanes)):
+                elif setting in PATH_REGISTERS and path != next(iter(lanes)):
                     problems.append(f"{setting}: relay_path {stage} register at stage {path}, lanes at "
                                     f"{next(iter(lanes))}")
             for key, value in found.items():
