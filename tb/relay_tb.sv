@@ -70,6 +70,35 @@ module relay_tb;
   localparam int  REJOIN_AFTER                   = 3;
   localparam int  REJOIN_CYCLES                  = 3000;
 
+  // Receive resets released behind a marker: whole rx_clk cycles from the
+  // capture of the word where the marker begins, and the fraction of a cycle
+  // beyond. The read on lane 0 leaves STALE_READ_NS after the release, so
+  // that it is served long after a lock on the old marker would show and
+  // long before the next marker can lock.
+  localparam int  STALE_ROUNDS                    = 5;
+  localparam int  STALE_CYCLES [STALE_ROUNDS]     = '{0, 1, 2, 0, 0};
+  localparam real STALE_FRACTION [STALE_ROUNDS]   = '{0.5, 0.5, 0.5, 0.15, 0.85};
+  localparam real STALE_HOLD_NS                   = 200.0;
+  localparam real STALE_READ_NS                   = 15.0;
+
+  // HDR applied while the lane clocks still run at the NDR rate: transmit
+  // reset widths ahead of the receive resets of lane 1 and of the bit slips
+  // on lane 0, receive reset widths, cycles from one of lane 1's markers to
+  // its receive reset, cycles watched after each realignment, and lane 0's
+  // lag behind the latest other host lane
+  localparam int  HDR_ROUNDS                      = 4;
+  localparam int  HDR_SLIPS                       = 2;
+  localparam real HDR_TX_WIDTHS [HDR_ROUNDS]      = '{18.0, 37.0, 55.0, 12.0};
+  localparam real HDR_SLIP_WIDTHS [HDR_SLIPS]     = '{29.0, 46.0};
+  localparam real HDR_RX_WIDTHS [HDR_ROUNDS]      = '{166.0, 262.0, 374.0, 210.0};
+  localparam int  HDR_DELAYS [HDR_ROUNDS]         = '{5, 29, 47, 13};
+  localparam int  BACKLOG_WATCH                   = 600;
+  localparam int  LANE0_LAG                       = 2;
+
+  // Codec ready-low lead at the change back to the transparent path at HDR,
+  // one of those of the sweep in run_leave_fec_backlog
+  localparam int  HDR_LEAD                        = -11;
+
   // A core reset can end between two lanes' markers; the earlier lane then
   // holds too many words once before the group aligns, so deskew error and
   // group fault bits may be set
@@ -1051,6 +1080,9 @@ module relay_tb;
       activate(ALL);
       sb.traffic(1, 1, 40, 5);
       check_registers(32'h3_FFFF, AFTER_CORE_RESET);
+      backlogs_at_hdr();
+      sb.traffic(0, 1, 0, 5);
+      sb.traffic(1, 1, 40, 5);
       sb.note("SWITCH write to the FEC path");
       switch_to_fec(2'b11);
       cycles(600);
@@ -1257,6 +1289,147 @@ module relay_tb;
     $display("FIGURE tx_column_skew_words %0.2f", widest);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Backlogs with HDR applied at the NDR lane rate
+  // --------------------------------------------------------------------------
+  // The response to a SWITCH write leaves once the new speed is applied, and
+  // the host retrains at it only then, so HDR may stay applied at the NDR
+  // lane rate for any time, with traffic and lane resets. A transmit lane
+  // back from its own reset may stay 2 words deeper than the rest of its
+  // group, since the realignment evens out a spread of 3 or more only. After
+  // the source group realigns, its backlog must drain: every later word
+  // reaches the partner lanes, and no deskew FIFO overflows.
+  task automatic backlog_drained(input string what);
+    cycles(BACKLOG_WATCH);
+    check_errors(32'h0, 32'h0, {"well after ", what});
+  endtask
+
+  task automatic apply_speed(input bit ndr, input string what);
+    sb.expect_write(REG_SWITCH, {31'd0, ndr}, $sformatf("SWITCH write of 0x%0h %s", ndr, what));
+    drain();
+  endtask
+
+  // Transmit reset of cable lane m, then HDR applied if it is not yet. A
+  // receive reset of lane 1 from delay cycles behind one of its markers
+  // follows, and the host group realigns at the next marker with lane 0's
+  // rejoin.
+  task automatic rejoin_at_hdr(input int m, input real tx_width_ns, input real rx_width_ns, input int delay);
+    string what;
+    what = $sformatf("rx_rst_n1 of %0.0f ns with HDR applied at the NDR lane rate, lane %0d deeper", rx_width_ns, m);
+    transmit_pulse(m, tx_width_ns);
+    if (sb.regs.switch_value[0])
+      apply_speed(1'b0, "at the NDR lane rate");
+
+    do
+      @(negedge rx_free[1]);
+    while (sb.lane_index[1] % AM_EVERY != 1);
+    cycles(delay);
+    sb.note(what);
+    sb.logs[1].set_state(TRAIN_DOWN, -1);
+    sb.restart_group(0, -1, 80);
+    rx_rst_n[1] = 1'b0;
+    #(rx_width_ns);
+    rx_rst_n[1] = 1'b1;
+    wait_flow(CABLE, 4000);
+    sb.logs[1].set_state(TRAIN_LOCKED, -1);
+    check_errors(32'h0, 32'h0100_0F00, {"after ", what});
+    backlog_drained(what);
+  endtask
+
+  // Transmit reset of cable lane m, then a loss of lock on lane 0 in
+  // mid-traffic
+  task automatic slip_at_hdr(input int m, input real tx_width_ns);
+    string what;
+    what = $sformatf("the bit slip on lane 0 with HDR applied at the NDR lane rate, lane %0d deeper", m);
+    transmit_pulse(m, tx_width_ns);
+    if (sb.regs.switch_value[0])
+      apply_speed(1'b0, "at the NDR lane rate");
+
+    sb.note(what);
+    sb.logs[0].set_state(TRAIN_DOWN, -1);
+    sb.restart_group(0, 0, 80);
+    sb.bit_offset[0]++;
+    wait_flow(CABLE, 4000);
+    sb.logs[0].set_state(TRAIN_LOCKED, -1);
+    activate(1);
+    check_errors(32'h0000_0001, 32'h0100_0F00, {"after ", what});
+    backlog_drained(what);
+  endtask
+
+  // Lane 0 rejoins counted from the marker that relay_path sees among its
+  // words, a few cycles after its FIFO took it. Placed LANE0_LAG words behind
+  // the latest other host lane, it shows its marker last, and the group is
+  // released with a backlog in every lane.
+  task automatic lane0_latest();
+    int latest;
+    latest = 0;
+    for (int n = 1; n < 4; n++)
+      if (sb.skew_words[n] > latest)
+        latest = sb.skew_words[n];
+    if (sb.skew_words[0] >= latest + LANE0_LAG)
+      return;
+    sb.note($sformatf("lane 0 moved %0d words later, %0d behind the latest other host lane", latest + LANE0_LAG
+                      - sb.skew_words[0], LANE0_LAG));
+    sb.restart_group(0, -1, 0);
+    sb.pause_words[0] = latest + LANE0_LAG - sb.skew_words[0];
+    sb.skew_words[0]  = latest + LANE0_LAG;
+    wait_flow(CABLE, 4000);
+    check_errors(32'h0, 32'h0100_0F00, "after lane 0 moved behind the other host lanes");
+  endtask
+
+  // The lane that restarts moves round the cable group: each tx_clk's phase
+  // shifts the level that the core side reads by up to a word, and the
+  // backlog's pacing keys on the deepest lane. The bit slips run first, at
+  // the far end's own lane skew.
+  task automatic backlogs_at_hdr();
+    sb.note("HDR applied at the NDR lane rate: a cable lane back from its transmit reset, then host lane faults");
+    sb.traffic(0, 1, 30, 0);
+    sb.traffic(1, 1, 30, 0);
+    check_errors(32'h0, 32'h0300_FF00, "before the host lane faults at HDR");
+    for (int r = 0; r < HDR_SLIPS; r++)
+      slip_at_hdr(4 + r, HDR_SLIP_WIDTHS[r]);
+    lane0_latest();
+    for (int r = 0; r < HDR_ROUNDS; r++)
+      rejoin_at_hdr(4 + r, HDR_TX_WIDTHS[r], HDR_RX_WIDTHS[r], HDR_DELAYS[r]);
+    sb.column_watch[1] = 1'b0;
+    apply_speed(1'b1, "after the host lane faults at HDR");
+  endtask
+
+  // Transmit resets of host lane k and its partner, then the change to FEC and
+  // back, both at HDR, with a codec ready-low of STALL_ABSORBED cycles at the
+  // change back. The ready-low leaves a backlog in both groups, which idle
+  // columns from both sources must then drain.
+  task automatic fec_return_at_hdr(input int k, input int lead);
+    int    gap;
+    bit    spanned;
+    string what;
+    what = $sformatf("at HDR with lanes %0d and %0d deeper, codec ready low from %0d cycles ahead of the request at fec_h2c_out",
+                     k, k + 4, -lead);
+
+    // Idle columns first end the backlogs that the sweep leaves, so that HDR
+    // is applied with none
+    sb.traffic(0, 1, DRAIN_IDLE_PCT, 0);
+    sb.traffic(1, 1, DRAIN_IDLE_PCT, 0);
+    cycles(DRAIN_CYCLES);
+    apply_speed(1'b0, "at the NDR lane rate");
+    transmit_pulse(k, 23.0);
+    transmit_pulse(k + 4, 41.0);
+
+    // host at line rate through the change, as in the sweep
+    sb.traffic(0, 1, 0, 0);
+    leave_after_stall(1'b0, 1'b1, lead, what, gap, spanned);
+
+    // idle columns to drain both backlogs
+    sb.traffic(0, 1, DRAIN_IDLE_PCT, 0);
+    sb.traffic(1, 1, DRAIN_IDLE_PCT, 0);
+    backlog_drained({"the change to the transparent path ", what});
+    sb.traffic(0, 1, 0, 0);
+    sb.traffic(1, 1, 0, 0);
+    sb.column_watch[0] = 1'b0;
+    sb.column_watch[1] = 1'b0;
+    apply_speed(1'b1, "after the change to the transparent path at HDR");
+  endtask
+
   // Each reset alone in mid-traffic
   task automatic run_resets();
     logic [7:0] tag;
@@ -1346,6 +1519,7 @@ module relay_tb;
       request_behind_reset(n);
     requests_across_recovery();
     reads_across_rejoin();
+    releases_behind_marker();
     uneven_transmit_rounds();
 
     // core reset during a log read, a request right behind it
@@ -2065,6 +2239,77 @@ module relay_tb;
     host_lanes_back("the reads through a host lane's rejoin");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Receive reset released behind a marker
+  // --------------------------------------------------------------------------
+  // The PHY keeps sending while rx_rst_nN is low. The release follows the
+  // edge that captures the word where one of lane n's markers begins, by
+  // "after" rx_clk cycles and a fraction of one more. That marker reached the
+  // port during the reset, so the lane may lock only on the next one: a read
+  // of LANE_STATUS on lane 0 just behind the release must show lane n not
+  // ready, and a read once the group is back shows it ready.
+  task automatic release_behind_marker(input int n, input int after, input real fraction);
+    logic [7:0]  tag;
+    logic [31:0] status;
+    longint      release_cycle;
+    string       what;
+    status = 32'h3_FFFF & ~(32'h1 << n) & ~(32'h1 << 16);
+    what   = $sformatf("rx_rst_n%0d released %0.2f rx_clk cycles after the capture of a marker", n, after + fraction);
+    sb.note(what);
+
+    sb.logs[n].set_state(TRAIN_DOWN, -1);
+    sb.restart_group(0, -1, 80);
+    rx_rst_n[n] = 1'b0;
+    #(STALE_HOLD_NS);
+
+    // The marker's first bit leaves the PHY in the word of its own index,
+    // unless the lane's bit offset is 0, when it leaves one word later. That
+    // word is captured on the next edge.
+    do
+      @(negedge rx_free[n]);
+    while (sb.lane_index[n] % AM_EVERY != 1);
+    repeat (sb.bit_offset[n] == 0 ? 2 : 1)
+      @(posedge rx_free[n]);
+    repeat (after)
+      @(posedge rx_free[n]);
+    #(fraction * lane_ns);
+    rx_rst_n[n]   = 1'b1;
+    release_cycle = sb.cycle;
+
+    // read on the lane 0 word nearest STALE_READ_NS later, never on its marker
+    #(STALE_READ_NS);
+    @(negedge rx_free[0]);
+    if (sb.lane_index[0] % AM_EVERY == 0)
+      @(negedge rx_free[0]);
+    tag                 = sb.next_tag;
+    sb.outstanding[tag] = 1'b1;
+    sb.request_now(OP_READ, REG_LANE_STATUS);
+    collect(tag, 1, 300, 1'b0);
+    if (sb.got_q.size() == 0)
+      sb.fail($sformatf("LANE_STATUS read on lane 0 after %s: no response", what));
+    else begin
+      sb.note($sformatf("LANE_STATUS %h, answered %0d cycles after the release", sb.got_q[0][63:32],
+                        sb.cycle - release_cycle));
+      if (sb.got_q[0] != cfg_response(OP_READ | OP_RESPONSE, REG_LANE_STATUS, tag, status))
+        sb.fail($sformatf("LANE_STATUS read on lane 0, sent %0.1f ns after %s: response %h, expected %h",
+                          STALE_READ_NS, what, sb.got_q[0],
+                          cfg_response(OP_READ | OP_RESPONSE, REG_LANE_STATUS, tag, status)));
+    end
+
+    // back at the next marker
+    wait_flow(CABLE, 4000);
+    sb.logs[n].set_state(TRAIN_LOCKED, -1);
+    sb.expect_read(REG_LANE_STATUS, 32'h3_FFFF, '1, $sformatf("LANE_STATUS once the host group is back after %s", what));
+    drain();
+  endtask
+
+  task automatic releases_behind_marker();
+    sb.note("receive resets of lane 1 released behind a marker, LANE_STATUS reads on lane 0");
+    for (int r = 0; r < STALE_ROUNDS; r++)
+      release_behind_marker(1, STALE_CYCLES[r], STALE_FRACTION[r]);
+    host_lanes_back("the releases behind a marker");
+  endtask
+
 
   // --------------------------------------------------------------------------
   // Codec ready-low past the deskew margin
@@ -2314,31 +2559,36 @@ module relay_tb;
     sb.traffic(1, 1, 0, 0);
   endtask
 
-  // SWITCH write of 0x1 in the FEC path. With stall set, both codec outputs
-  // hold ready low for STALL_ABSORBED cycles from lead cycles after the
-  // request would reach fec_h2c_out at the latency just measured. Gap is how
-  // many cycles before the apply edge ready rose again.
-  task automatic leave_after_stall(input bit stall, input int lead, input string what, output int gap,
+  // Change to FEC and back at the speed given, NDR when ndr is set: the
+  // SWITCH write back in the FEC path is 0x1 or 0x0. With stall set, both
+  // codec outputs hold ready low for STALL_ABSORBED cycles from lead cycles
+  // after the request would reach fec_h2c_out at the latency just measured.
+  // Gap is how many cycles before the apply edge ready rose again.
+  task automatic leave_after_stall(input bit ndr, input bit stall, input int lead, input string what, output int gap,
                                    output bit spanned);
-    logic [7:0] tag;
-    longint     stall_from;
-    longint     rise;
-    longint     last_valid;
+    logic [7:0]  tag;
+    logic [31:0] value;
+    string       write;
+    longint      stall_from;
+    longint      rise;
+    longint      last_valid;
     gap     = -1;
     spanned = 1'b0;
-    sb.note($sformatf("SWITCH write of 0x1 %s", what));
+    value   = {31'd0, ndr};
+    write   = $sformatf("SWITCH write of 0x%0h", value);
+    sb.note($sformatf("%s %s", write, what));
     sb.traffic(1, 1, 30, 0);
-    switch_to_fec(2'b11);
+    switch_to_fec({1'b1, ndr});
     sb.traffic(1, 1, 0, 0);
     cycles(400);
 
     sb.fec_return();
-    void'(sb.regs.write(REG_SWITCH, 32'h1));
+    void'(sb.regs.write(REG_SWITCH, value));
     sb.req_sent = -1;
-    tag         = sb.issue(OP_WRITE, REG_SWITCH, 32'h1, 8'h0, 8'h0, 1'b1);
+    tag         = sb.issue(OP_WRITE, REG_SWITCH, value, 8'h0, 8'h0, 1'b1);
     wait_request_sent(2000);
     if (sb.req_sent < 0 || sb.fec_latency <= 0) begin
-      sb.fail($sformatf("SWITCH write of 0x1 %s: request not sent, or no h2c latency measured (%0d cycles)", what,
+      sb.fail($sformatf("%s %s: request not sent, or no h2c latency measured (%0d cycles)", write, what,
                         sb.fec_latency));
       return;
     end
@@ -2347,7 +2597,7 @@ module relay_tb;
     stall_from = -1;
     if (stall) begin
       if (sb.cycle > sb.req_sent + sb.fec_latency + lead)
-        sb.fail($sformatf("SWITCH write of 0x1 %s: the ready-low could not start in time", what));
+        sb.fail($sformatf("%s %s: the ready-low could not start in time", write, what));
       while (sb.cycle < sb.req_sent + sb.fec_latency + lead)
         cycles(1);
       sb.codec_hold[0] = STALL_ABSORBED;
@@ -2361,12 +2611,12 @@ module relay_tb;
       cycles(1);
     collect(tag, 1, 3000, 1'b0);
     if (sb.got_q.size() == 0) begin
-      sb.fail($sformatf("SWITCH write of 0x1 %s: no response within 3000 cycles", what));
+      sb.fail($sformatf("%s %s: no response within 3000 cycles", write, what));
       recover();
       return;
     end
-    if (sb.got_q[0] != cfg_response(OP_WRITE | OP_RESPONSE, REG_SWITCH, tag, 32'h1))
-      sb.fail($sformatf("SWITCH write of 0x1 %s: response %h", what, sb.got_q[0]));
+    if (sb.got_q[0] != cfg_response(OP_WRITE | OP_RESPONSE, REG_SWITCH, tag, value))
+      sb.fail($sformatf("%s %s: response %h", write, what, sb.got_q[0]));
 
     // The buffer is full after the ready-low, so a word follows ready's rise
     // unless the path is transparent by then
@@ -2403,13 +2653,13 @@ module relay_tb;
     int spans;
     bit spanned;
     codec_fault_start();
-    leave_after_stall(1'b0, 0, "with codec ready high", gap, spanned);
+    leave_after_stall(1'b1, 1'b0, 0, "with codec ready high", gap, spanned);
 
     closest = -1;
     spans   = 0;
     for (int lead = -STALL_LEAD; lead < 0 && spans < 2; lead++) begin
-      leave_after_stall(1'b1, lead, $sformatf("with codec ready low from %0d cycles ahead of the request at fec_h2c_out",
-                                              -lead), gap, spanned);
+      leave_after_stall(1'b1, 1'b1, lead, $sformatf("with codec ready low from %0d cycles ahead of the request at fec_h2c_out",
+                                                    -lead), gap, spanned);
       if (gap > 0 && (closest < 0 || gap < closest))
         closest = gap;
       if (spanned)
@@ -2420,6 +2670,8 @@ module relay_tb;
                         closest));
     if (spans == 0)
       sb.fail("no codec ready-low spanned the apply edge");
+    fec_return_at_hdr(0, HDR_LEAD);
+    fec_return_at_hdr(2, HDR_LEAD);
     settled_idles();
     final_flow();
   endtask
