@@ -119,18 +119,23 @@ proc route_changed {route_log drc_report passes} {
   set retries 0
   while 1 {
     set log_size [expr {[file exists $route_log] ? [file size $route_log] : 0}]
-    if {![catch {
+    utl::teeStringBegin
+    set failed [catch {
       detailed_route -output_drc $drc_report -droute_end_iter $passes -verbose 1
-    } message]} break
+    } message]
+    set routed_log [utl::teeStringEnd]
+    if {!$failed} break
     if {![string match *DRT-1231* $message] || [incr retries] > 3} {
       error "eco: detailed route stopped: $message"
     }
-    # The pin is named in the log. On the top's trial (run R12e, record S8)
-    # the session's log file received that line only after the session had
-    # ended, so the name was not found and the stage stopped here.
+    # The pin is named in the router's messages, which are kept as they are
+    # printed. On the top's trial (run R12e, record S8) the session's log
+    # file received that line only after the session had ended, and the
+    # lane's ECO (run L20), whose output goes through a pipe, stopped here
+    # when only the log file was read.
     set file [open $route_log]
     seek $file $log_size
-    set pin_names [regexp -all -inline {Pin (\S+) does not have access point} "$message\n[read $file]"]
+    set pin_names [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$routed_log\n[read $file]"]
     close $file
     set nets {}
     foreach {match pin_name} $pin_names {

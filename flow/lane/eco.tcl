@@ -144,7 +144,7 @@ puts "eco: $adopted hold buffers joined a region"
 step_done "shift hold repair"
 
 legalize_changed $original
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
 global_connect
 set changed [changed_nets $original added resized]
 set unrouted [unroute $changed]

@@ -28,8 +28,12 @@ foreach {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Overflow left after the iterations is reported, not fatal, so that the
-# router's own count can be read against it (run L8)
+# Overflow left after the iterations is reported, not fatal, here and in
+# the incremental routes of the later stages, so that the router's own
+# count can be read against it (run L8). Where both straps of an M5 pair
+# fall in one gcell column, their via stacks leave that column short of
+# horizontal tracks, and a placement with more wires across it keeps a
+# track of overflow in some of its gcells (run L20).
 global_route -congestion_iterations 30 -verbose -allow_congestion \
   -congestion_report_file $build/reports/global_route_congestion.rpt
 
@@ -50,7 +54,8 @@ if {$added} {
   detailed_placement
   check_placement
   global_route -start_incremental
-  global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_eco.rpt
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/global_route_congestion_eco.rpt
   estimate_parasitics -global_routing
 }
 

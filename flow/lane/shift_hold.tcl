@@ -55,7 +55,8 @@ if {$added} {
   detailed_placement
   check_placement
   global_route -start_incremental
-  global_route -end_incremental -congestion_report_file $build/reports/shift_hold_congestion.rpt
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/shift_hold_congestion.rpt
   estimate_parasitics -global_routing
 }
 shift_slack after
