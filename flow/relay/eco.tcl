@@ -482,7 +482,8 @@ switch [lindex $session 0] {
       repair_port_skew $::env(RELAY_ECO_SKEW_MARGIN)
     }
     protect_macro_nets 1
-    free_hold_macro_nets $::env(RELAY_ECO_HOLD_MARGIN)
+    set hold_margin [expr {$mode eq "func" ? $::env(RELAY_ECO_FUNC_HOLD_MARGIN) : $::env(RELAY_ECO_HOLD_MARGIN)}]
+    free_hold_macro_nets $hold_margin
     set_repair_dont_use
     if {$mode eq "func"} {
       # Slew and capacitance, with the constant test inputs lifted, as in
@@ -497,7 +498,7 @@ switch [lindex $session 0] {
       repair_timing -setup -setup_margin $::env(RELAY_SETUP_MARGIN) -repair_tns 100 \
         -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
     }
-    repair_timing -hold -hold_margin $::env(RELAY_ECO_HOLD_MARGIN) \
+    repair_timing -hold -hold_margin $hold_margin \
       -setup_margin $::env(RELAY_SETUP_MARGIN) -max_buffer_percent 2
     if {$mode eq "shift"} {
       # The hold buffers on the freed lane input nets left two lane pins

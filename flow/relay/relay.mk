@@ -93,8 +93,12 @@ RELAY_FILL_CELLS           ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILL
 # ----------------------------------------------------------------------------
 # The ECO times on extracted parasitics, so hold in either mode is repaired
 # with a margin (ps) of its own, and slew and capacitance with a margin (%)
-# off the limits.
+# off the limits. Func hold takes more, because the lanes' views read a lane
+# output's hold 5.2 ps better than flat timing (R24: +4.0 ps in the ECO
+# table, -1.2 ps flat from u_lane6's log_entry[30] into its SRAM's entry
+# register).
 RELAY_ECO_HOLD_MARGIN      ?= 4
+RELAY_ECO_FUNC_HOLD_MARGIN ?= 10
 RELAY_ECO_SLEW_MARGIN      ?= 10
 RELAY_ECO_PATCH_BUFFER     ?= BUFx2_ASAP7_75t_R
 # The codec port registers are brought within the sign-off's port skew
@@ -131,7 +135,8 @@ RELAY_ENV = PLATFORM_DIR=$(RELAY_PLATFORM_DIR) RELAY_BUILD=$(RELAY_BUILD) \
   RELAY_GRT_SLEW_MARGIN=$(RELAY_GRT_SLEW_MARGIN) \
   RELAY_GRT_ADJUSTMENTS="$(RELAY_GRT_ADJUSTMENTS)" RELAY_DRT_END_ITERATION=$(RELAY_DRT_END_ITERATION) \
   RELAY_FILL_CELLS="$(RELAY_FILL_CELLS)" RELAY_BUMP_PAD=$(RELAY_BUMP_PAD) RELAY_SHIFT_SDC=$(RELAY_SHIFT_SDC) \
-  RELAY_ECO_HOLD_MARGIN=$(RELAY_ECO_HOLD_MARGIN) RELAY_ECO_SLEW_MARGIN=$(RELAY_ECO_SLEW_MARGIN) \
+  RELAY_ECO_HOLD_MARGIN=$(RELAY_ECO_HOLD_MARGIN) RELAY_ECO_FUNC_HOLD_MARGIN=$(RELAY_ECO_FUNC_HOLD_MARGIN) \
+  RELAY_ECO_SLEW_MARGIN=$(RELAY_ECO_SLEW_MARGIN) \
   RELAY_ECO_SKEW_MARGIN=$(RELAY_ECO_SKEW_MARGIN) RELAY_ECO_LANE_VIEWS=$(RELAY_ECO_LANE_VIEWS) \
   RELAY_ECO_PATCH_BUFFER=$(RELAY_ECO_PATCH_BUFFER) \
   RELAY_LANE_SCAN_LATENCY_SS=$(RELAY_LANE_SCAN_LATENCY_SS) \
