@@ -138,15 +138,22 @@ proc route_changed {route_log drc_report passes} {
     set pin_names [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$routed_log\n[read $file]"]
     close $file
     set nets {}
-    foreach {match pin_name} $pin_names {
-      # The log escapes the brackets of bus bits
-      set pin_name [string map {\\ {}} $pin_name]
-      set slash [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-      if {$inst ne "NULL"} {
-        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-      } else {
-        set net [[$block findBTerm $pin_name] getNet]
+    foreach {match logged} $pin_names {
+      # The log escapes the brackets of bus bits, which the database keeps
+      # in the names of flattened instances (the lane) and drops elsewhere
+      set net "NULL"
+      foreach pin_name [list $logged [string map {\\ {}} $logged]] {
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+          set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        } elseif {[$block findBTerm $pin_name] ne "NULL"} {
+          set net [[$block findBTerm $pin_name] getNet]
+        }
+        if {$net ne "NULL"} break
+      }
+      if {$net eq "NULL"} {
+        error "eco: DRT-1231 on $logged, which names no pin of the block"
       }
       lappend nets [$net getName]
     }
