@@ -443,8 +443,9 @@ dict for {name net} $sram_clock {
 # ----------------------------------------------------------------------------
 # The lanes' flops see core_clk at the trunk's arrival at their pin plus the
 # lane's own insertion, which its Liberty view gives as the clock tree
-# path. The top's registers are brought to the same mean arrival at SS by
-# chains of delay cells at the head of the earlier side.
+# path. The latest lane flop and the latest top register are brought to the
+# same arrival at SS by chains of delay cells at the head of the earlier
+# side, since the latest flop of either level sets the insertion.
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -714,10 +715,13 @@ foreach iterm [$register_head getITerms] {
     lappend register_loads $name
   }
 }
+# Balanced on their means, as up to R24, the lanes' trunk took delay cells
+# whenever the top's tree came late on average, and R24's latest lane flop
+# reached 606.1 ps, while the top's registers ended at 578.3 ps.
 proc lane_gap {corner} {
-  set lanes [mean [lane_arrivals $corner]]
-  set registers [mean [register_latencies $corner]]
-  puts [format "cts: lanes' flops %.1f ps, top registers %.1f ps" $lanes $registers]
+  set lanes [tcl::mathfunc::max {*}[lane_arrivals $corner max]]
+  set registers [tcl::mathfunc::max {*}[register_latencies $corner]]
+  puts [format "cts: latest lane flop %.1f ps, latest top register %.1f ps" $lanes $registers]
   return [expr {$lanes - $registers}]
 }
 balance lanes {lane_gap ss} \
