@@ -136,12 +136,15 @@ $(LANE)/13_shift_hold.odb: $(LANE)/13_global_route.odb flow/lane/shift_hold.tcl 
 $(LANE)/14_detail_route.odb: $(LANE)/13_shift_hold.odb flow/lane/detail_route.tcl
 	$(call lane_stage,detail_route)
 
-# The ECO mends the last slew and shift hold misses on the routed lane's
-# own extraction (record S8). Its margins are taken off the hold slack and
-# the library's 320 ps slew limit.
-LANE_ECO_HOLD_MARGIN ?= 12
-LANE_ECO_SLEW_MARGIN ?= 20
-export LANE_ECO_HOLD_MARGIN LANE_ECO_SLEW_MARGIN
+# The ECO mends the last slew, setup and shift hold misses on the routed
+# lane's own extraction (record S8). Its margins are taken off the setup
+# and hold slack and the library's 320 ps slew limit. An endpoint with less
+# func setup slack at SS than a hold buffer costs (ps) gets none.
+LANE_ECO_HOLD_MARGIN  ?= 12
+LANE_ECO_SETUP_MARGIN ?= 5
+LANE_ECO_SLEW_MARGIN  ?= 20
+LANE_ECO_HOLD_COST    ?= 40
+export LANE_ECO_HOLD_MARGIN LANE_ECO_SETUP_MARGIN LANE_ECO_SLEW_MARGIN LANE_ECO_HOLD_COST
 
 $(LANE)/15_eco.odb: $(LANE)/14_detail_route.odb flow/lane/eco.tcl flow/common/eco.tcl \
                     flow/lane/func_budgets.tcl constraints/lane_shift.sdc constraints/lane_func.sdc

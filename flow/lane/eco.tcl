@@ -1,11 +1,12 @@
 # ============================================================================
 # eco.tcl : lane ECO on the routed database
 # ============================================================================
-# The last slew and hold misses of the routed lane, mended on its own
-# extraction: drivers of nets over the slew limit grow one size a round,
-# and shift-mode hold is repaired with plain buffers against the func
-# budgets. Only new and resized cells move, only their nets are routed
-# again, and the stage times both modes before and after.
+# The last slew, setup and hold misses of the routed lane, mended on its
+# own extraction: drivers of nets over the slew limit grow one size a
+# round, setup against the func budgets is repaired by sizing, and
+# shift-mode hold is repaired with plain buffers against those budgets.
+# Only new and resized cells move, only their nets are routed again, and
+# the stage times both modes before and after.
 
 source flow/lane/setup.tcl
 source flow/lane/adopt.tcl
@@ -64,6 +65,16 @@ switch [lindex $session 0] {
     set over [llength [slew_violations [file rootname $rows_file]_slew.rpt]]
     lappend rows [format "%-6s %-3s %-6s %10s %12s %8d" $mode $corner slew - - $over]
     write_lines $rows_file $rows
+
+    # Endpoints whose func setup cannot pay for a hold buffer
+    if {$mode eq "func" && $corner eq "SS"} {
+      set tight {}
+      foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $::env(LANE_ECO_HOLD_COST)] {
+        lappend tight [get_full_name [get_property $path endpoint]]
+      }
+      write_lines [file rootname $rows_file]_tight.txt [expr {[llength $tight] ? [lsort -unique $tight] : [list none]}]
+    }
     sta::redirect_file_begin [file rootname $rows_file]_paths.txt
     report_checks -path_delay min_max -group_path_count 5 -endpoint_path_count 1 -format end
     sta::redirect_file_end
@@ -133,9 +144,34 @@ set slew_left [llength [slew_violations $eco_dir/slew_left.rpt]]
 puts "eco: [llength [lsearch -all $slew_log {* -> *}]] drivers resized, $slew_left pins over the slew limit less the margin"
 step_done "slew repair"
 
-# Hold in shift mode, plain buffers only, as in the shift_hold stage. The
-# margin covers the router's changes and leaves sign-off a few ps.
 set before_cells [free_cells]
+
+# Setup against the func budgets that the session restates, by sizing
+# only, since buffer removal, pin swaps and cloning rewire routed nets.
+# On L20 the route left -18.5 ps at SS from tx_word_data into tx_fifo's
+# data_in and from ctl_release into lane_ctl, 18 endpoints that global
+# routing had met by 0.7 ps.
+repair_timing -setup -setup_margin $::env(LANE_ECO_SETUP_MARGIN) \
+  -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+step_done "setup repair"
+
+# Hold in shift mode, plain buffers only, as in the shift_hold stage. The
+# margin covers the router's changes and leaves sign-off a few ps. An
+# endpoint whose func setup slack before the stage cannot pay for a hold
+# buffer keeps its hold if that is met: on L20 a BUFx2 for the margin on
+# tx_word_valid into tx_fifo's valid_in (+1.3 ps at FF) cost 34.6 ps of
+# setup, to -21.4 ps at SS. The session cannot see that cost, since it
+# reads setup on the restated budgets and the new nets without wires.
+set kept 0
+foreach pin [read_lines $eco_dir/before_func_SS_tight.txt] {
+  if {$pin eq "none"} continue
+  set slack [get_property [get_pins $pin] slack_min]
+  if {$slack ne "" && $slack >= 0} {
+    set_false_path -hold -to [get_pins $pin]
+    incr kept
+  }
+}
+puts "eco: $kept endpoints with little func setup slack left out of the hold repair"
 set_dont_use [get_lib_cells {HB*xp67_ASAP7*}]
 repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) \
   -setup_margin $::env(LANE_SHIFT_SETUP_MARGIN) -max_buffer_percent 2
