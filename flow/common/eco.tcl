@@ -41,6 +41,24 @@ proc changed_nets {original {added_name ""} {resized_name ""}} {
       if {[lindex $was 0] ne [lindex $now 0]} {
         incr resized
       }
+      # A cell that kept its master and place changed only the nets of the
+      # pins moved to another net, as a lane does when a buffer goes ahead
+      # of one of its inputs; its other nets keep their wires
+      if {[lrange $was 0 end-1] eq [lrange $now 0 end-1]} {
+        set was_pins [lindex $was end]
+        set now_pins [lindex $now end]
+        foreach {pin net} $was_pins {
+          if {![dict exists $now_pins $pin] || [dict get $now_pins $pin] ne $net} {
+            dict set changed $net 1
+          }
+        }
+        foreach {pin net} $now_pins {
+          if {![dict exists $was_pins $pin] || [dict get $was_pins $pin] ne $net} {
+            dict set changed $net 1
+          }
+        }
+        continue
+      }
       foreach {pin net} [lindex $was end] {
         dict set changed $net 1
       }

@@ -304,8 +304,8 @@ proc buffer_pins {pins buffer tag output changes_file} {
   dict for {pin_name note} $pins {
     set pin [sta::find_pin $pin_name]
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-      lappend log "$pin_name: not a standard cell's pin, left as it is"
+    if {$iterm eq "NULL" || ([[[$iterm getInst] getMaster] isBlock] && ![$iterm isInputSignal])} {
+      lappend log "$pin_name: neither a standard cell's pin nor a block's input, left as it is"
       continue
     }
     insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
