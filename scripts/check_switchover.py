@@ -18,11 +18,12 @@ DEPTH_LIMIT = 6
 
 # Registers by setting bit: the switch register, then the input and apply
 # registers of every lane and, for the path, of relay_path, which uses no
-# speed.
+# speed. relay_path's input register drives its next_path port alone, and
+# synthesis names the flop after the port.
 SOURCE = {"speed": "u_switch_seq/setting[0]", "path": "u_switch_seq/setting[1]"}
 LANE_REGISTERS = {"speed": ("u_lane_ctl/speed_in", "u_lane_ctl/speed_ndr"),
                   "path": ("u_lane_ctl/path_in", "u_lane_ctl/path_fec")}
-PATH_REGISTERS = {"path": ("u_relay_path/switch_in", "u_relay_path/applied_path")}
+PATH_REGISTERS = {"path": ("u_relay_path/next_path", "u_relay_path/applied_path")}
 
 
 def matches(name, register):
