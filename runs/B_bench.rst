@@ -403,3 +403,69 @@ task, which the recovery sweep and the rejoin reads share. No assertion
 was dropped, the rejoin reads gain a final ``CFG_DROPS`` read, and
 ``make bench`` gives 32 of 32 items. Coverage and mutants were not run
 again on it.
+
+B11 (commit 9302a55, on the RTL of a691804). The transparent backlog's
+pacing follows the partner's read rate, and the aligner's hunt waits for
+a window captured after its reset (record S17). The bench gets three
+checks:
+
+* ``switch_ndr`` (``backlogs_at_hdr``): with 30% idle columns both ways
+  and HDR applied while the lane clocks stay at the NDR rate, two rounds
+  of a cable lane's transmit reset followed by a bit slip on lane 0, then
+  lane 0 placed 2 words behind the latest other host lane, then four
+  rounds of a transmit reset of lanes 4 to 7 in turn (12 to 55 ns) and a
+  receive reset of lane 1 (166 to 374 ns) from 5 to 47 cycles behind one
+  of its markers. No cable word may be lost, and ``ERRORS`` must read 0
+  600 cycles after each realignment.
+* ``leave_fec_backlog`` (``fec_return_at_hdr``): transmit resets of lanes
+  0 and 4, then of 2 and 6, each followed by a change to FEC and back at
+  HDR with an 11-cycle codec ready-low at the change back, then idle
+  columns; ``ERRORS`` must read 0 at the change and 600 cycles later, and
+  the kept-word check and the scoreboard apply. ``leave_after_stall``
+  takes the speed of the change.
+* ``resets`` (``releases_behind_marker``): five receive resets of lane 1,
+  about 200 ns each, released 0.15 to 2.5 rx_clk cycles after the edge
+  that captures the word where one of its markers begins. A
+  ``LANE_STATUS`` read on lane 0 sent 15 ns after the release must show
+  lane 1 not ready, and a read once the host group is back must show it
+  ready.
+
+Seen to fail: on ecbf5d1 the rejoin rounds fail at seeds 1 to 8, one to
+three of four rounds a seed (repeated realignments, lost words, ``ERRORS``
+0x01000a00 and similar), the bit slips at seeds 1 and 5 only, the FEC
+return at seeds 1 to 8 (``ERRORS`` 0x00002000, lost host words), and the
+three releases within one cycle of the marker's capture read 0x0002FFFF
+at every seed; the releases 1.5 and 2.5 cycles after it pass on both
+RTLs. On a691804 the twelve runs pass at seeds 1 to 6, and the three
+touched runs at 7 and 8, except ``errors`` at seed 5 as before.
+
+The runs simulate 153.2 us, against 135.6 us before (``switch_ndr`` 17.3
+us, was 8.4; ``leave_fec_backlog`` 15.2, was 9.7; ``resets`` 27.8, was
+24.8), 42 s together in the top's sign-off S17 (41.9 s of RTL simulation),
+over the 40 s that the command suggests.
+
+================================ ============
+Figure                           B11
+================================ ============
+``lane_gbps`` (transparent)      106.25
+``fec_lane_gbps``                106.25
+Codec stall absorbed (cycles)    12
+Column skew, settled (words)     2.01
+Lines covered                    99.54%
+Branches covered                 99.38%
+Mutants caught, all              26 of 30
+Mutants caught, control          14 of 20
+================================ ============
+
+The figures are those of the top's sign-off S17 on 7bf7533, whose RTL
+is a691804's. The changed RTL moved the draw. The survivors are 6, 12,
+21, 22, 95, 97, 98, 99, 107 and 108. Three are in the new read-rate
+count of ``relay_path``: 21 inverts the block boundary for the block's
+first level, 22 inverts the block counter's low bit, and 107 clears
+destination 0's write count in every cycle. Each leaves a group counted as read
+at one rate or the other while the backlog still drains, and no check
+tells the limits apart; no better test was written in this round. 6, 12,
+95, 97, 98 and 99 are B10's or read as there; 108 holds the transmit
+FIFO's running flag at 1 in its underrun term and was not read against
+the documents.
+

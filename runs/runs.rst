@@ -90,6 +90,11 @@ S16a  a3bfff4   sign-off of L19           lane          +5.9         0          
 S16b  631e3c3   sign-off of L19           lane          +5.9         0          +11.7        \-         0      \-        ``S16_rejoin.rst``
 R24   826b4c2   GDS, patch stage          relay         +16.6        0          +2.6         0          0      115,905   ``S16_rejoin.rst``
 S16   826b4c2   sign-off of R24           relay         see record   \-         +3.0         \-         0      \-        ``S16_rejoin.rst``
+B11   9302a55   bench, coverage, mutants  relay         \-           \-         \-           \-         \-     \-        ``B_bench.rst``
+L20   adb5a42   GDS, rebuilt              lane          +10.8        0          +2.4         219        0      7,752     ``S17_backlog_clock.rst``
+S17a  adb5a42   sign-off of L20           lane          +10.8        0          +2.4         \-         0      \-        ``S17_backlog_clock.rst``
+R25   7bf7533   GDS, patch stage          relay         +16.2        0          +0.2         0          0      115,905   ``S17_backlog_clock.rst``
+S17   7bf7533   sign-off of R25           relay         see record   \-         +0.4         \-         0      \-        ``S17_backlog_clock.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
@@ -152,3 +157,10 @@ the patch stage's own table, hold the worst of shift mode at FF on the
 lanes' merged views. S16a and S16b are L19's sign-off again with the
 benches of a3bfff4 and 631e3c3; their hold is the lane's worst at
 sign-off (shift mode at FF), and S16's the top's worst at sign-off.
+L20 is the lane of commit a691804's RTL built from synthesis with the
+lane flow of adb5a42, and R25 the top of the same RTL built from
+synthesis with the flow of 7bf7533 (record S17). L20's timing is its
+ECO stage's own table, hold the worst of shift mode at FF; R25's is the
+patch stage's own table, hold the worst of shift mode at FF on the
+lanes' merged views. S17a's hold is the lane's worst at sign-off (shift
+mode at FF) and S17's the top's worst at sign-off.

@@ -3,37 +3,37 @@ lane,bench_codec_stall_cycles,12
 lane,bench_deskew_skew_words,15
 lane,bench_fec_lane_gbps,106.251
 lane,bench_lane_gbps,106.251
-lane,bench_tx_column_skew_words,2.13
+lane,bench_tx_column_skew_words,2.01
 lane,bench_tx_phase_wander_words,2
-lane,cell_area_um2,5216.24
+lane,cell_area_um2,5246.22
 lane,core_area_um2,7752.36
 lane,die_area_um2,8151.74
 lane,excepted_endpoints,690
 lane,exceptions,19
-lane,hold_slack_ns,0.011713
+lane,hold_slack_ns,0.002429
 lane,max_delays_ns,0.5
 lane,period_ns,0.8888
-lane,power_mw,11.0899
-lane,setup_slack_ns,0.005937
-lane,synth_cells,22163
-lane,timed_endpoints,43442
-lane,wire_length_um,256604
+lane,power_mw,11.15
+lane,setup_slack_ns,0.010791
+lane,synth_cells,22181
+lane,timed_endpoints,43446
+lane,wire_length_um,257320
 relay,bench_codec_stall_cycles,12
 relay,bench_deskew_skew_words,15
 relay,bench_fec_lane_gbps,106.251
 relay,bench_lane_gbps,106.251
-relay,bench_tx_column_skew_words,2.13
+relay,bench_tx_column_skew_words,2.01
 relay,bench_tx_phase_wander_words,2
-relay,cell_area_um2,9790.66
+relay,cell_area_um2,9841.6
 relay,core_area_um2,115905
 relay,die_area_um2,117382
 relay,excepted_endpoints,456
 relay,exceptions,12
-relay,hold_slack_ns,0.002953
+relay,hold_slack_ns,0.000398
 relay,max_delays_ns,0.5
 relay,period_ns,0.8888
-relay,power_mw,139.89
-relay,setup_slack_ns,0.016623
-relay,synth_cells,34026
-relay,timed_endpoints,64343
-relay,wire_length_um,1.09548e+06
+relay,power_mw,140.245
+relay,setup_slack_ns,0.016244
+relay,synth_cells,34945
+relay,timed_endpoints,64773
+relay,wire_length_um,1.09427e+06

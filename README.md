@@ -9,24 +9,22 @@ implemented on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). Synthesis runs
 through OpenROAD-flow-scripts; every later stage is this repository's own
 Tcl.
 
-![top level after detailed routing, its ECO and patch stages, run R24](runs/images/R24_relay_routed.png)
+![top level after detailed routing, its ECO and patch stages, run R25](runs/images/R25_relay_routed.png)
 
-The design is **not signed off**: the lane is, and the top is open on two
-listed items. Lane 0 of the host group is released alone whenever its
-group is not, and rejoins the group at a marker without a flush, so a
-configuration request on it is answered through every realignment
-(design specification, section 4). The lane is layout L19 (commit
-3db26a7), whose files have not changed since; its sign-off on commit
-a3bfff4 says **SIGNOFF PASS lane** (27 passed, run S16a). The top is
-layout R24, built from synthesis on commit a3bfff4, and its sign-off on
-commit 826b4c2 says **SIGNOFF OPEN relay** (27 passed; open: lvs,
-constrained, both on the pending list; run S16). The figures below come
-from record S16 (`runs/S16_rejoin.rst`), its own checks on L19 and R24,
-and bench record B10 (commit a3bfff4), unless a row names another run.
-Commits 6a33bc3 and 80eca19 share repeated steps of the patch stage
-and of the bench without changing a result (records S16 and B10).
-Figures named S14a or L19 come from record S14, whose lane files are
-those of L19.
+The design is **not signed off**: the lane is, and the top is open on two listed items.
+A backlog in the transparent path is paced on the rate at which the
+partner's transmit FIFOs are read, not on the applied speed, so it
+drains while a host still runs at the old rate after a speed change
+(design specification, sections 4 and 5), and a receive lane hunts only
+on words captured after its reset (section 3.1). The lane is layout L20,
+built from synthesis on commit a691804's RTL with the lane flow of
+commit adb5a42; its sign-off says **SIGNOFF PASS lane** (27 passed, run
+S17a). The top is layout R25, built from synthesis on the same RTL with
+the flow of commit 7bf7533, and its sign-off says **SIGNOFF OPEN relay**
+(27 passed; open: lvs, constrained, both on the pending list; run S17). The figures below come from record
+S17 (`runs/S17_backlog_clock.rst`), its own checks on L20 and R25, and
+bench record B11 (commit 9302a55), unless a row names another run. The
+core_clk insertion, 602.6 ps against 595 ps, is still open (record S17).
 
 ## Targets and results
 
@@ -35,36 +33,36 @@ Each figure names its run; each run's commit is in the runs table
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 106.25 Gb/s FEC (codec stalls of 8 cycles every 250, and 2-word phase wander, beside it) | B10, S16b |
-| Lane cells (estimate) | about 28,000 | 22,163 at synthesis, 20,675 by sign-off's count (buffers and ties aside), 28,228 placed | L19, S16b |
-| Top cells of its own (estimate) | about 16,000 | 34,042 at synthesis (34,026 by sign-off's count of the netlist), 30,991 by sign-off's count (buffers and ties aside); 31,463 hold buffers placed after the trees, 22,482 of them on the top's chain hops | R24, S16 |
-| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L19, S16b |
-| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R24, S16 |
-| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +5.9 ps at SS; func hold +13.0 ps at FF; shift hold +29.0 ps at SS, +11.7 ps at FF | L19, S14a, S16b |
-| Top setup and hold, extracted | met in func and shift | met: func setup +16.6 ps at SS; func hold +4.0 ps at FF; worst hold +3.0 ps, shift mode at FF; 40 lane chain outputs unconstrained in shift mode (open) | R24, S16 |
-| Flat timing across both levels | met | setup -33.9 ps (core_rst_n into the lanes' reset synchronizers, 8 endpoints); func hold -1.2 ps at FF (one lane log entry into its SRAM's entry register); shift hold -4.8 ps at SS, -18.6 ps at FF (top to lanes -18.6 ps) (open) | S16 own checks on R24 |
-| Lane routing | no violation | 0 | L19, S16b |
-| Top routing | no violation | 0, 1,095,476 um of wire | R24, S16 |
-| DRC | no class beyond a stock block's | lane: pass on the 36 of 84 windows drawn; top: pass on 238 of 1,188 windows, 98,055 markers in the 20 rules that stock blocks break too | S16b, S16 |
-| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 to S16) | S16b, S16 |
+| Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 106.25 Gb/s FEC (codec stalls of 8 cycles every 250, and 2-word phase wander, beside it) | B11, S17a |
+| Lane cells (estimate) | about 28,000 | 22,181 at synthesis, 20,684 by sign-off's count (buffers and ties aside), 28,511 placed | L20, S17a |
+| Top cells of its own (estimate) | about 16,000 | 34,961 at synthesis, 31,849 by sign-off's count (buffers and ties aside); 30,917 hold buffers placed after the trees | R25, S17 |
+| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L20, S17a |
+| Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R25, S17 |
+| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +10.8 ps at SS; func hold +11.4 ps at FF; shift hold +29.7 ps at SS, +2.4 ps at FF | L20, S17a |
+| Top setup and hold, extracted | met in func and shift | met: func setup +16.2 ps at SS; func hold +9.6 ps at FF; worst hold +0.4 ps, shift mode at FF; 40 lane chain outputs unconstrained in shift mode (open) | R25, S17 |
+| Flat timing across both levels | met | setup -62.2 ps (core_rst_n into the lanes' reset synchronizers, 8 endpoints); func hold met, +4.3 ps at FF (lanes to the top +6.3 ps); shift hold +3.4 ps at SS, -19.7 ps at FF (106 endpoints, 105 of them top to lanes) (open) | S17 own checks on R25 |
+| Lane routing | no violation | 0 | L20, S17a |
+| Top routing | no violation | 0, 1,094,273 um of wire | R25, S17 |
+| DRC | no class beyond a stock block's | lane: pass on the 36 of 84 windows drawn; top: pass on 238 of 1,188 windows, 99,708 markers in the 20 rules that stock blocks break too | S17a, S17 |
+| LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 to S17) | S17a, S17 |
 | Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S6 |
-| Slew and capacitance | library limits | met at both levels, lane inputs against their views included | S16b, S16 |
-| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.310% VDD, 0.278% VSS (S16b); top 1.452% VDD, 1.428% VSS (R24) | S16b, S16 |
-| Lane views against flat timing | within a few ps | up to 313.4 ps apart (open): resets, and the scan ports, whose bound counts the lane's clock insertion in the view only | S16 own checks on R24 |
-| core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 606.1 ps insertion (open), 90.4 ps skew flat: the top's registers 515.7 to 578.3 ps, the lanes' flops 528.2 to 606.1 ps; port skew at SS 29.0 ps against 44.44 ps; clock pin slew 42.8 ps at TT | S16 own checks on R24, S16 |
-| rx_clk and tx_clk | 250 ps, 80 ps skew | 209.6 ps, 51.2 ps with the capture branch | S16 own checks on R24 |
-| scan_clk, flat | one window | 205.7 ps spread (reported, no limit) | S16 own checks on R24 |
-| Gray pointer buses | 500 ps, 150 ps spread | 256.3 ps, 77.4 ps spread | S16 own checks on R24 |
-| SLVT share | at most 25% a level | lane 20.1%, top 6.1% | S16 own checks on R24 |
-| Lane regions | at most 85% | 66.1 to 71.1% | S16 own checks on L19 |
-| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S16 own checks on R24 |
-| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S16 own checks on R24 |
-| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S16 own checks on R24 |
-| Power | (no limit) | lane 11.09 mW on its workload (S16b); top 139.9 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S16b, S16 |
-| Bench runs | all pass | 32 of 32 (12 runs) | B10, S16 |
-| Coverage | 90% lines and branches | 99.53% lines, 99.37% branches | B10, S16 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 75% of 20 in control; 7 survivors, read against the documents in records B7 and B10 | B10, S16 |
-| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L19, S16a, S16b); top **SIGNOFF OPEN** (R24, S16): open constrained and the LVS n-wells, both listed | S16b, S16 |
+| Slew and capacitance | library limits | met at both levels, lane inputs against their views included | S17a, S17 |
+| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.314% (S17a); top 1.437% (R25) | S17a, S17 |
+| Lane views against flat timing | within a few ps | up to 335.5 ps apart (open): resets, and the scan ports, whose bound counts the lane's clock insertion in the view only | S17 own checks on R25 |
+| core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 602.6 ps insertion (open), 90.1 ps skew flat: the top's registers 521.7 to 602.6 ps, the lanes' flops 512.5 to 602.2 ps; port skew at SS 43.0 ps against 44.44 ps; clock pin slew 49.2 ps | S17 own checks on R25, S17 |
+| rx_clk and tx_clk | 250 ps, 80 ps skew | 210.0 ps, 48.6 ps with the capture branch | S17 own checks on R25 |
+| scan_clk, flat | one window | 196.0 ps spread (reported, no limit) | S17 own checks on R25 |
+| Gray pointer buses | 500 ps, 150 ps spread | 249.5 ps, 121.3 ps spread | S17 own checks on R25 |
+| SLVT share | at most 25% a level | lane 19.9%, top 6.1% | S17 own checks on R25 |
+| Lane regions | at most 85% | 66.5 to 71.6% | S17 own checks on L20 |
+| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S17 own checks on R25 |
+| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S17 own checks on R25 |
+| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S17 own checks on R25 |
+| Power | (no limit) | lane 11.15 mW on its workload (S17a); top 140.2 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S17a, S17 |
+| Bench runs | all pass | 32 of 32 (12 runs) | B11, S17 |
+| Coverage | 90% lines and branches | 99.54% lines, 99.38% branches | B11, S17 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% of 30, 70% of 20 in control; 10 survivors, three of them in the read-rate count (record B11) | B11, S17 |
+| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L20, S17a); top **SIGNOFF OPEN relay** (R25, S17): open constrained and the LVS n-wells, both listed | S17a, S17 |
 
 ## Closed and open
 
@@ -74,23 +72,26 @@ bench and its reference model, the constraints of both levels in both
 modes, the whole flow of both levels to GDS with an ECO stage on each
 routed database (`make lane-eco`, `make relay-eco`) and the top's patch
 stage after it (`make relay-patch`), and the hand-off views (`make
-handoff`). The lane is closed at SIGNOFF PASS (run L19, records S14 to
-S16): timing in both modes at every corner, slew, routing, DRC, LVS,
-grid, clock trees, power and IR drop. The FEC path carries 106.25 Gb/s a
-lane, as the transparent path does (bench, record B10). Configuration
+handoff`). The lane is closed at SIGNOFF PASS (run L20, record S17):
+timing in both modes at every corner, slew, routing, DRC, LVS, grid,
+clock trees, power and IR drop. The FEC path carries 106.25 Gb/s a
+lane, as the transparent path does (bench, record B11). Configuration
 requests on lane 0 are answered through a host lane's recovery and the
-group's realignment, with a bench check that fails on the RTL before
-the rejoin mend (record B10). At the top, on R24 (S16), slack in both
-modes at every corner, clocks, slew and capacitance, port buffers, IR
-drop, power, DRC, routing, grid, crossings and levels pass at sign-off.
-The project's own checks passed on L19 and R24 (record S16) for the
+group's realignment (record B10). A backlog in the transparent path
+drains with HDR applied while the lanes still run at the NDR rate, and a
+receive lane released just behind a marker waits for the next one, each
+with bench checks that fail on the RTL before the mend (record B11). At
+the top, on R25 (S17), slack in both modes at every corner, clocks, slew
+and capacitance, port buffers, IR drop, power, DRC, routing, grid,
+crossings and levels pass at sign-off. Flat func hold is met (+4.3 ps at
+FF). The project's own checks passed on L20 and R25 (record S17) for the
 Gray buses, SLVT share, region fill, scan shift, four-state reset, the
 switchover trace, n-well taps, the lane floorplan and the merged lane
 views' cases, and each check is seen to fail on its bad case under
 `tests/cases/`.
 
-Open, each sign-off item with its figure in `signoff/pending` (runs L19
-and R24, record S16, unless it says otherwise):
+Open, each sign-off item with its figure in `signoff/pending` (runs L20
+and R25, record S17, unless it says otherwise):
 
 * Top shift constraints: 40 lane chain outputs (chains 0, 1, 2, 4 and 5
   of each lane end on the lane's rx or tx flops) are unconstrained in
@@ -101,19 +102,24 @@ and R24, record S16, unless it says otherwise):
   S12). Feeding the lanes' rx and tx clock pins from the top's muxed
   clock in test mode is the next step, an RTL change not begun.
 * Flat timing: the core_rst_n bound into the lanes' reset synchronizers
-  (-33.9 ps), func hold from one lane log entry into its SRAM's entry
-  register (-1.2 ps at FF), and shift hold (-4.8 ps at SS, -18.6 ps at
-  FF; from the top to the lanes -18.6 ps at FF).
-* The flat core_clk insertion, 606.1 ps against 595 ps: the top's tree
-  reaches its registers about 36 ps later than on R22, for a cause not
-  traced.
-* The lane's views differ from flat timing by up to 313.4 ps.
-* The top holds 31,463 hold buffers, 22,482 on its chain hops: the 25 ps
-  hold margin also applies to every hop, since the top's chains are
-  stitched before the trees.
+  (-62.2 ps; -33.9 ps on R24) and shift hold at FF (-19.7 ps, 105 of the
+  106 endpoints from the top to the lanes; +3.4 ps at SS).
+* The flat core_clk insertion, 602.6 ps against 595 ps (R24: 606.1 ps).
+  The top's free register tree reaches its latest registers about 28 ps
+  later than R22's did, because 751 more flops, most of them lane 0's
+  kept words in `relay_path`, load its upper levels; balanced on the
+  means, that moved the lanes' trunk, and with it the latest lane flop,
+  as much later (record S17). The tree stage now balances the latest
+  flops, which R25 ends within 0.4 ps of each other, 7.6 ps too late.
+  L20's own tree also reaches its latest flop 6.8 ps later than L19's.
+* The lane's views differ from flat timing by up to 335.5 ps.
+* The top holds 30,917 hold buffers; the 25 ps hold margin also applies
+  to every chain hop, since the top's chains are stitched before the
+  trees (22,482 of R24's 31,463 were on the hops; R25's were not
+  counted by kind).
 * The top's LVS n-well finding on the full top only, where the project's
   own check (`make check-nwell`) finds every lane n-well strip tapped
-  (records S3 to S16).
+  (records S3 to S17).
 * The FEC path cannot answer a configuration request at once, because the
   codec offers no substitution point (specification, section 9).
 * After a lane's transmit restart in the FEC path, the realignment writes
@@ -124,11 +130,11 @@ and R24, record S16, unless it says otherwise):
 * A core reset with core_clk stopped throughout leaves the lanes not ready
   until a reset with the clock running (specification, section 10).
 * The lane is 21% under its planned 28,000 cells, and the top's own logic
-  113% over its 16,000 (34,042 at synthesis), mostly in the two FEC
+  119% over its 16,000 (34,961 at synthesis), mostly in the two FEC
   ports' 6-word output buffers and `relay_path`, which holds lane 0's 5
-  kept words for the rejoin.
+  kept words for the rejoin and counts the transmit lanes' reads.
 
-Weaknesses known and not mended (bench probes and reading, records S13, S15 and S16, and B10):
+Weaknesses known and not mended (bench probes and reading, records S13 and S15 to S17, and B10 and B11):
 
 * The FEC path's start, and each start-over after a gap in the codec's
   stream, leaves about 12 words in the codec beyond its latency, about 14
@@ -145,13 +151,23 @@ Weaknesses known and not mended (bench probes and reading, records S13, S15 and 
 * The reads through the rejoin run at NDR only, with the host sending
   idle columns a fifth of the time; six rounds put a read about every 8
   cycles of the window, at six reset lengths (record B10).
-* A backlog's pacing at HDR (specification, section 4) has no directed
-  test; the bench drives a backlog into the transparent path at NDR only,
-  and not at the largest skew, where an 11-cycle ready-low leaves the
-  earliest lane's deskew FIFO 3 entries from full while the backlog
-  drains. A probe outside the bench ran `leave_fec_backlog` at the
-  largest skew on commit 76cdfb1's RTL and passed at seeds 1 to 6
-  (`ERRORS` 0 in every round; record S15).
+* The backlog checks at HDR (record B11) run with the lane clocks at the
+  NDR rate only; a backlog at the HDR lane rate, and at the largest skew,
+  where an 11-cycle ready-low leaves the earliest lane's deskew FIFO 3
+  entries from full while the backlog drains, has no directed test. A
+  probe outside the bench ran `leave_fec_backlog` at the largest skew on
+  commit 76cdfb1's RTL and passed at seeds 1 to 6 (record S15).
+* On the RTL before the backlog mend the new checks fail by timing: each
+  of the four receive resets of `backlogs_at_hdr` failed in about half of
+  its tries, and the two bit slips only at seeds 1 and 5 of 8, so some
+  seed could pass all of them on a faulty RTL. The checks count lost
+  words and `ERRORS` bits, with no bound on how long a backlog lasts: on
+  that RTL, seed 3 held one for 1,337 cycles without an overflow, which
+  alone would pass (record B11).
+* The check of a receive release behind a marker (`releases_behind_marker`)
+  assumes that its read is served before the lane can lock on the next
+  marker (57 to 72 cycles against about 90); a slower answer would fail
+  it on a correct RTL (record B11).
 * The bench's lane-down tests assert the receive reset at two points of
   the marker cycle only (24 words ahead of a marker and 35 ns behind
   one).
@@ -168,12 +184,29 @@ Weaknesses known and not mended (bench probes and reading, records S13, S15 and 
   lane 1 19 slots after it. Seeds 1 to 4 and 6 to 12 pass, as does the
   bench's own run. A probe found it; its cause was not traced (record
   B10).
-* Seven mutants survive (6, 12, 95, 97, 98, 99 and 107). Six are read
-  against the documents in record B7 under their earlier numbers. Mutant
-  98, the host group's backlog without its hysteresis, changes nothing
-  that the documents fix (record B10).
-* The 12 bench runs take about 43 s of simulation together, over the 40
-  s that the sign-off command suggests for all runs.
+* The lane's ECO leaves out of its shift hold repair the endpoints whose
+  func setup slack is under 40 ps and whose hold is met (107 on L20), so
+  L20's shift hold at FF is +2.4 ps, against +11.7 ps on L19 (record
+  S17). Lane global routing leaves overflow in the gcell column where
+  both straps of an M5 pair fall (219 edges on L20), reported and not
+  fatal; detailed routing cleared it.
+* R25's ECO stage timed the lanes on the views of L20's first ECO run,
+  which the lane's last ECO run replaced before the top's patch stage;
+  the patch stage, timed on the final views, buffered the 12 shift hold
+  misses that this left (record S17).
+* Ten mutants of the top's run survive (6, 12, 21, 22, 95, 97, 98, 99,
+  107 and 108; record B11). Three are in the read-rate count of
+  `relay_path` (21, 22 and 107: the block boundary inverted for the
+  block's first level, the block counter's low bit inverted, destination
+  0's write count cleared in every cycle): the bench has no
+  check that tells the NDR-rate pacing limit from the HDR-rate one while
+  a backlog still drains, and no better test was written in this round.
+  The others are B10's survivors or read as there; 108 (an underrun
+  masked while the FIFO reads) and the lane's own eight survivors of
+  run S17a were not read against the documents.
+* The 12 bench runs simulate 153.2 us, 42 s together in the top's
+  sign-off, over the 40 s that the sign-off command suggests for all runs
+  (record B11).
 
 ## Release 1.0
 
@@ -247,7 +280,7 @@ Icarus. Rumur (Debian package `rumur`) runs the protocol models.
 | `make lane-views` | the lane's abstract and timing views for the top, one corner a session |
 | `make relay-place`, `make relay-gds`, `make relay-views` | the top through detailed placement, to GDS, or its abstract, SDC and Liberty views |
 | `make relay-eco` | the top's ECO stage on the routed database, in the chain before the final stage: slew and setup repair by sizing and buffering, then hold in both modes, and a route of the changed nets in a session of its own that restarts after DRT-1231 (record S10) |
-| `make relay-patch` | first a buffer beside each register clock pin over 75 ps of slew at SS, then a buffer at each endpoint that still misses hold after the ECO stage, each routed and timed on a new extraction, at most two hold rounds; with nothing to mend it passes the ECO stage's database on to the final stage (records S15 and S16) |
+| `make relay-patch` | first a buffer beside each register clock pin over 75 ps of slew at SS, then a buffer at each endpoint that still misses hold after the ECO stage, each routed and timed on a new extraction, at most two hold rounds; with nothing to mend it passes the ECO stage's database on to the final stage; a miss at a lane input gets its buffer ahead of the pin (records S15 to S17) |
 | `make handoff` | the hand-off views of both levels under `build/handoff/`, with a manifest of corners, modes and estimates |
 | `make -k signoff` | both levels to GDS with their views, `signoff` on each, and the project's own checks; `SIGNOFF_FLAGS=--record` (or `signoff run signoff/NAME.toml --record`) writes `runs/signoff.csv` |
 | `make check-own-cases CHECK_INPUTS=placed` | each timing and layout check on its bad inputs, which it must reject, on the placed databases |
@@ -298,7 +331,13 @@ global routing, 19 of detailed routing, 25 its ECO stage, 18 its patch
 stage), the patch stage with its clock session, the final stage and the
 views 39 minutes, the top's sign-off 45 minutes at -j 11 beside the own
 checks, and the lane's sign-off 42 minutes at -j 3 beside the top's
-build.
+build. In record S17 the lane took about 4 h from synthesis to its views
+at 12 and then 5 threads, with two ECO runs stopped and one replaced;
+the top's stages ran in pieces between the lane's, at 3 threads to the
+tree and 10 to 12 after it (24 minutes of global routing, 22 of detailed
+routing, 27 the ECO stage, 21 the patch stage, 10 the final stage with
+the views); the lane's sign-off took 57 minutes at -j 3 and the top's 53
+minutes at -j 11 beside the own checks.
 
 ## Layout
 
