@@ -47,14 +47,15 @@ proc changed_nets {original {added_name ""} {resized_name ""}} {
       if {[lrange $was 0 end-1] eq [lrange $now 0 end-1]} {
         set was_pins [lindex $was end]
         set now_pins [lindex $now end]
-        foreach {pin net} $was_pins {
-          if {![dict exists $now_pins $pin] || [dict get $now_pins $pin] ne $net} {
-            dict set changed $net 1
-          }
-        }
-        foreach {pin net} $now_pins {
-          if {![dict exists $was_pins $pin] || [dict get $was_pins $pin] ne $net} {
-            dict set changed $net 1
+        foreach pin [lsort -unique [concat [dict keys $was_pins] [dict keys $now_pins]]] {
+          set old_net [expr {[dict exists $was_pins $pin] ? [dict get $was_pins $pin] : ""}]
+          set new_net [expr {[dict exists $now_pins $pin] ? [dict get $now_pins $pin] : ""}]
+          if {$old_net ne $new_net} {
+            foreach net [list $old_net $new_net] {
+              if {$net ne ""} {
+                dict set changed $net 1
+              }
+            }
           }
         }
         continue

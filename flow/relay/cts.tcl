@@ -715,9 +715,9 @@ foreach iterm [$register_head getITerms] {
     lappend register_loads $name
   }
 }
-# Balanced on their means, as up to R24, the lanes' trunk took delay cells
-# whenever the top's tree came late on average, and R24's latest lane flop
-# reached 606.1 ps, while the top's registers ended at 578.3 ps.
+# Balanced on their means instead, a top tree that comes late on average
+# gives the lanes' trunk delay cells and moves the latest lane flop past
+# every top register (R24: 606.1 ps against 578.3 ps).
 proc lane_gap {corner} {
   set lanes [tcl::mathfunc::max {*}[lane_arrivals $corner max]]
   set registers [tcl::mathfunc::max {*}[register_latencies $corner]]
