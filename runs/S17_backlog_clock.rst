@@ -118,6 +118,9 @@ shift FF hold       +1.3 ps           +2.4 ps
 slew                0 pins            0 pins
 =================== ================= ==================
 
+L20's layout picture (2.8 MB) is not committed; ``make lane-image``
+writes it to ``build/lane/reports/lane_routed.png``.
+
 102 BUFx2 were added, 121 cells resized (114 of them VT swaps), 107
 endpoints left out of the hold repair, and the 75 unrouted nets were
 routed to 0 violations after one DRT-1231 restart.
@@ -286,3 +289,8 @@ faster trunk or a shallower register tree would lower both; none of the
 trials at the tree stage found one, and neither level was laid out
 again. The surviving read-rate mutants (record B11) have no better test
 yet.
+
+Commit bd224f7 folds the two pin loops of ``changed_nets`` into one and
+rewords a comment of the tree stage; the changed nets are the same (a
+check in tclsh on a moved pin and a resized cell), and no stage was run
+again on it.
