@@ -25,6 +25,9 @@ the flow of commit 7bf7533, and its sign-off says **SIGNOFF OPEN relay**
 S17 (`runs/S17_backlog_clock.rst`), its own checks on L20 and R25, and
 bench record B11 (commit 9302a55), unless a row names another run. The
 core_clk insertion, 602.6 ps against 595 ps, is still open (record S17).
+Commits 7a4a24b (the switchover check's register name) and bd224f7 (one
+loop in `changed_nets`, a comment) came after the layouts and change no
+result of them; records after f0e6046 are documents only.
 
 ## Targets and results
 
