@@ -8,7 +8,10 @@ SHELL       := /usr/bin/env bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+# Thread count of every lane stage. The layouts on record are built with
+# this count, so that a build from a clean checkout repeats them; give
+# another only for a trial.
+NUM_CORES ?= 12
 export FLOW_HOME NUM_CORES
 export TMPDIR := /tmp
 

@@ -30,12 +30,14 @@ set top_cut_pitch   {0.114 0.114}
 # Mesh rows
 # Sign-off loads each lane at its centre row and each SRAM along its centre
 # column, so an M8 pair runs along the centre row of every lane row and the
-# pairs stand close over the SRAMs. The lane rows are 81 um apart, six
-# pairs a row. VSS is the lower strap of a pair, 1 um from VDD as the LEF's
-# spacing table asks for straps wider than 1 um.
+# pairs stand close over the SRAMs. The lane rows are 81 um apart, twelve
+# pairs a row, so that each lane pin strap takes a stack every 6.75 um and
+# no cell of the top is more than 3.4 um of M5 from one. VSS is the lower
+# strap of a pair, 1 um from VDD as the LEF's spacing table asks for straps
+# wider than 1 um.
 set m8_width   1.6
 set m8_spacing 1.0
-set m8_pitch   13.5
+set m8_pitch   6.75
 set pair_half  [expr {($m8_width + $m8_spacing) / 2}]
 set core_y     [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set lane_rows  [lane_centre_rows]
@@ -51,13 +53,17 @@ foreach row $lane_rows {
 # Standard cell grid
 # ----------------------------------------------------------------------------
 # Rails on M1 and M2, M5 straps down the rows, and the mesh on M8 and M9,
-# whose straps are the top's supply pins. M9 keeps its pitch, so the bump
-# sites stay where they are.
+# whose straps are the top's supply pins. A cell's current runs along the
+# M1 and M2 rails, 0.018 um wide, to the nearest M5 strap and down that
+# 0.12 um strap to a stack, so the straps stand 2.7 um apart. Against M5
+# straps 5.4 um apart and M8 pairs 13.5 um apart, the estimate of record
+# S18 halves the worst cell's drop and takes a fifth off the lanes'. M9
+# keeps its pitch, so the bump sites stay where they are.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset $m8_offset -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4

@@ -11,7 +11,10 @@ RELAY_SDC           ?= constraints/relay_func.sdc
 RELAY_SHIFT_SDC     ?= constraints/relay_shift.sdc
 LANE_VIEWS          ?= build/lane/views
 RELAY_PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
-RELAY_THREADS       ?= 4
+# Thread count of every stage. The layouts on record are built with this
+# count, so that a build from a clean checkout repeats them; give another
+# only for a trial.
+RELAY_THREADS       ?= 12
 
 # ----------------------------------------------------------------------------
 # Floorplan (um)
