@@ -433,6 +433,42 @@ switch [lindex $session 0] {
     buffer_pins $pins $::env(RELAY_ECO_PATCH_BUFFER) $tag $output $changes_file
     exit
   }
+  resize {
+    # Setup endpoints under MARGIN ps at SS on the routed and extracted
+    # database, in func mode: cells are resized, and no buffer is added or
+    # removed and no pin swapped, so that only the resized cells' nets
+    # need routing again.
+    lassign $session kind database spef output changes_file margin
+    load_extracted $database $spef func
+    set original [cell_signatures]
+    load_guides
+    global_route -start_incremental
+    protect_macro_nets 1
+    set_repair_dont_use
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering \
+      -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    protect_macro_nets 0
+    legalize_changed $original
+    global_route -end_incremental -congestion_report_file $build_dir/reports/16_resize_congestion.rpt
+    global_connect
+    set log {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[dict exists $original $name]} {
+        set was [lindex [dict get $original $name] 0]
+        set now [[$inst getMaster] getName]
+        if {$was ne $now} {
+          lappend log "$name: $was -> $now"
+        }
+      }
+    }
+    set changed [changed_nets $original]
+    unroute $changed
+    check_guides $changed
+    write_lines $changes_file [concat [list [llength $changed]] $log]
+    write_db $output
+    exit
+  }
   clock {
     # A register clock pin over LIMIT ps of slew at SS gets a buffer of its
     # own beside it. The tree's clustering left one top register 55 um from

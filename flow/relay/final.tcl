@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-begin_stage final 15_patch
+begin_stage final 16_resize
 
 read_timing_views
 set final_dir $build_dir/final

@@ -104,6 +104,11 @@ RELAY_ECO_HOLD_MARGIN      ?= 4
 RELAY_ECO_FUNC_HOLD_MARGIN ?= 10
 RELAY_ECO_SLEW_MARGIN      ?= 10
 RELAY_ECO_PATCH_BUFFER     ?= BUFx2_ASAP7_75t_R
+# The resize stage repairs func setup at SS by sizing when the patched top
+# misses it by more than the trigger (ps), up to the margin (ps), as the
+# lane's ECO stage does.
+RELAY_RESIZE_TRIGGER       ?= 0
+RELAY_RESIZE_MARGIN        ?= 5
 # The codec port registers are brought within the sign-off's port skew
 # window less this margin (ps), and shift mode is timed and repaired on the
 # lanes' merged views.
@@ -142,6 +147,7 @@ RELAY_ENV = PLATFORM_DIR=$(RELAY_PLATFORM_DIR) RELAY_BUILD=$(RELAY_BUILD) \
   RELAY_ECO_SLEW_MARGIN=$(RELAY_ECO_SLEW_MARGIN) \
   RELAY_ECO_SKEW_MARGIN=$(RELAY_ECO_SKEW_MARGIN) RELAY_ECO_LANE_VIEWS=$(RELAY_ECO_LANE_VIEWS) \
   RELAY_ECO_PATCH_BUFFER=$(RELAY_ECO_PATCH_BUFFER) \
+  RELAY_RESIZE_TRIGGER=$(RELAY_RESIZE_TRIGGER) RELAY_RESIZE_MARGIN=$(RELAY_RESIZE_MARGIN) \
   RELAY_LANE_SCAN_LATENCY_SS=$(RELAY_LANE_SCAN_LATENCY_SS) \
   RELAY_LANE_SCAN_LATENCY_FF=$(RELAY_LANE_SCAN_LATENCY_FF) \
   RELAY_SIGNAL_LAYERS=$(RELAY_SIGNAL_LAYERS) RELAY_CLOCK_LAYERS=$(RELAY_CLOCK_LAYERS) \
@@ -224,12 +230,19 @@ $(RELAY_BUILD)/15_patch.odb: flow/relay/patch.tcl flow/relay/eco.tcl flow/common
     $(RELAY_BUILD)/14_eco.odb
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/15_patch.log $<
 
+# The patch stage's buffers can leave a setup miss (R26); the resize stage
+# resizes cells on the failing paths and routes their nets, or passes the
+# database on.
+$(RELAY_BUILD)/16_resize.odb: flow/relay/resize.tcl flow/relay/eco.tcl flow/common/eco.tcl \
+    $(RELAY_BUILD)/15_patch.odb
+	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/16_resize.log $<
+
 $(RELAY_BUILD)/14_scan_clock.odb: flow/relay/scan_clock.tcl $(RELAY_BUILD)/13_detail_route.odb \
     $(RELAY_SHIFT_SDC)
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_scan_clock.log $<
 
 # The final stage writes the database, DEF, netlist and SPEF together.
-$(RELAY_BUILD)/final/relay.odb: flow/relay/final.tcl flow/relay/bumps.tcl $(RELAY_BUILD)/15_patch.odb
+$(RELAY_BUILD)/final/relay.odb: flow/relay/final.tcl flow/relay/bumps.tcl $(RELAY_BUILD)/16_resize.odb
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_final.log $<
 
 # The empty recipe makes make look at their dates again once the database
@@ -293,7 +306,7 @@ $(RELAY_BUILD)/reports/relay_routed.png: flow/relay/image.tcl $(RELAY_BUILD)/fin
 
 .PHONY: relay-floorplan relay-macros relay-pins relay-pdn relay-taps relay-gpl \
   relay-repair relay-place relay-scan relay-cts relay-cts-repair relay-shift-hold relay-grt relay-route \
-  relay-eco relay-patch relay-scan-clock relay-final relay-gds relay-views relay-image relay-image-routed relay-all \
+  relay-eco relay-patch relay-resize relay-scan-clock relay-final relay-gds relay-views relay-image relay-image-routed relay-all \
   relay-check-floorplan relay-check-floorplan-bad relay-clean
 
 relay-floorplan:    $(RELAY_BUILD)/1_floorplan.odb
@@ -312,6 +325,7 @@ relay-grt:          $(RELAY_BUILD)/12_global_route.odb
 relay-route:        $(RELAY_BUILD)/13_detail_route.odb
 relay-eco:          $(RELAY_BUILD)/14_eco.odb
 relay-patch:        $(RELAY_BUILD)/15_patch.odb
+relay-resize:       $(RELAY_BUILD)/16_resize.odb
 relay-scan-clock:   $(RELAY_BUILD)/14_scan_clock.odb
 relay-final:        $(RELAY_BUILD)/final/relay.odb
 relay-gds:          $(RELAY_BUILD)/final/relay.gds
