@@ -164,9 +164,9 @@ straps are its supply pins. The mesh drops through stacked vias onto the
 lanes' M5 straps, which are the lane's supply pins, wherever an M8 strap
 crosses them, and onto M5 straps over each SRAM, which pick up the SRAM's
 M4 rails. The M8 straps are 1.6 um wide, in pairs of VSS and VDD 1 um
-apart at a pitch of 13.5 um, with a pair along the centre row of each
+apart at a pitch of 6.75 um, with a pair along the centre row of each
 lane row; the M9 straps are 1.6 um wide at a pitch of 21.6 um. The M5
-straps stand 5.4 um apart over the top's rows and 7.68 um apart inside
+straps stand 2.7 um apart over the top's rows and 7.68 um apart inside
 the lane.
 
 The chip feeds both rails at its bumps. Up to run R13 the top's IR

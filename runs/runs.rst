@@ -95,6 +95,11 @@ L20   adb5a42   GDS, rebuilt              lane          +10.8        0          
 S17a  adb5a42   sign-off of L20           lane          +10.8        0          +2.4         \-         0      \-        ``S17_backlog_clock.rst``
 R25   7bf7533   GDS, patch stage          relay         +16.2        0          +0.2         0          0      115,905   ``S17_backlog_clock.rst``
 S17   7bf7533   sign-off of R25           relay         see record   \-         +0.4         \-         0      \-        ``S17_backlog_clock.rst``
+R26e  02c979e   tree and shift hold       relay         \-           \-         \-           \-         \-     115,905   ``S18_grid_threads.rst``
+L21   04359d9   GDS, rebuilt              lane          +10.8        0          +2.4         219        0      7,752     ``S18_grid_threads.rst``
+S18a  04359d9   sign-off of L21           lane          +10.8        0          +2.4         \-         0      \-        ``S18_grid_threads.rst``
+R26   9133598   GDS, resize stage         relay         +4.6         0          0.0          0          0      115,905   ``S18_grid_threads.rst``
+S18   9133598   sign-off of R26           relay         see record   \-         \-           \-         0      \-        ``S18_grid_threads.rst``
 ===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
@@ -164,3 +169,13 @@ ECO stage's own table, hold the worst of shift mode at FF; R25's is the
 patch stage's own table, hold the worst of shift mode at FF on the
 lanes' merged views. S17a's hold is the lane's worst at sign-off (shift
 mode at FF) and S17's the top's worst at sign-off.
+R26e is the top of commit 02c979e's flow at 6 threads with the lane
+views of L21's chained database, built to its shift-hold stage for the
+grid estimates of record S18; its timing was not used. L21 is the lane
+built from synthesis at commit 04359d9 with 12 threads, and R26 the top
+built from synthesis with the flow of 04359d9 through its patch stage and
+the resize stage of 9133598, on L21's views (record S18). L21's timing is
+its ECO stage's own table, hold the worst of shift mode at FF; R26's is
+the resize stage's own table, hold the worst of shift mode at FF on the
+lanes' merged views. S18a's hold is the lane's worst at sign-off (shift
+mode at FF) and S18's the top's worst at sign-off.

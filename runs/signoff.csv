@@ -10,14 +10,14 @@ lane,core_area_um2,7752.36
 lane,die_area_um2,8151.74
 lane,excepted_endpoints,690
 lane,exceptions,19
-lane,hold_slack_ns,0.002429
+lane,hold_slack_ns,0.002414
 lane,max_delays_ns,0.5
 lane,period_ns,0.8888
-lane,power_mw,11.15
+lane,power_mw,11.1508
 lane,setup_slack_ns,0.010791
 lane,synth_cells,22181
 lane,timed_endpoints,43446
-lane,wire_length_um,257320
+lane,wire_length_um,257348
 relay,bench_codec_stall_cycles,12
 relay,bench_deskew_skew_words,15
 relay,bench_fec_lane_gbps,106.251

@@ -11,23 +11,22 @@ Tcl.
 
 ![top level after detailed routing, its ECO and patch stages, run R25](runs/images/R25_relay_routed.png)
 
-The design is **not signed off**: the lane is, and the top is open on two listed items.
-A backlog in the transparent path is paced on the rate at which the
-partner's transmit FIFOs are read, not on the applied speed, so it
-drains while a host still runs at the old rate after a speed change
-(design specification, sections 4 and 5), and a receive lane hunts only
-on words captured after its reset (section 3.1). The lane is layout L20,
-built from synthesis on commit a691804's RTL with the lane flow of
-commit adb5a42; its sign-off says **SIGNOFF PASS lane** (27 passed, run
-S17a). The top is layout R25, built from synthesis on the same RTL with
-the flow of commit 7bf7533, and its sign-off says **SIGNOFF OPEN relay**
-(27 passed; open: lvs, constrained, both on the pending list; run S17). The figures below come from record
-S17 (`runs/S17_backlog_clock.rst`), its own checks on L20 and R25, and
-bench record B11 (commit 9302a55), unless a row names another run. The
-core_clk insertion, 602.6 ps against 595 ps, is still open (record S17).
-Commits 7a4a24b (the switchover check's register name) and bd224f7 (one
-loop in `changed_nets`, a comment) came after the layouts and change no
-result of them; records after f0e6046 are documents only.
+The design is **not signed off**: the lane is, and the top's new layout is not yet judged in full.
+The lane is layout L21 and the top layout R26, both built from
+synthesis on commit a691804's RTL at 12 threads, the count that a plain
+`make` now uses (commit 04359d9); a build from a clean checkout used to
+run at 6 and 4 threads and laid out a different top, whose static drop
+reached 1.66% on VDD against the top's 1.6% share. The top's grid now
+has its M5 straps 2.7 um apart and its M8 pairs 6.75 um apart
+(integration notes, section 3), and a resize stage after the patch
+stage repairs the setup miss that the patch stage's buffers left on R26
+(commit 9133598). The lane's sign-off says **SIGNOFF PASS lane** (27
+passed, run S18a); the top's run S18 on R26 had passed 18 checks, among them slack, electrical, DRC, grid, crossings, gate-level simulation and mutants, with lvs open on its listed tool row, and had not yet reached its clocks, power and IR checks when this commit was written; S17's verdict on R25 was **SIGNOFF OPEN relay**. The figures
+below come from record S18 (`runs/S18_grid_threads.rst`), its own checks
+on L21 and R26, and bench record B11 (commit 9302a55), unless a row
+names another run. The flat core_clk insertion (606.1 ps against 595 ps)
+and skew (106.5 ps against 100 ps) are open (record S18). Commits after
+9133598 are documents only.
 
 ## Targets and results
 
@@ -37,35 +36,35 @@ Each figure names its run; each run's commit is in the runs table
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Lane throughput, end to end | 106.25 Gb/s | 106.25 Gb/s transparent, 106.25 Gb/s FEC (codec stalls of 8 cycles every 250, and 2-word phase wander, beside it) | B11, S17a |
-| Lane cells (estimate) | about 28,000 | 22,181 at synthesis, 20,684 by sign-off's count (buffers and ties aside), 28,511 placed | L20, S17a |
+| Lane cells (estimate) | about 28,000 | 22,181 at synthesis, 20,684 by sign-off's count (buffers and ties aside), 28,511 placed | L21, S18a |
 | Top cells of its own (estimate) | about 16,000 | 34,961 at synthesis, 31,849 by sign-off's count (buffers and ties aside); 30,917 hold buffers placed after the trees | R25, S17 |
-| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L20, S17a |
+| Lane outline | at most 8,200 um2, 58% as placement starts, 1.7 to 1 | 117.936 x 69.120 um, 8,151.7 um2 | L21, S18a |
 | Top outline | at most 117,400 um2 | 327.618 x 358.290 um, 117,382 um2 | R25, S17 |
-| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +10.8 ps at SS; func hold +11.4 ps at FF; shift hold +29.7 ps at SS, +2.4 ps at FF | L20, S17a |
+| Lane setup and hold, extracted | met in func and shift at SS, TT and FF | met: func setup +10.8 ps at SS; func hold +11.5 ps at FF; shift hold +28.8 ps at SS, +2.4 ps at FF | L21, S18a |
 | Top setup and hold, extracted | met in func and shift | met: func setup +16.2 ps at SS; func hold +9.6 ps at FF; worst hold +0.4 ps, shift mode at FF; 40 lane chain outputs unconstrained in shift mode (open) | R25, S17 |
-| Flat timing across both levels | met | setup -62.2 ps (core_rst_n into the lanes' reset synchronizers, 8 endpoints); func hold met, +4.3 ps at FF (lanes to the top +6.3 ps); shift hold +3.4 ps at SS, -19.7 ps at FF (106 endpoints, 105 of them top to lanes) (open) | S17 own checks on R25 |
-| Lane routing | no violation | 0 | L20, S17a |
+| Flat timing across both levels | met | setup -66.3 ps (core_rst_n into the lanes' reset synchronizers, 8 endpoints); func hold met, +7.3 ps at FF (lanes to the top +7.5 ps); shift hold +8.9 ps at SS, -20.3 ps at FF (271 endpoints, 270 of them top to lanes) (open) | S18 own checks on R26 |
+| Lane routing | no violation | 0 | L21, S18a |
 | Top routing | no violation | 0, 1,094,273 um of wire | R25, S17 |
 | DRC | no class beyond a stock block's | lane: pass on the 36 of 84 windows drawn; top: pass on 238 of 1,188 windows, 99,708 markers in the 20 rules that stock blocks break too | S17a, S17 |
 | LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 to S17) | S17a, S17 |
 | Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S6 |
 | Slew and capacitance | library limits | met at both levels, lane inputs against their views included | S17a, S17 |
 | Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.314% (S17a); top 1.437% (R25) | S17a, S17 |
-| Lane views against flat timing | within a few ps | up to 335.5 ps apart (open): resets, and the scan ports, whose bound counts the lane's clock insertion in the view only | S17 own checks on R25 |
-| core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 602.6 ps insertion (open), 90.1 ps skew flat: the top's registers 521.7 to 602.6 ps, the lanes' flops 512.5 to 602.2 ps; port skew at SS 43.0 ps against 44.44 ps; clock pin slew 49.2 ps | S17 own checks on R25, S17 |
-| rx_clk and tx_clk | 250 ps, 80 ps skew | 210.0 ps, 48.6 ps with the capture branch | S17 own checks on R25 |
-| scan_clk, flat | one window | 196.0 ps spread (reported, no limit) | S17 own checks on R25 |
-| Gray pointer buses | 500 ps, 150 ps spread | 249.5 ps, 121.3 ps spread | S17 own checks on R25 |
-| SLVT share | at most 25% a level | lane 19.9%, top 6.1% | S17 own checks on R25 |
-| Lane regions | at most 85% | 66.5 to 71.6% | S17 own checks on L20 |
-| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S17 own checks on R25 |
-| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S17 own checks on R25 |
-| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S17 own checks on R25 |
+| Lane views against flat timing | within a few ps | up to 336.7 ps apart (open): resets, and the scan ports, whose bound counts the lane's clock insertion in the view only | S18 own checks on R26 |
+| core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 606.1 ps insertion and 106.5 ps skew flat (both open): the top's registers 499.6 to 575.9 ps, the lanes' flops 506.5 to 606.1 ps; port skew and clock pin slew not yet read on R26 (on R25: 43.0 ps against 44.44 ps, 49.2 ps) | S18 own checks on R26, S17 |
+| rx_clk and tx_clk | 250 ps, 80 ps skew | 210.0 ps, 48.6 ps with the capture branch | S18 own checks on R26 |
+| scan_clk, flat | one window | 222.7 ps spread (reported, no limit) | S18 own checks on R26 |
+| Gray pointer buses | 500 ps, 150 ps spread | 249.5 ps, 121.3 ps spread | S18 own checks on R26 |
+| SLVT share | at most 25% a level | lane 19.9%, top 6.1% | S18 own checks on R26 |
+| Lane regions | at most 85% | 66.5 to 71.6% | S18 own checks on L21 |
+| Scan | full, chains of at most about 600 | shift simulated through all 16 lane and 152 top chains | S18 own checks on R26 |
+| Four-state reset | no unknown control output after reset | 0 of 11 lane and 0 of 92 top ports unknown, RTL and netlists | S18 own checks on R26 |
+| Switchover, traced in the netlists | same core cycle, at most 3 cycles | 2 stages in all eight lanes and `relay_path` | S18 own checks on R26 |
 | Power | (no limit) | lane 11.15 mW on its workload (S17a); top 140.2 mW, with each lane at its own sign-off figure and the SRAMs at their Liberty power (an estimate) | S17a, S17 |
 | Bench runs | all pass | 32 of 32 (12 runs) | B11, S17 |
 | Coverage | 90% lines and branches | 99.54% lines, 99.38% branches | B11, S17 |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% of 30, 70% of 20 in control; 10 survivors, three of them in the read-rate count (record B11) | B11, S17 |
-| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L20, S17a); top **SIGNOFF OPEN relay** (R25, S17): open constrained and the LVS n-wells, both listed | S17a, S17 |
+| Sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (L21, S18a); top **SIGNOFF OPEN relay** on R25 (S17: open constrained and the LVS n-wells, both listed); R26's run S18 had not ended when this commit was written | S18a, S17, S18 |
 
 ## Closed and open
 
@@ -74,8 +73,9 @@ protocol models (`make model`), the RTL of both levels at full size, the
 bench and its reference model, the constraints of both levels in both
 modes, the whole flow of both levels to GDS with an ECO stage on each
 routed database (`make lane-eco`, `make relay-eco`) and the top's patch
-stage after it (`make relay-patch`), and the hand-off views (`make
-handoff`). The lane is closed at SIGNOFF PASS (run L20, record S17):
+stage after it (`make relay-patch`) with the resize stage after that
+(`make relay-resize`), and the hand-off views (`make
+handoff`). The lane is closed at SIGNOFF PASS (run L21, record S18):
 timing in both modes at every corner, slew, routing, DRC, LVS, grid,
 clock trees, power and IR drop. The FEC path carries 106.25 Gb/s a
 lane, as the transparent path does (bench, record B11). Configuration
@@ -84,17 +84,16 @@ group's realignment (record B10). A backlog in the transparent path
 drains with HDR applied while the lanes still run at the NDR rate, and a
 receive lane released just behind a marker waits for the next one, each
 with bench checks that fail on the RTL before the mend (record B11). At
-the top, on R25 (S17), slack in both modes at every corner, clocks, slew
-and capacitance, port buffers, IR drop, power, DRC, routing, grid,
-crossings and levels pass at sign-off. Flat func hold is met (+4.3 ps at
-FF). The project's own checks passed on L20 and R25 (record S17) for the
+the top, on R26 (S18), slack in both modes at every corner, slew and capacitance, DRC, grid, crossings, gate-level simulation and mutants pass at sign-off; its clocks, power and IR checks had not ended when this commit was written. Flat func hold is met
+(+7.3 ps at FF). The project's own checks passed on L21 and R26 (record
+S18) for the
 Gray buses, SLVT share, region fill, scan shift, four-state reset, the
 switchover trace, n-well taps, the lane floorplan and the merged lane
 views' cases, and each check is seen to fail on its bad case under
 `tests/cases/`.
 
-Open, each sign-off item with its figure in `signoff/pending` (runs L20
-and R25, record S17, unless it says otherwise):
+Open, each sign-off item with its figure in `signoff/pending` (runs L21
+and R26, record S18, unless it says otherwise):
 
 * Top shift constraints: 40 lane chain outputs (chains 0, 1, 2, 4 and 5
   of each lane end on the lane's rx or tx flops) are unconstrained in
@@ -105,24 +104,24 @@ and R25, record S17, unless it says otherwise):
   S12). Feeding the lanes' rx and tx clock pins from the top's muxed
   clock in test mode is the next step, an RTL change not begun.
 * Flat timing: the core_rst_n bound into the lanes' reset synchronizers
-  (-62.2 ps; -33.9 ps on R24) and shift hold at FF (-19.7 ps, 105 of the
-  106 endpoints from the top to the lanes; +3.4 ps at SS).
-* The flat core_clk insertion, 602.6 ps against 595 ps (R24: 606.1 ps).
-  The top's free register tree reaches its latest registers about 28 ps
-  later than R22's did, because 751 more flops, most of them lane 0's
-  kept words in `relay_path`, load its upper levels; balanced on the
-  means, that moved the lanes' trunk, and with it the latest lane flop,
-  as much later (record S17). The tree stage now balances the latest
-  flops, which R25 ends within 0.4 ps of each other, 7.6 ps too late.
-  L20's own tree also reaches its latest flop 6.8 ps later than L19's.
-* The lane's views differ from flat timing by up to 335.5 ps.
-* The top holds 30,917 hold buffers; the 25 ps hold margin also applies
+  (-66.3 ps; -62.2 ps on R25) and shift hold at FF (-20.3 ps, 270 of the
+  271 endpoints from the top to the lanes; +8.9 ps at SS).
+* The flat core_clk insertion, 606.1 ps against 595 ps, and its skew,
+  106.5 ps against 100 ps (R25: 602.6 ps and 90.1 ps, record S17). On
+  R26 the south lanes' flops start 11.4 to 18.5 ps after the north
+  lanes', and the latest lane flop arrives 30.2 ps after the latest top
+  register, where R25 ended both within 0.4 ps; the cause was not traced
+  (record S18). Since R25, the top's free register tree has been
+  loaded by 751 more flops than R22's, most of them lane 0's kept words
+  in `relay_path` (record S17).
+* The lane's views differ from flat timing by up to 336.7 ps.
+* The top holds 31,045 hold buffers; the 25 ps hold margin also applies
   to every chain hop, since the top's chains are stitched before the
-  trees (22,482 of R24's 31,463 were on the hops; R25's were not
+  trees (22,482 of R24's 31,463 were on the hops; R26's were not
   counted by kind).
 * The top's LVS n-well finding on the full top only, where the project's
   own check (`make check-nwell`) finds every lane n-well strip tapped
-  (records S3 to S17).
+  (records S3 to S18).
 * The FEC path cannot answer a configuration request at once, because the
   codec offers no substitution point (specification, section 9).
 * After a lane's transmit restart in the FEC path, the realignment writes
@@ -137,7 +136,7 @@ and R25, record S17, unless it says otherwise):
   ports' 6-word output buffers and `relay_path`, which holds lane 0's 5
   kept words for the rejoin and counts the transmit lanes' reads.
 
-Weaknesses known and not mended (bench probes and reading, records S13 and S15 to S17, and B10 and B11):
+Weaknesses known and not mended (bench probes and reading, records S13 and S15 to S18, and B10 and B11):
 
 * The FEC path's start, and each start-over after a gap in the codec's
   stream, leaves about 12 words in the codec beyond its latency, about 14
@@ -193,10 +192,20 @@ Weaknesses known and not mended (bench probes and reading, records S13 and S15 t
   S17). Lane global routing leaves overflow in the gcell column where
   both straps of an M5 pair fall (219 edges on L20), reported and not
   fatal; detailed routing cleared it.
-* R25's ECO stage timed the lanes on the views of L20's first ECO run,
-  which the lane's last ECO run replaced before the top's patch stage;
-  the patch stage, timed on the final views, buffered the 12 shift hold
-  misses that this left (record S17).
+* R26's stages up to its patch stage ran with the flow of commit
+  04359d9; the resize stage's rule and session were then added to
+  `relay.mk` and `eco.tcl`, and those stages' databases were redated by
+  hand rather than run again. A build from a clean checkout runs them
+  all (record S18).
+* The resize stage repairs setup only. On R26 it left shift hold at FF at
+  0.0 ps in its own table; only sign-off timed it after that (record S18).
+* The grids of record S18 were compared on an estimate whose top cells
+  draw OpenSTA's power at the default input activity, not the sign-off's
+  workload; sign-off's IR check ran on R26's grid only.
+* A clean build at 6 and 4 threads laid out a different top from the
+  12-thread build of record S17; which stage differs was not found. The
+  lane's global placement and the top's synthesis gave the same result at
+  6 and 12 threads (record S18).
 * Ten mutants of the top's run survive (6, 12, 21, 22, 95, 97, 98, 99,
   107 and 108; record B11). Three are in the read-rate count of
   `relay_path` (21, 22 and 107: the block boundary inverted for the
@@ -284,6 +293,7 @@ Icarus. Rumur (Debian package `rumur`) runs the protocol models.
 | `make relay-place`, `make relay-gds`, `make relay-views` | the top through detailed placement, to GDS, or its abstract, SDC and Liberty views |
 | `make relay-eco` | the top's ECO stage on the routed database, in the chain before the final stage: slew and setup repair by sizing and buffering, then hold in both modes, and a route of the changed nets in a session of its own that restarts after DRT-1231 (record S10) |
 | `make relay-patch` | first a buffer beside each register clock pin over 75 ps of slew at SS, then a buffer at each endpoint that still misses hold after the ECO stage, each routed and timed on a new extraction, at most two hold rounds; with nothing to mend it passes the ECO stage's database on to the final stage; a miss at a lane input gets its buffer ahead of the pin (records S15 to S17) |
+| `make relay-resize` | after the patch stage, on a new extraction: when func setup at SS is under 0 ps, cells on the failing paths are resized (no buffer added or removed) to a margin of 5 ps, their nets routed, and both modes timed again; otherwise it passes the patch stage's database on to the final stage (record S18) |
 | `make handoff` | the hand-off views of both levels under `build/handoff/`, with a manifest of corners, modes and estimates |
 | `make -k signoff` | both levels to GDS with their views, `signoff` on each, and the project's own checks; `SIGNOFF_FLAGS=--record` (or `signoff run signoff/NAME.toml --record`) writes `runs/signoff.csv` |
 | `make check-own-cases CHECK_INPUTS=placed` | each timing and layout check on its bad inputs, which it must reject, on the placed databases |
@@ -340,7 +350,12 @@ the top's stages ran in pieces between the lane's, at 3 threads to the
 tree and 10 to 12 after it (24 minutes of global routing, 22 of detailed
 routing, 27 the ECO stage, 21 the patch stage, 10 the final stage with
 the views); the lane's sign-off took 57 minutes at -j 3 and the top's 53
-minutes at -j 11 beside the own checks.
+minutes at -j 11 beside the own checks. In record S18 the lane took 1 h 14 min from synthesis to
+its views at 12 threads (17 minutes of global routing, 20 of detailed
+routing, 21 its ECO stage), and its sign-off 53 minutes at -j 3 beside
+the top's build; the top's stages at 12 threads took 21 minutes of
+global routing, 19 of detailed routing, 62 the ECO stage, 40 the patch
+stage, 24 the resize stage and 7 the final stage.
 
 ## Layout
 
