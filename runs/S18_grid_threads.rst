@@ -165,3 +165,12 @@ them slack (42 items), electrical, drc, grid, crossings, gatesim and
 mutants, with lvs open on its listed tool row (the same 992 n-well
 findings on x = 263.808 um); its clocks, power and IR checks had not
 ended. A run of the power and IR checks alone was started beside it.
+
+S18b, the top's power and IR checks alone on R26 (``signoff run
+signoff/relay.toml --only power,ir --out build/signoff/relay_ir -j 3``):
+both pass, 140.41 mW.
+
+.. code-block:: text
+
+   drop/VDD: 1.1187 % (at most 1.6), 7.83 mV at u_lane6 (263.604, 138.528)
+   drop/VSS: 1.1366 % (at most 1.6), 7.96 mV at u_lane1 (63.876, 219.552)

@@ -21,7 +21,7 @@ has its M5 straps 2.7 um apart and its M8 pairs 6.75 um apart
 (integration notes, section 3), and a resize stage after the patch
 stage repairs the setup miss that the patch stage's buffers left on R26
 (commit 9133598). The lane's sign-off says **SIGNOFF PASS lane** (27
-passed, run S18a); the top's run S18 on R26 had passed 18 checks, among them slack, electrical, DRC, grid, crossings, gate-level simulation and mutants, with lvs open on its listed tool row, and had not yet reached its clocks, power and IR checks when this commit was written; S17's verdict on R25 was **SIGNOFF OPEN relay**. The figures
+passed, run S18a); the top's run S18 on R26 had passed 18 checks, among them slack, electrical, DRC, grid, crossings, gate-level simulation and mutants, with lvs open on its listed tool row, and had not yet ended when this commit was written; its power and IR checks alone (run S18b) pass, the drop at 1.137% on VSS and 1.119% on VDD against 1.6%; S17's verdict on R25 was **SIGNOFF OPEN relay**. The figures
 below come from record S18 (`runs/S18_grid_threads.rst`), its own checks
 on L21 and R26, and bench record B11 (commit 9302a55), unless a row
 names another run. The flat core_clk insertion (606.1 ps against 595 ps)
@@ -49,7 +49,7 @@ Each figure names its run; each run's commit is in the runs table
 | LVS | clean | lane: pass; top: only the 992 n-well findings that the command reports on the full top, where the project's own check finds every lane n-well strip tapped (open, records S3 to S17) | S17a, S17 |
 | Antennas | none | not judged: ASAP7's LEFs carry no antenna rules | S6 |
 | Slew and capacitance | library limits | met at both levels, lane inputs against their views included | S17a, S17 |
-| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.314% (S17a); top 1.437% (R25) | S17a, S17 |
+| Static IR drop | 1.6% in the top, 0.4% in the lane | lane 0.314% (S18a); top 1.137%: VDD 1.119% (7.83 mV at u_lane6), VSS 1.137% (7.96 mV at u_lane1), 140.4 mW (run S18b, power and IR checks alone on R26) | S18a, S18b |
 | Lane views against flat timing | within a few ps | up to 336.7 ps apart (open): resets, and the scan ports, whose bound counts the lane's clock insertion in the view only | S18 own checks on R26 |
 | core_clk | 595 ps and 100 ps, flat over both levels; port registers within 5% of the period | 606.1 ps insertion and 106.5 ps skew flat (both open): the top's registers 499.6 to 575.9 ps, the lanes' flops 506.5 to 606.1 ps; port skew and clock pin slew not yet read on R26 (on R25: 43.0 ps against 44.44 ps, 49.2 ps) | S18 own checks on R26, S17 |
 | rx_clk and tx_clk | 250 ps, 80 ps skew | 210.0 ps, 48.6 ps with the capture branch | S18 own checks on R26 |
