@@ -21,7 +21,7 @@ has its M5 straps 2.7 um apart and its M8 pairs 6.75 um apart
 (integration notes, section 3), and a resize stage after the patch
 stage repairs the setup miss that the patch stage's buffers left on R26
 (commit 9133598). The lane's sign-off says **SIGNOFF PASS lane** (27
-passed, run S18a); the top's run S18 on R26 had passed 18 checks, among them slack, electrical, DRC, grid, crossings, gate-level simulation and mutants, with lvs open on its listed tool row, and had not yet ended when this commit was written; its power and IR checks alone (run S18b) pass, the drop at 1.137% on VSS and 1.119% on VDD against 1.6%; S17's verdict on R25 was **SIGNOFF OPEN relay**. The figures
+passed, run S18a); the top's run S18 on R26 had passed 23 checks, among them slack, electrical, clocks (port skew and clock slew), DRC, grid, crossings, power, gate-level simulation and mutants, with lvs and constrained open on their listed rows (the same 992 n-well findings and 40 scan outputs), and had not yet ended its IR and routing checks when this commit was written; its power and IR checks alone (run S18b) pass, the drop at 1.137% on VSS and 1.119% on VDD against 1.6%; S17's verdict on R25 was **SIGNOFF OPEN relay**. The figures
 below come from record S18 (`runs/S18_grid_threads.rst`), its own checks
 on L21 and R26, and bench record B11 (commit 9302a55), unless a row
 names another run. The flat core_clk insertion (606.1 ps against 595 ps)
