@@ -193,18 +193,28 @@ $(LANE)/views/lane.lef: $(LANE_VIEW_DB) flow/lane/abstract.tcl
 # The lane's view of each corner is written in func mode; the shift view
 # is written in a session of its own, and the merged view, the func view
 # with the shift view's scan_clk arcs, serves the top's ECO stage, which
-# repairs shift hold at the lanes' pins.
-$(LANE)/views/lane_%.lib: $(LANE_VIEW_DB) flow/lane/views.tcl constraints/lane_func.sdc
+# repairs shift hold at the lanes' pins. Each session also writes the min
+# view under min/, for the top's hold analysis.
+$(LANE)/views/lane_%.lib $(LANE)/views/min/lane_%.lib: $(LANE_VIEW_DB) flow/lane/views.tcl \
+    constraints/lane_func.sdc
 	mkdir -p $(LANE)/logs
 	LANE_CORNER=$(shell echo $* | tr a-z A-Z) LANE_VIEW_MODE=func $(OPENROAD) flow/lane/views.tcl 2>&1 \
 	  | tee $(LANE)/logs/views_$*.log
 
-$(LANE)/views/modes/lane_%_shift.lib: $(LANE_VIEW_DB) flow/lane/views.tcl constraints/lane_shift.sdc
+$(LANE)/views/modes/lane_%_shift.lib $(LANE)/views/modes/min/lane_%_shift.lib: $(LANE_VIEW_DB) \
+    flow/lane/views.tcl constraints/lane_shift.sdc
 	mkdir -p $(LANE)/logs
 	LANE_CORNER=$(shell echo $* | tr a-z A-Z) LANE_VIEW_MODE=shift $(OPENROAD) flow/lane/views.tcl 2>&1 \
 	  | tee $(LANE)/logs/views_$*_shift.log
 
-.PRECIOUS: $(LANE)/views/modes/lane_%_shift.lib
+.PRECIOUS: $(LANE)/views/modes/lane_%_shift.lib $(LANE)/views/modes/min/lane_%_shift.lib \
+    $(LANE)/views/min/lane_%.lib
+
+$(LANE)/views/merged/min/lane_%.lib: $(LANE)/views/min/lane_%.lib $(LANE)/views/modes/min/lane_%_shift.lib \
+    flow/lane/merge_views.py
+	mkdir -p $(@D)
+	python3 flow/lane/merge_views.py $(word 1,$^) $(word 2,$^) $@.new
+	mv $@.new $@
 
 $(LANE)/views/merged/lane_%.lib: $(LANE)/views/lane_%.lib $(LANE)/views/modes/lane_%_shift.lib \
     flow/lane/merge_views.py
@@ -264,7 +274,8 @@ lane-eco:       $(LANE)/15_eco.odb
 lane-final:     $(LANE)/final/lane.odb
 lane-gds:       $(LANE)/final/lane.gds
 lane-views:     $(LANE)/views/lane.lef $(LANE)/views/lane_ss.lib \
-                $(LANE)/views/lane_tt.lib $(LANE)/views/lane_ff.lib
+                $(LANE)/views/lane_tt.lib $(LANE)/views/lane_ff.lib \
+                $(LANE)/views/min/lane_ss.lib $(LANE)/views/min/lane_ff.lib
 lane-image:     $(LANE)/reports/lane_placed.png $(LANE)/reports/lane_routed.png
 
 # ----------------------------------------------------------------------------

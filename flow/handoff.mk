@@ -67,7 +67,8 @@ $(HANDOFF)/lane/lane_%.sdc: constraints/lane_%.sdc $(LANE)/final/lane.odb flow/l
 HANDOFF_RELAY_RUN = env $(RELAY_ENV) RELAY_BUILD=$(HANDOFF_RELAY) RELAY_THREADS=$(HANDOFF_THREADS) \
   HANDOFF_OUTPUT=$@ $(HANDOFF_OPENROAD) flow/relay/handoff.tcl
 
-HANDOFF_LANE_TIMING = $(LANE_VIEWS)/lane_ss.lib $(LANE_VIEWS)/lane_ff.lib
+HANDOFF_LANE_TIMING = $(LANE_VIEWS)/lane_ss.lib $(LANE_VIEWS)/lane_ff.lib \
+  $(LANE_VIEWS)/min/lane_ss.lib $(LANE_VIEWS)/min/lane_ff.lib
 
 # The GDS is the flow's own, with every lane merged from the lane's GDS.
 # The kit has no layout for the log SRAM, so its cells stay empty.

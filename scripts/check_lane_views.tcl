@@ -6,7 +6,7 @@
 # Design
 # ----------------------------------------------------------------------------
 # The flat session links the lanes' netlists and SPEF, the view session
-# the lane's Liberty of the same corner. Both take the top's own netlist,
+# the lane's Liberty views of the same corner. Both take the top's own netlist,
 # SPEF and constraints.
 set view $::env(CHECK_VIEW)
 
@@ -27,11 +27,17 @@ if {$view eq "flat"} {
     read_liberty -corner $corner $file
   }
   read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
+  # The lane's view for max analysis and its min view for min analysis,
+  # as the top's stages read them
   set lane_view [file join $::env(CHECK_LANE_VIEWS) lane_${corner}.lib]
-  if {![file exists $lane_view]} {
-    error "no lane view $lane_view"
+  set lane_min_view [file join $::env(CHECK_LANE_VIEWS) min lane_${corner}.lib]
+  foreach file [list $lane_view $lane_min_view] {
+    if {![file exists $file]} {
+      error "no lane view $file"
+    }
   }
-  read_liberty -corner $corner $lane_view
+  read_liberty -corner $corner -max $lane_view
+  read_liberty -corner $corner -min $lane_min_view
 
   read_verilog $::env(RELAY_NETLIST)
   link_design relay

@@ -91,7 +91,47 @@ proc input_requirements {} {
 set derated [input_requirements]
 unset_timing_derate
 set nominal [input_requirements]
-# The shift of each check: later required times for hold, earlier for setup
+
+# Drive delay at the data inputs
+# The constraints put a BUFx2 beside each data input, and write_timing_model
+# counts its delay into the input's setup and hold values, which the top
+# then counts again through its own driver: on layout R27 about 5 ps of
+# hold too little and 5 ps of setup too much at the lanes' tx_word_data.
+# The delay from each port to its earliest load, without the derates, is
+# added to the hold values and taken from the setup values.
+proc drive_delays {} {
+  global clock_ports
+  set block [ord::get_db_block]
+  set found {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    set port_pin [sta::find_pin $name]
+    set net [[$block findBTerm $name] getNet]
+    foreach rf {rise fall} {
+      foreach min_max {min max} {
+        set start [get_property $port_pin arrival_${min_max}_$rf]
+        if {![string is double -strict $start] || abs($start) >= 1e6} continue
+        set delays {}
+        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+          if {[get_property $pin direction] ne "input"} continue
+          set arrival [get_property $pin arrival_${min_max}_$rf]
+          if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend delays [expr {$arrival - $start}]
+          }
+        }
+        if {[llength $delays]} {
+          dict set found $name ${min_max}_$rf [tcl::mathfunc::min {*}$delays]
+        }
+      }
+    }
+  }
+  return $found
+}
+set drives [drive_delays]
+
+# The shift of each check: later required times for hold, earlier for
+# setup, and the drive delay each way
 set shifts {}
 dict for {name checks} $derated {
   dict for {check time} $checks {
@@ -99,7 +139,37 @@ dict for {name checks} $derated {
       error "views: $name has a $check time with the derates and none without"
     }
     set base [dict get $nominal $name $check]
-    dict set shifts $name $check [expr {[string match hold_* $check] ? $time - $base : $base - $time}]
+    lassign [split $check _] kind edge
+    set shift [expr {$kind eq "hold" ? $time - $base : $base - $time}]
+    if {$kind eq "hold" && [dict exists $drives $name min_$edge]} {
+      set shift [expr {$shift + [dict get $drives $name min_$edge]}]
+    } elseif {$kind eq "setup" && [dict exists $drives $name max_$edge]} {
+      set shift [expr {$shift - [dict get $drives $name max_$edge]}]
+    }
+    dict set shifts $name $check $shift
+  }
+}
+
+# Earliest clock-to-output
+# write_timing_model fills each output's arcs from the latest path to it,
+# and on R27 at FF the earliest arrival came 4.0 to 9.1 ps sooner, so the
+# top's hold at the lanes' outputs read up to 9 ps better than flat
+# timing. A second view, for the top's min (hold) analysis, moves each
+# output's rise and fall delay tables by its earliest less its latest
+# arrival without the derates, which the top applies to the arcs. An
+# output with arcs from two clocks moves both by the same figure, the
+# difference over all its paths.
+set output_shifts {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set port_pin [sta::find_pin $name]
+  foreach rf {rise fall} {
+    set early [get_property $port_pin arrival_min_$rf]
+    set late  [get_property $port_pin arrival_max_$rf]
+    if {[string is double -strict $early] && [string is double -strict $late]
+        && abs($early) < 1e6 && abs($late) < 1e6} {
+      dict set output_shifts $name $rf [expr {$early - $late}]
+    }
   }
 }
 
@@ -154,8 +224,58 @@ foreach line $lines {
   }
 }
 close $channel
+
+# The min view: the same view with its library renamed and every output's
+# cell_rise and cell_fall tables moved by the output's shift
+set channel [open $output]
+set lines [split [read $channel] "\n"]
+close $channel
+set min_output [file join [file dirname $output] min [file tail $output]]
+file mkdir [file dirname $min_output]
+set channel [open $min_output w]
+set pin ""
+set table ""
+set in_values 0
+set min_tables 0
+set largest_output 0.0
+foreach line $lines {
+  if {[regexp {^library\s*\(\s*(\S+?)\s*\)} $line -> library]} {
+    set line [string map [list $library ${library}_min] $line]
+  }
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set table ""
+  }
+  if {[regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
+  } elseif {[regexp {^\s*\w+\(} $line] && ![regexp {^\s*(values|index_\d)\(} $line]} {
+    set table ""
+  }
+  if {$table ne "" && ($in_values || [regexp {^\s*values\(} $line])
+      && [dict exists $output_shifts $pin $table]} {
+    set shift [dict get $output_shifts $pin $table]
+    set cut [expr {$in_values ? 0 : [string first "(" $line] + 1}]
+    set head [string range $line 0 [expr {$cut - 1}]]
+    set body [string range $line $cut end]
+    set line $head[regsub -all -- {-?[0-9]+(\.[0-9]+)?(e-?[0-9]+)?} $body "\[format %.5f \[expr {&+$shift}\]\]"]
+    set line [subst -nobackslashes -novariables $line]
+    if {!$in_values} {
+      incr min_tables
+      set largest_output [expr {max($largest_output, abs($shift))}]
+    }
+    set in_values [expr {![regexp {\);\s*$} $line]}]
+  }
+  puts $channel $line
+}
+close $channel
+if {$in_values} {
+  error "views: a delay table of $pin does not end in the min view"
+}
+if {[dict size $output_shifts] && !$min_tables} {
+  error "views: [dict size $output_shifts] outputs have arrival times and the min view moved no table"
+}
+puts [format "views: min view %s with %d output tables moved, at most %.1f ps" \
+  $min_output $min_tables $largest_output]
 puts "views: max_transition $input_slew_limit ps on $limited input pins"
-puts [format "views: setup and hold values of %d inputs moved by the derates, at most %.1f ps" \
+puts [format "views: setup and hold values of %d inputs moved by the derates and drive delay, at most %.1f ps" \
   [dict size $moved] $largest]
 if {[dict size $shifts] && ![dict size $moved]} {
   error "views: the derate step found times at [dict size $shifts] inputs and moved no value"

@@ -173,7 +173,8 @@ RELAY_COMMON = flow/relay/setup.tcl flow/relay/relay.mk
 
 $(RELAY_BUILD)/1_floorplan.odb: flow/relay/floorplan.tcl flow/relay/plan.tcl $(RELAY_COMMON) \
     $(RELAY_NETLIST) $(RELAY_SDC) $(LANE_VIEWS)/lane.lef \
-    $(LANE_VIEWS)/lane_ss.lib $(LANE_VIEWS)/lane_tt.lib $(LANE_VIEWS)/lane_ff.lib
+    $(LANE_VIEWS)/lane_ss.lib $(LANE_VIEWS)/lane_tt.lib $(LANE_VIEWS)/lane_ff.lib \
+    $(LANE_VIEWS)/min/lane_ss.lib $(LANE_VIEWS)/min/lane_ff.lib
 	rm -f $(RELAY_BUILD)/reports/runtime.txt
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/1_floorplan.log $<
 
@@ -227,7 +228,8 @@ $(RELAY_BUILD)/13_detail_route.odb: flow/relay/detail_route.tcl $(RELAY_BUILD)/1
 # four passes (trial R13e, record S9), so the final stage takes its
 # database.
 $(RELAY_BUILD)/14_eco.odb: flow/relay/eco.tcl flow/common/eco.tcl $(RELAY_BUILD)/13_detail_route.odb \
-    $(RELAY_SDC) $(RELAY_SHIFT_SDC) $(RELAY_ECO_LANE_VIEWS)/lane_ss.lib $(RELAY_ECO_LANE_VIEWS)/lane_ff.lib
+    $(RELAY_SDC) $(RELAY_SHIFT_SDC) $(RELAY_ECO_LANE_VIEWS)/lane_ss.lib $(RELAY_ECO_LANE_VIEWS)/lane_ff.lib \
+    $(RELAY_ECO_LANE_VIEWS)/min/lane_ss.lib $(RELAY_ECO_LANE_VIEWS)/min/lane_ff.lib
 	$(RELAY_OPENROAD) -log $(RELAY_BUILD)/logs/14_eco.log $<
 
 # The ECO stage's slew step after its route can leave a hold miss (R22);

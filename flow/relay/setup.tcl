@@ -25,8 +25,10 @@ proc read_physical_views {} {
   read_lef $lane_views/lane.lef
 }
 
-# SS and FF, each with the lane's own view at that corner. The SRAM has a
-# typical view only, so the same file serves both corners.
+# SS and FF, each with the lane's own view at that corner: its view for
+# max (setup) analysis and its min view, whose output arcs are its earliest
+# clock-to-output, for min (hold) analysis. The SRAM has a typical view
+# only, so the same file serves both corners.
 proc read_timing_views {} {
   global platform_dir lane_views vt_tags sram_master
   set lib_dir $platform_dir/lib/NLDM
@@ -40,7 +42,8 @@ proc read_timing_views {} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
     }
     read_liberty -corner $corner $lib_dir/$sram_master.lib
-    read_liberty -corner $corner $lane_views/lane_[string tolower $tag].lib
+    read_liberty -corner $corner -max $lane_views/lane_[string tolower $tag].lib
+    read_liberty -corner $corner -min $lane_views/min/lane_[string tolower $tag].lib
   }
 }
 
