@@ -9,31 +9,30 @@ implemented on ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C). Synthesis runs
 through OpenROAD-flow-scripts; every later stage is this repository's own
 Tcl.
 
-![top level after detailed routing and its ECO, patch and resize stages, run R27](runs/images/R27_relay_routed.png)
+The design is **not signed off**. The lane's sign-off on layout L22 says
+**SIGNOFF PASS lane** (27 passed, run S20a, the figures of S19a). The
+top's last sign-off, on layout R27 (commit aad2727), says **SIGNOFF FAIL
+relay** (run S19: 25 passed; failed: routing and DRC at the core_clk
+trunk's wide M4 wires; open: lvs and constrained, each on its listed
+row). The figures below are R27's and S19's unless a row names another
+run.
 
-The design is **not signed off**. The lane's sign-off on layout L21 says
-**SIGNOFF PASS lane** (27 passed, run S19a). The top's sign-off on
-layout R27 says **SIGNOFF FAIL relay** (run S19: 25 passed; failed:
-routing and DRC; open: lvs and constrained, each on its listed row).
-Both failures are at the core_clk trunk's nets, whose non-default rule on
-R27, twice the default width on M4 to M7, breaks the kit's rules on M4: a
-width that is an even multiple of the minimum (M4.W.3), bends where the
-wide wire meets a lane's M4 pin (M4.AUX.3), and overlaps with the lanes'
-M4 pin shapes (Short/M4, Rect_Only/M4). The rule keeps the trunk's
-branches matched, and R27 meets the flat core_clk insertion and skew
-(573.8 ps and 85.1 ps). R27 was built from synthesis by one
-run of `make` at the default 12 threads with the flow of commit aad2727,
-on L21's views as that commit writes them; it is the last layout of the
-top that finished. L21 is the lane of record S18 (record S19, section
-3). The flow at this commit differs from aad2727's in the trunk's rule
-alone: three times the default width on M5 to M7, the default width on
-M4, and twice the default spacing on M4 to M7, which the kit's width
-rules allow. A trial that routed only the trunk's nets with it on R27
-ended with no router violation and the lanes' pins within 2.5 ps of
-each other (trial R27b, record S19, section 6); no layout of this flow
-has been built or signed off. The figures below come from record S19 (`runs/S19_trunk_views.rst`),
-the project's own checks on L21 and R27, and bench record B11 (commit
-9302a55), unless a row names another run.
+At commit ca970d8 both levels were built again from synthesis by one run
+of `make` each at the default 12 threads (record S20,
+`runs/S20_views_layout.rst`): the lane L22, and the top R29 with the
+trunk's rule of three times the default width on M5 to M7 and the
+default width on M4, on L22's views, which now take the constraints'
+driving cell out of the inputs' checks and come with a min view of the
+earliest clock-to-output for the top's hold analysis. R29 ended its
+final stage with func setup +12.9 ps at SS, func hold +11.2 ps and shift
+hold +0.7 ps at FF on its own timing, and 0 router violations. **R29 has
+not been signed off and the project's own checks have not run on it**,
+so no row below gives its figures; whether it meets the flat core_clk
+insertion and skew is not known (its global-route estimate puts the
+clocks about 20 ps later than R27's). R27 is the last top layout that
+was signed off.
+
+![top level after detailed routing and its ECO, patch and resize stages, run R29](runs/images/R29_relay_routed.png)
 
 ## Targets and results
 
@@ -114,7 +113,8 @@ otherwise):
   the sign-off's routing check). These are failures of run S19, not
   listed rows. The flow's rule now keeps M4 at the default width and
   takes three times it on M5 to M7; tried on the trunk's nets alone
-  (trial R27b), it has not been laid out or signed off.
+  (trial R27b) and laid out in R29 (0 router violations, record S20),
+  it has not been through the deck or signed off.
 * Top shift constraints: 40 lane chain outputs (chains 0, 1, 2, 4 and 5
   of each lane end on the lane's rx or tx flops) are unconstrained in
   shift mode, because the lanes' views are of func mode and shift mode
@@ -213,12 +213,18 @@ Weaknesses known and not mended (bench probes and reading, records S13 and S15 t
   S17). Lane global routing leaves overflow in the gcell column where
   both straps of an M5 pair fall (219 edges on L20), reported and not
   fatal; detailed routing cleared it.
-* L21's build folder was not run again for R27: the machine's checkout
-  was new, so make would have rebuilt the lane from synthesis, and since
-  commit 04359d9 no input of the lane's stages but its views' script had
-  changed. The folder was redated in its files' order and its views
-  written again (record S19, section 3). A build from a clean checkout
-  runs the lane from synthesis.
+* The lane's views are written with an ideal transition at its clock
+  ports, where the top gives the lanes' clock pins 11 to 43 ps; 30 ps
+  moves the views' checks and arcs by about 1.5 ps at FF (record S20,
+  section 1.3). The patch stage's 4 ps margin at the lanes' inputs in
+  shift mode covers it there, and nothing covers it elsewhere.
+* The min view moves each output's arcs by the difference between its
+  earliest and latest arrival over all its paths, so an output with arcs
+  from two clocks reads early for hold on the later clock's arc (record
+  S20, section 2).
+* make goes by file dates, so a clean checkout builds both levels from
+  synthesis, and every top stage depends on `flow/relay/relay.mk`, so a
+  change there rebuilds the top from its floorplan.
 * The resize stage repairs setup only; on R27 it had nothing to resize
   (record S19).
 * The tree stage balances the lanes' pins against the top's registers
@@ -315,7 +321,7 @@ Icarus. Rumur (Debian package `rumur`) runs the protocol models.
 | `make -j 3 ci LANE_VIEW_DB=build/lane/11_scan_chains.odb` | the test command that `.ci/run` calls: bench, coverage and mutants, the lane through its scan chains with the floorplan and chain checks and their bad cases, early sign-off of both levels |
 | `make bench`, `make coverage`, `make mutants` | the bench on the RTL, its coverage and mutants, through `signoff` |
 | `make lane-place`, `make lane-grt`, `make lane-eco`, `make lane-gds` | the lane through placement, global routing, its ECO stage on the routed database, or to GDS |
-| `make lane-views` | the lane's abstract and timing views for the top, one corner and mode a session, each input's setup and hold checks moved by the lane's derates, which the timing model leaves out (record S19) |
+| `make lane-views` | the lane's abstract and timing views for the top, one corner and mode a session: each data input's setup and hold checks moved by the lane's derates, which the timing model leaves out (record S19), and by the delay of the constraints' driving cell, which it counts in; beside each view a min view under `min/`, whose output arcs are the earliest clock-to-output, which the top's stages read for hold (record S20) |
 | `make relay-place`, `make relay-gds`, `make relay-views` | the top through detailed placement, to GDS, or its abstract, SDC and Liberty views |
 | `make relay-eco` | the top's ECO stage on the routed database, in the chain before the final stage: slew and setup repair by sizing and buffering, then hold in both modes, and a route of the changed nets in a session of its own that restarts after DRT-1231 (record S10) |
 | `make relay-patch` | first a buffer beside each register clock pin over 75 ps of slew at SS, then a buffer at each endpoint that still misses hold after the ECO stage, and in shift mode at each lane input under 4 ps of hold, each routed and timed on a new extraction, at most two hold rounds, which end when a round changes no net; with nothing to mend it passes the ECO stage's database on; a lane input gets its buffer ahead of the pin (records S15 to S17 and S19) |
