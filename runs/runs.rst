@@ -104,10 +104,10 @@ S19a  948bc16   sign-off of L21           lane          +10.8        0          
 R27   aad2727   GDS, resize stage         relay         +4.1         0          +3.0         0          0      115,905   ``S19_trunk_views.rst``
 S19   aad2727   sign-off of R27           relay         see record   \-         +3.0         \-         8      \-        ``S19_trunk_views.rst``
 R27b  78b776f   trunk nets rerouted       relay         \-           \-         \-           \-         0      115,905   ``S19_trunk_views.rst``
-===== ========= ========================= ============= ============ ========== ============ ========== =L22   ca970d8   GDS and views             lane          +10.8        0          +2.4         0          0      8,152     ``S20_views_layout.rst``
-S20a  ca970d8   sign-off                  lane          +10.8        \-         +2.4         \-         0      8,152     ``S20_views_layout.rst``
-R29   ca970d8   GDS and views, no sign-off relay         +12.9        0          +0.7         0          0      117,382   ``S20_views_layout.rst``
-===== ========= ======================================
+L22   ca970d8   GDS and views             lane          +10.8        0          +2.4         0          0      7,752     ``S20_views_layout.rst``
+S20a  ca970d8   sign-off of L22           lane          +10.8        \-         +2.4         \-         0      7,752     ``S20_views_layout.rst``
+R29   ca970d8   GDS, not signed off       relay         +12.9        0          +0.7         0          0      115,905   ``S20_views_layout.rst``
+===== ========= ========================= ============= ============ ========== ============ ========== ====== ========= ======================================
 
 Area is in um2: the cell area at synthesis for L1, the core area otherwise. R1's WNS and TNS are those of paths at the
 lane pins against the pre-tree lane view; the top's own paths meet setup by
