@@ -49,20 +49,31 @@ write_timing_model -library_name $name -cell_name lane $output
 # is taken with the derates and again without them, and each input's setup
 # and hold values move by the difference, rising and falling data apart.
 set clock_ports {core_clk rx_clk tx_clk scan_clk}
+# The input pins on a lane port's net
+proc port_loads {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+# A Liberty values line, or its part after cut, with every number moved by shift
+proc shift_values {line cut shift} {
+  set head [string range $line 0 [expr {$cut - 1}]]
+  set body [string range $line $cut end]
+  set body [regsub -all -- {-?[0-9]+(\.[0-9]+)?(e-?[0-9]+)?} $body "\[format %.5f \[expr {&+$shift}\]\]"]
+  return $head[subst -nobackslashes -novariables $body]
+}
 proc input_requirements {} {
   global clock_ports
-  set block [ord::get_db_block]
   set found {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
     if {$name in $clock_ports} continue
-    set net [[$block findBTerm $name] getNet]
-    set loads {}
-    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-      if {[get_property $pin direction] eq "input"} {
-        lappend loads $pin
-      }
-    }
+    set loads [port_loads $name]
     foreach rf {rise fall} {
       set setup {}
       set hold {}
@@ -101,20 +112,18 @@ set nominal [input_requirements]
 # added to the hold values and taken from the setup values.
 proc drive_delays {} {
   global clock_ports
-  set block [ord::get_db_block]
   set found {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
     if {$name in $clock_ports} continue
     set port_pin [sta::find_pin $name]
-    set net [[$block findBTerm $name] getNet]
+    set loads [port_loads $name]
     foreach rf {rise fall} {
       foreach min_max {min max} {
         set start [get_property $port_pin arrival_${min_max}_$rf]
         if {![string is double -strict $start] || abs($start) >= 1e6} continue
         set delays {}
-        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-          if {[get_property $pin direction] ne "input"} continue
+        foreach pin $loads {
           set arrival [get_property $pin arrival_${min_max}_$rf]
           if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
             lappend delays [expr {$arrival - $start}]
@@ -207,10 +216,7 @@ foreach line $lines {
       error "views: a values table of $timing_pin spans lines, which the derate step does not read"
     }
     set shift [dict get $shifts $timing_pin ${check}_$edge]
-    set head [string range $line 0 [string first "(" $line]]
-    set body [string range $line [expr {[string first "(" $line] + 1}] end]
-    set line $head[regsub -all -- {-?[0-9]+(\.[0-9]+)?(e-?[0-9]+)?} $body "\[format %.5f \[expr {&+$shift}\]\]"]
-    set line [subst -nobackslashes -novariables $line]
+    set line [shift_values $line [expr {[string first "(" $line] + 1}] $shift]
     dict set moved $timing_pin 1
     set largest [expr {max($largest, abs($shift))}]
   }
@@ -252,11 +258,7 @@ foreach line $lines {
   if {$table ne "" && ($in_values || [regexp {^\s*values\(} $line])
       && [dict exists $output_shifts $pin $table]} {
     set shift [dict get $output_shifts $pin $table]
-    set cut [expr {$in_values ? 0 : [string first "(" $line] + 1}]
-    set head [string range $line 0 [expr {$cut - 1}]]
-    set body [string range $line $cut end]
-    set line $head[regsub -all -- {-?[0-9]+(\.[0-9]+)?(e-?[0-9]+)?} $body "\[format %.5f \[expr {&+$shift}\]\]"]
-    set line [subst -nobackslashes -novariables $line]
+    set line [shift_values $line [expr {$in_values ? 0 : [string first "(" $line] + 1}] $shift]
     if {!$in_values} {
       incr min_tables
       set largest_output [expr {max($largest_output, abs($shift))}]
